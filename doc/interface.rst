@@ -306,7 +306,9 @@ depends on the tile position and on the pixel's view and context:
    h    = (view << 1) ^ context                      4 bits
    slot = { h ^ {ty[2:1], tx[2:1]}, ty[0], tx[0] }   6 bits
 
-A slot holds one line, tagged with its context and line address.
+A slot holds one line, tagged with its context and tile position (tx,
+ty). Every image-base packet invalidates its context, so between
+invalidations a tile position names exactly one line address.
 
 6.3 Bank conflicts
 ------------------

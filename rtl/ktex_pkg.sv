@@ -96,6 +96,26 @@ package ktex_pkg;
   localparam int VIEW_RAM_ADDR     = 5;
   localparam int VIEW_RAM_WIDTH    = 46;
 
+  // Footprint of one pixel in one plane, in frame coordinates
+  typedef struct packed {
+    logic [POS_WIDTH-1:0]      xa;
+    logic [POS_WIDTH-1:0]      xb;
+    logic [POS_WIDTH-1:0]      ya;
+    logic [POS_WIDTH-1:0]      yb;
+    logic [SUBTEXEL_BITS-1:0]  fx;
+    logic [SUBTEXEL_BITS-1:0]  fy;
+  } footprint_t;
+
+  // Four codes of one channel and their weights
+  typedef struct packed {
+    logic [SAMPLE_BITS-1:0]    t00;
+    logic [SAMPLE_BITS-1:0]    t10;
+    logic [SAMPLE_BITS-1:0]    t01;
+    logic [SAMPLE_BITS-1:0]    t11;
+    logic [SUBTEXEL_BITS-1:0]  fx;
+    logic [SUBTEXEL_BITS-1:0]  fy;
+  } texels_t;
+
   // Colour conversion
   localparam int COEF_WIDTH        = 16;
   localparam int COEF_FRACTION     = 12;
