@@ -1,0 +1,302 @@
+.. ===========================================================================
+.. floorplan.rst : outline, partitions, pins and grid of the block
+.. ===========================================================================
+
+5.1 Arrangement
+---------------
+
+The block is an L. The GPU's L2 slice sits in a notch at the northeast
+corner. Six pipe partitions stand in two rows. Pipes 0 to 3 form the south
+row, west to east, and pipes 4 and 5 the north row under the west leg. The
+spine runs the full width of the block between the rows, and every
+partition turns its port edge to it. Top-level cells sit only in the spine
+and in the channels between partitions, and the top's long buses run on M6
+and M7 over the partitions with their repeaters and pipeline registers in
+the spine.
+
+All numbers of this section come from one sizing script,
+``flow/ktex_top/floorplan_sizes.tcl``, which both levels' flows read. It
+prints any revision's numbers, for example the pipe's width in B0.
+
+.. code-block:: none
+
+   tclsh flow/ktex_top/floorplan_sizes.tcl B0 pipe_width
+
+5.2 Pipe area and shape
+-----------------------
+
+Utilization counts cells and macros over the pipe's core, which is the
+pipe's outline less a margin of 1.08 um on each side. Cell area comes from
+the pipe's first synthesis at P = 2, which gave 55,337 standard cells in
+8,016.2 um2, or 0.145 um2 a cell, above the floor of 0.13 um2. The content of one
+pipe is listed below.
+
+=============================== ======= ================= ===========
+Content                         Count   Size (um)         Area (um2)
+=============================== ======= ================= ===========
+Standard cells                  55,337  0.145 um2 each    8,016.2
+fakeregfile_128x64 texel banks  8       8.36 x 33.6       2,247.2
+fakeram_32x46 view table        2       6.08 x 11.2       136.2
+Total                                                     10,399.6
+=============================== ======= ================= ===========
+
+The width is set by the texel SRAMs, which stand in one row along the
+pipe's edge away from the spine, each with a 6 um pin channel on its west
+side. The row of eight is 114.88 um long. With 1.5 um spare at each end and
+the core margins it needs 120.04 um, which the placement grid rounds to
+120.096 um. The height is then the lowest height on the grid that brings
+utilization to 61% or below. The shapes of both revisions are listed below.
+
+========================= ================ ================
+Figure                    A0               B0
+========================= ================ ================
+Pipe outline (um)         120.096 x 146.88 130.032 x 127.44
+Pipe core (um)            117.936 x 144.72 127.872 x 125.28
+Core area                 17,068 um2       16,020 um2
+Utilization               60.9%            64.9%
+========================= ================ ================
+
+Until the pipe's flow writes its abstract and placed timing view, the top's
+flow uses a stand-in drawn from these sizes by
+``flow/ktex_top/pipe_standin.tcl``. It has the pipe's outline, every port
+on M5 along the port edge, supply straps on M5, and a budget timing view of
+60 ps setup on inputs and 110 ps from clock to output at the slow corner.
+
+5.3 A0 outline
+--------------
+
+The die is the L-shaped polygon below, with its origin at the southwest
+corner. Its area is 132,584 um2 within a box of 559.44 x 309.96 um.
+
+.. code-block:: none
+
+   (0, 0) (559.44, 0) (559.44, 160.92) (285.552, 160.92) (285.552, 309.96) (0, 309.96)
+
+The notch is 273.888 um wide and 149.04 um tall. Its south-facing edge is
+the north side of the spine east of the north row, and its west-facing edge
+stands one channel east of pipe 5. The core is the die less 1.08 um along
+the outer edges. Rows run up to the notch's west-facing edge and stop one
+row under its south-facing edge, whose rail would otherwise lie on the die's
+edge. The spine thus keeps 11.61 um of its height under the notch.
+
+The partitions are placed as listed below. Coordinates are the lower left
+corner of each placed outline, in um.
+
+=========== ========= ========= ============ =============
+Instance    x         y         Orientation  Row
+=========== ========= ========= ============ =============
+u_pipe0     22.032    2.160     R0           South
+u_pipe1     153.792   2.160     R0           South
+u_pipe2     285.552   2.160     R0           South
+u_pipe3     417.312   2.160     R0           South
+u_pipe4     22.032    160.920   MX           North
+u_pipe5     153.792   160.920   MX           North
+=========== ========= ========= ============ =============
+
+The gaps between and around the partitions are listed below.
+
+=============================== ========== ==============================
+Gap                             Width (um) Use
+=============================== ========== ==============================
+Spine, y 149.04 to 160.92       11.88      Top cells
+Channels between partitions     11.664     Top cells, four in all
+Notch channel, east of pipe 5   11.664     Top cells next to the misses
+Reserve at each end of the      19.872     Empty in A0, taken by the
+south row and at the west end              wider pipes of B0
+of the north row
+Partition to die edge           2.16       Empty
+=============================== ========== ==============================
+
+The spine and the five channels offer 15,212 um2 to the top's cells.
+
+5.4 B0 outline
+--------------
+
+After A0 the load-store unit south of the block takes 6% of the block's
+height along the south edge. That is 18.60 um of 309.96 um, which the grid
+rounds up to 19.44 um. The die's south edge moves to y = 19.44 and
+everything north of the south row's top edge stays where it is. B0 keeps
+the A0 coordinate system, so its die is the polygon below, 121,708 um2 in
+area.
+
+.. code-block:: none
+
+   (0, 19.44) (559.44, 19.44) (559.44, 160.92) (285.552, 160.92) (285.552, 309.96) (0, 309.96)
+
+The south row absorbs the whole strip, so all six pipes shrink from 146.88
+to 127.44 um, 13% less. At the A0 width their core would then be 117.936 x
+125.28 um and 70.4% full. Reaching 65% needs a core of 15,999 um2, which at
+125.28 um of core height is 127.71 um wide. The grid rounds the pipe to
+130.032 um, 9.936 um wider than in A0, and utilization is then 64.9%.
+
+The south row grows by four times 9.936 um, 39.744 um in all. The three
+channels cannot give that and must keep their top cells, so A0 reserves
+half of it, 19.872 um, at each end of the south row. The north row has the
+same reserve at its west end and grows only westward, so that the notch
+channel and the edge beside the inside corner stay the top's in both
+revisions. The B0 partitions are listed below.
+
+=========== ========= ========= ============
+Instance    x         y         Orientation
+=========== ========= ========= ============
+u_pipe0     2.160     21.600    R0
+u_pipe1     143.856   21.600    R0
+u_pipe2     285.552   21.600    R0
+u_pipe3     427.248   21.600    R0
+u_pipe4     2.160     160.920   MX
+u_pipe5     143.856   160.920   MX
+=========== ========= ========= ============
+
+The spine, the channels and the notch keep their A0 places and widths. The
+north pipes now end 21.6 um below the north edge, 19.44 um more than in
+A0. That band stays closed to cells, like the reserves in A0. The spine and
+channels offer 14,078 um2 to the top's cells in B0.
+
+5.5 Placement grid
+------------------
+
+Partition origins and sizes lie on a grid that puts every pin of every copy
+on the top's tracks and sites. In x the grid is 0.432 um, the least common
+multiple of the site width (0.054 um) and the M3 and M5 pitches (0.036 and
+0.048 um). In y it is 2.16 um, the least common multiple of the row height
+(0.27 um) and the M4 and M5 pitch (0.048 um). Pipe outlines are whole
+multiples of both, and R0 copies stand on grid points.
+
+A mirrored copy maps a pipe's y to its origin plus its height less y. Its
+tracks and rails meet the top's only if origin plus height is 1.08 um past
+a grid line, so MX copies stand at y = 1.08 um modulo 2.16 um. The north
+row's origin, 160.92 um, is such a point. An origin 16 nm off the M5 grid
+would put every port pin between the top's tracks.
+
+Tracks count from the die's corner. B0's corner sits 19.44 um up, a whole
+number of every pitch but the 0.064 um of M6 and M7. The top's flow shifts
+those two layers' tracks back onto the grid that starts at y = 0, so that
+the west-edge pins on M6 keep their exact coordinates.
+
+5.6 Pins
+--------
+
+Pins are placed by interface and edge, each on its own track, and written
+to a table with their layer and coordinates, one for each revision. The
+west and notch pins of A0 lie only where the top owns the edge in both
+revisions. On M4 and M5 that is beside the spine or the notch channel. On
+M6 and M7 it is anywhere, since the partitions route only up to M5. The
+pins are listed below.
+
+=================================== ====== =============== ===== ===========================
+Ports                               Pins   Edge            Layer Place (um)
+=================================== ====== =============== ===== ===========================
+``req_valid``, ``req_ready`` and    191    West            M4,   Spine's west end, y 149.6
+the header bits of ``req_data``,                           M6    to 160.3 on M4 and on M6
+then ``req_data`` from bit 0
+Rest of ``req_data``                255    West            M6    Over pipe 4, y 161.4
+                                                                 to 193.9
+``clk_core``, ``clk_fabric``,       4      West            M4    Mid-spine, y 154.8 to
+``rst_core_n``, ``rst_fabric_n``                                 155.1
+``scan_en``, ``scan_mode``,         18     West            M6    Over the south row, y 146.3
+``scan_in``, ``scan_out``                                        to 148.4
+``res_valid``, ``res_data``,        602    South           M7    Grouped by pipe, x 114.1
+``res_credit``                                                   to 521.6 in A0
+``fill_valid``, ``fill_ready``,     258    Notch, facing   M5    x 286.6 to 311.3
+``fill_data``                              south
+``miss_valid``, ``miss_ready``,     50     Notch, facing   M4    y 161.4 to 166.1
+``miss_data``                              west
+=================================== ====== =============== ===== ===========================
+
+Every pin takes every second track of its layer, and the two clocks have a
+free track between them. The request's handshake and header bits, which
+decide ``req_ready``, come first on M4 at the spine's end. Each pipe's 96
+result bits sit together under the middle of that pipe's result pins, the
+north pipes' next to those of the south pipe below them, and the tags with
+``res_valid`` and ``res_credit`` between pipes 1 and 2. The result wires
+cross the south row on M7.
+
+The groups' places follow the result pins of the pipe's abstract, so the
+south coordinates above hold for the stand-in abstract and move with the
+pipe's own. In B0 the west and notch pins keep
+their exact A0 coordinates. The south pins move up with the edge and keep
+their order, and each group follows its pipe's new place.
+
+5.7 Orientation of macros
+-------------------------
+
+South pipes are R0 and north pipes MX, copies of the one partition layout
+whose ports all lie on its north edge. Within a pipe the eight texel SRAMs
+stand upright in R0 along the edge away from the spine, which the mirror
+keeps away from it in the north row. Their pins are on their west edges on
+M4, each facing its own 6 um pin channel. The two view SRAMs stand near the
+port edge.
+
+5.8 Keep-outs
+-------------
+
+Hard placement blockages close every part of the core that is neither
+spine nor channel. These are the reserves, the slivers between the rows and
+the die's edges, and in B0 the band north of the north row. Well taps under
+them are removed. Rows stop one row, 0.27 um, short of a partition's north
+and south edges and four sites, 0.216 um, short of its east and west edges,
+so that no rail meets its obstructions. The notch carries routing
+obstructions on every layer, so that neither signals nor supply straps
+enter it.
+
+5.9 Power grid
+--------------
+
+The top's grid feeds its own cells and the six pipes, and reaches M9. M8
+and M9 carry only supplies. The straps are listed below.
+
+===== =========== ========== =========== ===================================
+Layer Direction   Width (um) Pitch (um)  Role
+===== =========== ========== =========== ===================================
+M1    Horizontal  0.018      0.54        Rails of the top's rows
+M2    Horizontal  0.018      0.54        Rails of the top's rows
+M5    Vertical    0.12       5.4         Straps in the spine and channels
+M8    Horizontal  1.6        10.8        Straps over the whole block
+M9    Vertical    1.6        10.8        Straps and the block's supply pins
+===== =========== ========== =========== ===================================
+
+Each pitch holds one strap of each net. The M8 straps start 1.5 um above
+the spine's south edge, so that both nets cross the spine and meet its M5
+straps. Vias join M1 to M2, M2 to M5, M5 to M8 and M8 to M9. No top strap
+runs on M6 or M7, which stay free for the buses. Each pipe brings its grid
+up to M5 straps, and stacked vias join those to the top's M8 straps above
+it. The cuts from M5 to M8 stand 0.096 um apart and those from M8 to M9
+0.114 um apart. The default via arrays break the V6 spacing rule and the
+GDS of the M8 to M9 vias.
+
+The platform gives M8 and M9 no resistance, so a drop analysis in the flow
+needs their layer resistance set first. The extraction rules give 8.4e-3
+and 8.9e-3 in the units of the platform's RC settings. Sign-off takes about
+0.4 ohm per square for M9, so the width of a feed point counts.
+
+The top's share of the static drop is 1.5% of the supply, on top of the
+pipe's own 1.5%. The drop has not yet been analysed.
+
+5.10 Floorplan check
+--------------------
+
+``scripts/check_floorplan.py`` reads a placed DEF of the top, the pipe's
+abstract, the flow's settings and the sizing script. It stops with a
+non-zero exit and one line for each miss. Its checks are listed below.
+
+==================== =========================================================
+Check                Holds when
+==================== =========================================================
+Outline              The die is the planned polygon
+Partitions           Six pipes, fixed, at their planned corners, of the
+                     planned size, on the placement grid
+Orientation          R0 in the south row and MX in the north row
+Port edge            Every pipe pin lies on the edge that borders the spine
+Spine and channels   The spine and every channel are at most 12 um wide
+Keep-outs            No cell in the notch or on a partition, top cells only
+                     in the spine and channels, no supply wire of the top
+                     below M6 over a partition, nothing in the notch
+Utilization          The pipe is at its target, and the top's share of the
+                     spine and channels is reported
+Pins                 Each port on its edge and layer, low-layer pins beside
+                     top-owned ground in both revisions, and, given the other
+                     revision's table, west and notch pins unchanged and south
+                     pins in order
+Routing layers       The flow routes M2 to M7, and only supplies use M8 and M9
+Scan                 Once stitched, each chain runs from its input to its output
+==================== =========================================================

@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk : top-level flow of the sampler, floorplan through placement
+# ============================================================================
+
+KTEX_ROOT                    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW                     := $(KTEX_ROOT)/flow/ktex_top
+SIZES                        := tclsh $(TOP_FLOW)/floorplan_sizes.tcl
+
+-include $(KTEX_ROOT)/tools/tools.mk
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME           =  ktex_top
+export DESIGN_NICKNAME       =  ktex_top
+export PLATFORM              =  asap7
+
+# A0 is the first tape-out, B0 the re-closure after the load-store strip
+export KTEX_REVISION         ?= A0
+VARIANT                      =  $(if $(filter B0,$(KTEX_REVISION)),b0,a0)
+export WORK_HOME             ?= $(KTEX_ROOT)/build/ktex_top/$(VARIANT)/orfs
+
+export SYNTH_NETLIST_FILES   ?= $(TOP_NETLIST)
+export SDC_FILE              ?= $(KTEX_ROOT)/constraints/ktex_top_flow.sdc
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+export CORNER                =  WC
+export ASAP7_USE_VT          ?= LVT RVT SLVT
+
+# The pipe's own abstract and placed timing view once its flow has written
+# them, else the stand-in, drawn again whenever the floorplan sizes change
+PIPE_FLOW_VIEWS              =  $(KTEX_ROOT)/build/ktex_pipe/$(VARIANT)
+STANDIN_VIEWS                =  $(KTEX_ROOT)/build/ktex_top/standin/$(KTEX_REVISION)
+PIPE_LEF                     ?= $(firstword $(wildcard $(PIPE_FLOW_VIEWS)/ktex_pipe.lef) $(STANDIN_VIEWS)/ktex_pipe.lef)
+PIPE_LIB                     ?= $(firstword $(wildcard $(PIPE_FLOW_VIEWS)/ktex_pipe_slow.lib) $(STANDIN_VIEWS)/ktex_pipe_slow.lib)
+STANDIN_STALE                =  $(shell test $(STANDIN_VIEWS)/ktex_pipe_slow.lib -nt $(TOP_FLOW)/floorplan_sizes.tcl || echo stale)
+ifneq ($(and $(findstring $(STANDIN_VIEWS),$(PIPE_LEF) $(PIPE_LIB)),$(STANDIN_STALE)),)
+  $(shell tclsh $(TOP_FLOW)/pipe_standin.tcl $(KTEX_REVISION) $(STANDIN_VIEWS))
+endif
+export ADDITIONAL_LEFS       += $(PIPE_LEF)
+export ADDITIONAL_LIBS       += $(PIPE_LIB)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export DIE_AREA              := $(shell $(SIZES) $(KTEX_REVISION) die_polygon)
+export CORE_AREA             := $(shell $(SIZES) $(KTEX_REVISION) core_polygon)
+
+export FOOTPRINT_TCL         =  $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL    =  $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL   =  $(TOP_FLOW)/partitions.tcl
+export POST_TAPCELL_TCL      =  $(TOP_FLOW)/taps.tcl
+export PDN_TCL               =  $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL          =  $(TOP_FLOW)/grid_trim.tcl
+export POST_GLOBAL_PLACE_TCL =  $(TOP_FLOW)/scan.tcl
+
+# Rows stop one row and four sites short of a partition, so that no rail
+# meets its obstructions. The spine and channels need every other row.
+export MACRO_ROWS_HALO_X     =  0.216
+export MACRO_ROWS_HALO_Y     =  0.27
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+# M8 and M9 carry only supplies
+export MIN_ROUTING_LAYER     =  M2
+export MAX_ROUTING_LAYER     =  M7
+export MIN_CLK_ROUTING_LAYER =  M4
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         ?= 0.80
+
+# Port budgets leave 359 ps inside for requests and 394 ps for results, and
+# a port buffer takes some 35 ps of that. Repair still buffers long nets.
+export DONT_BUFFER_PORTS     =  1
+export SKIP_REPORT_METRICS   =  1
+export NUM_CORES             ?= 8
