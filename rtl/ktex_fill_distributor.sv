@@ -43,14 +43,15 @@ module ktex_fill_distributor
     .DEPTH (ORDER_DEPTH),
     .ROOM  (2)
   ) u_order (
-    .clk       (clk_fabric),
-    .rst_n     (fabric_reset_n),
-    .push      (order_push),
-    .push_data (order_pipe),
-    .pop       (line_done),
-    .head_data (head_pipe),
-    .not_empty (order_ready),
-    .room      (order_room)
+    .clk            (clk_fabric),
+    .rst_n          (fabric_reset_n),
+    .push           (order_push),
+    .push_data      (order_pipe),
+    .pop            (line_done),
+    .head_data      (head_pipe),
+    .not_empty      (order_ready),
+    .not_empty_next (),
+    .room           (order_room)
   );
 
   // ==========================================================================

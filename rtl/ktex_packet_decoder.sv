@@ -6,11 +6,10 @@ module ktex_packet_decoder
   import ktex_pkg::*;
 (
   input  logic [REQ_WIDTH-1:0]                word,
+  input  logic [PIPES-1:0]                    word_config,
   input  logic [1:0]                          token_index,
 
   output logic [PIPES-1:0][TOKEN_WIDTH-1:0]   tokens,
-  output logic                                emit,
-  output logic [1:0]                          final_index,
   output logic [3*QUAD_TAG_WIDTH-1:0]         quad_tags
 );
 
@@ -21,7 +20,6 @@ module ktex_packet_decoder
   localparam int CHROMA_BASE_LSB  = LINE_ADDR_WIDTH;
   localparam int PITCH_LSB        = 2 * LINE_ADDR_WIDTH;
 
-  logic                           config_packet;
   cfg_op_t                        config_op;
   logic [CONTEXT_WIDTH-1:0]       config_context;
   logic [VIEW_WIDTH-1:0]          config_view;
@@ -35,7 +33,6 @@ module ktex_packet_decoder
   // Configuration header
   // ==========================================================================
 
-  assign config_packet  = word[REQ_KIND_BIT];
   assign config_op      = cfg_op_t'(word[CFG_OP_LSB +: 2]);
   assign config_context = word[CFG_CONTEXT_LSB +: CONTEXT_WIDTH];
   assign config_view    = word[CFG_VIEW_LSB +: VIEW_WIDTH];
@@ -61,38 +58,33 @@ module ktex_packet_decoder
     endcase
   end
 
+  // Op 3 keeps the unused op. The distributor issues no token for it.
   always_comb begin
     config_token_op = TOKEN_UNUSED;
     config_payload  = '0;
-    final_index     = 2'd0;
-    emit            = 1'b1;
-    if (config_packet) begin
-      case (config_op)
-        CFG_VIEW_ENTRY: begin
-          config_token_op = TOKEN_VIEW_ENTRY;
-          config_payload  = PAYLOAD_WIDTH'(word[0 +: $bits(view_entry_t)]);
+    case (config_op)
+      CFG_VIEW_ENTRY: begin
+        config_token_op = TOKEN_VIEW_ENTRY;
+        config_payload  = PAYLOAD_WIDTH'(word[0 +: $bits(view_entry_t)]);
+      end
+      CFG_MATRIX: begin
+        config_token_op = token_op_t'(TOKEN_MATRIX_R + 3'(token_index));
+        config_payload  = {matrix_offset, matrix_row};
+      end
+      CFG_IMAGE_BASE: begin
+        if (token_index[0]) begin
+          config_token_op = TOKEN_CHROMA_BASE;
+          config_payload  = PAYLOAD_WIDTH'(word[CHROMA_BASE_LSB +: LINE_ADDR_WIDTH]);
+        end else begin
+          config_token_op = TOKEN_LUMA_BASE;
+          config_payload  = PAYLOAD_WIDTH'({word[PITCH_LSB +: PITCH_LOG2_WIDTH],
+                                            word[0 +: LINE_ADDR_WIDTH]});
         end
-        CFG_MATRIX: begin
-          config_token_op = token_op_t'(TOKEN_MATRIX_R + 3'(token_index));
-          config_payload  = {matrix_offset, matrix_row};
-          final_index     = 2'd2;
-        end
-        CFG_IMAGE_BASE: begin
-          final_index = 2'd1;
-          if (token_index[0]) begin
-            config_token_op = TOKEN_CHROMA_BASE;
-            config_payload  = PAYLOAD_WIDTH'(word[CHROMA_BASE_LSB +: LINE_ADDR_WIDTH]);
-          end else begin
-            config_token_op = TOKEN_LUMA_BASE;
-            config_payload  = PAYLOAD_WIDTH'({word[PITCH_LSB +: PITCH_LOG2_WIDTH],
-                                              word[0 +: LINE_ADDR_WIDTH]});
-          end
-        end
-        default: begin
-          emit = 1'b0;
-        end
-      endcase
-    end
+      end
+      default: begin
+        config_token_op = TOKEN_UNUSED;
+      end
+    endcase
   end
 
   assign config_token = {config_token_op, config_context, config_view, config_payload};
@@ -112,7 +104,7 @@ module ktex_packet_decoder
                            word[QUAD_LSB + QUAD_CONTEXT_LSB +: CONTEXT_WIDTH],
                            word[QUAD_LSB + QUAD_VIEW_LSB +: VIEW_WIDTH],
                            word[PAIR_LSB +: PAIR_WIDTH]};
-    assign tokens[pipe] = config_packet ? config_token : sample_token;
+    assign tokens[pipe] = word_config[pipe] ? config_token : sample_token;
   end
 
   // ==========================================================================
