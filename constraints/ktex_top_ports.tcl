@@ -1,0 +1,125 @@
+# ============================================================================
+# ktex_top_ports.tcl : port budgets and test modes of the top level
+# ============================================================================
+
+source [file join [file dirname [info script]] ktex_clocks.tcl]
+
+# ----------------------------------------------------------------------------
+# Test modes
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  # Functional mode ties both test inputs low.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "flow"} {
+  # scan_mode stays still in every mode of use, so the flow holds it low
+  # and leaves only scan_en free.
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode holds both test inputs high.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+
+if {$drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The block's limits in functional mode, and 30% of the period in shift
+if {$mode eq "shift"} {
+  set request_budget [expr {0.30 * $core_period}]
+  set result_budget  [expr {0.30 * $core_period}]
+  set fabric_budget  [expr {0.30 * $fabric_period}]
+} else {
+  set request_budget 310.0
+  set result_budget  275.0
+  set fabric_budget  500.0
+}
+set core_scan_budget   [expr {0.30 * $core_period}]
+set fabric_scan_budget [expr {0.30 * $fabric_period}]
+
+# Scan chains 0 to 5 shift in the core domain and 6 and 7 in the fabric
+# domain.
+set request_inputs   [get_ports {req_valid req_data[*]}]
+set request_outputs  [get_ports {req_ready}]
+set result_inputs    [get_ports {res_credit}]
+set result_outputs   [get_ports {res_valid res_data[*]}]
+set fabric_inputs    [get_ports {fill_valid fill_data[*] miss_ready}]
+set fabric_outputs   [get_ports {fill_ready miss_valid miss_data[*]}]
+set core_scan_in     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set fabric_scan_in   [get_ports {scan_in[6] scan_in[7]}]
+set fabric_scan_out  [get_ports {scan_out[6] scan_out[7]}]
+
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+
+set_input_delay  {*}$core   -max $request_budget     $request_inputs
+set_input_delay  {*}$core   -min 0.0                 $request_inputs
+set_output_delay {*}$core   -max $request_budget     $request_outputs
+set_output_delay {*}$core   -min 0.0                 $request_outputs
+
+set_input_delay  {*}$core   -max $result_budget      $result_inputs
+set_input_delay  {*}$core   -min 0.0                 $result_inputs
+set_output_delay {*}$core   -max $result_budget      $result_outputs
+set_output_delay {*}$core   -min 0.0                 $result_outputs
+
+set_input_delay  {*}$fabric -max $fabric_budget      $fabric_inputs
+set_input_delay  {*}$fabric -min 0.0                 $fabric_inputs
+set_output_delay {*}$fabric -max $fabric_budget      $fabric_outputs
+set_output_delay {*}$fabric -min 0.0                 $fabric_outputs
+
+set_input_delay  {*}$core   -max $core_scan_budget   $core_scan_in
+set_input_delay  {*}$core   -min 0.0                 $core_scan_in
+set_output_delay {*}$core   -max $core_scan_budget   $core_scan_out
+set_output_delay {*}$core   -min 0.0                 $core_scan_out
+
+set_input_delay  {*}$fabric -max $fabric_scan_budget $fabric_scan_in
+set_input_delay  {*}$fabric -min 0.0                 $fabric_scan_in
+set_output_delay {*}$fabric -max $fabric_scan_budget $fabric_scan_out
+set_output_delay {*}$fabric -min 0.0                 $fabric_scan_out
+
+# The flow leaves scan_en free, so that the enable tree and the shift paths
+# get their own repair. It reaches registers of both clocks.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core   -max $core_scan_budget              [get_ports scan_en]
+  set_input_delay {*}$core   -min 0.0                            [get_ports scan_en]
+  set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]
+
+  # With a delay on each clock, scan_en is also timed from one clock to the
+  # other. Bound those paths as the pipe bounds its crossings. The sign-off
+  # modes hold scan_en still and need no such bound.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+  # Hold between asynchronous clocks has no fixed edge pair to check.
+  set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+}
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+
+set_input_delay 0.0 -clock clk_core   [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_fabric [get_ports rst_fabric_n]
+
+# Both reset pins are asynchronous to both clocks and enter only the reset
+# synchronizers, so each is bounded to one core period of wire.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+
+# A synchronizer's first stage may go metastable by design, so no hold
+# check applies from the raw reset pins.
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

@@ -1,0 +1,21 @@
+# ============================================================================
+# write_views.tcl : abstract and one corner's timing view of a block
+# ============================================================================
+
+# Each session loads exactly one corner. With several loaded, every view
+# takes the slow corner's clock-to-output, which hides hold at the top.
+# The constraints are the views variant, without a driver on the clock
+# port, which would otherwise enter every arc of the model.
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_views.sdc
+
+set corner [lindex $::env(CORNERS) 0]
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The model would carry the source latency in every arc
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $corner [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.lib]
+write_abstract_lef -bloat_occupied_layers [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).lef]
