@@ -197,8 +197,8 @@ The block holds a count of result credits, which is ``RESULT_CREDITS``
 after a core reset. A result word is sent (``res_valid`` high for one
 cycle) only while the count is above zero, and sending it takes one
 credit. Each cycle in which ``res_credit`` is high returns one credit.
-The count never exceeds ``RESULT_CREDITS`` in a system that returns no
-more credits than it was sent results. A finished result waits inside the
+The count never exceeds ``RESULT_CREDITS``, and a credit returned while
+the count is at ``RESULT_CREDITS`` is dropped. A finished result waits inside the
 block, in an entry that was reserved when its request was accepted, until
 a credit is available. ``res_credit`` is ignored while the core domain is
 in reset. ``res_valid`` may be high in consecutive cycles.
@@ -319,12 +319,14 @@ sample token has a bank conflict in a plane when one bank must give two
 different words for the footprints of its P pixels. Two texels in one
 word, such as the repeated texel of a clamped footprint, are read once and
 are no conflict. A conflict holds the pipe for one cycle. At P = 1 there
-are no conflicts. The pixels of a token that need two different lines in
-one slot go through the pipe in two passes, one cycle apart or more.
+are no conflicts. The pixels of a token that need two different lines
+with the same two low slot bits, in one plane, go through the pipe in two
+passes, one cycle apart or more. The first pass takes pixel 0's lines, and
+the token gives one result after the second.
 
 A workload is conflict-free when none of its sample tokens has a bank
-conflict or needs two lines in one slot, in either plane, and every line
-that it reads is resident.
+conflict or needs two passes, in either plane, and every line that it
+reads is resident.
 
 6.4 Line store
 --------------
@@ -348,6 +350,11 @@ line.
 
 A fill writes only the slot that its miss allocated, and no token reads
 that slot's new line until the fill of both beats is complete.
+
+A token goes past the wait queue only when the queue is empty and every
+line of the token hits. A token that waits at the tag lookup and is looked
+up again keeps the lines of its first lookup, and every configuration token
+writes its state exactly once.
 
 6.5 Filter
 ----------
@@ -404,11 +411,19 @@ flight, their results and the configuration state. Fills that arrive for
 misses made before a core reset are accepted and dropped. Neither domain
 acts on a pointer or count of the other that changes because of the reset.
 
+A line that is requested again after a fabric reset keeps the line address
+of its first request, whatever image base was written since. A fill counts
+toward the core only once its beat 1 is written. A domain's acknowledge of
+the other domain's reset keeps working while its own domain is in reset, so
+that both resets together also complete. The L2 slice returns no beat for a
+miss that was transferred before a fabric reset.
+
 8.3 Minimum length
 ------------------
 
-Each reset input must stay low for at least 32 cycles of its own clock
-and 32 cycles of the other clock. The plan derives this length.
+Each reset input must stay low for at least 32 cycles of the slower of
+the two clocks, which is 32 ns at the functional periods. The Kickapoo-TEX
+plan, section 2.5, derives this length.
 
 9. Scan
 =======

@@ -550,11 +550,20 @@ level, comes nearest about 300,000. Area is taken from that synthesis and
 never below 0.13 um2 per cell. The smallest scan flop of the kit alone
 takes 0.36 um2.
 
-The measured figures are listed below. They are filled in from the run
-record in ``runs/`` once the first synthesis has run.
+The measured figures are listed below, from the run records pipe-s1,
+top-s1, pipe-p1s and synth-cg in ``runs/``. The first synthesis mapped
+every enable to a hold multiplexer. Clock gating is one of the
+specification's targets, and with gates inferred on sets of 16 bits or
+more the result queues and wait queues lose most of their multiplexers.
 
-=================== ==== ============ ============ ============ ============
-Run                 P    Pipe cells   Top cells    Block cells  um2 per cell
-=================== ==== ============ ============ ============ ============
-First synthesis     2    pending      pending      pending      pending
-=================== ==== ============ ============ ============ ============
+=============================== ==== ============ ============ ============ ============
+Run                             P    Pipe cells   Top cells    Block cells  um2 per cell
+=============================== ==== ============ ============ ============ ============
+First synthesis, no gating      2    55,337       46,375       378,397      0.145
+Same RTL, no gating             1    39,074       52,429       286,873      n/a
+Clock gating on 16 bits or more 2    43,418       28,074       288,582      0.159
+=============================== ==== ============ ============ ============ ============
+
+P is 2. With clock gating the pipe is 3.5% under 45,000 cells and the
+block 3.8% under 300,000, while P = 1 would give a pipe of about 30,000
+cells and a block of about 210,000. Cell counts exclude the SRAMs.
