@@ -84,7 +84,7 @@ The findings and their coverage are listed below.
        turn, lines of an old frame keep hitting after the image base moves.
      - A view-entry or image-base write invalidates the lines of its
        context, in order with the samples.
-     - ``+test=config``, Murphi models
+     - ``+test=invalidate``, Murphi models
    * - DR-5
      - High
      - A core reset alone returns the block's credit count to 18 while the
@@ -177,7 +177,7 @@ The findings and their coverage are listed below.
      - Invalidation marks all slots of the context stale at the tag
        lookup. A stale slot never hits and is free at once when its count
        is zero. A token on a stale busy slot waits as on a busy slot.
-     - ``+test=config``, Murphi models
+     - ``+test=invalidate``, Murphi models
    * - DR-17
      - High
      - A result credit taken at acceptance stays busy for at least 20
