@@ -21,6 +21,8 @@ module ktex_bank_mapper
   // Lines, indexed by tag bank then pixel
   output logic [3:0][PIXELS_PER_PIPE-1:0]                 line_used,
   output logic [3:0][PIXELS_PER_PIPE-1:0][3:0]            line_index,
+  output logic [3:0][PIXELS_PER_PIPE-1:0][9:0]            line_x,
+  output logic [3:0][PIXELS_PER_PIPE-1:0][TY_WIDTH-1:0]   line_y,
   output logic [3:0][PIXELS_PER_PIPE-1:0][TAG_WIDTH-1:0]  line_tag,
 
   // Same line as a lower pixel in lane order
@@ -29,9 +31,7 @@ module ktex_bank_mapper
 
   localparam int TILE_X_SHIFT = CHROMA ? 2 : 3;
 
-  logic [3:0]                                    hash;
-  logic [3:0][PIXELS_PER_PIPE-1:0][9:0]          line_x;
-  logic [3:0][PIXELS_PER_PIPE-1:0][TY_WIDTH-1:0] line_y;
+  logic [3:0] hash;
 
   assign hash = {view, 1'b0} ^ {2'b00, token_context};
 

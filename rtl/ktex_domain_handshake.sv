@@ -9,15 +9,26 @@ module ktex_domain_handshake (
   input  logic rst_fabric_n,
 
   // Core side
+  input  logic completed_zero,
+  input  logic completed_settled,
   output logic core_running,
+  output logic core_status,
+  output logic core_ack,
+  output logic fabric_status_seen,
+  output logic fabric_ack_seen,
   output logic pointer_hold,
-  output logic pointer_clear,
+  output logic pointer_zero,
   output logic completed_track,
 
   // Fabric side
+  input  logic write_zero,
+  output logic fabric_status,
   output logic fabric_active,
+  output logic core_status_seen,
+  output logic core_ack_seen,
   output logic issue_enable,
   output logic core_reset_seen,
+  output logic count_hold,
   output logic restart_load
 );
 
@@ -31,30 +42,22 @@ module ktex_domain_handshake (
   typedef enum logic [1:0] {
     FABRIC_FREEZE = 2'd0,
     FABRIC_LOADED = 2'd1,
-    FABRIC_RUN    = 2'd2
+    FABRIC_RESUME = 2'd2,
+    FABRIC_RUN    = 2'd3
   } fabric_state_t;
 
-  // Crossing flags
-  logic core_status;
-  logic core_ack;
-  logic fabric_status;
   logic fabric_ack;
-
-  logic core_status_sync;
-  logic core_ack_sync;
-  logic fabric_status_sync;
-  logic fabric_ack_sync;
 
   ktex_sync #(.WIDTH(2)) u_to_fabric (
     .clk (clk_fabric),
     .d   ({core_status, core_ack}),
-    .q   ({core_status_sync, core_ack_sync})
+    .q   ({core_status_seen, core_ack_seen})
   );
 
   ktex_sync #(.WIDTH(2)) u_to_core (
     .clk (clk_core),
     .d   ({fabric_status, fabric_ack}),
-    .q   ({fabric_status_sync, fabric_ack_sync})
+    .q   ({fabric_status_seen, fabric_ack_seen})
   );
 
   // ==========================================================================
@@ -63,20 +66,21 @@ module ktex_domain_handshake (
 
   core_state_t core_state;
   core_state_t core_next;
-  logic        fabric_ack_low_seen;
+  logic        pointer_clear;
   logic [1:0]  ack_delay;
 
-  // Only an acknowledgement raised after this reset began may clear the pointers.
-  assign pointer_clear   = (core_state == CORE_FREEZE) && fabric_ack_low_seen && fabric_ack_sync;
-  assign pointer_hold    = core_state == CORE_FREEZE;
-  assign completed_track = (core_state == CORE_RUNNING) && !fabric_status_sync;
+  // A fabric side in its own reset restarts from the cleared count, so only a
+  // running fabric side must show its count at zero first.
+  assign pointer_clear = (core_state == CORE_FREEZE) && fabric_ack_seen &&
+                         (completed_zero || fabric_status_seen);
 
+  // Cleared pointers stay cleared through the reset only while the fabric side
+  // acknowledges it. Without the acknowledge the state came from power-on and
+  // the handshake starts again.
   always_comb begin
     core_next = core_state;
     if (!rst_core_n) begin
-      if (core_state == CORE_CLEARED) begin
-        core_next = CORE_CLEARED;
-      end else if (pointer_clear) begin
+      if (pointer_clear || ((core_state == CORE_CLEARED) && fabric_ack_seen)) begin
         core_next = CORE_CLEARED;
       end else begin
         core_next = CORE_FREEZE;
@@ -85,37 +89,38 @@ module ktex_domain_handshake (
       case (core_state)
         CORE_FREEZE:  if (pointer_clear)    core_next = CORE_CLEARED;
         CORE_CLEARED:                       core_next = CORE_RELEASE;
-        CORE_RELEASE: if (!fabric_ack_sync) core_next = CORE_RUNNING;
-        default:                            core_next = core_state;
+        CORE_RELEASE: if (!fabric_ack_seen) core_next = CORE_RUNNING;
+        CORE_RUNNING:                       core_next = CORE_RUNNING;
       endcase
     end
   end
+
+  assign pointer_hold    = core_next == CORE_FREEZE;
+  assign pointer_zero    = core_next == CORE_CLEARED;
+  assign completed_track = (core_state == CORE_RUNNING) && rst_core_n && !fabric_status_seen && !core_ack;
 
   always_ff @(posedge clk_core) begin
     core_state   <= core_next;
     core_status  <= (core_next == CORE_FREEZE) || (core_next == CORE_CLEARED);
     core_running <= core_next == CORE_RUNNING;
+  end
 
+  // Acknowledge of a fabric reset. The count copy stops when the status
+  // arrives, and the acknowledge rises four cycles after its last change, once
+  // the restart value has settled in the fabric synchronizers. It falls once
+  // the fabric count has come back equal to the copy.
+  always_ff @(posedge clk_core) begin
     if (core_state == CORE_FREEZE) begin
-      fabric_ack_low_seen <= fabric_ack_low_seen || !fabric_ack_sync;
-    end else if (core_state == CORE_RELEASE) begin
-      fabric_ack_low_seen <= !fabric_ack_sync;
-    end else begin
-      fabric_ack_low_seen <= 1'b1;
-    end
-
-    // A fabric reset is acknowledged once the completed pointer has stood still for
-    // three cycles, so that the restart value has settled at the fabric synchronizer.
-    if ((core_state == CORE_CLEARED) || (core_state == CORE_RELEASE) || (core_state == CORE_RUNNING)) begin
-      if (!fabric_status_sync) begin
-        ack_delay <= '0;
-      end else if (ack_delay != 2'd3) begin
-        ack_delay <= ack_delay + 1'b1;
-      end
-      core_ack <= fabric_status_sync && (ack_delay == 2'd3);
-    end else begin
       ack_delay <= '0;
       core_ack  <= 1'b0;
+    end else if (fabric_status_seen) begin
+      if (ack_delay != 2'd3) begin
+        ack_delay <= ack_delay + 1'b1;
+      end
+      core_ack <= core_ack || (ack_delay == 2'd3);
+    end else begin
+      ack_delay <= '0;
+      core_ack  <= core_ack && !completed_settled;
     end
   end
 
@@ -125,47 +130,43 @@ module ktex_domain_handshake (
 
   fabric_state_t fabric_state;
   fabric_state_t fabric_next;
-  logic          core_ack_low_seen;
 
-  assign restart_load = (fabric_state == FABRIC_FREEZE) && core_ack_low_seen && core_ack_sync;
-
+  // Loaded pointers likewise stay loaded through the reset only while the core
+  // side acknowledges it.
   always_comb begin
     fabric_next = fabric_state;
     if (!rst_fabric_n) begin
-      if (fabric_state == FABRIC_LOADED) begin
-        fabric_next = FABRIC_LOADED;
-      end else if (restart_load) begin
+      if (core_ack_seen && ((fabric_state == FABRIC_FREEZE) || (fabric_state == FABRIC_LOADED))) begin
         fabric_next = FABRIC_LOADED;
       end else begin
         fabric_next = FABRIC_FREEZE;
       end
     end else begin
       case (fabric_state)
-        FABRIC_FREEZE: if (restart_load) fabric_next = FABRIC_LOADED;
-        FABRIC_LOADED:                   fabric_next = FABRIC_RUN;
-        default:                         fabric_next = fabric_state;
+        FABRIC_FREEZE: if (core_ack_seen)  fabric_next = FABRIC_LOADED;
+        FABRIC_LOADED:                     fabric_next = FABRIC_RESUME;
+        FABRIC_RESUME: if (!core_ack_seen) fabric_next = FABRIC_RUN;
+        FABRIC_RUN:                        fabric_next = FABRIC_RUN;
       endcase
     end
   end
 
+  assign count_hold   = fabric_next == FABRIC_FREEZE;
+  assign restart_load = fabric_next == FABRIC_LOADED;
+
   always_ff @(posedge clk_fabric) begin
     fabric_state  <= fabric_next;
-    fabric_status <= fabric_next != FABRIC_RUN;
+    fabric_status <= (fabric_next == FABRIC_FREEZE) || (fabric_next == FABRIC_LOADED);
     fabric_active <= fabric_next == FABRIC_RUN;
-
-    // The acknowledgement follows the core status in every fabric state.
-    fabric_ack <= core_status_sync;
-
-    if (fabric_state == FABRIC_FREEZE) begin
-      core_ack_low_seen <= core_ack_low_seen || !core_ack_sync;
-    end else if (fabric_state == FABRIC_RUN) begin
-      core_ack_low_seen <= !core_ack_sync;
-    end else begin
-      core_ack_low_seen <= 1'b1;
-    end
   end
 
-  assign core_reset_seen = core_status_sync && !fabric_ack;
-  assign issue_enable    = fabric_active && !fabric_ack && !core_status_sync;
+  // Acknowledge of a core reset, kept through a fabric reset. It falls once the
+  // core status is low and the cleared write pointer has arrived.
+  always_ff @(posedge clk_fabric) begin
+    fabric_ack <= core_status_seen || (fabric_ack && !write_zero);
+  end
+
+  assign core_reset_seen = core_status_seen && !fabric_ack;
+  assign issue_enable    = fabric_active && !fabric_ack && !core_status_seen;
 
 endmodule

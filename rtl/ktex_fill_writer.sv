@@ -12,7 +12,9 @@ module ktex_fill_writer
   input  logic                         active,
   input  logic                         issue_enable,
   input  logic                         core_reset_seen,
+  input  logic                         count_hold,
   input  logic                         restart_load,
+  output logic                         write_zero,
 
   // Crossing to and from the core side
   input  logic [5:0]                   write_gray,
@@ -37,11 +39,17 @@ module ktex_fill_writer
   output logic [BANK_ADDR_WIDTH-1:0]   write_address
 );
 
-  logic [5:0] issue_pointer;
-  logic [5:0] fill_pointer;
-  logic [5:0] drop_count;
-  logic       beat;
-  logic       orphan;
+  // Lines still to drop after core resets. The top level's order queue holds
+  // 16 lines for each of the six pipes and one pipe may fill all of it, with
+  // one more miss waiting on the port.
+  localparam int DROP_WIDTH = $clog2(PIPES * 16 + 2);
+
+  logic [5:0]            read_pointer;
+  logic [5:0]            issue_pointer;
+  logic [5:0]            fill_pointer;
+  logic [DROP_WIDTH-1:0] drop_count;
+  logic                  beat;
+  logic                  orphan;
 
   // ==========================================================================
   // Pointers from the core side
@@ -71,6 +79,8 @@ module ktex_fill_writer
     end
   end
 
+  assign write_zero = write_sync == '0;
+
   // ==========================================================================
   // Fill beats
   // ==========================================================================
@@ -79,8 +89,9 @@ module ktex_fill_writer
   logic dropping;
   logic beat_taken;
   logic line_done;
+  logic fill_done;
 
-  assign issue_index = issue_pointer[3:0];
+  assign issue_index = read_pointer[3:0];
   assign fill_index  = fill_pointer[3:0];
 
   assign outstanding = fill_pointer != issue_pointer;
@@ -89,107 +100,130 @@ module ktex_fill_writer
   // A beat with no miss outstanding is taken and dropped, and is not counted.
   assign beat_taken = active && pfill_valid && (dropping || outstanding);
   assign line_done  = beat_taken && beat;
+  assign fill_done  = line_done && !dropping;
 
   assign write_enable[0] = active && pfill_valid && !dropping && outstanding && !fill_plane;
   assign write_enable[1] = active && pfill_valid && !dropping && outstanding &&  fill_plane;
   assign write_address   = {fill_slot, beat};
 
   // ==========================================================================
-  // Next state
+  // Miss output
   // ==========================================================================
 
-  logic [5:0] issue_next;
-  logic [5:0] fill_next;
-  logic [5:0] drop_next;
-  logic       orphan_next;
-  logic       miss_valid_next;
-  logic       miss_load;
+  // The port register loads when it is empty or taken. pmiss_ready meets one
+  // gate before the load enable, and the entry comes from registers.
+  logic entry_ready;
+  logic empty_load;
+  logic miss_take;
+  logic miss_load;
 
-  assign miss_load = issue_enable && !pmiss_valid && (issue_pointer != write_pointer);
+  assign entry_ready = issue_enable && (read_pointer != write_pointer);
+  assign empty_load  = entry_ready && !pmiss_valid;
+  assign miss_take   = pmiss_valid && pmiss_ready;
+  assign miss_load   = empty_load || (entry_ready && pmiss_ready);
 
-  always_comb begin
-    issue_next      = issue_pointer;
-    fill_next       = fill_pointer;
-    drop_next       = drop_count;
-    orphan_next     = orphan;
-    miss_valid_next = pmiss_valid;
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
 
-    if (line_done) begin
-      if (dropping) begin
-        drop_next = drop_count - 1'b1;
-      end else begin
-        fill_next = fill_pointer + 1'b1;
-      end
-    end
+  // Late inputs only enable registers or pick between values formed from
+  // registers.
+  logic                  core_drop;
+  logic [5:0]            in_flight;
+  logic [5:0]            read_step;
+  logic [5:0]            issue_step;
+  logic [5:0]            fill_step;
+  logic [DROP_WIDTH-1:0] drop_less;
+  logic [DROP_WIDTH-1:0] drop_reset;
+  logic [DROP_WIDTH-1:0] drop_reset_less;
 
-    // A miss taken after a core reset belongs to the old pointers.
-    if (pmiss_valid && pmiss_ready) begin
-      miss_valid_next = 1'b0;
-      if (orphan) begin
-        orphan_next = 1'b0;
-      end else begin
-        issue_next = issue_pointer + 1'b1;
-      end
-    end
+  assign read_step  = read_pointer + 1'b1;
+  assign issue_step = issue_pointer + 1'b1;
+  assign fill_step  = fill_pointer + 1'b1;
 
-    if (miss_load) begin
-      miss_valid_next = 1'b1;
-    end
-
-    // Core reset: fills of every issued miss, and of the one on the port, are dropped.
-    // A miss on the port counts once, whether or not it is taken this cycle. Before the
-    // fabric side has loaded its pointers it has nothing in flight.
-    if (core_reset_seen) begin
-      if (active) begin
-        drop_next = drop_count + (issue_pointer - fill_pointer) + 6'(pmiss_valid && !orphan) - 6'(line_done);
-      end
-      orphan_next = miss_valid_next;
-      issue_next  = '0;
-      fill_next   = '0;
-    end
-
-    if (restart_load) begin
-      issue_next = restart_pointer;
-      fill_next  = restart_pointer;
-    end
-  end
+  // Core reset: fills of every miss loaded since the last one, taken or still
+  // on the port, are dropped. Before the fabric side runs it has none in flight.
+  assign core_drop       = core_reset_seen && active;
+  assign in_flight       = read_pointer - fill_pointer;
+  assign drop_less       = drop_count - 1'b1;
+  assign drop_reset      = drop_count + DROP_WIDTH'(in_flight);
+  assign drop_reset_less = drop_reset - 1'b1;
 
   // ==========================================================================
   // Registers
   // ==========================================================================
 
-  // Pointers hold through a fabric reset until the core side has let go of them.
+  // Pointers hold through a fabric reset until the core side acknowledges it,
+  // and then take the core's count as the restart point. A core reset clears
+  // them, and a miss left on the port is sent but not counted. No step can
+  // coincide with a restart, so each step comes first and alone meets the
+  // late inputs.
+  logic clear;
+  logic take_counted;
+  logic fill_counted;
+
+  assign clear        = core_reset_seen && !count_hold;
+  assign take_counted = miss_take && !orphan && !core_reset_seen && !count_hold;
+  assign fill_counted = fill_done && !core_reset_seen && !count_hold;
+
   always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n) begin
-      if (restart_load) begin
-        issue_pointer  <= restart_pointer;
-        fill_pointer   <= restart_pointer;
-        completed_gray <= restart_pointer ^ (restart_pointer >> 1);
-      end else if (core_reset_seen) begin
-        issue_pointer  <= '0;
-        fill_pointer   <= '0;
-        completed_gray <= '0;
-      end
-    end else begin
-      issue_pointer  <= issue_next;
-      fill_pointer   <= fill_next;
-      completed_gray <= fill_next ^ (fill_next >> 1);
+    if (miss_load && !count_hold) begin
+      read_pointer <= read_step;
+    end else if (restart_load) begin
+      read_pointer <= restart_pointer;
+    end else if (clear) begin
+      read_pointer <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (take_counted) begin
+      issue_pointer <= issue_step;
+    end else if (restart_load) begin
+      issue_pointer <= restart_pointer;
+    end else if (clear) begin
+      issue_pointer <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (fill_counted) begin
+      fill_pointer   <= fill_step;
+      completed_gray <= fill_step ^ (fill_step >> 1);
+    end else if (restart_load) begin
+      fill_pointer   <= restart_pointer;
+      completed_gray <= restart_sync;
+    end else if (clear) begin
+      fill_pointer   <= '0;
+      completed_gray <= '0;
     end
   end
 
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
-      drop_count  <= '0;
+      drop_count <= '0;
+    end else if (core_drop) begin
+      drop_count <= line_done ? drop_reset_less : drop_reset;
+    end else if (line_done && dropping) begin
+      drop_count <= drop_less;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
       beat        <= 1'b0;
       orphan      <= 1'b0;
       pmiss_valid <= 1'b0;
     end else begin
-      drop_count  <= drop_next;
-      orphan      <= orphan_next;
-      pmiss_valid <= miss_valid_next;
       if (beat_taken) begin
         beat <= !beat;
       end
+      if (core_reset_seen) begin
+        orphan <= pmiss_valid && !pmiss_ready;
+      end else if (miss_take) begin
+        orphan <= 1'b0;
+      end
+      pmiss_valid <= miss_load || (pmiss_valid && !pmiss_ready);
     end
   end
 

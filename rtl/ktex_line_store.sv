@@ -66,27 +66,49 @@ module ktex_line_store
   // Reset handshake
   // ==========================================================================
 
+  logic completed_zero;
+  logic completed_settled;
+  logic core_status;
+  logic core_ack;
+  logic fabric_status_seen;
+  logic fabric_ack_seen;
   logic pointer_hold;
-  logic pointer_clear;
+  logic pointer_zero;
   logic completed_track;
+  logic write_zero;
+  logic fabric_status;
   logic fabric_active;
+  logic core_status_seen;
+  logic core_ack_seen;
   logic issue_enable;
   logic core_reset_seen;
+  logic count_hold;
   logic restart_load;
 
   ktex_domain_handshake u_handshake (
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .clk_fabric      (clk_fabric),
-    .rst_fabric_n    (rst_fabric_n),
-    .core_running    (core_running),
-    .pointer_hold    (pointer_hold),
-    .pointer_clear   (pointer_clear),
-    .completed_track (completed_track),
-    .fabric_active   (fabric_active),
-    .issue_enable    (issue_enable),
-    .core_reset_seen (core_reset_seen),
-    .restart_load    (restart_load)
+    .clk_core           (clk_core),
+    .rst_core_n         (rst_core_n),
+    .clk_fabric         (clk_fabric),
+    .rst_fabric_n       (rst_fabric_n),
+    .completed_zero     (completed_zero),
+    .completed_settled  (completed_settled),
+    .core_running       (core_running),
+    .core_status        (core_status),
+    .core_ack           (core_ack),
+    .fabric_status_seen (fabric_status_seen),
+    .fabric_ack_seen    (fabric_ack_seen),
+    .pointer_hold       (pointer_hold),
+    .pointer_zero       (pointer_zero),
+    .completed_track    (completed_track),
+    .write_zero         (write_zero),
+    .fabric_status      (fabric_status),
+    .fabric_active      (fabric_active),
+    .core_status_seen   (core_status_seen),
+    .core_ack_seen      (core_ack_seen),
+    .issue_enable       (issue_enable),
+    .core_reset_seen    (core_reset_seen),
+    .count_hold         (count_hold),
+    .restart_load       (restart_load)
   );
 
   // ==========================================================================
@@ -238,32 +260,34 @@ module ktex_line_store
   logic [SLOT_WIDTH-1:0] fill_slot;
 
   ktex_miss_queue u_miss_queue (
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .config_valid    (commit_valid),
-    .config_op       (commit_op),
-    .config_context  (commit_context),
-    .config_payload  (commit_payload),
-    .alloc_valid     (alloc_valid),
-    .alloc_plane     (alloc_plane),
-    .alloc_slot      (alloc_slot),
-    .alloc_context   (alloc_context),
-    .alloc_x         (alloc_x),
-    .alloc_y         (alloc_y),
-    .alloc_pointer   (alloc_pointer),
-    .full            (miss_full),
-    .completed       (completed),
-    .pointer_hold    (pointer_hold),
-    .pointer_clear   (pointer_clear),
-    .completed_track (completed_track),
-    .write_gray      (write_gray),
-    .restart_gray    (restart_gray),
-    .completed_gray  (completed_gray),
-    .issue_index     (issue_index),
-    .issue_entry     (issue_entry),
-    .fill_index      (fill_index),
-    .fill_plane      (fill_plane),
-    .fill_slot       (fill_slot)
+    .clk_core          (clk_core),
+    .rst_core_n        (rst_core_n),
+    .config_valid      (commit_valid),
+    .config_op         (commit_op),
+    .config_context    (commit_context),
+    .config_payload    (commit_payload),
+    .alloc_valid       (alloc_valid),
+    .alloc_plane       (alloc_plane),
+    .alloc_slot        (alloc_slot),
+    .alloc_context     (alloc_context),
+    .alloc_x           (alloc_x),
+    .alloc_y           (alloc_y),
+    .alloc_pointer     (alloc_pointer),
+    .full              (miss_full),
+    .completed         (completed),
+    .pointer_hold      (pointer_hold),
+    .pointer_zero      (pointer_zero),
+    .completed_track   (completed_track),
+    .completed_zero    (completed_zero),
+    .completed_settled (completed_settled),
+    .write_gray        (write_gray),
+    .restart_gray      (restart_gray),
+    .completed_gray    (completed_gray),
+    .issue_index       (issue_index),
+    .issue_entry       (issue_entry),
+    .fill_index        (fill_index),
+    .fill_plane        (fill_plane),
+    .fill_slot         (fill_slot)
   );
 
   logic [1:0]                 write_enable;
@@ -275,7 +299,9 @@ module ktex_line_store
     .active          (fabric_active),
     .issue_enable    (issue_enable),
     .core_reset_seen (core_reset_seen),
+    .count_hold      (count_hold),
     .restart_load    (restart_load),
+    .write_zero      (write_zero),
     .write_gray      (write_gray),
     .restart_gray    (restart_gray),
     .completed_gray  (completed_gray),
@@ -390,5 +416,76 @@ module ktex_line_store
     .tx_cb           (tx_cb),
     .tx_cr           (tx_cr)
   );
+
+  // ==========================================================================
+  // Crossing assertions
+  // ==========================================================================
+
+  // Every Gray value that crosses moves at most one step per cycle of its own
+  // clock, and clears to zero only once the other domain has acknowledged.
+  // While its domain is in reset, or shows its reset status, without that
+  // acknowledge, it stands still. Simulation gives every synchronizer bit the
+  // same delay, so only these checks catch a value that jumps with a reset.
+
+  // A random start state may run a few cycles before the reset reaches the
+  // line store, so each check looks eight cycles past the start of its
+  // attempt. Sampled-value functions inside such a delay differ between
+  // simulators, so the previous cycle's values are kept here instead.
+  localparam int SETTLE_CYCLES = 8;
+
+  logic [5:0] write_gray_last;
+  logic [5:0] restart_gray_last;
+  logic       core_frozen_last;
+  logic       fabric_ack_last;
+  logic       core_ack_last;
+  logic [5:0] completed_gray_last;
+  logic       fabric_frozen_last;
+  logic       core_status_last;
+
+  always_ff @(posedge clk_core) begin
+    write_gray_last   <= write_gray;
+    restart_gray_last <= restart_gray;
+    core_frozen_last  <= (!rst_core_n || core_status) && !fabric_ack_seen;
+    fabric_ack_last   <= fabric_ack_seen;
+    core_ack_last     <= core_ack;
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    completed_gray_last <= completed_gray;
+    fabric_frozen_last  <= (!rst_fabric_n || fabric_status) && !core_ack_seen;
+    core_status_last    <= core_status_seen;
+  end
+
+  a_write_step : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    1'b1 ##SETTLE_CYCLES ($onehot0(write_gray ^ write_gray_last) ||
+                          ((write_gray == '0) && fabric_ack_last)));
+
+  a_write_frozen : assert property (
+    @(posedge clk_core)
+    1'b1 ##SETTLE_CYCLES (~core_frozen_last || (write_gray === write_gray_last)));
+
+  a_restart_step : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    1'b1 ##SETTLE_CYCLES ($onehot0(restart_gray ^ restart_gray_last) ||
+                          ((restart_gray == '0) && fabric_ack_last)));
+
+  a_restart_frozen : assert property (
+    @(posedge clk_core)
+    1'b1 ##SETTLE_CYCLES (~core_frozen_last || (restart_gray === restart_gray_last)));
+
+  a_completed_step : assert property (
+    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    1'b1 ##SETTLE_CYCLES ($onehot0(completed_gray ^ completed_gray_last) ||
+                          ((completed_gray == '0) && core_status_last)));
+
+  a_completed_frozen : assert property (
+    @(posedge clk_fabric)
+    1'b1 ##SETTLE_CYCLES (~fabric_frozen_last || (completed_gray === completed_gray_last)));
+
+  // The fabric side restarts from the count copy once it sees the acknowledge.
+  a_restart_held : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    1'b1 ##SETTLE_CYCLES (~core_ack_last || (restart_gray === restart_gray_last)));
 
 endmodule

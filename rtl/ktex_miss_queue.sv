@@ -27,8 +27,10 @@ module ktex_miss_queue
 
   // Pointer control from the reset handshake
   input  logic                        pointer_hold,
-  input  logic                        pointer_clear,
+  input  logic                        pointer_zero,
   input  logic                        completed_track,
+  output logic                        completed_zero,
+  output logic                        completed_settled,
 
   // Crossing to and from the fabric side
   output logic [5:0]                  write_gray,
@@ -75,7 +77,7 @@ module ktex_miss_queue
   // Formatter
   // ==========================================================================
 
-  // Base plus column and shifted row, then their sum
+  // Allocation, base plus column and shifted row, their sum, then the entry
   logic                       format_valid;
   logic                       format_plane;
   logic [SLOT_WIDTH-1:0]      format_slot;
@@ -89,16 +91,22 @@ module ktex_miss_queue
   logic [3:0]                 sum_index;
   logic [LINE_ADDR_WIDTH-1:0] sum_base;
   logic [LINE_ADDR_WIDTH-1:0] sum_row;
-  logic [LINE_ADDR_WIDTH-1:0] sum_line;
+  logic                       line_valid;
+  logic                       line_plane;
+  logic [SLOT_WIDTH-1:0]      line_slot;
+  logic [3:0]                 line_index;
+  logic [LINE_ADDR_WIDTH-1:0] line_address;
   logic [5:0]                 write_pointer;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       format_valid <= 1'b0;
       sum_valid    <= 1'b0;
+      line_valid   <= 1'b0;
     end else begin
       format_valid <= alloc_valid;
       sum_valid    <= format_valid;
+      line_valid   <= sum_valid;
     end
   end
 
@@ -121,7 +129,12 @@ module ktex_miss_queue
     sum_row   <= LINE_ADDR_WIDTH'(format_y) << pitch_log2[format_context];
   end
 
-  assign sum_line = sum_base + sum_row;
+  always_ff @(posedge clk_core) begin
+    line_plane   <= sum_plane;
+    line_slot    <= sum_slot;
+    line_index   <= sum_index;
+    line_address <= sum_base + sum_row;
+  end
 
   // ==========================================================================
   // Entries
@@ -132,10 +145,10 @@ module ktex_miss_queue
   logic [LINE_ADDR_WIDTH-1:0] entry_line  [ENTRIES];
 
   always_ff @(posedge clk_core) begin
-    if (sum_valid) begin
-      entry_plane[sum_index] <= sum_plane;
-      entry_slot[sum_index]  <= sum_slot;
-      entry_line[sum_index]  <= sum_line;
+    if (line_valid) begin
+      entry_plane[line_index] <= line_plane;
+      entry_slot[line_index]  <= line_slot;
+      entry_line[line_index]  <= line_address;
     end
   end
 
@@ -166,11 +179,16 @@ module ktex_miss_queue
     end
   end
 
+  // Zero and match checks of the reset handshake. The restart value is the Gray
+  // code of the count copy.
+  assign completed_zero    = completed_sync == '0;
+  assign completed_settled = completed_sync == restart_gray;
+
   assign alloc_next = alloc_pointer + 6'(alloc_valid);
 
   always_comb begin
     completed_next = completed;
-    if (pointer_clear) begin
+    if (pointer_zero) begin
       completed_next = '0;
     end else if (completed_track) begin
       completed_next = completed_binary;
@@ -188,16 +206,17 @@ module ktex_miss_queue
       full          <= 1'b0;
     end else begin
       alloc_pointer <= alloc_next;
-      write_pointer <= write_pointer + 6'(sum_valid);
+      write_pointer <= write_pointer + 6'(line_valid);
       full          <= alloc_valid ? (distance == 6'(ENTRIES - 1)) : (distance == 6'(ENTRIES));
     end
   end
 
-  // Outgoing pointers hold through a core reset until the fabric side ignores them.
+  // Outgoing values hold from the first edge of a core reset until the fabric
+  // side acknowledges it.
   always_ff @(posedge clk_core) begin
     completed    <= completed_next;
-    restart_gray <= completed ^ (completed >> 1);
-    if (pointer_clear) begin
+    restart_gray <= completed_next ^ (completed_next >> 1);
+    if (pointer_zero) begin
       write_gray <= '0;
     end else if (!pointer_hold) begin
       write_gray <= write_pointer ^ (write_pointer >> 1);

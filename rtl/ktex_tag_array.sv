@@ -20,10 +20,12 @@ module ktex_tag_array
   input  logic [3:0][3:0]                                       idle_index,
   output logic [3:0]                                            idle,
 
-  // Allocation of one slot
+  // Allocation of one slot, in the tag bank of alloc_bank, from registers but
+  // for the enable and the bank
   input  logic                                                  alloc_enable,
-  input  logic [SLOT_WIDTH-1:0]                                 alloc_slot,
-  input  logic [TAG_WIDTH-1:0]                                  alloc_tag,
+  input  logic [3:0]                                            alloc_bank,
+  input  logic [3:0][3:0]                                       alloc_index,
+  input  logic [3:0][TAG_WIDTH-1:0]                             alloc_tag,
 
   // Stale marking of one context
   input  logic                                                  invalidate,
@@ -54,7 +56,7 @@ module ktex_tag_array
     logic stale;
 
     assign take  = take_enable && take_used[TAG_BANK] && (take_index[TAG_BANK] == 4'(INDEX));
-    assign write = alloc_enable && (alloc_slot == 6'(slot));
+    assign write = alloc_enable && alloc_bank[TAG_BANK] && (alloc_index[TAG_BANK] == 4'(INDEX));
     assign stale = invalidate && (tag[slot][TAG_WIDTH-1 -: 2] == invalidate_context);
 
     // Passes leave the queue in order. A slot is free once its last reader has read.
@@ -86,7 +88,7 @@ module ktex_tag_array
 
     always_ff @(posedge clk_core) begin
       if (write) begin
-        tag[slot] <= alloc_tag;
+        tag[slot] <= alloc_tag[TAG_BANK];
       end
     end
   end

@@ -87,10 +87,12 @@ module ktex_tag_stage
   logic [1:0][3:0]                      s1_want;
   logic [1:0][3:0]                      s1_tag_valid;
   logic [1:0][3:0][GROUPS-1:0]          s1_tag_same;
-  logic [1:0][3:0]                      s1_choice;
   logic [1:0][3:0][P-1:0]               s1_used;
   logic [1:0][3:0][P-1:0]               s1_shared;
-  logic [1:0][3:0][P-1:0][3:0]          s1_index;
+  logic [1:0][3:0][3:0]                 s1_slot_index;
+  logic [1:0][3:0][3:0]                 s1_upper_index;
+  logic [1:0][3:0][9:0]                 s1_line_x;
+  logic [1:0][3:0][10:0]                s1_line_y;
 
   // ==========================================================================
   // Decision
@@ -101,7 +103,6 @@ module ktex_tag_stage
   logic [1:0][3:0]      s1_hit;
   logic [1:0][3:0]      s1_idle;
   logic [1:0][3:0]      s1_alloc;
-  logic [1:0][3:0][3:0] s1_slot_index;
   logic                 busy;
   logic                 any_alloc;
   logic                 stay;
@@ -117,8 +118,7 @@ module ktex_tag_stage
   always_comb begin
     for (int plane = 0; plane < 2; plane++) begin
       for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
-        s1_hit[plane][tag_bank]        = s1_tag_valid[plane][tag_bank] && (&s1_tag_same[plane][tag_bank]);
-        s1_slot_index[plane][tag_bank] = s1_index[plane][tag_bank][s1_choice[plane][tag_bank]];
+        s1_hit[plane][tag_bank] = s1_tag_valid[plane][tag_bank] && (&s1_tag_same[plane][tag_bank]);
       end
     end
   end
@@ -211,11 +211,13 @@ module ktex_tag_stage
   logic [1:0][3:0][P-1:0]       t_used;
   logic [1:0][3:0][P-1:0]       t_shared;
   logic [1:0][3:0][P-1:0][3:0]  t_index;
+  logic [1:0][3:0][3:0]         t_slot_index;
+  logic [1:0][3:0][9:0]         t_line_x;
+  logic [1:0][3:0][10:0]        t_line_y;
+  logic [1:0][3:0][9:0]         upper_line_x;
+  logic [1:0][3:0][10:0]        upper_line_y;
   logic [1:0][3:0]              alloc_first;
   logic [1:0]                   plane_alloc;
-  logic [1:0][SLOT_WIDTH-1:0]   plane_alloc_slot;
-  logic [1:0][9:0]              plane_alloc_x;
-  logic [1:0][10:0]             plane_alloc_y;
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_plane
     localparam bit CHROMA       = plane == 1;
@@ -231,16 +233,10 @@ module ktex_tag_stage
     logic [3:0][P-1:0]                 look_valid;
     logic [3:0][P-1:0][TAG_WIDTH-1:0]  look_tag;
     logic [3:0]                        bank_split;
-    footprint_t                        held;
-    logic                              held_x_parity;
-    logic                              held_y_parity;
-    logic [9:0]                        held_xa;
-    logic [9:0]                        held_xb;
-    logic [TY_WIDTH-1:0]               held_ya;
-    logic [TY_WIDTH-1:0]               held_yb;
-    logic [9:0]                        held_x;
-    logic [TY_WIDTH-1:0]               held_y;
-    logic [3:0]                        held_index;
+    logic [3:0][P-1:0][9:0]            line_x;
+    logic [3:0][P-1:0][TY_WIDTH-1:0]   line_y;
+    logic [3:0][TAG_WIDTH-1:0]         bank_tag;
+    footprint_t                        upper;
 
     for (genvar pixel = 0; pixel < P; pixel++) begin : g_footprint
       assign footprint[pixel] = CHROMA ? fp_chroma[pixel] : fp_luma[pixel];
@@ -255,6 +251,8 @@ module ktex_tag_stage
       .pixel_uses    (pixel_uses),
       .line_used     (t_used[plane]),
       .line_index    (t_index[plane]),
+      .line_x        (line_x),
+      .line_y        (line_y),
       .line_tag      (line_tag),
       .line_shared   (t_shared[plane])
     );
@@ -278,10 +276,13 @@ module ktex_tag_stage
     // Both lines are read and the choice comes after the read, because it settles later
     // than either index.
     for (genvar tag_bank = 0; tag_bank < 4; tag_bank++) begin : g_choice
-      assign t_choice[plane][tag_bank] = (P > 1) && !(order_lanes[0] && t_used[plane][tag_bank][0]);
-      assign look_line[tag_bank]       = t_choice[plane][tag_bank] ? line_tag[tag_bank][P-1] : line_tag[tag_bank][0];
-      assign bank_split[tag_bank]      = (P > 1) && order_lanes[0] && t_used[plane][tag_bank][0] &&
-                                         t_used[plane][tag_bank][P-1] && !t_shared[plane][tag_bank][P-1];
+      assign t_choice[plane][tag_bank]     = (P > 1) && !(order_lanes[0] && t_used[plane][tag_bank][0]);
+      assign look_line[tag_bank]           = t_choice[plane][tag_bank] ? line_tag[tag_bank][P-1] : line_tag[tag_bank][0];
+      assign bank_split[tag_bank]          = (P > 1) && order_lanes[0] && t_used[plane][tag_bank][0] &&
+                                             t_used[plane][tag_bank][P-1] && !t_shared[plane][tag_bank][P-1];
+      assign t_slot_index[plane][tag_bank] = t_index[plane][tag_bank][t_choice[plane][tag_bank]];
+      assign t_line_x[plane][tag_bank]     = line_x[tag_bank][t_choice[plane][tag_bank]];
+      assign t_line_y[plane][tag_bank]     = 11'(line_y[tag_bank][t_choice[plane][tag_bank]]);
     end
 
     assign plane_split[plane] = |bank_split;
@@ -298,8 +299,9 @@ module ktex_tag_stage
       .idle_index         (s1_slot_index[plane]),
       .idle               (s1_idle[plane]),
       .alloc_enable       (allocate && plane_alloc[plane]),
-      .alloc_slot         (plane_alloc_slot[plane]),
-      .alloc_tag          ({s1_context, held_x[9:2], held_y[TY_WIDTH-1:1]}),
+      .alloc_bank         (alloc_first[plane]),
+      .alloc_index        (s1_slot_index[plane]),
+      .alloc_tag          (bank_tag),
       .invalidate         (commit && s1_invalidating),
       .invalidate_context (s1_context),
       .take_enable        (commit && !bypass && s1_sample),
@@ -330,34 +332,34 @@ module ktex_tag_stage
       end
     end
 
-    // Line of the first allocation
     assign plane_alloc[plane] = |alloc_first[plane];
 
-    always_comb begin
-      held          = '0;
-      held_x_parity = 1'b0;
-      held_y_parity = 1'b0;
-      held_index    = '0;
-      for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
-        if (alloc_first[plane][tag_bank]) begin
-          held          = CHROMA ? s1_chroma[s1_choice[plane][tag_bank]] : s1_luma[s1_choice[plane][tag_bank]];
-          held_x_parity = tag_bank[0];
-          held_y_parity = tag_bank[1];
-          held_index    = s1_slot_index[plane][tag_bank];
-        end
-      end
+    // Tags of the held lines, one for each tag bank
+    for (genvar tag_bank = 0; tag_bank < 4; tag_bank++) begin : g_bank_tag
+      assign bank_tag[tag_bank] = {s1_context, s1_line_x[plane][tag_bank][9:2],
+                                   s1_line_y[plane][tag_bank][TY_WIDTH-1:1]};
     end
 
-    assign held_xa = held.xa[TILE_X_SHIFT +: 10];
-    assign held_xb = held.xb[TILE_X_SHIFT +: 10];
-    assign held_ya = held.ya[2 +: TY_WIDTH];
-    assign held_yb = held.yb[2 +: TY_WIDTH];
-    assign held_x  = (held_xa[0] == held_x_parity) ? held_xa : held_xb;
-    assign held_y  = (held_ya[0] == held_y_parity) ? held_ya : held_yb;
+    // Lines of the upper lane, which a second pass takes
+    assign upper = CHROMA ? s1_chroma[P-1] : s1_luma[P-1];
 
-    assign plane_alloc_slot[plane] = {held_index, held_y_parity, held_x_parity};
-    assign plane_alloc_x[plane]    = held_x;
-    assign plane_alloc_y[plane]    = 11'(held_y);
+    for (genvar tag_bank = 0; tag_bank < 4; tag_bank++) begin : g_upper
+      localparam bit TILE_PARITY_X = 1'(tag_bank % 2);
+      localparam bit TILE_PARITY_Y = 1'(tag_bank / 2);
+
+      logic [9:0]          tile_xa;
+      logic [9:0]          tile_xb;
+      logic [TY_WIDTH-1:0] tile_ya;
+      logic [TY_WIDTH-1:0] tile_yb;
+
+      assign tile_xa = upper.xa[TILE_X_SHIFT +: 10];
+      assign tile_xb = upper.xb[TILE_X_SHIFT +: 10];
+      assign tile_ya = upper.ya[2 +: TY_WIDTH];
+      assign tile_yb = upper.yb[2 +: TY_WIDTH];
+
+      assign upper_line_x[plane][tag_bank] = (tile_xa[0] == TILE_PARITY_X) ? tile_xa : tile_xb;
+      assign upper_line_y[plane][tag_bank] = 11'((tile_ya[0] == TILE_PARITY_Y) ? tile_ya : tile_yb);
+    end
   end
 
   // First allocation, luma before chroma
@@ -431,9 +433,11 @@ module ktex_tag_stage
         end
       end
     end else if (next_pass) begin
-      s1_lanes     <= ~s1_lanes;
-      s1_choice    <= '1;
-      s1_tag_valid <= (s1_tag_valid & ~lower_used) | (upper_shared & lower_used);
+      s1_lanes      <= ~s1_lanes;
+      s1_slot_index <= s1_upper_index;
+      s1_line_x     <= upper_line_x;
+      s1_line_y     <= upper_line_y;
+      s1_tag_valid  <= (s1_tag_valid & ~lower_used) | (upper_shared & lower_used);
       for (int plane = 0; plane < 2; plane++) begin
         for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
           if (lower_used[plane][tag_bank]) begin
@@ -442,15 +446,21 @@ module ktex_tag_stage
         end
       end
     end else if (!busy) begin
-      s1_lanes     <= t_split ? P'(1) : t_lanes;
-      s1_tag_valid <= t_tag_valid;
-      s1_tag_same  <= t_tag_same;
-      s1_choice    <= t_choice;
-      s1_used      <= t_used;
-      s1_shared    <= t_shared;
-      s1_index     <= t_index;
-      s1_word      <= lookup_word;
-      s1_word_used <= lookup_word_used;
+      s1_lanes      <= t_split ? P'(1) : t_lanes;
+      s1_tag_valid  <= t_tag_valid;
+      s1_tag_same   <= t_tag_same;
+      s1_used       <= t_used;
+      s1_shared     <= t_shared;
+      s1_slot_index <= t_slot_index;
+      s1_line_x     <= t_line_x;
+      s1_line_y     <= t_line_y;
+      s1_word       <= lookup_word;
+      s1_word_used  <= lookup_word_used;
+      for (int plane = 0; plane < 2; plane++) begin
+        for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
+          s1_upper_index[plane][tag_bank] <= t_index[plane][tag_bank][P-1];
+        end
+      end
     end
   end
 
@@ -473,12 +483,23 @@ module ktex_tag_stage
   // Outputs
   // ==========================================================================
 
+  // The held lines come from registers, and the first allocation picks one.
+  always_comb begin
+    alloc_slot = '0;
+    alloc_x    = '0;
+    alloc_y    = '0;
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
+        alloc_slot |= {SLOT_WIDTH{alloc_first[plane][tag_bank]}} & {s1_slot_index[plane][tag_bank], 2'(tag_bank)};
+        alloc_x    |= {10{alloc_first[plane][tag_bank]}} & s1_line_x[plane][tag_bank];
+        alloc_y    |= {11{alloc_first[plane][tag_bank]}} & s1_line_y[plane][tag_bank];
+      end
+    end
+  end
+
   assign alloc_valid   = allocate;
   assign alloc_plane   = !plane_alloc[0];
-  assign alloc_slot    = plane_alloc[0] ? plane_alloc_slot[0] : plane_alloc_slot[1];
   assign alloc_context = s1_context;
-  assign alloc_x       = plane_alloc[0] ? plane_alloc_x[0] : plane_alloc_x[1];
-  assign alloc_y       = plane_alloc[0] ? plane_alloc_y[0] : plane_alloc_y[1];
 
   assign commit_valid     = commit;
   assign commit_bypass    = bypass;

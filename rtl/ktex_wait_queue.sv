@@ -26,14 +26,26 @@ module ktex_wait_queue #(
 
   logic [WIDTH-1:0]       entry [DEPTH];
   logic [POINTER_WIDTH:0] count;
-  logic [5:0]             behind;
+  logic [DEPTH-1:0]       reached;
 
   assign head_item = entry[head];
 
-  // Completions run in miss order. The head is ready once the count reaches its mark.
-  assign behind     = completed - head_item[5:0];
-  assign head_ready = !empty && !behind[5];
+  // Completions run in miss order. An entry is ready once the count reaches
+  // its mark. Every entry compares its own mark, so the head pointer picks one
+  // bit rather than a whole entry ahead of the compare.
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      logic [5:0] behind;
 
+      behind         = completed - entry[index][5:0];
+      reached[index] = !behind[5];
+    end
+  end
+
+  assign head_ready = !empty && reached[head];
+
+  // Push and head_ready settle late, so they only pick among values formed
+  // from the count.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       head  <= '0;
@@ -42,12 +54,16 @@ module ktex_wait_queue #(
       empty <= 1'b1;
       full  <= 1'b0;
     end else begin
-      logic [POINTER_WIDTH:0] count_next;
-
-      count_next = count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(head_ready);
-      count <= count_next;
-      empty <= count_next == '0;
-      full  <= count_next == (POINTER_WIDTH + 1)'(DEPTH);
+      if (push && !head_ready) begin
+        count <= count + 1'b1;
+        empty <= 1'b0;
+        full  <= count == (POINTER_WIDTH + 1)'(DEPTH - 1);
+      end
+      if (!push && head_ready) begin
+        count <= count - 1'b1;
+        empty <= count == (POINTER_WIDTH + 1)'(1);
+        full  <= 1'b0;
+      end
       if (push) begin
         tail <= tail + 1'b1;
       end

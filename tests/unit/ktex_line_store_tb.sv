@@ -11,6 +11,9 @@ module ktex_line_store_tb;
   localparam time CORE_HALF   = 345;
   localparam time FABRIC_HALF = 500;
 
+  // Minimum reset length, 32 cycles of the slower clock
+  localparam time RESET_LOW   = 32000;
+
   // ==========================================================================
   // Types
   // ==========================================================================
@@ -117,15 +120,16 @@ module ktex_line_store_tb;
   // Bench state
   // ==========================================================================
 
-  int passed;
-  int failed;
-  int core_cycle;
-  int fabric_cycle;
-  int miss_count;
-  int stray_beats;
-  int split_tokens;
-  int two_line_tokens;
-  int timed_tokens;
+  // Every bench variable starts at a value, since a random start fills the rest
+  int passed          = 0;
+  int failed          = 0;
+  int core_cycle      = 0;
+  int fabric_cycle    = 0;
+  int miss_count      = 0;
+  int stray_beats     = 0;
+  int split_tokens    = 0;
+  int two_line_tokens = 0;
+  int timed_tokens    = 0;
 
   logic [46:0] luma_base_model   [4];
   logic [46:0] chroma_base_model [4];
@@ -493,11 +497,11 @@ module ktex_line_store_tb;
   // Front end model
   // ==========================================================================
 
-  logic feed_enable = 1'b0;
-  int   presented_at;
-  bit   presented_timed;
-  bit   presented_conflict;
-  int   idle_left = -1;
+  logic feed_enable        = 1'b0;
+  int   presented_at       = 0;
+  bit   presented_timed    = 1'b0;
+  bit   presented_conflict = 1'b0;
+  int   idle_left          = -1;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -555,8 +559,8 @@ module ktex_line_store_tb;
   // Texel checker
   // ==========================================================================
 
-  int tx_count;
-  int core_reset_cycles;
+  int tx_count          = 0;
+  int core_reset_cycles = 0;
 
   always @(posedge clk_core) begin
     core_reset_cycles <= rst_core_n ? 0 : core_reset_cycles + 1;
@@ -600,12 +604,14 @@ module ktex_line_store_tb;
   // L2 model
   // ==========================================================================
 
-  miss_t             pending [$];
-  int                fill_beat;
-  logic              miss_waiting;
-  logic [MISS_WIDTH-1:0] miss_held;
-  bit                stray_request;
-  int                fabric_reset_cycles;
+  miss_t                 pending [$];
+  int                    fill_beat           = 0;
+  logic                  miss_waiting        = 1'b0;
+  logic [MISS_WIDTH-1:0] miss_held           = '0;
+  bit                    stray_request       = 1'b0;
+  int                    fabric_reset_cycles = 0;
+  int                    reset_after_beat    = -1;
+  int                    reset_countdown     = -1;
 
   always @(posedge clk_fabric) begin
     fabric_cycle <= fabric_cycle + 1;
@@ -620,6 +626,14 @@ module ktex_line_store_tb;
       pfill_valid <= 1'b0;
       pmiss_ready <= 1'b0;
     end else begin
+      // Fabric reset a set number of edges after the last beat of the last line
+      if (reset_countdown == 0) begin
+        rst_fabric_n <= 1'b0;
+      end
+      if (reset_countdown >= 0) begin
+        reset_countdown--;
+      end
+
       // A miss request stays unchanged until taken
       if (miss_waiting) begin
         check((pmiss_valid === 1'b1) && (pmiss_data == miss_held), "miss request changed before it was taken");
@@ -652,6 +666,14 @@ module ktex_line_store_tb;
         if (fill_beat == 1) begin
           void'(pending.pop_front());
           fill_beat = 0;
+          // The design samples the reset this many edges after the beat
+          if ((reset_after_beat >= 0) && (pending.size() == 0)) begin
+            if (reset_after_beat == 0) begin
+              rst_fabric_n <= 1'b0;
+            end
+            reset_countdown  = reset_after_beat - 1;
+            reset_after_beat = -1;
+          end
         end else begin
           fill_beat = 1;
         end
@@ -700,10 +722,24 @@ module ktex_line_store_tb;
     check(core_running === 1'b1, "core side running after reset");
   endtask
 
-  task automatic core_reset_begin();
+  // Pins change just after an edge of their own clock. A change at the edge
+  // itself would race the design in a simulator that runs the bench's
+  // nonblocking assignments as blocking ones.
+  task automatic set_core_reset(input logic value);
     @(posedge clk_core);
-    rst_core_n  <= 1'b0;
-    feed_enable  = 1'b0;
+    #1;
+    rst_core_n = value;
+  endtask
+
+  task automatic set_fabric_reset(input logic value);
+    @(posedge clk_fabric);
+    #1;
+    rst_fabric_n = value;
+  endtask
+
+  task automatic core_reset_begin();
+    set_core_reset(1'b0);
+    feed_enable = 1'b0;
     @(posedge clk_core);
     feed.delete();
     wait_core(2);
@@ -714,8 +750,7 @@ module ktex_line_store_tb;
 
   task automatic core_reset_end();
     check(core_running === 1'b0, "core side stopped during a core reset");
-    @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    set_core_reset(1'b1);
     wait_running();
     feed_enable = 1'b1;
   endtask
@@ -724,6 +759,93 @@ module ktex_line_store_tb;
     core_reset_begin();
     wait_core(cycles);
     core_reset_end();
+  endtask
+
+  task automatic release_resets(input bit core, input bit fabric);
+    fork
+      if (core) begin
+        set_core_reset(1'b1);
+      end
+      if (fabric) begin
+        set_fabric_reset(1'b1);
+      end
+    join
+  endtask
+
+  // The chosen pins low for the minimum length
+  task automatic reset_minimum(input bit core, input bit fabric);
+    time started;
+    @(posedge clk_core);
+    #1;
+    started = $time;
+    if (core) begin
+      rst_core_n  = 1'b0;
+      feed_enable = 1'b0;
+    end
+    if (fabric) begin
+      rst_fabric_n = 1'b0;
+    end
+    if (core) begin
+      @(posedge clk_core);
+      feed.delete();
+      wait_core(2);
+      inflight.delete();
+      first_cycle.delete();
+      reset_model();
+    end
+    #(started + RESET_LOW - $time);
+    release_resets(core, fabric);
+    if (core) begin
+      wait_running();
+      feed_enable = 1'b1;
+    end
+  endtask
+
+  // With no token, no miss goes out and a stray beat is dropped
+  task automatic check_quiet(input string phase);
+    int misses;
+    misses        = miss_count;
+    stray_request = 1'b1;
+    wait_core(300);
+    check(miss_count == misses, {"miss request with no token after ", phase});
+    check(!stray_request, {"stray beat not sent after ", phase});
+  endtask
+
+  // One token whose luma and chroma lines are both new, in tile (x, y)
+  task automatic queue_new_tile(input int tile_x, input int tile_y, input logic [1:0] token_context);
+    footprint_t luma   [2];
+    footprint_t chroma [2];
+    luma[0].xa   = 13'(8 * tile_x + 2);
+    luma[0].xb   = 13'(8 * tile_x + 3);
+    luma[0].ya   = 13'(4 * tile_y + 1);
+    luma[0].yb   = 13'(4 * tile_y + 2);
+    luma[0].fx   = 8'($urandom);
+    luma[0].fy   = 8'($urandom);
+    chroma[0].xa = 13'(4 * tile_x + 1);
+    chroma[0].xb = 13'(4 * tile_x + 2);
+    chroma[0].ya = 13'(4 * tile_y + 1);
+    chroma[0].yb = 13'(4 * tile_y + 2);
+    chroma[0].fx = 8'($urandom);
+    chroma[0].fy = 8'($urandom);
+    luma[1]      = luma[0];
+    chroma[1]    = chroma[0];
+    queue_sample(token_context, 3'd0, luma, chroma, 1'b0);
+  endtask
+
+  // A fabric reset sampled a set number of edges after the last fill beat. A
+  // line whose last beat came before the reset is not requested again.
+  task automatic fill_before_fabric_reset(input int offset, input int tile);
+    int misses;
+    queue_new_tile(tile, 40, 2'd1);
+    reset_after_beat = offset;
+    wait (rst_fabric_n === 1'b0);
+    misses = miss_count;
+    #(RESET_LOW);
+    release_resets(1'b0, 1'b1);
+    drain("fill before a fabric reset");
+    check(miss_count - misses == ((offset == 0) ? 1 : 0),
+          $sformatf("%0d lines requested again after a fabric reset %0d edges after the last beat",
+                    miss_count - misses, offset));
   endtask
 
   // Region of 8 by 8 luma tiles and 8 by 4 chroma tiles, every line in its own slot
@@ -791,13 +913,11 @@ module ktex_line_store_tb;
     core_cycle    = 0;
     fabric_cycle  = 0;
 
-    // Power-on reset of both domains
-    repeat (40) @(posedge clk_fabric);
-    @(posedge clk_core);
-    rst_core_n <= 1'b1;
-    @(posedge clk_fabric);
-    rst_fabric_n <= 1'b1;
+    // Power-on reset of both domains at the minimum length, from any start state
+    #(RESET_LOW);
+    release_resets(1'b1, 1'b1);
     wait_running();
+    check_quiet("power-on");
     feed_enable = 1'b1;
 
     // Random traffic with misses, evictions and stale marks
@@ -862,11 +982,10 @@ module ktex_line_store_tb;
     latency_minimum = 60;
     queue_random(600, 192, 96, 4, 1);
     wait_core(300);
-    @(posedge clk_fabric);
-    rst_fabric_n <= 1'b0;
+    set_fabric_reset(1'b0);
     repeat (40) @(posedge clk_fabric);
     check(core_running === 1'b1, "core side keeps running through a fabric reset");
-    rst_fabric_n <= 1'b1;
+    set_fabric_reset(1'b1);
     drain("fabric reset");
 
     // Core reset with misses in flight; their fills return after the first new misses
@@ -889,16 +1008,59 @@ module ktex_line_store_tb;
     latency_minimum = 100;
     queue_random(400, 192, 96, 4, 1);
     wait_core(200);
-    @(posedge clk_fabric);
-    rst_fabric_n <= 1'b0;
+    set_fabric_reset(1'b0);
     core_reset_begin();
     repeat (40) @(posedge clk_fabric);
-    rst_fabric_n <= 1'b1;
+    set_fabric_reset(1'b1);
     repeat (30) @(posedge clk_fabric);
     core_reset_end();
     latency_minimum = 10;
     queue_random(400, 192, 96, 4, 1);
     drain("overlapping resets");
+
+    // Each domain alone and both together at the minimum length, in traffic
+    for (int round = 0; round < 3; round++) begin
+      latency_minimum = 60;
+      queue_random(300, 192, 96, 4, 1);
+      wait_core(150 + 40 * round);
+      reset_minimum(round != 1, round != 0);
+      latency_minimum = 10;
+      queue_random(200, 192, 96, 4, 1);
+      drain("minimum resets");
+    end
+    reset_minimum(1'b1, 1'b1);
+    check_quiet("both resets at the minimum length");
+
+    // A sample waits on a busy slot with an image base right behind it
+    ready_percent    = 100;
+    fill_gap_percent = 0;
+    latency_range    = 0;
+    bubble_percent   = 0;
+    for (int round = 0; round < 8; round++) begin
+      footprint_t luma   [2];
+      footprint_t chroma [2];
+      luma[0]   = make_footprint(64 * round, 64, 512, 32, 8191, 1'b0);
+      chroma[0] = make_footprint(32 * round, 32, 256, 16, 4095, 1'b0);
+      luma[1]   = luma[0];
+      chroma[1] = chroma[0];
+      queue_sample(2'd1, 3'd2, luma, chroma, 1'b0);
+      luma[0].xa = luma[0].xa + 13'd64;
+      luma[0].xb = luma[0].xb + 13'd64;
+      luma[1]    = luma[0];
+      queue_sample(2'd1, 3'd2, luma, chroma, 1'b0);
+      queue_config(TOKEN_LUMA_BASE, 2'd1);
+      queue_sample(2'd1, 3'd2, luma, chroma, 1'b0);
+      drain("base behind a waiting sample");
+    end
+
+    // Fills that complete around a fabric reset
+    for (int offset = 0; offset < 4; offset++) begin
+      fill_before_fabric_reset(offset, 100 + offset);
+    end
+    ready_percent    = 70;
+    fill_gap_percent = 20;
+    latency_range    = 50;
+    bubble_percent   = 10;
 
     $display("line store bench: %0d texel outputs, %0d misses, %0d conflicting tokens, %0d with two lines in one tag bank, %0d timed tokens, %0d stray beats",
              tx_count, miss_count, split_tokens, two_line_tokens, timed_tokens, stray_beats);
