@@ -30,9 +30,6 @@ module ktex_address_map
   output logic [COORD_WIDTH+POS_WIDTH-SUBTEXEL_BITS-1:0] map_position [PIXELS_PER_PIPE][2]
 );
 
-  localparam int HIGH_BITS     = 4;
-  localparam int LOW_BITS      = COORD_WIDTH - HIGH_BITS;
-  localparam int HIGH_WIDTH    = HIGH_BITS + POS_WIDTH;
   localparam int PRODUCT_WIDTH = COORD_WIDTH + POS_WIDTH;
   localparam int XF_WIDTH      = PRODUCT_WIDTH - SUBTEXEL_BITS;
 
@@ -44,7 +41,6 @@ module ktex_address_map
   logic [POS_WIDTH-1:0]     scale_origin  [2];
   logic [POS_WIDTH-1:0]     scale_size    [2];
   logic                     scale_siting  [2];
-  logic [HIGH_WIDTH-1:0]    scale_high    [PIXELS_PER_PIPE][2];
 
   logic [POS_WIDTH-1:0]     entry_origin  [2];
   logic [POS_WIDTH-1:0]     entry_size    [2];
@@ -98,24 +94,15 @@ module ktex_address_map
   // ==========================================================================
 
   // The view memory answers late in the first cycle, so that cycle only
-  // multiplies the top four coordinate bits. The rest of the product and the
-  // sum follow in the second.
+  // registers the entry and the whole product falls in the second.
   for (genvar lane = 0; lane < PIXELS_PER_PIPE; lane++) begin : g_lane
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
 
-      logic [HIGH_BITS-1:0]     coordinate_high;
-      logic [LOW_BITS-1:0]      scale_low;
+      logic [COORD_WIDTH-1:0]   coordinate;
       logic [PRODUCT_WIDTH-1:0] product;
 
-      assign coordinate_high = stage_payload[32 * lane + COORD_WIDTH * axis + LOW_BITS +: HIGH_BITS];
-      assign scale_low       = scale_payload[32 * lane + COORD_WIDTH * axis +: LOW_BITS];
-
-      always_ff @(posedge stage_clk) begin
-        scale_high[lane][axis] <= HIGH_WIDTH'(coordinate_high) * HIGH_WIDTH'(entry_size[axis]);
-      end
-
-      assign product = (PRODUCT_WIDTH'(scale_high[lane][axis]) << LOW_BITS)
-                     + PRODUCT_WIDTH'(scale_low) * PRODUCT_WIDTH'(scale_size[axis]);
+      assign coordinate = scale_payload[32 * lane + COORD_WIDTH * axis +: COORD_WIDTH];
+      assign product    = PRODUCT_WIDTH'(coordinate) * PRODUCT_WIDTH'(scale_size[axis]);
 
       always_ff @(posedge stage_clk) begin
         map_position[lane][axis] <= XF_WIDTH'(product >> SUBTEXEL_BITS);

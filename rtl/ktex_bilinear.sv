@@ -53,6 +53,9 @@ module ktex_bilinear
   // Channels 0 Y, 1 Cb, 2 Cr
   // ==========================================================================
 
+  // Each weighted pair a * (256 - f) + b * f is built as a + sum over the
+  // fraction bits j of (f[j] ? b : a) << j, since 256 - f = ~f + 1. Every
+  // row is then a plain select, with no subtraction ahead of the adder tree.
   for (genvar lane = 0; lane < PIXELS_PER_PIPE; lane++) begin : g_lane
 
     texels_t channel_in [3];
@@ -63,32 +66,39 @@ module ktex_bilinear
 
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel
 
-      texels_t                            texels;
-      logic signed [SAMPLE_BITS:0]        top_step;
-      logic signed [SAMPLE_BITS:0]        bottom_step;
-      logic        [ROW_WIDTH-1:0]        top;
-      logic        [ROW_WIDTH-1:0]        bottom;
-      logic        [SUBTEXEL_BITS-1:0]    down;
-      logic signed [ROW_WIDTH:0]          column_step;
-      logic signed [SUM_WIDTH:0]          top_scaled;
-      logic        [SUM_WIDTH-1:0]        sum;
+      texels_t                   texels;
+      logic [ROW_WIDTH-1:0]      top_sum;
+      logic [ROW_WIDTH-1:0]      bottom_sum;
+      logic [ROW_WIDTH-1:0]      top;
+      logic [ROW_WIDTH-1:0]      bottom;
+      logic [SUBTEXEL_BITS-1:0]  down;
+      logic [SUM_WIDTH-1:0]      sum;
 
       assign texels = channel_in[channel];
 
-      // Rows, as t00 * 256 + (t10 - t00) * fx with one product each
-      assign top_step    = signed'({1'b0, texels.t10}) - signed'({1'b0, texels.t00});
-      assign bottom_step = signed'({1'b0, texels.t11}) - signed'({1'b0, texels.t01});
+      // Rows
+      always_comb begin
+        top_sum    = ROW_WIDTH'(texels.t00);
+        bottom_sum = ROW_WIDTH'(texels.t01);
+        for (int j = 0; j < SUBTEXEL_BITS; j++) begin
+          top_sum    = top_sum    + (ROW_WIDTH'(texels.fx[j] ? texels.t10 : texels.t00) << j);
+          bottom_sum = bottom_sum + (ROW_WIDTH'(texels.fx[j] ? texels.t11 : texels.t01) << j);
+        end
+      end
 
       always_ff @(posedge clk) begin
-        top    <= ROW_WIDTH'(signed'({1'b0, texels.t00, SUBTEXEL_BITS'(0)}) + top_step * signed'({1'b0, texels.fx}));
-        bottom <= ROW_WIDTH'(signed'({1'b0, texels.t01, SUBTEXEL_BITS'(0)}) + bottom_step * signed'({1'b0, texels.fx}));
+        top    <= top_sum;
+        bottom <= bottom_sum;
         down   <= texels.fy;
       end
 
-      // Columns and rounding, in the same form
-      assign column_step = signed'({1'b0, bottom}) - signed'({1'b0, top});
-      assign top_scaled  = signed'({1'b0, top, SUBTEXEL_BITS'(0)}) + (SUM_WIDTH + 1)'(ROUNDING);
-      assign sum         = SUM_WIDTH'(top_scaled + column_step * signed'({1'b0, down}));
+      // Column and rounding
+      always_comb begin
+        sum = SUM_WIDTH'(top) + SUM_WIDTH'(ROUNDING);
+        for (int j = 0; j < SUBTEXEL_BITS; j++) begin
+          sum = sum + (SUM_WIDTH'(down[j] ? bottom : top) << j);
+        end
+      end
 
       always_ff @(posedge clk) begin
         channel_out[lane][channel] <= SAMPLE_BITS'(sum >> (2 * SUBTEXEL_BITS));

@@ -24,20 +24,23 @@ module ktex_colour_convert
   output logic [PRES_WIDTH-1:0]  pres_data
 );
 
-  localparam int ACC_WIDTH  = COEF_WIDTH + SAMPLE_BITS + 2;
-  localparam int HALF_WIDTH = COEF_WIDTH + SAMPLE_BITS + 1;
-  localparam int ROUNDING   = 1 << (COEF_FRACTION - 1);
-  localparam int CODE_MAX   = (1 << SAMPLE_BITS) - 1;
-  localparam int CODE_SHIFT = 16 - SAMPLE_BITS;
+  localparam int PRODUCT_WIDTH = COEF_WIDTH + SAMPLE_BITS;
+  localparam int OFFSET_WIDTH  = COEF_WIDTH + 1;
+  localparam int ACC_WIDTH     = PRODUCT_WIDTH + 2;
+  localparam int ROUNDING      = 1 << (COEF_FRACTION - 1);
+  localparam int OFFSET_SHIFT  = COEF_FRACTION - OFFSET_FRACTION;
+  localparam int CODE_MAX      = (1 << SAMPLE_BITS) - 1;
+  localparam int CODE_SHIFT    = 16 - SAMPLE_BITS;
 
-  logic                   row_write;
-  logic [1:0]             row_index;
-  logic [1:0]             select_context;
-  logic [63:0]            context_rows [3];
-  logic [63:0]            matrix       [3];
-  logic                   sum_valid;
-  logic                   sum_last;
-  logic [PIXEL_WIDTH-1:0] pixel        [PIXELS_PER_PIPE];
+  logic                           row_write;
+  logic [1:0]                     row_index;
+  logic [1:0]                     select_context;
+  logic [63:0]                    context_rows  [3];
+  logic [63:0]                    matrix        [3];
+  logic signed [OFFSET_WIDTH-1:0] offset_term   [3];
+  logic                           product_valid;
+  logic                           product_last;
+  logic [PIXEL_WIDTH-1:0]         pixel         [PIXELS_PER_PIPE];
 
   // ==========================================================================
   // Matrix rows
@@ -72,14 +75,29 @@ module ktex_colour_convert
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
-      sum_valid <= filter_valid;
+      product_valid <= filter_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_last <= filter_last;
+    product_last <= filter_last;
+  end
+
+  // ==========================================================================
+  // Offsets with rounding
+  // ==========================================================================
+
+  // Add the rounding to the offset a stage early, as o(r) * 256 + 2048
+  // equals (o(r) + 8) * 256. The final sum then takes no constant.
+  for (genvar colour = 0; colour < 3; colour++) begin : g_offset
+
+    always_ff @(posedge clk) begin
+      offset_term[colour] <= OFFSET_WIDTH'(signed'(matrix[colour][63:48]))
+                           + OFFSET_WIDTH'(ROUNDING >> OFFSET_SHIFT);
+    end
+
   end
 
   // ==========================================================================
@@ -88,39 +106,41 @@ module ktex_colour_convert
 
   for (genvar lane = 0; lane < PIXELS_PER_PIPE; lane++) begin : g_lane
 
-    logic signed [SAMPLE_BITS:0] input_code [3];
-    logic        [15:0]          container  [3];
+    logic [SAMPLE_BITS-1:0] input_code [3];
+    logic [15:0]            container  [3];
 
-    assign input_code[0] = signed'({1'b0, filter_luma[lane]});
-    assign input_code[1] = signed'({1'b0, filter_cb[lane]});
-    assign input_code[2] = signed'({1'b0, filter_cr[lane]});
+    assign input_code[0] = filter_luma[lane];
+    assign input_code[1] = filter_cb[lane];
+    assign input_code[2] = filter_cr[lane];
 
     for (genvar colour = 0; colour < 3; colour++) begin : g_colour
 
-      logic signed [COEF_WIDTH-1:0]  coefficient [3];
-      logic signed [COEF_WIDTH-1:0]  offset;
-      logic signed [HALF_WIDTH-1:0]  luma_cb_sum;
-      logic signed [HALF_WIDTH-1:0]  cr_offset_sum;
-      logic signed [ACC_WIDTH-1:0]   accumulator;
-      logic        [SAMPLE_BITS-1:0] code;
+      logic signed [PRODUCT_WIDTH-1:0] product [3];
+      logic signed [ACC_WIDTH-1:0]     accumulator;
+      logic        [SAMPLE_BITS-1:0]   code;
 
-      assign coefficient[0] = signed'(matrix[colour][15:0]);
-      assign coefficient[1] = signed'(matrix[colour][31:16]);
-      assign coefficient[2] = signed'(matrix[colour][47:32]);
-      assign offset         = signed'(matrix[colour][63:48]);
+      // Products, one per input
+      for (genvar column = 0; column < 3; column++) begin : g_column
 
-      // Products, Y and Cb in one sum, Cr, offset and rounding in the other
-      always_ff @(posedge clk) begin
-        luma_cb_sum   <= HALF_WIDTH'(coefficient[0] * input_code[0])
-                       + HALF_WIDTH'(coefficient[1] * input_code[1]);
-        cr_offset_sum <= HALF_WIDTH'(coefficient[2] * input_code[2])
-                       + (HALF_WIDTH'(offset) <<< 8)
-                       + HALF_WIDTH'(ROUNDING);
+        logic signed [COEF_WIDTH-1:0] coefficient;
+
+        assign coefficient = signed'(matrix[colour][COEF_WIDTH * column +: COEF_WIDTH]);
+
+        always_ff @(posedge clk) begin
+          product[column] <= coefficient * signed'({1'b0, input_code[column]});
+        end
+
       end
 
-      // Sum and clamp to 0 and 1023
-      assign accumulator = ACC_WIDTH'(luma_cb_sum) + ACC_WIDTH'(cr_offset_sum);
+      // Sum of products and offset
+      always_comb begin
+        accumulator = ACC_WIDTH'(offset_term[colour]) <<< OFFSET_SHIFT;
+        for (int column = 0; column < 3; column++) begin
+          accumulator = accumulator + ACC_WIDTH'(product[column]);
+        end
+      end
 
+      // Clamp to 0 and 1023
       always_comb begin
         if (accumulator[ACC_WIDTH-1]) begin
           code = '0;
@@ -147,7 +167,7 @@ module ktex_colour_convert
     if (!rst_n) begin
       pres_valid <= 1'b0;
     end else begin
-      pres_valid <= sum_valid && sum_last;
+      pres_valid <= product_valid && product_last;
     end
   end
 
@@ -155,10 +175,10 @@ module ktex_colour_convert
 
     // The first pass fills pixel 0 and waits for the second
     always_ff @(posedge clk) begin
-      if (sum_valid && !sum_last) begin
+      if (product_valid && !product_last) begin
         pres_data[PIXEL_WIDTH-1:0] <= pixel[0];
       end
-      if (sum_valid && sum_last) begin
+      if (product_valid && product_last) begin
         pres_data[PRES_WIDTH-1:PIXEL_WIDTH] <= pixel[0];
       end
     end

@@ -419,7 +419,8 @@ module ktex_pipe_front_tb;
   endfunction
 
   // Mostly coefficients near a real conversion, so outputs fall inside 0 to
-  // 1023, and some full-range rows that saturate.
+  // 1023, and some full-range rows that saturate. Offsets within 8 of either
+  // end catch a rounding term that wraps.
   function automatic logic [63:0] random_matrix_row();
     logic [63:0] row;
     row = random64();
@@ -428,6 +429,9 @@ module ktex_pipe_front_tb;
         row[16 * column +: 16] = 16'(random_below(12288) - 4096);
       end
       row[63:48] = 16'(random_below(16384) - 8192);
+    end else if (chance(30)) begin
+      row[16 * random_below(3) +: 16] = 16'h8000;
+      row[63:48] = chance(50) ? 16'(16'h7ff8 + random_below(8)) : 16'(16'h8000 + random_below(8));
     end
     return row;
   endfunction
