@@ -71,18 +71,22 @@ answers each with the two beats of its line, in miss order, after a random
 latency. It inserts random idle cycles between beats and holds each beat
 until ``fill_ready`` takes it. The content of a line is fixed when its
 first beat is offered. The model records every miss and every line that
-it delivers. A fabric reset empties it, as it does the real slice. On
-request it offers a beat with no miss outstanding.
+it delivers, and the time at which it hands over the last beat of each
+line. A fabric reset empties it, as it does the real slice. On request it
+offers a beat with no miss outstanding, holds back the first beat of the
+line at the head of its queue together with every line behind it, or
+delays beat 1 of every line, or of one line in four, by 20 fabric cycles.
 
 3.3 Shader core
 ---------------
 
 The shader core model has the real return FIFO of 18 entries. It reads
 one entry a cycle, or at a random rate in the runs that ask for it, and
-returns the credit of an entry on a registered ``res_credit``. The block
-samples that credit two cycles after the result. The model is reset with
-the core domain, so it returns no credit for a result sent before a core
-reset.
+returns the credit of an entry on a registered ``res_credit``. Reading at
+full rate, it returns each credit to the block two cycles after the
+result. The ``workload`` run checks that delay for every credit, so its
+rates are measured with this model alone. The model is reset with the core
+domain, so it returns no credit for a result sent before a core reset.
 
 3.4 Scoreboard
 --------------
@@ -96,14 +100,17 @@ results still owed once its pin rises again.
 3.5 Miss allowance
 ------------------
 
-Each accepted sample request adds, for each pipe, one allowance to every
-line that the pipe's token reads. Each miss request takes one allowance
-from its line, and a miss on a line with none left is a false miss. A
-fabric reset gives one more allowance to every line that the L2 slice
-held and to every line whose fill ended in the last 16 fabric cycles,
-since the block asks for those again. The sweep runs clear all
-allowances between steps, once every port has been quiet for 40 fabric
-cycles.
+Each accepted sample request adds, for each pipe, one allowance to the
+line of every tile that the pipe's token reads. Two tiles of one token
+can name the same line when the pitch is smaller than the view, and each
+adds its own allowance. Each miss request takes one allowance from its
+line, and a miss on a line with none left is a false miss. A fabric reset
+gives one more allowance to every line that the L2 slice held and to
+every line whose fill ended in the last 16 fabric cycles, since the block
+asks for those again. The sweep runs clear all allowances between steps,
+once every port has been quiet for 40 fabric cycles. Where both domains
+are in reset at once, the ``reset_both`` run clears every allowance, and
+a miss request before the next accepted sample request is a stray miss.
 
 4. Checks
 =========
@@ -130,6 +137,22 @@ Progress                                  A request, result, miss or fill beat w
 Fill acceptance                           A fill beat taken within 3,000 fabric cycles
 ========================================= =====================================================
 
+The checks below are made by the runs named in the last column.
+
+=================== ================================================================== ==================
+Check               Rule                                                               Runs
+=================== ================================================================== ==================
+Credit return       Every credit reaches the block two cycles after its result         ``workload``
+Held fill           No result while the fill that the oldest request needs is held     ``slots``
+Fill before use     A result comes after beat 1 of every line that it missed           ``slots``
+Requested again     Each line lost at the L2 slice in a fabric reset is requested      ``reset_fabric``
+                    again exactly once, in the order of the first requests
+Stray miss          No miss request after both domains were in reset, until the        ``reset_both``
+                    next sample request is accepted
+Ready after reset   ``req_ready`` high within 300 core cycles of the last pin          ``reset_both``
+                    rising
+=================== ================================================================== ==================
+
 5. Stimulus
 ===========
 
@@ -150,9 +173,16 @@ One to one      A 2 x 2 grid one texel apart
 Cursor          A raster walk over the view, two texels a request, with rare jumps
 =============== ===============================================================
 
+The directed steps use views of 256 x 128 texels at the frame origin. A
+request there can send one pipe's two pixels to a chosen tile and every
+other pixel to tile (0, 0), which is resident. Tiles eight columns apart
+share a slot in both planes, luma tiles eight rows apart share only a
+luma slot, and luma tiles 2r and 2r + 17 share only a chroma slot.
+
 A core reset writes the whole scene again as the first access, offered
 while the pin is still low. Every reset pin is held low for exactly the
-minimum length of 32 cycles of each clock, unless a run says otherwise.
+minimum length of 32 cycles of the slower clock, unless a run says
+otherwise.
 
 6. Runs
 =======
@@ -181,9 +211,15 @@ design review that each one covers.
        a fill beat with no miss outstanding.
      - DR-1
    * - ``conflicts``
-     - Eleven pixel offsets that give bank conflicts and two lines in one
-       slot, on views of size 0, 1, 3 x 2, 8191 with wrap, a base that wraps
-       at 2^47 and a pitch of 2^31 tiles, then random offsets.
+     - Puts pixel 1 of every token at each offset of up to 8 texels in
+       either direction from pixel 0, for every phase of pixel 0 in an
+       8 x 8 block, with random fractions, over resident lines. It does so
+       inside a 256 x 128 view, and at the left and bottom edges of an
+       8 x 21 and a 5 x 22 view, where clamped footprints use one or two
+       banks and the two sitings move chroma against luma. Then eleven
+       pixel offsets that give bank conflicts and two lines in one tag
+       bank, on views of size 0, 1, 3 x 2, 8191 with wrap, a base that
+       wraps at 2^47 and a pitch of 2^31 tiles, then random offsets.
      - DR-1, DR-3
    * - ``config``
      - Rewrites a view entry and a matrix, and separately an image base,
@@ -198,6 +234,16 @@ design review that each one covers.
        with the same value. R1 must read the old A and every later request
        the new A. Ends with stale lines that no token holds.
      - DR-4, DR-16
+   * - ``slots``
+     - Each of the 64 slots of each plane in turn holds a resident line for
+       a request X that waits behind an older miss, while the next request
+       needs another line in that slot alone. Then, for each pipe, a hit
+       behind a held fill, a miss on a busy slot followed back to back by a
+       hit in another slot, and an image base for context 1 directly behind
+       a sample of context 1 that waits on a busy slot. Ends with beat 1 of
+       every line 20 cycles late, then of one line in four in random
+       traffic.
+     - DR-1, DR-2, DR-4, DR-16
    * - ``stereo``
      - Two 1920 x 1080 views side by side in a 3840-wide frame of one
        context. Consecutive quads alternate eyes over one raster walk.
@@ -207,23 +253,83 @@ design review that each one covers.
        reads slowly. Results must stop at exactly 18 outstanding and resume.
      - DR-5, DR-17
    * - ``reset_core``
-     - Seven core resets in random traffic, one with no credit left, one with
-       fills still due. Each is followed by the scene as the first access.
+     - Starts with two misses held at the L2 slice over a core reset, after
+       which a request takes the same slot for another line. Then seven
+       core resets in random traffic, one with no credit left and one with
+       fills still due, and an eighth after which the scene leaves the
+       image bases, the pitches and the matrix of context 1 at their reset
+       value of zero. Each reset is followed by the scene as the first
+       access.
      - DR-5, DR-12, DR-18
    * - ``reset_fabric``
-     - A fabric reset with only pipe 0 missing, after which the lost lines
-       must be requested again in their order, then three fabric resets in
+     - Four fabric resets with only pipe 0 missing. The block first sees
+       the pin low 1, 2 and 3 fabric edges after the last miss transfer,
+       and once 2 edges after the sixth. Then a fill held at the L2 slice,
+       an image base for its context and a fabric reset, after which the
+       request must read the old line. Ends with three fabric resets in
        random traffic.
      - DR-18
    * - ``reset_both``
-     - Both resets together at the minimum length, once at three times the
-       minimum, and once overlapped with the fabric first.
+     - Both resets together at the minimum length, and once at three times
+       the minimum. Once the fabric pin falls first and the core pin 10
+       core cycles later, and the core pin rises first. Ends with eight
+       resets in which the core pin falls 1 to 8 core cycles before the
+       fabric pin rises.
      - DR-18
    * - ``reset_crossing``
      - A request that misses in every pipe and plane, with a core reset in
        each core cycle of its life, then a fabric reset in each fabric cycle.
        Checks for false misses and wrong results after each step.
      - DR-14, DR-18
+
+The cases below come from the Kickapoo-TEX line store models and the
+design review. Each is checked through the ports against the reference
+model and the checks of section 4, in the run that is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Case
+     - Run
+   * - ``rst_fabric_n`` falls one fabric cycle after a miss transfer, for
+       the minimum length. Each pending line is requested again exactly
+       once, in its first order, and every result is right.
+     - ``reset_fabric``
+   * - A fill is held so that a slot stays busy, a sample of context 1
+       waits on that slot, and an image base for context 1 follows at
+       once. That sample reads the old base's lines and later samples the
+       new base's.
+     - ``slots``
+   * - A sample that misses on a busy slot is followed back to back by a
+       hit in another slot. Results stay in order.
+     - ``slots``
+   * - A's fill is held while B hits. B's result comes after A's.
+     - ``slots``
+   * - A misses with its fill held, an image base for A's context follows,
+       then a fabric reset. The miss sent again equals the first, and A
+       reads the old line.
+     - ``reset_fabric``
+   * - Beat 1 of a line comes 20 cycles late. No result that needs the line
+       comes before it.
+     - ``slots``
+   * - A core reset with two misses outstanding at the L2 slice, then a
+       request that takes the same slot. It reads the new line, and the old
+       fills are dropped.
+     - ``reset_core``
+   * - ``rst_fabric_n`` falls, ``rst_core_n`` 10 cycles later, and they rise
+       in the other order. ``req_ready`` rises, no stray miss comes and the
+       results are right.
+     - ``reset_both``
+   * - R1 waits with line A resident and in use. A's memory is refilled and
+       context 0's image base is written again with the same address. R2,
+       accepted after the write, reads the new A, and steady requests to A
+       do not keep the old line.
+     - ``invalidate``
+   * - The shader core model has exactly 18 return FIFO entries and returns
+       each credit two cycles after the result. Throughput is measured only
+       with it.
+     - ``workload``, ``credits``
 
 7. Figures
 ==========
@@ -254,31 +360,73 @@ from a random start state of ``ktex_top``. The model's known-value test
 runs alone with ``tb/ktex_ref_test.sv`` as the top. The make targets of
 the bench are described in the tools notes.
 
+The sign-off build splits Verilator's output into groups and splits long
+functions. A function of the bench module that is kept out of line does
+not compile in that form, so the bench module's functions are inlined.
+Only the pure functions of ``ktex_ref_pkg`` are kept out of line, which
+keeps the generated code small enough to build in about a minute.
+
 9. Results
 ==========
 
-The results below were taken with Verilator 5.046 on the RTL that
-elaborates with this bench, one run at a time on one thread, on a shared
-machine with a load of about 12. The eleven runs take 30 s together. The
-same runs pass in the four-state simulator with seeds 1 to 4.
+The results below were taken on the RTL of the working tree at the time of
+the runs, which other work was still changing. The twelve runs passed in
+the sign-off bench check, which builds the bench with its own flags and
+runs it with four jobs on a shared machine. The run times in the table
+come from one such check and add up to 23 s. Other checks of the same
+files took up to 28 s, as the machine's load varied.
 
 ================== ============ =============================================
 Run                Run time     Result
 ================== ============ =============================================
-``workload``       1.3 s        Pass, 12,000 and 8,747 pixels per 1,000 cycles, latency 17
-``misses``         4.8 s        Pass
-``conflicts``      2.1 s        Pass
-``config``         3.7 s        Pass
-``invalidate``     2.0 s        Pass
-``stereo``         2.1 s        Pass
-``credits``        2.4 s        Pass
-``reset_core``     1.6 s        Pass
-``reset_fabric``   3.5 s        Pass
-``reset_both``     2.7 s        Pass
-``reset_crossing`` 3.5 s        Pass
+``workload``       1.5 s        Pass, 12,000 and 8,747 pixels per 1,000 cycles, latency 17
+``misses``         2.7 s        Pass
+``conflicts``      2.8 s        Pass
+``config``         2.2 s        Pass
+``invalidate``     1.4 s        Pass
+``slots``          3.3 s        Pass
+``stereo``         1.6 s        Pass
+``credits``        1.4 s        Pass
+``reset_core``     0.9 s        Pass
+``reset_fabric``   2.1 s        Pass
+``reset_both``     1.2 s        Pass
+``reset_crossing`` 2.1 s        Pass
 ================== ============ =============================================
 
-From a random start state of ``ktex_top`` the block sends miss requests for
-random line addresses about 10 ns after both reset pins rise, before any
-sample request is accepted. The miss-allowance check reports them in three
-of the eleven start states tried, and every run fails from those states.
+The same twelve runs pass in the four-state simulator with seeds 1 to 3.
+The ``workload``, ``misses`` and ``reset_both`` runs also pass from four
+random start states of ``ktex_top``. The known-value test of the model
+passes in both simulators.
+
+10. Mutants and coverage
+========================
+
+The sign-off mutant check drew 30 mutants over all modules and 20 in
+control logic. The runs caught the counts below.
+
+============== ========== ========== =========================================
+Draw           Caught     Bar        Survivors
+============== ========== ========== =========================================
+All modules    29 of 30   26 of 30   Fill data bit 51 into luma bank 0 of pipe 0
+Control logic  18 of 20   14 of 20   Busy bit of chroma slot 16 of pipe 0, ``core_running`` of pipe 5
+============== ========== ========== =========================================
+
+Fill data bit 51 is bit 3 of a luma container, one of the six bits below
+the code that the sampler ignores, so no port shows it. A slot whose busy
+bit is never set shows only when another line's fill lands between the
+last fill that a waiting request needs and its read, in the same pipe.
+The ``slots`` run holds each slot in all six pipes at once, and the L2
+slice interleaves their fills, which closes that window except in the last
+pipe. A sweep of each slot in each pipe alone would need 768 steps. Every
+pipe takes the same resets and leaves its reset handshake in the same
+cycle, and ``req_ready`` waits for all of them, so a ``core_running`` held
+high in one pipe changes nothing at the ports.
+
+The sign-off coverage check reached 929 of 930 lines (99.9%) and 334 of
+337 branches (99.1%) of the RTL. The line and branches missed are in the
+reset handshake, where the core side would leave its reset still waiting
+for the fabric side's acknowledgement. The acknowledgement arrives within
+a few cycles of the core reset's start, so only a reset shorter than the
+minimum length reaches that state, and no run applies one. The fabric
+side's counterpart is reached by the ``reset_both`` resets in which the
+core pin falls 1 to 8 core cycles before the fabric pin rises.

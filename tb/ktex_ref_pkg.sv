@@ -512,10 +512,13 @@ package ktex_ref_pkg;
     return places;
   endfunction
 
-  // Lines that a pipe's token reads, each once
+  // Lines of the tiles that a pipe's token reads, once for each tile. Two
+  // tiles name one line when the pitch is smaller than the view, and each
+  // is a line of its own to the line store.
   function automatic line_list_t token_lines(request_t request, int pipe);
     line_list_t  lines;
     place_list_t places;
+    place_list_t tiles;
     line_key_t   key;
     int          context_index;
     bit          known;
@@ -523,19 +526,21 @@ package ktex_ref_pkg;
     context_index = quad_context(request, pipe / 2);
     for (int plane = LUMA; plane <= CHROMA; plane++) begin
       places = token_places(request, pipe, plane);
+      tiles.delete();
       foreach (places[index]) begin
         logic [46:0] base;
 
-        base  = (plane == LUMA) ? bases[context_index].luma_base : bases[context_index].chroma_base;
-        key   = {1'(plane), tile_line(base, bases[context_index].pitch_log2,
-                                      int'(places[index].tile_x), int'(places[index].tile_y))};
         known = 1'b0;
-        foreach (lines[seen]) begin
-          if (lines[seen] == key) begin
+        foreach (tiles[seen]) begin
+          if (tiles[seen].tile_x == places[index].tile_x && tiles[seen].tile_y == places[index].tile_y) begin
             known = 1'b1;
           end
         end
         if (!known) begin
+          tiles.push_back(places[index]);
+          base = (plane == LUMA) ? bases[context_index].luma_base : bases[context_index].chroma_base;
+          key  = {1'(plane), tile_line(base, bases[context_index].pitch_log2,
+                                       int'(places[index].tile_x), int'(places[index].tile_y))};
           lines.push_back(key);
         end
       end
@@ -543,7 +548,8 @@ package ktex_ref_pkg;
     return lines;
   endfunction
 
-  // No bank gives two words and no slot holds two lines, in either plane
+  // No bank gives two words and no two lines share the two low slot bits,
+  // in either plane, so the token needs one pass of one cycle
   function automatic bit token_conflict_free(request_t request, int pipe);
     place_list_t places;
 
@@ -551,7 +557,7 @@ package ktex_ref_pkg;
       places = token_places(request, pipe, plane);
       for (int first = 0; first < places.size(); first++) begin
         for (int second = first + 1; second < places.size(); second++) begin
-          if (places[first].slot == places[second].slot &&
+          if (places[first].slot[1:0] == places[second].slot[1:0] &&
               (places[first].tile_x != places[second].tile_x ||
                places[first].tile_y != places[second].tile_y)) begin
             return 1'b0;

@@ -225,6 +225,21 @@ module ktex_ref_test;
                            make_quad(0, 0, 0, u, v, 0));
     check(!token_conflict_free(request, 0), "eight tiles across shares a slot");
     check(token_conflict_free(request, 1), "other row of the quad");
+
+    u[1]    = 16'(256 * 25 + 128);
+    request = make_request(make_quad(0, 0, 0, u, v, 0), make_quad(0, 0, 0, u, v, 0),
+                           make_quad(0, 0, 0, u, v, 0));
+    check(!token_conflict_free(request, 0), "two tiles across shares a tag bank");
+
+    // With a pitch of one tile, tiles (1, 0) and (0, 1) name one line
+    apply_configuration(base_packet(0, make_base(47'h0, 47'h1000, 0)));
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      u[pixel] = 16'(256 * 7 + 256);
+      v[pixel] = 16'(256 * 3 + 256);
+    end
+    request = make_request(make_quad(0, 0, 0, u, v, 0), make_quad(0, 0, 0, u, v, 0),
+                           make_quad(0, 0, 0, u, v, 0));
+    check(token_lines(request, 0).size() == 6, "a line for each tile of a token");
   endtask
 
   initial begin

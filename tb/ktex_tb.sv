@@ -18,6 +18,7 @@ module ktex_tb;
   localparam int  FILL_LIMIT    = 3000;
   localparam int  ERROR_LIMIT   = 10;
   localparam int  RECENT_FILLS  = 16;
+  localparam int  OFFSET_SPAN   = 17;
 
   localparam int  PATTERN_SPREAD     = 0;
   localparam int  PATTERN_NEAR       = 1;
@@ -140,10 +141,12 @@ module ktex_tb;
   int        stall_cycles            = 0;
 
   // Shader core
-  int shader_fifo         = 0;
-  int bench_credits       = RESULT_CREDITS;
-  bit shader_reading      = 1'b1;
-  int shader_read_percent = 100;
+  int     shader_fifo         = 0;
+  int     bench_credits       = RESULT_CREDITS;
+  bit     shader_reading      = 1'b1;
+  int     shader_read_percent = 100;
+  longint result_cycles [$];
+  bit     credit_timing       = 1'b0;
 
   // L2 slice
   typedef struct packed {
@@ -176,6 +179,11 @@ module ktex_tb;
   int           fabric_epoch       = 0;
   bit           l2_flushed         = 1'b0;
   int           lines_delivered    = 0;
+  bit           l2_holding         = 1'b0;
+  int           beat_one_delay     = 0;
+  int           beat_one_percent   = 100;
+  realtime      line_done_time [line_key_t];
+  bit           misses_forbidden   = 1'b0;
 
   // Resets
   int core_reset_age      = 0;
@@ -196,6 +204,7 @@ module ktex_tb;
   longint   cursor_x [32];
   longint   cursor_y [32];
   int       pattern_weights [PATTERNS];
+  int       fresh_tiles = 0;
 
   // ==========================================================================
   // Reporting
@@ -220,7 +229,6 @@ module ktex_tb;
   endtask
 
   function automatic string key_text(line_key_t key);
-    /* verilator no_inline_task */
     return $sformatf("%s line %h", key[47] ? "chroma" : "luma", key[46:0]);
   endfunction
 
@@ -263,10 +271,11 @@ module ktex_tb;
       fail("bench error: sample request names a view not written since the core reset");
     end
 
-    entry.result   = expected_result(word);
-    entry.accepted = 64'(core_cycle);
-    entry.index    = 32'(samples_accepted);
-    entry.timed    = timing_samples;
+    misses_forbidden = 1'b0;
+    entry.result     = expected_result(word);
+    entry.accepted   = 64'(core_cycle);
+    entry.index      = 32'(samples_accepted);
+    entry.timed      = timing_samples;
     expected.push_back(entry);
     samples_accepted++;
 
@@ -343,6 +352,7 @@ module ktex_tb;
     results_returned++;
     last_result_time = $realtime;
     stall_cycles     = 0;
+    result_cycles.push_back(core_cycle);
 
     if (expected.size() == 0) begin
       fail("result with no sample request outstanding");
@@ -354,6 +364,19 @@ module ktex_tb;
     latency = int'(64'(core_cycle) - entry.accepted);
     if (entry.timed && latency > largest_latency) begin
       largest_latency = latency;
+    end
+  endtask
+
+  // The credit that the block samples now frees the oldest result
+  task automatic credit_returned();
+    longint delay;
+
+    if (result_cycles.size() == 0) begin
+      return;
+    end
+    delay = core_cycle - result_cycles.pop_front();
+    if (credit_timing && delay != 2) begin
+      fail($sformatf("shader core model returned a credit %0d cycles after its result, not 2", delay));
     end
   endtask
 
@@ -380,6 +403,7 @@ module ktex_tb;
     end
     if (res_credit) begin
       bench_credits++;
+      credit_returned();
     end
     res_credit <= return_credit;
   endtask
@@ -395,7 +419,9 @@ module ktex_tb;
       fail("miss_data unknown in a miss transfer");
       return;
     end
-    if (!wanted.exists(key) || wanted[key] <= 0) begin
+    if (misses_forbidden) begin
+      fail($sformatf("stray miss: %s requested with no sample request accepted since the resets", key_text(key)));
+    end else if (!wanted.exists(key) || wanted[key] <= 0) begin
       fail($sformatf("false miss: %s is not read by any token that could still miss on it", key_text(key)));
     end else begin
       wanted[key] = wanted[key] - 1;
@@ -422,10 +448,14 @@ module ktex_tb;
       return;
     end
     l2_beat++;
+    if (l2_beat == 1 && beat_one_delay > 0 && chance(memory_random, beat_one_percent)) begin
+      fill_gap = beat_one_delay;
+    end
     if (l2_beat == 2) begin
       l2_beat      = 0;
       record.key   = l2_pending[0].key;
       record.cycle = 64'(fabric_cycle);
+      line_done_time[record.key] = $realtime;
       recent_fills.push_back(record);
       if (recent_fills.size() > 32) begin
         void'(recent_fills.pop_front());
@@ -483,7 +513,8 @@ module ktex_tb;
       return;
     end
 
-    if (l2_pending.size() > 0 && l2_pending[0].due <= 64'(fabric_cycle)) begin
+    // A held line keeps its first beat back, and every line behind it
+    if (l2_pending.size() > 0 && l2_pending[0].due <= 64'(fabric_cycle) && !(l2_holding && l2_beat == 0)) begin
       if (!l2_pending[0].started) begin
         head                  = l2_pending[0];
         head.started          = 1'b1;
@@ -856,6 +887,7 @@ module ktex_tb;
 
   task automatic core_released();
     expected.delete();
+    result_cycles.delete();
     bench_credits = RESULT_CREDITS;
     shader_fifo   = 0;
     stall_cycles  = 0;
@@ -1013,7 +1045,6 @@ module ktex_tb;
   endtask
 
   function automatic bit contains(line_list_t list, line_key_t key);
-    /* verilator no_inline_task */
     foreach (list[index]) begin
       if (list[index] == key) begin
         return 1'b1;
@@ -1036,6 +1067,128 @@ module ktex_tb;
     end
     return all_lines;
   endfunction
+
+  // ==========================================================================
+  // Single-pipe requests and held fills
+  // ==========================================================================
+
+  // Tile (column, row) of a 256 x 128 view at the frame origin holds luma
+  // tile (column, 2 row) and chroma tile (column, row). The footprint of
+  // its texel centre stays inside both.
+  function automatic longint tile_x(int column);
+    return 256 * longint'(8 * column + 3) + 128;
+  endfunction
+
+  function automatic longint tile_y(int row);
+    return 256 * longint'(8 * row + 1) + 128;
+  endfunction
+
+  // Luma tile (column, row) and chroma tile (column, row / 2)
+  function automatic request_t luma_tile_request(int pair, int column, int row);
+    return make_request(point_quad(pair, tile_x(column), 256 * longint'(4 * row + 1) + 128),
+                        point_quad(pair, tile_x(column), 256 * longint'(4 * row + 1) + 128),
+                        point_quad(pair, tile_x(column), 256 * longint'(4 * row + 1) + 128));
+  endfunction
+
+  // Request in which one pipe reads tile (column, row) and every other
+  // pipe reads tile (0, 0)
+  function automatic request_t pipe_request(int pair, int pipe, int column, int row);
+    longint x [4];
+    longint y [4];
+    quad_t  slots [3];
+    bit     chosen;
+
+    for (int quad = 0; quad < 3; quad++) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        chosen   = (quad == pipe / 2 && pixel / 2 == pipe % 2);
+        x[pixel] = tile_x(chosen ? column : 0);
+        y[pixel] = tile_y(chosen ? row : 0);
+      end
+      slots[quad] = place_quad(pair, x, y);
+    end
+    return make_request(slots[0], slots[1], slots[2]);
+  endfunction
+
+  // Next tile never read before. Its slot differs from that of tile (0, 0)
+  // in both planes, and tile (column + 8, row) takes the same slot with
+  // another line.
+  task automatic fresh_tile(output int column, output int row);
+    column = 2 + fresh_tiles % 6 + 16 * ((fresh_tiles / 6) % 2);
+    row    = (fresh_tiles / 12) % 16;
+    fresh_tiles++;
+  endtask
+
+  task automatic expect_held(int cycles);
+    int returned;
+
+    returned = results_returned;
+    core_cycles(cycles);
+    if (results_returned != returned) begin
+      fail($sformatf("%0d results returned while the fill of the oldest request was held",
+                     results_returned - returned));
+    end
+  endtask
+
+  // The last result came after the last beat of each line
+  task automatic check_filled(line_list_t lines);
+    foreach (lines[index]) begin
+      if (!line_done_time.exists(lines[index])) begin
+        fail($sformatf("%s was never filled", key_text(lines[index])));
+      end else if (line_done_time[lines[index]] >= last_result_time) begin
+        fail($sformatf("result at %0.3f ns came before beat 1 of %s at %0.3f ns", last_result_time,
+                       key_text(lines[index]), line_done_time[lines[index]]));
+      end
+    end
+  endtask
+
+  // Every line lost in the last fabric reset is requested again exactly
+  // once and in its first order. This holds while a single pipe misses.
+  task automatic check_refetch();
+    line_list_t again;
+
+    foreach (miss_log[index]) begin
+      if (miss_log_epoch[index] == fabric_epoch && contains(lost_keys, miss_log[index])) begin
+        again.push_back(miss_log[index]);
+      end
+    end
+    if (again.size() != lost_keys.size()) begin
+      fail($sformatf("%0d lines were lost in the fabric reset and %0d requests for them followed",
+                     lost_keys.size(), again.size()));
+      return;
+    end
+    foreach (again[index]) begin
+      if (again[index] != lost_keys[index]) begin
+        fail($sformatf("line %0d requested again out of order: %s before %s", index, key_text(again[index]),
+                       key_text(lost_keys[index])));
+        return;
+      end
+    end
+  endtask
+
+  // Pulls the fabric pin low a number of fabric edges after a miss transfer
+  task automatic reset_after_miss(int misses, int delay);
+    for (int waited = 0; miss_log.size() < misses; waited++) begin
+      @(posedge clk_fabric);
+      #0.1;
+      if (waited == STALL_LIMIT) begin
+        fail($sformatf("fewer than %0d miss requests came", misses));
+        finish_run();
+      end
+    end
+    repeat (delay) @(posedge clk_fabric);
+    #0.1;
+    reset_domains(1'b0, 1'b1, reset_low_ns(), 1'b1);
+  endtask
+
+  task automatic wait_ready(int limit);
+    for (int waited = 0; req_ready !== 1'b1; waited++) begin
+      if (waited == limit) begin
+        fail($sformatf("req_ready did not rise within %0d core cycles of the last reset", limit));
+        return;
+      end
+      @(negedge clk_core);
+    end
+  endtask
 
   // ==========================================================================
   // Test: workload
@@ -1093,6 +1246,7 @@ module ktex_tb;
     set_view(0, 1, make_view(128, 64, 64, 32, 0, 1), 1'b1);
     set_view(0, 2, make_view(320, 8,  64, 32, 0, 1), 1'b1);
     power_on_reset();
+    credit_timing = 1'b1;
     warm_views(pairs);
 
     // Conflict-free stream, one request offered every cycle
@@ -1191,6 +1345,49 @@ module ktex_tb;
   // Test: bank conflicts, two lines in a slot and edge geometry
   // ==========================================================================
 
+  // Pixel 1 of a token at every offset of up to 8 texels from pixel 0, from
+  // every phase of pixel 0 in an 8 x 8 block at (left, top), with random
+  // fractions. The pipes share the work, and every line is resident first.
+  // On a small view the offsets reach past its edges, where a footprint
+  // repeats its texels.
+  task automatic sweep_offsets(int pair, int left, int top);
+    longint x [4];
+    longint y [4];
+    quad_t  slots [3];
+    int     combination;
+    int     pipe;
+    int     phase;
+    int     offset;
+
+    for (int tile_y = 0; tile_y < 8; tile_y++) begin
+      for (int tile_x = 0; tile_x < 6; tile_x++) begin
+        send(luma_tile_request(pair, tile_x, tile_y));
+      end
+    end
+    drain();
+
+    combination = 0;
+    while (combination < 64 * OFFSET_SPAN * OFFSET_SPAN) begin
+      for (int quad = 0; quad < 3; quad++) begin
+        for (int pixel = 0; pixel < 4; pixel += 2) begin
+          pipe   = 2 * quad + pixel / 2;
+          phase  = (combination + pipe) / (OFFSET_SPAN * OFFSET_SPAN) % 64;
+          offset = (combination + pipe) % (OFFSET_SPAN * OFFSET_SPAN);
+          x[pixel]     = 256 * longint'(left + phase % 8) + 128 + longint'(random_below(stimulus_random, 256));
+          y[pixel]     = 256 * longint'(top + phase / 8) + 128 + longint'(random_below(stimulus_random, 256));
+          x[pixel + 1] = 256 * longint'(left + phase % 8 + offset % OFFSET_SPAN - OFFSET_SPAN / 2) + 128 +
+                         longint'(random_below(stimulus_random, 256));
+          y[pixel + 1] = 256 * longint'(top + phase / 8 + offset / OFFSET_SPAN - OFFSET_SPAN / 2) + 128 +
+                         longint'(random_below(stimulus_random, 256));
+        end
+        slots[quad] = place_quad(pair, x, y);
+      end
+      send(make_request(slots[0], slots[1], slots[2]));
+      combination += PIPES;
+    end
+    drain();
+  endtask
+
   task automatic test_conflicts();
     int     offsets [11][2] = '{'{0, 0}, '{1, 0}, '{2, 0}, '{0, 2}, '{8, 0}, '{0, 4}, '{64, 0},
                                 '{0, 32}, '{64, 32}, '{3, 1}, '{16, 8}};
@@ -1212,9 +1409,15 @@ module ktex_tb;
     set_view(0, 5, make_view(0, 0, 1920, 1080, 0, 1), 1'b1);
     set_view(1, 0, make_view(5, 3, 200, 100, 1, 0), 1'b1);
     set_view(1, 7, make_view(4000, 2000, 517, 311, 1, 1), 1'b1);
+    set_view(0, 6, make_view(0, 0, 256, 128, 0, 0), 1'b0);
+    set_view(0, 7, make_view(0, 0, 8, 21, 1, 0), 1'b0);
+    set_view(1, 3, make_view(0, 0, 5, 22, 0, 1), 1'b0);
     set_memory(4, 30, 90, 10);
     shader_read_percent = 95;
     power_on_reset();
+    sweep_offsets(6, 16, 12);
+    sweep_offsets(7, -1, 14);
+    sweep_offsets(11, -1, 15);
 
     // Each offset between the pixels of a row, in every view
     foreach (offsets[pattern]) begin
@@ -1420,6 +1623,130 @@ module ktex_tb;
   endtask
 
   // ==========================================================================
+  // Test: busy slots, held fills and the order of results and packets
+  // ==========================================================================
+
+  // Each slot of one plane in turn holds a resident line for a request X
+  // that waits behind an older miss Z. The next request Y needs another
+  // line in that slot and no other busy slot. Should Y take the slot before
+  // X has read it, Y's fill would follow Z's and overwrite X's line. Luma
+  // tiles 8 rows apart share a luma slot and not a chroma one. Luma tiles
+  // 2r and 2r + 17 share a chroma slot and not a luma one, and Y's luma
+  // line is made resident first.
+  task automatic sweep_busy_slots(int plane, int pair);
+    int row_x;
+    int row_y;
+
+    for (int row = 0; row < 8; row++) begin
+      for (int column = 0; column < 8; column++) begin
+        row_x = (plane == LUMA) ? row : 2 * row;
+        row_y = (plane == LUMA) ? row + 8 : 2 * row + 17;
+        if (plane == CHROMA) begin
+          send(luma_tile_request(pair, column, row_y));
+        end
+        send(luma_tile_request(pair, column, row_x));
+        drain();
+
+        l2_holding = 1'b1;
+        send(luma_tile_request(pair, 16 + (column + 1) % 8, 16 + row));
+        send(luma_tile_request(pair, column, row_x));
+        send(luma_tile_request(pair, column, row_y));
+        wait_misses(1);
+        core_cycles(30);
+        l2_holding = 1'b0;
+        drain();
+      end
+    end
+  endtask
+
+  task automatic test_slots();
+    request_t    request;
+    int          column;
+    int          row;
+    logic [46:0] moved;
+
+    configure(base_packet(0, make_base(47'h6000, 47'ha000, 6)));
+    configure(matrix_packet(0, bt709_matrix()));
+    configure(base_packet(1, make_base(47'h1_6000, 47'h1_a000, 6)));
+    configure(matrix_packet(1, random_matrix()));
+    set_view(0, 0, make_view(0, 0, 256, 128, 0, 1), 1'b1);
+    set_view(1, 2, make_view(0, 0, 256, 128, 1, 0), 1'b1);
+    configure(base_packet(2, make_base(47'h2_6000, 47'h2_a000, 6)));
+    configure(matrix_packet(2, bt709_matrix()));
+    configure(base_packet(3, make_base(47'h3_6000, 47'h3_a000, 6)));
+    configure(matrix_packet(3, random_matrix()));
+    set_view(2, 0, make_view(0, 0, 256, 128, 0, 0), 1'b0);
+    set_view(3, 0, make_view(0, 0, 256, 128, 0, 0), 1'b0);
+    set_memory(8, 16, 100, 0);
+    power_on_reset();
+    send(pipe_request(0, 0, 0, 0));
+    send(pipe_request(10, 0, 0, 0));
+    drain();
+
+    set_memory(4, 8, 100, 0);
+    sweep_busy_slots(LUMA, 16);
+    sweep_busy_slots(CHROMA, 24);
+    set_memory(8, 16, 100, 0);
+
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      // A hit waits behind a held fill
+      fresh_tile(column, row);
+      l2_holding = 1'b1;
+      send(pipe_request(0, pipe, column, row));
+      wait_misses(2);
+      send(pipe_request(0, pipe, 0, 0));
+      expect_held(150);
+      l2_holding = 1'b0;
+      drain();
+
+      // Miss on the busy slot, then a hit in another slot back to back
+      fresh_tile(column, row);
+      l2_holding = 1'b1;
+      send(pipe_request(0, pipe, column, row));
+      wait_misses(2);
+      send(pipe_request(0, pipe, column + 8, row));
+      send(pipe_request(0, pipe, 0, 0));
+      expect_held(150);
+      l2_holding = 1'b0;
+      drain();
+
+      // Image base of context 1 directly behind a sample that waits on
+      // the busy slot. That sample reads the old base, later ones the new.
+      fresh_tile(column, row);
+      l2_holding = 1'b1;
+      send(pipe_request(10, pipe, column, row));
+      wait_misses(1);
+      send(pipe_request(10, pipe, column + 8, row));
+      moved = 47'(pipe + 1) << 16;
+      configure(base_packet(1, make_base(47'h1_6000 + moved, 47'h1_a000 + moved, 6)));
+      send(pipe_request(10, pipe, column + 8, row));
+      send(pipe_request(10, pipe, column, row));
+      expect_held(150);
+      wait_sent();
+      check_config_overtook("the image base");
+      l2_holding = 1'b0;
+      drain();
+    end
+
+    // Beat 1 of every line 20 cycles late, then of one line in four
+    beat_one_delay = 20;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      fresh_tile(column, row);
+      request = pipe_request(0, pipe, column, row);
+      send(request);
+      drain();
+      check_filled(token_lines(request, pipe));
+    end
+    beat_one_percent = 25;
+    set_memory(4, 60, 80, 20);
+    set_patterns(1, 2, 1, 1, 4);
+    send_random(60);
+    quiesce();
+    beat_one_delay   = 0;
+    beat_one_percent = 100;
+  endtask
+
+  // ==========================================================================
   // Test: stereo frame-packed views
   // ==========================================================================
 
@@ -1539,12 +1866,32 @@ module ktex_tb;
   // ==========================================================================
 
   task automatic test_reset_core();
+    int column;
+    int row;
+
     random_scene(2, 800);
+    set_view(3, 7, make_view(0, 0, 256, 128, 1, 1), 1'b0);
     set_memory(20, 250, 80, 20);
     set_patterns(1, 2, 1, 1, 5);
     gap_percent         = 10;
     shader_read_percent = 90;
     power_on_reset();
+
+    // Two misses held at the L2 slice over the reset, then their slot
+    // taken by another line
+    set_memory(8, 16, 100, 0);
+    send(pipe_request(31, 0, 0, 0));
+    drain();
+    fresh_tile(column, row);
+    l2_holding = 1'b1;
+    send(pipe_request(31, 0, column, row));
+    wait_misses(2);
+    reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b0);
+    send(pipe_request(31, 0, column + 8, row));
+    core_cycles(100);
+    l2_holding = 1'b0;
+    quiesce();
+    set_memory(20, 250, 80, 20);
 
     for (int round = 0; round < 6; round++) begin
       send_random(random_range(stimulus_random, 80, 200));
@@ -1563,7 +1910,17 @@ module ktex_tb;
     wait_misses(4);
     reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b0);
     set_memory(10, 40, 100, 0);
-    send_random(200);
+    send_random(100);
+    core_cycles(100);
+
+    // Image bases, pitches and the matrix of context 1 keep their reset
+    // value of zero
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      scene.delete(64 * OP_IMAGE_BASE + 8 * context_index);
+    end
+    scene.delete(64 * OP_MATRIX + 8);
+    reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b0);
+    send_random(150);
     quiesce();
   endtask
 
@@ -1571,65 +1928,51 @@ module ktex_tb;
   // Test: fabric reset alone in traffic
   // ==========================================================================
 
-  task automatic check_request_order();
-    line_list_t again;
-
-    foreach (miss_log[index]) begin
-      if (miss_log_epoch[index] == fabric_epoch && contains(lost_keys, miss_log[index]) &&
-          !contains(again, miss_log[index])) begin
-        again.push_back(miss_log[index]);
-      end
-    end
-    if (again.size() != lost_keys.size()) begin
-      fail($sformatf("%0d lines were lost in the fabric reset and %0d requested again", lost_keys.size(),
-                     again.size()));
-      return;
-    end
-    foreach (again[index]) begin
-      if (again[index] != lost_keys[index]) begin
-        fail($sformatf("line %0d requested again out of order: %s before %s", index, key_text(again[index]),
-                       key_text(lost_keys[index])));
-        return;
-      end
-    end
-  endtask
-
   task automatic test_reset_fabric();
-    longint warm_x;
-    longint warm_y;
-    longint x [4];
-    longint y [4];
-    quad_t  slots [3];
+    request_t request;
+    int       column;
+    int       row;
+    int       misses;
 
     configure(base_packet(0, make_base(47'h100, 47'h900, 6)));
     configure(matrix_packet(0, bt709_matrix()));
-    set_view(0, 0, make_view(0, 0, 512, 256, 0, 0), 1'b1);
+    set_view(0, 0, make_view(0, 0, 256, 128, 0, 0), 1'b1);
     set_memory(8, 12, 100, 0);
     power_on_reset();
-
-    warm_x = 256 * 4 + 128;
-    warm_y = 256 * 10 + 128;
-    send(make_request(point_quad(0, warm_x, warm_y), point_quad(0, warm_x, warm_y),
-                      point_quad(0, warm_x, warm_y)));
+    send(pipe_request(0, 0, 0, 0));
     drain();
 
-    // Only pipe 0 misses, one new tile in each request
-    set_memory(120, 120, 100, 0);
-    for (int index = 0; index < 8; index++) begin
-      for (int pixel = 0; pixel < 4; pixel++) begin
-        x[pixel] = (pixel < 2) ? 256 * (8 * index + 4) + 128 : warm_x;
-        y[pixel] = (pixel < 2) ? 256 * 1 + 128 : warm_y;
+    // Only pipe 0 misses. The block first sees the pin low 1 to 3 fabric
+    // edges after the last miss transfer, and once 2 edges after the sixth.
+    for (int round = 0; round < 4; round++) begin
+      set_memory(120, 120, 100, 0);
+      misses = miss_log.size();
+      for (int index = 0; index < 8; index++) begin
+        fresh_tile(column, row);
+        request = pipe_request(0, 0, column, row);
+        misses += (round < 3) ? token_lines(request, 0).size() : 0;
+        send(request);
       end
-      slots[0] = place_quad(0, x, y);
-      slots[1] = point_quad(0, warm_x, warm_y);
-      slots[2] = point_quad(0, warm_x, warm_y);
-      send(make_request(slots[0], slots[1], slots[2]));
+      reset_after_miss((round < 3) ? misses : misses + 6, (round < 3) ? round : 1);
+      set_memory(8, 12, 100, 0);
+      drain();
+      check_refetch();
+      quiesce();
     end
-    wait_misses(6);
+
+    // Fill held, image base behind it, then the reset
+    fresh_tile(column, row);
+    l2_holding = 1'b1;
+    send(pipe_request(0, 0, column, row));
+    wait_misses(2);
+    configure(base_packet(0, make_base(47'h4100, 47'h4900, 6)));
+    wait_sent();
+    core_cycles(20);
     reset_domains(1'b0, 1'b1, reset_low_ns(), 1'b0);
-    set_memory(8, 12, 100, 0);
+    l2_holding = 1'b0;
     drain();
-    check_request_order();
+    check_refetch();
+    send(pipe_request(0, 0, column, row));
     quiesce();
 
     // Misses and fills of every pipe in flight
@@ -1666,19 +2009,46 @@ module ktex_tb;
       case (round)
         3: reset_domains(1'b1, 1'b1, 3.0 * reset_low_ns(), 1'b0);
         4: begin
-          // Fabric first, core while the fabric is still low, core out first
-          started = $realtime;
+          // Fabric first, core 10 cycles later, core out first. Nothing
+          // survives both, so no miss may come before the next sample.
+          started      = $realtime;
           rst_fabric_n = 1'b0;
           fabric_resets++;
           core_cycles(10);
-          reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b0);
+          fork
+            reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b1);
+            begin
+              core_cycles(RESET_SETTLE + 2);
+              wanted.delete();
+              misses_forbidden = 1'b1;
+            end
+          join
           #(started + 2.0 * reset_low_ns() - $realtime);
           rst_fabric_n = 1'b1;
+          wait_ready(300);
+          core_cycles(200);
         end
         default: reset_domains(1'b1, 1'b1, reset_low_ns(), 1'b0);
       endcase
     end
-    send_random(200);
+
+    // Core pin falls 1 to 8 core cycles before the fabric pin rises
+    for (int advance = 1; advance <= 8; advance++) begin
+      send_random(20);
+      core_cycles(40);
+      started      = $realtime;
+      rst_fabric_n = 1'b0;
+      fabric_resets++;
+      #(reset_low_ns() - advance * core_period);
+      fork
+        reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b1);
+        begin
+          #(started + reset_low_ns() - $realtime);
+          rst_fabric_n = 1'b1;
+        end
+      join
+    end
+    send_random(150);
     quiesce();
   endtask
 
@@ -1778,6 +2148,7 @@ module ktex_tb;
       "conflicts":      test_conflicts();
       "config":         test_config();
       "invalidate":     test_invalidate();
+      "slots":          test_slots();
       "stereo":         test_stereo();
       "credits":        test_credits();
       "reset_core":     test_reset_core();
