@@ -74,6 +74,7 @@
       "+test=conflicts",
       "+test=config",
       "+test=invalidate",
+      "+test=slots",
       "+test=stereo",
       "+test=credits",
       "+test=reset_core",
