@@ -50,9 +50,15 @@ set_timing_derate -late 1.10 -cell_delay
 # Build
 # ----------------------------------------------------------------------------
 
-# The inner stages guide the equivalence checker and leave the netlist as
-# it is.
-synthesize -effort high -stages [file join [file dirname $netlist] stages]
+# Clock gates of the kit on sets of 16 bits or more. Smaller sets keep their
+# hold multiplexers, since many small gated branches cost skew in the tree.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
+# The inner stages and the hints guide the equivalence checker and leave the
+# netlist as it is.
+set folder [file dirname $netlist]
+synthesize -effort high -stages [file join $folder stages]
+write_hints [file join $folder hints]
 
 file mkdir $reports
 report_results                           > $reports/results.txt

@@ -1,34 +1,47 @@
 # ============================================================================
-# tools.mk : command lines of synthesis, layout and equivalence
+# tools.mk : command lines of every tool of the build
 # ============================================================================
 
-# Variables and macros only. The top level's flow config includes this file
-# into the ORFS Makefile too, so it defines no rule.
+# Variables and macros only. The flow configs of both levels include this
+# file into the ORFS Makefile too, so it defines no rule.
 
 TOOLS_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOOLS_BUILD     := $(TOOLS_ROOT)/build
+KTEX_BUILD      ?= $(TOOLS_ROOT)/build
+TOOLS_BUILD     := $(abspath $(KTEX_BUILD))
 
 GATESYN         := gatesyn
 LAYPNR          := $(shell command -v laypnr)
 EQCHECK         := eqcheck
 POPPY           := poppy
+VERILATOR       := verilator
+SIGNOFF         := signoff
+PYTHON          := python3
 
+# Eight threads at most for any one step, and the steps run one at a time
 SYNTH_THREADS   := 8
 PNR_THREADS     := 8
+CHECK_THREADS   := 4
+BENCH_THREADS   := 4
 
 # Another draw of global placement, as in make place-pipe PLACE_SEED=2
 PLACE_SEED      ?=
 
 # Flip-flops must map to DFFHQN, whose SDFH twin takes their place for scan.
 # The platform bars the rest, and the list goes on the command line because
-# the platform overwrites any value in a design's config.
+# the platform overwrites any value in a design's config. Layout keeps every
+# clock gate barred, so that its repair never resizes one.
 DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis may infer ICGx1_ASAP7_75t_R, the only gate with a model of the
+# project's own for simulation
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* \
+                   ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 comma           := ,
 empty           :=
 space           := $(empty) $(empty)
 
-# Netlists of the first step of each level, for the top level's flow
+# Netlists of the first step of each level, for the flows
 PIPE_NETLIST    := $(TOOLS_BUILD)/ktex_pipe/synth/ktex_pipe.v
 TOP_NETLIST     := $(TOOLS_BUILD)/ktex_top/synth/ktex_top.v
 
@@ -43,6 +56,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(TOOLS_BUILD)/$(1)/$(2)/orfs \
   FLOW_VARIANT=base \
   KTEX_REVISION=$(call revision_of,$(2)) \
+  KTEX_BUILD=$(TOOLS_BUILD) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' \
@@ -52,6 +66,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 revision_of = $(if $(filter b0,$(1)),B0,A0)
 
 orfs_results = $(TOOLS_BUILD)/$(1)/$(2)/orfs/results/asap7/$(1)/base
+orfs_reports = $(TOOLS_BUILD)/$(1)/$(2)/orfs/reports/asap7/$(1)/base
 
 # $(call orfs_value,LEVEL,VARIANT,VARIABLE): a variable as the flow sets it
 orfs_value = $(shell $(call orfs,$(1),$(2),print-$(3)) 2>/dev/null | sed -n 's/^$(3): //p')
@@ -75,12 +90,13 @@ synthesize = \
   SYNTH_THREADS=$(SYNTH_THREADS) \
   SYNTH_LIBS='$(GATESYN_LIBS)' \
   SYNTH_LEFS='$(GATESYN_LEFS)' \
-  SYNTH_DONT_USE='$(DONT_USE)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   SYNTH_BLACKBOXES='$(5)' \
   $(GATESYN) --run-record $(4)/run.json $(TOOLS_ROOT)/tools/synth.tcl > $(4)/synth.log 2>&1
 
-# $(call synth_summary,FOLDER): cells, registers and the clock's reach
-synth_summary = grep -h "FLOW-040" $(1)/synth.log || true
+# $(call synth_summary,FOLDER): cells, registers, clock gates and the
+# clock's reach
+synth_summary = grep -h "FLOW-040\|SEQ-011" $(1)/synth.log || true
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -105,13 +121,26 @@ save_stage = \
   cp $(call orfs_results,$(1),$(2))/$(3).sdc $(TOOLS_BUILD)/$(1)/$(2)/$(3).sdc && \
   $(call write_def,$(TOOLS_BUILD)/$(1)/$(2)/$(3).odb,$(TOOLS_BUILD)/$(1)/$(2)/$(3).def)
 
-# $(call write_views,LEVEL,VARIANT,SDC,CORNERS): the block's abstract and
-# one timing view per corner, each corner in a session of its own, copied
-# into build/LEVEL/VARIANT
+# $(call floorplan_stage,LEVEL,VARIANT,NETLIST,SDC,FOLDER)
+floorplan_stage = \
+  $(call layout_input,$(1),$(2),$(3),$(4)) && \
+  $(call orfs,$(1),$(2),do-1_synth do-floorplan) > $(5)/flow.log 2>&1 && \
+  $(call save_stage,$(1),$(2),2_floorplan)
+
+# $(call place_stage,LEVEL,VARIANT,FOLDER): placement, scan stitching, pins
+# and the repair after placement, saved as 3_place
+place_stage = \
+  $(call orfs,$(1),$(2),do-place do-3_6_place_repair_timing) > $(3)/flow.log 2>&1 && \
+  cp $(call orfs_results,$(1),$(2))/3_6_place_repair_timing.odb $(call orfs_results,$(1),$(2))/3_place.odb && \
+  $(call save_stage,$(1),$(2),3_place)
+
+# $(call write_views,LEVEL,VARIANT,SDC,CORNERS,STAGE): the block's abstract
+# and one timing view per corner from a saved stage, each corner in a
+# session of its own, copied into build/LEVEL/VARIANT
 write_views = \
-  echo 'source $(TOOLS_ROOT)/$(3)' > $(call orfs_results,$(1),$(2))/6_views.sdc && \
+  echo 'source $(TOOLS_ROOT)/$(3)' > $(call orfs_results,$(1),$(2))/views.sdc && \
   $(foreach corner,$(4),\
-    $(call orfs,$(1),$(2),run) CORNERS=$(corner) \
+    $(call orfs,$(1),$(2),run) CORNERS=$(corner) VIEWS_STAGE=$(5) \
       RUN_SCRIPT=$(TOOLS_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) > /dev/null && \
     cp $(call orfs_results,$(1),$(2))/$(1)_$(corner).lib $(TOOLS_BUILD)/$(1)/$(2)/ && ) \
   cp $(call orfs_results,$(1),$(2))/$(1).lef $(TOOLS_BUILD)/$(1)/$(2)/
@@ -123,21 +152,71 @@ report_stage = $(call orfs,$(1),$(2),run) \
   STAGE_NAME=$(3) \
   STAGE_REPORTS=$(TOOLS_BUILD)/$(1)/$(2)/reports/$(3) > /dev/null
 
+# $(call top_slack,VARIANT): the placed top's slack by clock and mode, with
+# the worst paths
+top_slack = $(call orfs,ktex_top,$(1),run) NUM_CORES=$(CHECK_THREADS) \
+  RUN_SCRIPT=$(TOOLS_ROOT)/flow/ktex_top/slack.tcl \
+  RUN_LOG_NAME_STEM=slack \
+  SLACK_REPORTS=$(TOOLS_BUILD)/ktex_top/$(1)/reports/3_place > /dev/null
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+# $(call check_floorplan,DEF,VARIANT,PIPE LEF,PIN TABLE,OTHER PIN TABLE)
+check_floorplan = $(PYTHON) $(TOOLS_ROOT)/scripts/check_floorplan.py $(1) \
+  --revision $(call revision_of,$(2)) --pipe-lef $(3) --pins $(4) \
+  $(if $(5),--other-pins $(5))
+
+# $(call move_instance,DEF,INSTANCE,UM EAST,NEW DEF): a copy of a placed DEF
+# with one component moved
+move_instance = awk -v name=$(2) -v shift=$(3) \
+  '/^UNITS DISTANCE MICRONS/ { step = shift * $$4 } \
+   $$1 == "-" && $$2 == name { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += step; break } } \
+   { print }' $(1) > $(4)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Sign-off reads its inputs from the build folder that the make call names,
+# as a path from the project's root.
+
+# $(call signoff_early,CONFIG,VARIANT,LAYOUT,OUT)
+signoff_early = $(SIGNOFF) run $(1) -j $(CHECK_THREADS) -D variant=$(2) -D build=$(BUILD) \
+  --early $(3) --out $(4)
+
+# $(call signoff_bench,CONFIG,OUT): lock, design and the bench in Verilator
+signoff_bench = $(SIGNOFF) run $(1) -j $(CHECK_THREADS) -D build=$(BUILD) \
+  --only lock,design,bench --out $(2)
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
-# $(call simulate,FILE LIST,TOP,SEED): the bench in four states
-simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+BENCH_FLAGS     := --timescale 1ns/1ps +period_ns=0.6896
+
+# $(call simulate,FILE LIST,TOP,SEED,PLUSARGS): the bench in four states
+simulate = $(POPPY) sim -f $(1) --threads $(BENCH_THREADS) $(BENCH_FLAGS) --top $(2) \
+  --seed $(3) +seed=$(3) $(4)
+
+# $(call verilate,FILE LIST,TOP,FOLDER): the bench built in Verilator, as
+# FOLDER/bench
+verilate = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -j $(BENCH_THREADS) --top-module $(2) --Mdir $(3) -o bench -f $(1) > $(3).log 2>&1
+
+# $(call run_verilated,FOLDER,SEED,PLUSARGS)
+run_verilated = $(1)/bench +seed=$(2) +period_ns=0.6896 $(3)
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# $(call equivalence,TOP,SOURCES,NETLIST,STAGES,FOLDER,CLOCKS,BLACK BOXES)
+# $(call equivalence,TOP,SOURCES,NETLIST,HINTS,FOLDER,CLOCKS,BLACK BOXES)
 # proves a netlist against the RTL. eqcheck refuses inputs in its working
 # folder and paths through a link, and build/ is one, so the job runs in the
-# real folder with its inputs one folder below.
+# real folder with its inputs one folder below. Clock gates that synthesis
+# inferred stand for the enables they replace.
 equivalence = \
   mkdir -p $(5)/inputs && \
   cp $(3) $(5)/inputs/netlist.v && \
@@ -155,9 +234,11 @@ equivalence = \
     "golden_x: free" \
     "coarse_cells: true" \
     "control_rule: off" \
+    "clock_gates: as_enables" \
     "clock: [$(subst $(space),$(comma) ,$(6))]" \
     "hints: ['$(realpath $(4))']" \
-    "budget_wall_s: 1800" > job.yaml && \
+    "threads: $(SYNTH_THREADS)" \
+    "budget_wall_s: 600" > job.yaml && \
   $(EQCHECK) --config job.yaml > equivalence.log 2>&1
 
 # $(call equivalence_summary,FOLDER): the verdict
