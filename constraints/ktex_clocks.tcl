@@ -8,9 +8,11 @@
 
 # The including file sets mode to func, shift or flow. The flow mode times
 # the functional clocks for synthesis and layout, with scan_en left free.
+set shift_period          10000.0
+
 if {$mode eq "shift"} {
-  set core_period         10000.0
-  set fabric_period       10000.0
+  set core_period         $shift_period
+  set fabric_period       $shift_period
   set core_setup_margin   300.0
   set fabric_setup_margin 300.0
 } else {

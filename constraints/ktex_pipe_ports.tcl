@@ -104,4 +104,9 @@ if {$mode eq "flow"} {
   set_input_delay {*}$core   -min 0.0                            [get_ports scan_en]
   set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]
+
+  # scan_en changes only between shift cycles, so its paths need the shift
+  # budget of 70% of 10 ns, not the functional period. The bound takes
+  # precedence over the crossings' bounds above.
+  set_max_delay [expr {0.70 * $shift_period}] -from [get_ports scan_en]
 }

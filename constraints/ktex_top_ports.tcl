@@ -98,8 +98,8 @@ if {$mode eq "flow"} {
   set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]
 
-  # With a delay on each clock, scan_en is also timed from one clock to the
-  # other. Bound those paths as the pipe bounds its crossings. The sign-off
+  # Any path between the clocks, such as scan_en's from the delay on the
+  # other clock, is bounded as the pipe bounds its crossings. The sign-off
   # modes hold scan_en still and need no such bound.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
@@ -107,6 +107,17 @@ if {$mode eq "flow"} {
   # Hold between asynchronous clocks has no fixed edge pair to check.
   set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
   set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+  # scan_en changes only between shift cycles, so its paths need the shift
+  # budget of 70% of 10 ns, not the functional period. Timed at the latter,
+  # its thousands of late ends steered placement and repair away from the
+  # functional paths. The bound takes precedence over those above.
+  set_max_delay [expr {0.70 * $shift_period}] -from [get_ports scan_en]
+
+  # scan_en reaches every flip-flop and clock gate across the die. A fanout
+  # bound makes the repair build it a tree, where timing repair alone left
+  # chains of buffers hundreds of picoseconds long.
+  set_max_fanout 32 [current_design]
 }
 
 # ----------------------------------------------------------------------------

@@ -25,19 +25,25 @@ prints any revision's numbers, for example the pipe's width in B0.
 5.2 Pipe area and shape
 -----------------------
 
-Utilization counts cells and macros over the pipe's core, which is the
-pipe's outline less a margin of 1.08 um on each side. Cell area comes from
-the pipe's first synthesis at P = 2, which gave 55,337 standard cells in
-8,016.2 um2, or 0.145 um2 a cell, above the floor of 0.13 um2. The content of one
-pipe is listed below.
+Utilization counts the cells, taps and macros of the placed pipe over its
+core, which is the pipe's outline less a margin of 1.08 um on each side.
+The pipe's synthesis at P = 2, with clock gates on sets of 16 bits or more,
+gave 43,511 standard cells in 7,071.7 um2, or 0.163 um2 a cell, above the
+floor of 0.13 um2. Placement adds to that area in three ways, each measured
+on a placed A0 pipe. Every one of the 11,328 flip-flops takes its scan
+twin, which is 0.0729 um2 larger. The repair after placement adds buffers
+and larger cells worth 4.2% of the synthesized cell area. The taps cover
+0.29% of the core. The content of one placed pipe is listed below.
 
 =============================== ======= ================= ===========
-Content                         Count   Size (um)         Area (um2)
+Content                         Count   Size              Area (um2)
 =============================== ======= ================= ===========
-Standard cells                  55,337  0.145 um2 each    8,016.2
-fakeregfile_128x64 texel banks  8       8.36 x 33.6       2,247.2
-fakeram_32x46 view table        2       6.08 x 11.2       136.2
-Total                                                     10,399.6
+Synthesized standard cells      43,511  0.163 um2 each    7,071.7
+Growth of the scan flip-flops   11,328  0.0729 um2 each   825.8
+Repair's buffers and sizing             4.2% of cells     297.0
+fakeregfile_128x64 texel banks  8       8.36 x 33.6 um    2,247.2
+fakeram_32x46 view table        2       6.08 x 11.2 um    136.2
+Total, taps aside                                         10,577.9
 =============================== ======= ================= ===========
 
 The width is set by the texel SRAMs, which stand in one row along the
@@ -45,19 +51,28 @@ pipe's edge away from the spine, each with a 6 um pin channel on its west
 side. The row of eight is 114.88 um long. With 1.5 um spare at each end and
 the core margins it needs 120.04 um, which the placement grid rounds to
 120.096 um. The height is then the lowest height on the grid that brings
-utilization to 61% or below. The shapes of both revisions are listed below.
+utilization, taps included, to 61% or below. The shapes of both revisions
+are listed below.
 
-========================= ================ ================
+========================= ================ =================
 Figure                    A0               B0
-========================= ================ ================
-Pipe outline (um)         120.096 x 146.88 130.032 x 127.44
-Pipe core (um)            117.936 x 144.72 127.872 x 125.28
-Core area                 17,068 um2       16,020 um2
-Utilization               60.9%            64.9%
-========================= ================ ================
+========================= ================ =================
+Pipe outline (um)         120.096 x 151.2  128.304 x 131.76
+Pipe core (um)            117.936 x 149.04 126.144 x 129.6
+Core area                 17,577 um2       16,348 um2
+Planned utilization       60.5%            65.0%
+========================= ================ =================
 
-Until the pipe's flow writes its abstract and placed timing view, the top's
-flow uses a stand-in drawn from these sizes by
+A placed A0 pipe of the same netlist came to 60.45%, against the 60.47%
+that these figures give. The growth figures belong to this netlist and
+flow, so a later synthesis that changes the count of cells or flip-flops
+needs them measured again.
+
+The top's flow places against the pipe's own abstract and slow timing
+view, which the pipe's flow writes from its placed database. The clocks
+of that view are ideal, so paths into and out of the pipe leave out its
+clock tree until the views of the routed pipe replace them. Without them
+the top's flow falls back on a stand-in drawn from these sizes by
 ``flow/ktex_top/pipe_standin.tcl``. It has the pipe's outline, every port
 on M5 along the port edge, supply straps on M5, and a budget timing view of
 60 ps setup on inputs and 110 ps from clock to output at the slow corner.
@@ -66,13 +81,13 @@ on M5 along the port edge, supply straps on M5, and a budget timing view of
 --------------
 
 The die is the L-shaped polygon below, with its origin at the southwest
-corner. Its area is 132,584 um2 within a box of 559.44 x 309.96 um.
+corner. Its area is 134,562 um2 within a box of 552.528 x 318.6 um.
 
 .. code-block:: none
 
-   (0, 0) (559.44, 0) (559.44, 160.92) (285.552, 160.92) (285.552, 309.96) (0, 309.96)
+   (0, 0) (552.528, 0) (552.528, 165.24) (282.096, 165.24) (282.096, 318.6) (0, 318.6)
 
-The notch is 273.888 um wide and 149.04 um tall. Its south-facing edge is
+The notch is 270.432 um wide and 153.36 um tall. Its south-facing edge is
 the north side of the spine east of the north row, and its west-facing edge
 stands one channel east of pipe 5. The core is the die less 1.08 um along
 the outer edges. Rows run up to the notch's west-facing edge and stop one
@@ -85,12 +100,12 @@ corner of each placed outline, in um.
 =========== ========= ========= ============ =============
 Instance    x         y         Orientation  Row
 =========== ========= ========= ============ =============
-u_pipe0     22.032    2.160     R0           South
-u_pipe1     153.792   2.160     R0           South
-u_pipe2     285.552   2.160     R0           South
-u_pipe3     417.312   2.160     R0           South
-u_pipe4     22.032    160.920   MX           North
-u_pipe5     153.792   160.920   MX           North
+u_pipe0     18.576    2.160     R0           South
+u_pipe1     150.336   2.160     R0           South
+u_pipe2     282.096   2.160     R0           South
+u_pipe3     413.856   2.160     R0           South
+u_pipe4     18.576    165.240   MX           North
+u_pipe5     150.336   165.240   MX           North
 =========== ========= ========= ============ =============
 
 The gaps between and around the partitions are listed below.
@@ -98,40 +113,42 @@ The gaps between and around the partitions are listed below.
 =============================== ========== ==============================
 Gap                             Width (um) Use
 =============================== ========== ==============================
-Spine, y 149.04 to 160.92       11.88      Top cells
+Spine, y 153.36 to 165.24       11.88      Top cells
 Channels between partitions     11.664     Top cells, four in all
 Notch channel, east of pipe 5   11.664     Top cells next to the misses
-Reserve at each end of the      19.872     Empty in A0, taken by the
+Reserve at each end of the      16.416     Empty in A0, taken by the
 south row and at the west end              wider pipes of B0
 of the north row
 Partition to die edge           2.16       Empty
 =============================== ========== ==============================
 
-The spine and the five channels offer 15,212 um2 to the top's cells.
+The spine and the five channels offer 15,382 um2 to the top's cells, as
+the floorplan check measures them.
 
 5.4 B0 outline
 --------------
 
 After A0 the load-store unit south of the block takes 6% of the block's
-height along the south edge. That is 18.60 um of 309.96 um, which the grid
+height along the south edge. That is 19.12 um of 318.6 um, which the grid
 rounds up to 19.44 um. The die's south edge moves to y = 19.44 and
 everything north of the south row's top edge stays where it is. B0 keeps
-the A0 coordinate system, so its die is the polygon below, 121,708 um2 in
+the A0 coordinate system, so its die is the polygon below, 123,821 um2 in
 area.
 
 .. code-block:: none
 
-   (0, 19.44) (559.44, 19.44) (559.44, 160.92) (285.552, 160.92) (285.552, 309.96) (0, 309.96)
+   (0, 19.44) (552.528, 19.44) (552.528, 165.24) (282.096, 165.24) (282.096, 318.6) (0, 318.6)
 
-The south row absorbs the whole strip, so all six pipes shrink from 146.88
-to 127.44 um, 13% less. At the A0 width their core would then be 117.936 x
-125.28 um and 70.4% full. Reaching 65% needs a core of 15,999 um2, which at
-125.28 um of core height is 127.71 um wide. The grid rounds the pipe to
-130.032 um, 9.936 um wider than in A0, and utilization is then 64.9%.
+The south row absorbs the whole strip, so all six pipes shrink from 151.2
+to 131.76 um, 13% less. At the A0 width their core would then be 117.936 x
+129.6 um and 69.5% full. Reaching 65%, taps included, needs a core of
+16,347 um2, which at 129.6 um of core height is 126.13 um wide. The grid
+rounds the pipe to 128.304 um, 8.208 um wider than in A0, and utilization
+is then 65.0%.
 
-The south row grows by four times 9.936 um, 39.744 um in all. The three
+The south row grows by four times 8.208 um, 32.832 um in all. The three
 channels cannot give that and must keep their top cells, so A0 reserves
-half of it, 19.872 um, at each end of the south row. The north row has the
+half of it, 16.416 um, at each end of the south row. The north row has the
 same reserve at its west end and grows only westward, so that the notch
 channel and the edge beside the inside corner stay the top's in both
 revisions. The B0 partitions are listed below.
@@ -140,17 +157,17 @@ revisions. The B0 partitions are listed below.
 Instance    x         y         Orientation
 =========== ========= ========= ============
 u_pipe0     2.160     21.600    R0
-u_pipe1     143.856   21.600    R0
-u_pipe2     285.552   21.600    R0
-u_pipe3     427.248   21.600    R0
-u_pipe4     2.160     160.920   MX
-u_pipe5     143.856   160.920   MX
+u_pipe1     142.128   21.600    R0
+u_pipe2     282.096   21.600    R0
+u_pipe3     422.064   21.600    R0
+u_pipe4     2.160     165.240   MX
+u_pipe5     142.128   165.240   MX
 =========== ========= ========= ============
 
 The spine, the channels and the notch keep their A0 places and widths. The
 north pipes now end 21.6 um below the north edge, 19.44 um more than in
 A0. That band stays closed to cells, like the reserves in A0. The spine and
-channels offer 14,078 um2 to the top's cells in B0.
+channels offer 14,248 um2 to the top's cells in B0.
 
 5.5 Placement grid
 ------------------
@@ -165,7 +182,7 @@ multiples of both, and R0 copies stand on grid points.
 A mirrored copy maps a pipe's y to its origin plus its height less y. Its
 tracks and rails meet the top's only if origin plus height is 1.08 um past
 a grid line, so MX copies stand at y = 1.08 um modulo 2.16 um. The north
-row's origin, 160.92 um, is such a point. An origin 16 nm off the M5 grid
+row's origin, 165.24 um, is such a point. An origin 16 nm off the M5 grid
 would put every port pin between the top's tracks.
 
 Tracks count from the die's corner. B0's corner sits 19.44 um up, a whole
@@ -186,20 +203,20 @@ pins are listed below.
 =================================== ====== =============== ===== ===========================
 Ports                               Pins   Edge            Layer Place (um)
 =================================== ====== =============== ===== ===========================
-``req_valid``, ``req_ready`` and    191    West            M4,   Spine's west end, y 149.6
-the header bits of ``req_data``,                           M6    to 160.3 on M4 and on M6
+``req_valid``, ``req_ready`` and    191    West            M4,   Spine's west end, y 153.9
+the header bits of ``req_data``,                           M6    to 164.7 on M4 and on M6
 then ``req_data`` from bit 0
-Rest of ``req_data``                255    West            M6    Over pipe 4, y 161.4
-                                                                 to 193.9
-``clk_core``, ``clk_fabric``,       4      West            M4    Mid-spine, y 154.8 to
-``rst_core_n``, ``rst_fabric_n``                                 155.1
-``scan_en``, ``scan_mode``,         18     West            M6    Over the south row, y 146.3
-``scan_in``, ``scan_out``                                        to 148.4
-``res_valid``, ``res_data``,        602    South           M7    Grouped by pipe, x 114.1
-``res_credit``                                                   to 521.6 in A0
-``fill_valid``, ``fill_ready``,     258    Notch, facing   M5    x 286.6 to 311.3
+Rest of ``req_data``                255    West            M6    Over pipe 4, y 165.8
+                                                                 to 198.3
+``clk_core``, ``clk_fabric``,       4      West            M4    Mid-spine, y 159.1 to
+``rst_core_n``, ``rst_fabric_n``                                 159.5
+``scan_en``, ``scan_mode``,         18     West            M6    Over the south row, y 150.6
+``scan_in``, ``scan_out``                                        to 152.8
+``res_valid``, ``res_data``,        602    South           M7    Grouped by pipe, x 41.2
+``res_credit``                                                   to 448.7 in A0
+``fill_valid``, ``fill_ready``,     258    Notch, facing   M5    x 283.1 to 307.8
 ``fill_data``                              south
-``miss_valid``, ``miss_ready``,     50     Notch, facing   M4    y 161.4 to 166.1
+``miss_valid``, ``miss_ready``,     50     Notch, facing   M4    y 165.8 to 170.5
 ``miss_data``                              west
 =================================== ====== =============== ===== ===========================
 
@@ -212,8 +229,8 @@ north pipes' next to those of the south pipe below them, and the tags with
 cross the south row on M7.
 
 The groups' places follow the result pins of the pipe's abstract, so the
-south coordinates above hold for the stand-in abstract and move with the
-pipe's own. In B0 the west and notch pins keep
+south coordinates above hold for the abstract of the placed pipe and move
+with its result pins. In B0 the west and notch pins keep
 their exact A0 coordinates. The south pins move up with the edge and keep
 their order, and each group follows its pipe's new place.
 

@@ -34,3 +34,35 @@ pipe-b0-pl2,pipe B0 at density 0.75 on the RTL of 55511 cells,placement,-31.3,-4
 pipe-b0-pl3,pipe B0 at density 0.75 on the RTL of 53932 cells,placement,-26.1,-1143.0,6.7,,,8988.6,59265
 pipe-b0-pl4,pipe B0 at density 0.75 on the RTL of 54328 cells,placement,-79.3,-12166.8,9.7,0.0983,,8863.0,58196
 pipe-a0-pl19,pipe A0 at density 0.75 on the RTL of 55610 cells with pins placed in the IO step,placement,-47.7,-9997.8,8.1,0.0987,,9044.6,60783
+pipe-s3,pipe synthesis at P=2 with clock gates on sets of 16 bits or more whose figures size the outline,synthesis,-188.8,-35587.7,,,,9396.8,43521
+top-s3,top level synthesis at P=2 with clock gates on sets of 16 bits or more,synthesis,-19.2,-473.2,,,,6282.7,30813
+pipe-a0-pl20,pipe A0 with clock gates on the top-fp1 outline to measure the growth from synthesis to placement,placement,-47.6,-8282.1,6.6,,,8239.5,49111
+top-a0-fp2,top A0 floorplan with pipes of 120.096 x 151.2 um sized for 61% as placed,floorplan,,,,,,134562.0,
+top-b0-fp2,top B0 floorplan with pipes of 128.304 x 131.76 um sized for 65% as placed,floorplan,,,,,,123820.8,
+pipe-a0-pl21,pipe A0 on the 151.2 um outline on the RTL of 45732 cells,placement,-46.2,-2842.0,6.6,,,8294.0,49562
+pipe-b0-pl5,pipe B0 on a 129.168 um outline of an earlier sizing,placement,-42.6,-6295.4,9.1,,,8232.5,47672
+pipe-a0-pl22,pipe A0 on the RTL of 43521 cells that sizes the outline at 60.45% placed utilization,placement,11.5,0.0,12.5,,,8191.2,47786
+top-a0-pl2,top A0 on the placed pipe's views with the weak cells free in the top at func mode,placement,-37.1,,,,,8168.6,38520
+top-a0-pl3,as top-a0-pl2 with the weak cells barred before the floorplan and placement repairs,placement,-115.0,,,,,8441.5,40770
+top-a0-pl4,as top-a0-pl3 with a fanout bound of 32 in the flow mode,placement,-0.8,,,,,8358.6,39889
+top-b0-pl2,top B0 as top-a0-pl4,placement,-65.2,,,,,8225.0,38430
+ci-1,CI sequence from an empty build folder with 18 of 19 steps passed in 1943 s,ci,,,,,,,
+pipe-a0-pl23,pipe A0 of run ci-1 on the RTL of 44472 cells,placement,12.8,0.0,7.1,,,8162.7,48072
+pipe-b0-pl6,pipe B0 of run ci-1 on the RTL of 44472 cells,placement,11.9,0.0,4.4,,,8159.9,48173
+top-a0-pl5,top A0 of run ci-1 as top-a0-pl4,placement,-66.1,,,,,8238.9,38572
+top-b0-pl3,top B0 of run ci-1 as top-a0-pl4,placement,-22.9,,,,,8197.8,38115
+ci-2,CI sequence on the shared build with 19 of 19 steps passed in 938 s,ci,,,,,,,
+top-a0-pl6,as top-a0-pl5 with placement seed 2 of both levels,placement,-171.6,,,,,8202.2,38226
+top-a0-pl7,as top-a0-pl5 with placement seed 3 of both levels,placement,-80.0,,,,,8309.5,39183
+top-a0-pl8,as top-a0-pl5 with scan_en at its shift budget in the flow mode,placement,28.8,,,,,8177.4,38319
+top-a0-pl9,as top-a0-pl8 with placement seed 2 of both levels,placement,42.3,,,,,8229.4,38886
+top-a0-pl10,as top-a0-pl8 with placement seed 3 of both levels,placement,50.3,,,,,8172.3,38372
+pipe-a0-pl24,pipe A0 with scan_en at its shift budget in the flow mode on the RTL of 44034 cells as in run ci-3,placement,4.5,0.0,3.7,,,8129.9,47598
+pipe-a0-pl25,pipe A0 with scan_en at its shift budget in the flow mode and placement seed 2,placement,13.4,0.0,0.8,,,8101.7,47388
+pipe-a0-pl26,pipe A0 with scan_en at its shift budget in the flow mode and placement seed 3,placement,12.5,0.0,10.3,,,8113.2,47280
+ci-3,CI sequence on the shared build after the scan_en change with 19 of 19 steps passed in 895 s,ci,,,,,,,
+pipe-b0-pl7,pipe B0 of run ci-3 on the RTL of 44034 cells,placement,12.0,0.0,1.0,,,8114.0,47618
+top-a0-pl11,top A0 of run ci-3 on the placed pipe's views,placement,42.1,,,,,8165.8,38394
+top-b0-pl4,top B0 of run ci-3 on the placed pipe's views,placement,41.1,,,,,8160.7,38192
+top-a0-chk2,floorplan check of run ci-3 on the placed A0 DEF with u_pipe2 moved 4.32 um east and 6 misses,check,,,,,,,
+bench-1,sign-off bench mutants and coverage of the top at commit 83e8c8a,function,,,,,,,

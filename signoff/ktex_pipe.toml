@@ -8,11 +8,12 @@ design  = "designs/ktex_pipe.json"
 
 [vars]
 variant = "a0"
+build   = "build"
 
 [files]
-synth = "build/ktex_pipe/synth/ktex_pipe.v"
-def   = "build/ktex_pipe/$variant/6_final.def"
-gds   = "build/ktex_pipe/$variant/6_final.gds"
+synth = "$build/ktex_pipe/synth/ktex_pipe.v"
+def   = "$build/ktex_pipe/$variant/6_final.def"
+gds   = "$build/ktex_pipe/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets

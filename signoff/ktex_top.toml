@@ -8,11 +8,12 @@ design  = "design.json"
 
 [vars]
 variant = "a0"
+build   = "build"
 
 [files]
-synth = "build/ktex_top/synth/ktex_top.v"
-def   = "build/ktex_top/$variant/6_final.def"
-gds   = "build/ktex_top/$variant/6_final.gds"
+synth = "$build/ktex_top/synth/ktex_top.v"
+def   = "$build/ktex_top/$variant/6_final.def"
+gds   = "$build/ktex_top/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -44,11 +45,14 @@ model = ["models/fakeram_32x46.sv"]
 # Pipe partition
 # ----------------------------------------------------------------------------
 
+# The views come from the placed pipe, whose clocks are still ideal, so the
+# top's paths into and out of it leave out the pipe's clock tree until the
+# routed pipe writes its own.
 [[macro]]
 name = "ktex_pipe"
-lef  = "build/ktex_pipe/$variant/ktex_pipe.lef"
-gds  = "build/ktex_pipe/$variant/6_final.gds"
-lib  = { slow = "build/ktex_pipe/$variant/ktex_pipe_slow.lib", typical = "build/ktex_pipe/$variant/ktex_pipe_typ.lib", fast = "build/ktex_pipe/$variant/ktex_pipe_fast.lib" }
+lef  = "$build/ktex_pipe/$variant/ktex_pipe.lef"
+gds  = "$build/ktex_pipe/$variant/6_final.gds"
+lib  = { slow = "$build/ktex_pipe/$variant/ktex_pipe_slow.lib", typical = "$build/ktex_pipe/$variant/ktex_pipe_typ.lib", fast = "$build/ktex_pipe/$variant/ktex_pipe_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -6,13 +6,26 @@
 # takes the slow corner's clock-to-output, which hides hold at the top.
 # The constraints are the views variant, without a driver on the clock
 # port, which would otherwise enter every arc of the model.
-set ::clock_tree_built 1
+set stage $::env(VIEWS_STAGE)
+set built [expr {$stage ni {2_floorplan 3_place}}]
+
+# Before the clock tree the clocks stay ideal and the port budgets count
+# from the clock edge. Once it is built they count from the mean arrival.
+if {$built} {
+  set ::clock_tree_built 1
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_views.sdc
+load_design $stage.odb views.sdc
 
 set corner [lindex $::env(CORNERS) 0]
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Parasitics
+if {$built} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model would carry the source latency in every arc
 set_clock_latency -source 0 [all_clocks]

@@ -19,7 +19,7 @@ export PLATFORM              =  asap7
 # A0 is the first tape-out, B0 the re-closure after the load-store strip
 export KTEX_REVISION         ?= A0
 VARIANT                      =  $(if $(filter B0,$(KTEX_REVISION)),b0,a0)
-export WORK_HOME             ?= $(KTEX_ROOT)/build/ktex_top/$(VARIANT)/orfs
+export WORK_HOME             ?= $(TOOLS_BUILD)/ktex_top/$(VARIANT)/orfs
 
 export SYNTH_NETLIST_FILES   ?= $(TOP_NETLIST)
 export SDC_FILE              ?= $(KTEX_ROOT)/constraints/ktex_top_flow.sdc
@@ -31,10 +31,13 @@ export SDC_FILE              ?= $(KTEX_ROOT)/constraints/ktex_top_flow.sdc
 export CORNER                =  WC
 export ASAP7_USE_VT          ?= LVT RVT SLVT
 
-# The pipe's own abstract and placed timing view once its flow has written
-# them, else the stand-in, drawn again whenever the floorplan sizes change
-PIPE_FLOW_VIEWS              =  $(KTEX_ROOT)/build/ktex_pipe/$(VARIANT)
-STANDIN_VIEWS                =  $(KTEX_ROOT)/build/ktex_top/standin/$(KTEX_REVISION)
+# The pipe's own abstract and slow timing view once its flow has written
+# them, else the stand-in, drawn again whenever the floorplan sizes change.
+# The pipe's views from placement have ideal clocks, so paths into and out
+# of the pipe leave out its clock tree until the views of the routed pipe
+# replace them.
+PIPE_FLOW_VIEWS              =  $(TOOLS_BUILD)/ktex_pipe/$(VARIANT)
+STANDIN_VIEWS                =  $(TOOLS_BUILD)/ktex_top/standin/$(KTEX_REVISION)
 PIPE_LEF                     ?= $(firstword $(wildcard $(PIPE_FLOW_VIEWS)/ktex_pipe.lef) $(STANDIN_VIEWS)/ktex_pipe.lef)
 PIPE_LIB                     ?= $(firstword $(wildcard $(PIPE_FLOW_VIEWS)/ktex_pipe_slow.lib) $(STANDIN_VIEWS)/ktex_pipe_slow.lib)
 STANDIN_STALE                =  $(shell test $(STANDIN_VIEWS)/ktex_pipe_slow.lib -nt $(TOP_FLOW)/floorplan_sizes.tcl || echo stale)
@@ -51,6 +54,9 @@ export ADDITIONAL_LIBS       += $(PIPE_LIB)
 export DIE_AREA              := $(shell $(SIZES) $(KTEX_REVISION) die_polygon)
 export CORE_AREA             := $(shell $(SIZES) $(KTEX_REVISION) core_polygon)
 
+# The floorplan's repair and the repair after placement resize cells before
+# any stock step bars the platform's weak cells, so bar them first
+export PRE_FLOORPLAN_TCL     =  $(KTEX_ROOT)/flow/common/dont_use.tcl
 export FOOTPRINT_TCL         =  $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL    =  $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL   =  $(TOP_FLOW)/partitions.tcl
@@ -78,6 +84,7 @@ export MIN_CLK_ROUTING_LAYER =  M4
 # ============================================================================
 
 export PLACE_DENSITY         ?= 0.80
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KTEX_ROOT)/flow/common/dont_use.tcl
 
 # Port budgets leave 359 ps inside for requests and 394 ps for results, and
 # a port buffer takes some 35 ps of that. Repair still buffers long nets.

@@ -18,17 +18,27 @@ namespace eval ::floorplan {
   variable row_height         0.270
   variable mirror_y_offset    1.080
 
-  # Standard cells of the pipe's first synthesis at P = 2, never under
-  # 0.13 um2 a cell
-  variable pipe_cells         55337
-  variable pipe_cell_area     [expr {max(8016.2 / 55337, 0.13)}]
+  # Standard cells of the pipe's synthesis at P = 2 with clock gates on sets
+  # of 16 bits or more, never under 0.13 um2 a cell
+  variable pipe_cells         43511
+  variable pipe_cell_area     [expr {max(7071.7 / 43511, 0.13)}]
+  variable pipe_registers     11328
+
+  # Growth from synthesis to the placed pipe, as placement measured it. Each
+  # flip-flop takes its scan twin, repair adds buffers and upsizes by a share
+  # of the cell area, and the taps cover a share of the core.
+  variable scan_flop_growth   0.0729
+  variable repair_growth      0.042
+  variable tap_share          0.0029
+
   variable texel_ram          {fakeregfile_128x64 8 8.36 33.6}
   variable view_ram           {fakeram_32x46      2 6.08 11.2}
   variable texel_pin_channel  6.0
   variable texel_row_end      1.5
   variable pipe_core_margin   1.08
 
-  # Utilization targets, cells and macros over the pipe's core
+  # Utilization targets, cells, taps and macros over the pipe's core as
+  # placed
   variable utilization_A0     0.61
   variable utilization_B0     0.65
 
@@ -75,6 +85,10 @@ namespace eval ::floorplan {
     variable mirror_y_offset
     variable pipe_cells
     variable pipe_cell_area
+    variable pipe_registers
+    variable scan_flop_growth
+    variable repair_growth
+    variable tap_share
     variable texel_ram
     variable view_ram
     variable texel_pin_channel
@@ -93,18 +107,20 @@ namespace eval ::floorplan {
     lassign $texel_ram - texel_count texel_width texel_height
     lassign $view_ram  - view_count  view_width  view_height
 
-    # Content of one pipe
-    set cell_area  [expr {$pipe_cells * $pipe_cell_area}]
-    set macro_area [expr {$texel_count * $texel_width * $texel_height \
-                        + $view_count  * $view_width  * $view_height}]
-    set content    [expr {$cell_area + $macro_area}]
+    # Content of one pipe as placed, taps aside
+    set cell_area   [expr {$pipe_cells * $pipe_cell_area}]
+    set placed_area [expr {$cell_area * (1.0 + $repair_growth) \
+                         + $pipe_registers * $scan_flop_growth}]
+    set macro_area  [expr {$texel_count * $texel_width * $texel_height \
+                         + $view_count  * $view_width  * $view_height}]
+    set content     [expr {$placed_area + $macro_area}]
 
     # Width holds the texel SRAM row, height brings the core to the target
     set texel_row  [expr {$texel_count * ($texel_width + $texel_pin_channel) \
                         + 2 * $texel_row_end}]
     set width_A0   [ceil_to [expr {$texel_row + 2 * $pipe_core_margin}] $grid_x]
     set core_width [expr {$width_A0 - 2 * $pipe_core_margin}]
-    set height_A0  [ceil_to [expr {$content / $utilization_A0 / $core_width \
+    set height_A0  [ceil_to [expr {$content / ($utilization_A0 - $tap_share) / $core_width \
                                  + 2 * $pipe_core_margin}] $grid_y]
 
     # ========================================================================
@@ -116,7 +132,7 @@ namespace eval ::floorplan {
     set strip        [ceil_to [expr {$strip_share * $block_height}] $grid_y]
     set height_B0    [expr {$height_A0 - $strip}]
     set core_height  [expr {$height_B0 - 2 * $pipe_core_margin}]
-    set width_B0     [ceil_to [expr {$content / $utilization_B0 / $core_height \
+    set width_B0     [ceil_to [expr {$content / ($utilization_B0 - $tap_share) / $core_height \
                                    + 2 * $pipe_core_margin}] $grid_x]
     set growth       [expr {$width_B0 - $width_A0}]
 
@@ -179,10 +195,12 @@ namespace eval ::floorplan {
       dict set value $revision pipe_width       [um [nm $width]]
       dict set value $revision pipe_height      [um [nm $height]]
       dict set value $revision pipe_core_margin $pipe_core_margin
-      dict set value $revision pipe_utilization [format %.4f [expr {$content / $pipe_core}]]
+      dict set value $revision pipe_utilization [format %.4f [expr {$content / $pipe_core + $tap_share}]]
       dict set value $revision pipe_content_um2 [format %.1f $content]
       dict set value $revision pipe_cell_um2    [format %.1f $cell_area]
+      dict set value $revision pipe_placed_um2  [format %.1f $placed_area]
       dict set value $revision pipe_macro_um2   [format %.1f $macro_area]
+      dict set value $revision pipe_core_um2    [format %.1f $pipe_core]
       dict set value $revision pipes            $pipes
       dict set value $revision die_polygon      [lmap v $die  {um [nm $v]}]
       dict set value $revision core_polygon     [lmap v $core {um [nm $v]}]
