@@ -179,7 +179,7 @@ early-top: place-top
 # Bench and model
 # ----------------------------------------------------------------------------
 
-.PHONY: test bench-top bench-pipe
+.PHONY: test bench-top bench-pipe mutants-top
 
 BENCH_RUNS    = $(patsubst +test=%,%,$(call json_list,design.json,["bench"]["plusargs"]))
 TEST          := $(BUILD)/test
@@ -224,6 +224,10 @@ bench-top:
 bench-pipe:
 	$(call signoff_bench,signoff/ktex_pipe.toml,$(BUILD)/signoff/ci_pipe_bench)
 
+# Mutants of the whole RTL, drawn by the sign-off command, against the bench
+mutants-top:
+	$(SIGNOFF) run signoff/ktex_top.toml -j 8 -D build=$(BUILD) --only mutants --out $(BUILD)/signoff/ci_top_mutants
+
 MODEL_BUILD   := $(BUILD)/model
 include model/Makefile
 
@@ -235,7 +239,7 @@ include model/Makefile
 
 # Steps in order, as TARGET or TARGET/VARIANT. Each runs in a make call of
 # its own with its log in build/ci, and a failed step does not stop the rest.
-CI_STEPS      := bench-top bench-pipe \
+CI_STEPS      := bench-top mutants-top bench-pipe \
                  synth-pipe synth-top equiv-pipe equiv-top \
                  place-pipe/a0 views-pipe/a0 early-pipe/a0 \
                  place-top/a0 check-top/a0 early-top/a0 check-top-moved \
@@ -272,5 +276,5 @@ help:
 	@echo "make floorplan-pipe | place-pipe | views-pipe | early-pipe      [VARIANT=a0|b0]"
 	@echo "make cts-pipe | route-pipe | finish-pipe | abstract-pipe        [VARIANT=a0|b0]"
 	@echo "make floorplan-top | place-top | check-top | early-top          [VARIANT=a0|b0]"
-	@echo "make check-top-moved | bench-top | bench-pipe | test | model"
+	@echo "make check-top-moved | bench-top | mutants-top | bench-pipe | test | model"
 	@echo "make ci                                                         [BUILD=build/FOLDER]"
