@@ -198,7 +198,10 @@ The findings and their coverage are listed below.
        domain acknowledges through a synchronizer that it ignores them. The
        handshake is part of the minimum reset length.
      - ``+test=reset_core``, ``+test=reset_fabric``, ``+test=reset_both``,
-       ``+test=reset_crossing``, Murphi models
+       ``+test=reset_crossing``, Murphi models, and the line store's
+       assertions that every crossing Gray value moves one step a cycle
+       and stays frozen until the other domain acknowledges, which fail on
+       a copy that clears the count at a fabric reset
    * - DR-19
      - High
      - Deriving the B0 pipe shape after the A0 outline leaves a shorter
