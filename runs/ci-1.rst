@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===============================================
-Runs ci-1 to ci-3: the CI sequence and its time
+Runs ci-1 to ci-5: the CI sequence and its time
 ===============================================
 
 1. What was run
@@ -89,7 +89,9 @@ Total                     895
 
 Both syntheses had run just before in that build, so they took 2 s each
 here. From an empty folder they take about 50 s together, which puts the
-whole sequence near 16 minutes.
+whole sequence near 16 minutes. Runs ci-4 and ci-5 followed changes to the
+make include and to the scan step and passed all 19 steps in 864 s and
+751 s.
 
 3. Decisions
 ============

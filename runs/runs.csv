@@ -66,3 +66,7 @@ top-a0-pl11,top A0 of run ci-3 on the placed pipe's views,placement,42.1,,,,,816
 top-b0-pl4,top B0 of run ci-3 on the placed pipe's views,placement,41.1,,,,,8160.7,38192
 top-a0-chk2,floorplan check of run ci-3 on the placed A0 DEF with u_pipe2 moved 4.32 um east and 6 misses,check,,,,,,,
 bench-1,sign-off bench mutants and coverage of the top at commit 83e8c8a,function,,,,,,,
+ci-4,CI sequence on the shared build after the make include changed with 19 of 19 steps passed in 864 s,ci,,,,,,,
+ci-5,CI sequence on the shared build after the scan step followed tie buffers with 19 of 19 steps passed in 751 s,ci,,,,,,,
+top-a0-pl12,top A0 of run ci-5 with every inferred clock gate on scan_en,placement,25.6,,,,,8170.7,38404
+top-b0-pl5,top B0 of run ci-5 with every inferred clock gate on scan_en,placement,52.6,,,,,8132.9,37999

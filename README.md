@@ -12,7 +12,7 @@ two view-table SRAMs.
 
 ![Top level A0, placed](doc/pictures/ktex_top_a0_placed.png)
 
-The picture shows the placed A0 top level of run top-a0-pl11: four pipes in
+The picture shows the placed A0 top level of run top-a0-pl12: four pipes in
 the south row, two mirrored pipes in the north row, the spine between the
 rows, and the L2 slice's notch at the northeast corner. It is made by
 `scripts/layout_picture.tcl`, as are the pipe's pictures in
@@ -64,12 +64,12 @@ it; runs are recorded in `runs/`.
 | Throughput on 1:1 sampling (reported beside it) | none | 8,747 | bench-1 |
 | Pipe placed, `clk_core` slack at SS | at least -34 ps | A0 +4.5 ps, B0 +12.0 ps | pipe-a0-pl24, pipe-b0-pl7 |
 | Pipe placed, `clk_fabric` slack at SS | at least -50 ps | A0 +84.2 ps, B0 +136.8 ps | pipe-a0-pl24, pipe-b0-pl7 |
-| Top placed, `clk_core` slack at SS | at least -34 ps | A0 +42.1 ps, B0 +41.1 ps | top-a0-pl11, top-b0-pl4 |
-| Top placed, `clk_fabric` slack at SS | at least -50 ps | A0 +178.8 ps, B0 +135.8 ps | top-a0-pl11, top-b0-pl4 |
+| Top placed, `clk_core` slack at SS | at least -34 ps | A0 +25.6 ps, B0 +52.6 ps | top-a0-pl12, top-b0-pl5 |
+| Top placed, `clk_fabric` slack at SS | at least -50 ps | A0 +158.1 ps, B0 +155.1 ps | top-a0-pl12, top-b0-pl5 |
 | Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 60.1% (A0), 64.5% (B0) | pipe-a0-pl24, pipe-b0-pl7 |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.88 um | top-a0-pl11 |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.88 um | top-a0-pl12 |
 | Cells, synthesis | about 45,000 a pipe, 300,000 in all | 43,521 a pipe, 30,813 top, 291,939 in all | pipe-s3 |
-| Cells, placed | about 300,000 | 6 x 47,598 + 38,394 = 323,982 | pipe-a0-pl24, top-a0-pl11 |
+| Cells, placed | about 300,000 | 6 x 47,598 + 38,404 = 323,992 | pipe-a0-pl24, top-a0-pl12 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench-1 |
 | Coverage | 90% of lines and branches | 99.9% and 99.1% | bench-1 |
 | Setup and hold after routing, IR drop, SLVT share, clock slew | the specification's | not measured yet | none |
