@@ -36,7 +36,7 @@ Closed:
 - The floorplan check, early sign-off and equivalence of the synthesized
   netlists in CI.
 
-Open (issue work still to come):
+Open:
 
 - Clock trees, routing, GDS, the hand-off views and a whole sign-off run
   of either level. Neither level is signed off: `signoff/pending` lists
