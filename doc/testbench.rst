@@ -413,11 +413,14 @@ Control logic  18 of 20   14 of 20   Busy bit of chroma slot 16 of pipe 0, ``cor
 
 Fill data bit 51 is bit 3 of a luma container, one of the six bits below
 the code that the sampler ignores, so no port shows it. A slot whose busy
-bit is never set shows only when another line's fill lands between the
-last fill that a waiting request needs and its read, in the same pipe.
-The ``slots`` run holds each slot in all six pipes at once, and the L2
-slice interleaves their fills, which closes that window except in the last
-pipe. A sweep of each slot in each pipe alone would need 768 steps. Every
+bit is never set lets a later miss take the slot, and shows only when
+that miss's fill is written before a waiting request reads the slot. A
+sweep of every slot with only one pipe missing at a time was tried and did
+not catch it: the waiting request left the wait queue and read before the
+second fill was written, since the L2 slice model sends beats back to
+back. A directed case that queues several requests behind the waiting one,
+so that its read comes later than the second fill, is the next test to
+try and is not written. Every
 pipe takes the same resets and leaves its reset handshake in the same
 cycle, and ``req_ready`` waits for all of them, so a ``core_running`` held
 high in one pipe changes nothing at the ports.

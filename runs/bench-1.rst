@@ -58,11 +58,11 @@ Number Mutant                                                     Status
 24     Fill data bit 51 stuck at 0 at luma bank 0 of pipe 0       Open. The bit is one of the six below a code,
                                                                   which the specification ignores, so no port
                                                                   shows it.
-92     Busy bit of chroma slot 16 in pipe 0 stuck at 0            Open. It shows only when another line's fill
-                                                                  lands between a waiting request's last fill
-                                                                  and its read in that pipe. A sweep of every
-                                                                  slot in each pipe alone would catch it and is
-                                                                  not written yet.
+92     Busy bit of chroma slot 16 in pipe 0 stuck at 0            Open. A later miss then takes the slot, which
+                                                                  shows only if its fill is written before the
+                                                                  waiting request reads. A sweep of every slot
+                                                                  with one pipe missing at a time did not catch
+                                                                  it (section 4).
 109    core_running of pipe 5 stuck at 1                          Open. Every pipe leaves reset in the same
                                                                   cycle, so no port has been seen to show it.
 ====== ========================================================== ==============================================
@@ -71,3 +71,17 @@ The uncovered line is the core side of the reset handshake leaving reset
 while it still waits for the fabric's acknowledge
 (``rtl/ktex_domain_handshake.sv``, line 90). Only a reset shorter than the
 minimum length has been found to reach it, and no run applies one.
+
+4. A further try on survivor 92
+===============================
+
+A copy of the RTL with the mutant's one change ran the bench with the
+``slots`` run rewritten to sweep every slot of both planes with only one
+pipe's pixels missing at a time. Both the design and the mutant passed,
+and the run took 16.5 s against 3.3 s. A trace of the mutant copy showed
+that the later miss does take slot 16 one cycle after the waiting request,
+but the waiting request leaves the wait queue and reads before the new
+line's first beat is written, since the L2 slice model sends its beats
+back to back. The change was not kept. A directed case that queues about
+five hits behind the waiting request, so that its read comes after the
+second line's fill, is the next test to try.

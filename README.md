@@ -45,8 +45,9 @@ Open:
   clocks, so the top's paths into and out of the pipes leave out the
   pipe's clock tree.
 - Mutant survivors 24, 92 and 109 of run bench-1 and one uncovered line of
-  the reset handshake (run bench-1 gives the reasons). Survivor 92 needs a
-  sweep of every slot in each pipe alone, which is not written yet.
+  the reset handshake (run bench-1 gives the reasons). A sweep of every
+  slot with one pipe missing at a time did not catch survivor 92, and the
+  directed case that should catch it is not written.
 - The project's own scripts for flat timing, the four-state reset
   simulation, the scan shift through every chain, clock skew and
   insertion delay, SLVT share and static IR are not written yet.
