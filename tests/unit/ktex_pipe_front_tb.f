@@ -1,3 +1,7 @@
+// ============================================================================
+// ktex_pipe_front_tb.f : files of the pipe front and back end unit bench
+// ============================================================================
+
 rtl/ktex_pkg.sv
 models/ICGx1_ASAP7_75t_R.sv
 models/fakeram_32x46.sv
