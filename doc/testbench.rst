@@ -237,7 +237,10 @@ design review that each one covers.
    * - ``slots``
      - Each of the 64 slots of each plane in turn holds a resident line for
        a request X that waits behind an older miss, while the next request
-       needs another line in that slot alone. Then, for each pipe, a hit
+       needs another line in that slot alone. For each pipe and plane, slot
+       16 repeats the case with only that pipe missing and five hits queued
+       between the miss and X, so that the next request's fill would land
+       before X reads. Then, for each pipe, a hit
        behind a held fill, a miss on a busy slot followed back to back by a
        hit in another slot, and an image base for context 1 directly behind
        a sample of context 1 that waits on a busy slot. Ends with beat 1 of
@@ -414,13 +417,17 @@ Control logic  18 of 20   14 of 20   Busy bit of chroma slot 16 of pipe 0, ``cor
 Fill data bit 51 is bit 3 of a luma container, one of the six bits below
 the code that the sampler ignores, so no port shows it. A slot whose busy
 bit is never set lets a later miss take the slot, and shows only when
-that miss's fill is written before a waiting request reads the slot. A
-sweep of every slot with only one pipe missing at a time was tried and did
-not catch it: the waiting request left the wait queue and read before the
-second fill was written, since the L2 slice model sends beats back to
-back. A directed case that queues several requests behind the waiting one,
-so that its read comes later than the second fill, is the next test to
-try and is not written. Every
+that miss's fill is written before a waiting request reads the slot. The
+``slots`` run now catches the busy bit of chroma slot 16 of pipe 0. In
+each pipe, X holds slot 16 and waits behind a held miss and five hits,
+and the next request misses on the same slot. With the busy bit stuck,
+that request's fill is written right after the held miss's and before X
+reads, and X's result is wrong. The run was checked against a copy of the
+RTL that carries this one change, in both simulators. The counts in the
+table above come from a draw made before the case was added. The case
+uses context 2, whose matrix is BT.709. In context 3, whose matrix is
+random, X read the wrong line and the run still passed, most likely
+because the colour conversion saturated and hid the chroma difference. Every
 pipe takes the same resets and leaves its reset handshake in the same
 cycle, and ``req_ready`` waits for all of them, so a ``core_running`` held
 high in one pipe changes nothing at the ports.

@@ -1090,6 +1090,25 @@ module ktex_tb;
                         point_quad(pair, tile_x(column), 256 * longint'(4 * row + 1) + 128));
   endfunction
 
+  // Request in which one pipe reads luma tile (column, row) and chroma
+  // tile (column, row / 2), and every other pipe reads tile (0, 0)
+  function automatic request_t pipe_luma_request(int pair, int pipe, int column, int row);
+    longint x [4];
+    longint y [4];
+    quad_t  slots [3];
+    bit     chosen;
+
+    for (int quad = 0; quad < 3; quad++) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        chosen   = (quad == pipe / 2 && pixel / 2 == pipe % 2);
+        x[pixel] = tile_x(chosen ? column : 0);
+        y[pixel] = chosen ? 256 * longint'(4 * row + 1) + 128 : tile_y(0);
+      end
+      slots[quad] = place_quad(pair, x, y);
+    end
+    return make_request(slots[0], slots[1], slots[2]);
+  endfunction
+
   // Request in which one pipe reads tile (column, row) and every other
   // pipe reads tile (0, 0)
   function automatic request_t pipe_request(int pair, int pipe, int column, int row);
@@ -1659,6 +1678,41 @@ module ktex_tb;
     end
   endtask
 
+  // Slot 16 of one plane of one pipe holds the resident line of request X,
+  // which waits in the wait queue behind a held miss Z and five hits. Y
+  // then needs another line in that slot. Only the chosen pipe misses, so
+  // Y's fill would come straight after Z's, and the five hits delay X's
+  // read past that fill. Y must wait at the tag lookup until X has read.
+  // In context 2, view 0, luma tile (4, 2) lies in luma slot 16 and luma
+  // tile (4, 4) in chroma slot 16. Tile (4, 10) shares the luma slot and
+  // tile (4, 21) the chroma slot. Z's tiles in columns 25 and 26 are read
+  // nowhere else, and no tile here but (0, 0) uses slot 8. Context 2 keeps
+  // the BT.709 matrix, since a random matrix may saturate the colour and
+  // hide the chroma texels.
+  task automatic queue_behind_slot(int plane, int pipe);
+    int row_x;
+    int row_y;
+
+    row_x = (plane == LUMA) ? 2 : 4;
+    row_y = (plane == LUMA) ? 10 : 21;
+    send(pipe_request(16, pipe, 0, 0));
+    send(pipe_luma_request(16, pipe, 4, row_y));
+    send(pipe_luma_request(16, pipe, 4, row_x));
+    drain();
+
+    l2_holding = 1'b1;
+    send(pipe_luma_request(16, pipe, 25 + plane, 16));
+    for (int hit = 0; hit < 5; hit++) begin
+      send(pipe_request(16, pipe, 0, 0));
+    end
+    send(pipe_luma_request(16, pipe, 4, row_x));
+    send(pipe_luma_request(16, pipe, 4, row_y));
+    wait_misses(2);
+    core_cycles(30);
+    l2_holding = 1'b0;
+    drain();
+  endtask
+
   task automatic test_slots();
     request_t    request;
     int          column;
@@ -1686,6 +1740,10 @@ module ktex_tb;
     set_memory(4, 8, 100, 0);
     sweep_busy_slots(LUMA, 16);
     sweep_busy_slots(CHROMA, 24);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      queue_behind_slot(CHROMA, pipe);
+      queue_behind_slot(LUMA, pipe);
+    end
     set_memory(8, 16, 100, 0);
 
     for (int pipe = 0; pipe < PIPES; pipe++) begin
