@@ -411,7 +411,7 @@ control logic. The runs caught the counts below.
 Draw           Caught     Bar        Survivors
 ============== ========== ========== =========================================
 All modules    29 of 30   26 of 30   Fill data bit 51 into luma bank 0 of pipe 0
-Control logic  18 of 20   14 of 20   Busy bit of chroma slot 16 of pipe 0, ``core_running`` of pipe 5
+Control logic  19 of 20   14 of 20   ``core_running`` of pipe 5
 ============== ========== ========== =========================================
 
 Fill data bit 51 is bit 3 of a luma container, one of the six bits below
@@ -423,8 +423,8 @@ each pipe, X holds slot 16 and waits behind a held miss and five hits,
 and the next request misses on the same slot. With the busy bit stuck,
 that request's fill is written right after the held miss's and before X
 reads, and X's result is wrong. The run was checked against a copy of the
-RTL that carries this one change, in both simulators. The counts in the
-table above come from a draw made before the case was added. The case
+RTL that carries this one change, in both simulators, and the sign-off
+mutant check then caught it too (the counts in the table above). The case
 uses context 2, whose matrix is BT.709. In context 3, whose matrix is
 random, X read the wrong line and the run still passed, most likely
 because the colour conversion saturated and hid the chroma difference. Every

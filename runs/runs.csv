@@ -71,3 +71,4 @@ ci-5,CI sequence on the shared build after the scan step followed tie buffers wi
 top-a0-pl12,top A0 of run ci-5 with every inferred clock gate on scan_en,placement,25.6,,,,,8170.7,38404
 top-b0-pl5,top B0 of run ci-5 with every inferred clock gate on scan_en,placement,52.6,,,,,8132.9,37999
 ci-6,CI entry point in a fresh clone of commit 66a942a with mutants: 20 of 20 steps passed in 1432 s,ci,,,,,,,
+bench-2,sign-off mutants of the top at commit 80143e9 after the directed slots case: 29 of 30 and 19 of 20,function,,,,,,,

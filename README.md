@@ -44,10 +44,10 @@ Open:
 - The pipe's timing views are written from the placed pipe with ideal
   clocks, so the top's paths into and out of the pipes leave out the
   pipe's clock tree.
-- Mutant survivors 24, 92 and 109 of run bench-1 and one uncovered line of
-  the reset handshake (run bench-1 gives the reasons). A sweep of every
-  slot with one pipe missing at a time did not catch survivor 92, and the
-  directed case that should catch it is not written.
+- Mutant survivors 24 and 109 of run bench-2 and one uncovered line of
+  the reset handshake (run bench-1 gives the reasons). Random colour
+  matrices can hide a chroma error, as one try of the slots case showed,
+  so the other runs' chroma checks may be weaker than they look.
 - The project's own scripts for flat timing, the four-state reset
   simulation, the scan shift through every chain, clock skew and
   insertion delay, SLVT share and static IR are not written yet.
@@ -71,7 +71,7 @@ it; runs are recorded in `runs/`.
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.88 um | top-a0-pl12 |
 | Cells, synthesis | about 45,000 a pipe, 300,000 in all | 43,521 a pipe, 30,813 top, 291,939 in all | pipe-s3 |
 | Cells, placed | about 300,000 | 6 x 47,598 + 38,404 = 323,992 | pipe-a0-pl24, top-a0-pl12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench-2 |
 | Coverage | 90% of lines and branches | 99.9% and 99.1% | bench-1 |
 | Setup and hold after routing, IR drop, SLVT share, clock slew | the specification's | not measured yet | none |
 
