@@ -20,7 +20,10 @@ rows, and the L2 slice's notch at the northeast corner. It is made by
 
 ## Status
 
-The figures below come from the runs that they name, on the RTL, bench and flow of commit 4065de4 (the RTL has not changed since commit 03e78e8).
+The figures below come from the runs that they name. The RTL has not
+changed since commit 03e78e8, and the flow since commit 4065de4. The bench
+gained a directed case in its slots run in commit 80143e9. Run bench-2
+used it, while runs bench-1 and ci-6 ran before it.
 
 Closed:
 
