@@ -416,7 +416,9 @@ of its first request, whatever image base was written since. A fill counts
 toward the core only once its beat 1 is written. A domain's acknowledge of
 the other domain's reset keeps working while its own domain is in reset, so
 that both resets together also complete. The L2 slice returns no beat for a
-miss that was transferred before a fabric reset.
+miss that was transferred before a fabric reset. Once both domains have
+been in reset together, no miss request is made before the next sample
+request is accepted.
 
 8.3 Minimum length
 ------------------
