@@ -7,6 +7,7 @@
 # so the constraints come under their own name.
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -47,6 +47,7 @@ export PRE_FLOORPLAN_TCL             = $(PIPE_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL            = $(ROOT_DIR)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL           = $(PIPE_DIR)/macros.tcl
 export PDN_TCL                       = $(PIPE_DIR)/pdn.tcl
+export POST_PDN_TCL                  = $(PIPE_DIR)/sram_pin_access.tcl
 export MACRO_PLACE_HALO              = 1 1
 export MACRO_ROWS_HALO_X             = 6
 export MACRO_ROWS_HALO_Y             = 2
@@ -72,6 +73,7 @@ export TNS_END_PERCENT               = 100
 # Port budgets follow the built tree, so the constraints are read again
 # after it, and repair runs only then.
 export SKIP_CTS_REPAIR_TIMING        = 1
+export PRE_CTS_TCL                   = $(ROOT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL                  = $(ROOT_DIR)/flow/common/post_cts.tcl
 export CTS_SDC_FILE                  = $(SDC_FILE)
 export HOLD_SLACK_MARGIN             = 10
