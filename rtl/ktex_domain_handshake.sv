@@ -67,7 +67,7 @@ module ktex_domain_handshake (
   core_state_t core_state;
   core_state_t core_next;
   logic        pointer_clear;
-  logic [1:0]  ack_delay;
+  logic [2:0]  ack_delay;
 
   // A fabric side in its own reset restarts from the cleared count, so only a
   // running fabric side must show its count at zero first.
@@ -76,11 +76,14 @@ module ktex_domain_handshake (
 
   // Cleared pointers stay cleared through the reset only while the fabric side
   // acknowledges it. Without the acknowledge the state came from power-on and
-  // the handshake starts again.
+  // the handshake starts again. The reset rule is pointer_clear or a held
+  // CORE_CLEARED, written on the state bits so that a netlist which powers up
+  // unknown settles in four-state simulation. A choice on the low bit alone
+  // would stay unknown through the whole reset.
   always_comb begin
     core_next = core_state;
     if (!rst_core_n) begin
-      if (pointer_clear || ((core_state == CORE_CLEARED) && fabric_ack_seen)) begin
+      if (fabric_ack_seen && !core_state[1] && (completed_zero || fabric_status_seen || core_state[0])) begin
         core_next = CORE_CLEARED;
       end else begin
         core_next = CORE_FREEZE;
@@ -108,16 +111,16 @@ module ktex_domain_handshake (
   // Acknowledge of a fabric reset. The count copy stops when the status
   // arrives, and the acknowledge rises four cycles after its last change, once
   // the restart value has settled in the fabric synchronizers. It falls once
-  // the fabric count has come back equal to the copy.
+  // the fabric count has come back equal to the copy. The delay is a shift
+  // register of ones rather than a count, so that it also fills from an
+  // unknown power-on value.
   always_ff @(posedge clk_core) begin
     if (core_state == CORE_FREEZE) begin
       ack_delay <= '0;
       core_ack  <= 1'b0;
     end else if (fabric_status_seen) begin
-      if (ack_delay != 2'd3) begin
-        ack_delay <= ack_delay + 1'b1;
-      end
-      core_ack <= core_ack || (ack_delay == 2'd3);
+      ack_delay <= {ack_delay[1:0], 1'b1};
+      core_ack  <= core_ack || ack_delay[2];
     end else begin
       ack_delay <= '0;
       core_ack  <= core_ack && !completed_settled;
@@ -136,7 +139,7 @@ module ktex_domain_handshake (
   always_comb begin
     fabric_next = fabric_state;
     if (!rst_fabric_n) begin
-      if (core_ack_seen && ((fabric_state == FABRIC_FREEZE) || (fabric_state == FABRIC_LOADED))) begin
+      if (core_ack_seen && !fabric_state[1]) begin
         fabric_next = FABRIC_LOADED;
       end else begin
         fabric_next = FABRIC_FREEZE;
