@@ -16,6 +16,7 @@ package ktex_pkg;
   localparam int FILL_WIDTH        = 256;
   localparam int MISS_WIDTH        = 48;
   localparam int SCAN_CHAINS       = 8;
+  localparam int PIPE_SCAN_CHAINS  = 4;
 
   // Request word
   localparam int REQ_KIND_BIT      = 443;

@@ -66,7 +66,31 @@ module ktex_top
   logic                              order_push;
   logic [$clog2(PIPES)-1:0]          order_pipe;
 
-  // Chains are stitched in layout.
+  logic [PIPES-1:0][PIPE_SCAN_CHAINS-1:0] pipe_scan_in;
+  logic [PIPES-1:0][PIPE_SCAN_CHAINS-1:0] pipe_scan_out;
+
+  // ==========================================================================
+  // Scan chains
+  // ==========================================================================
+
+  // Core chain i enters pipe i and runs through its three core chains, and
+  // fabric chains 6 and 7 run through the fabric chains of pipes 0 to 2 and
+  // 3 to 5. Layout stitches the top's own flip-flops behind the last pipe
+  // of each chain, and scan_out stays low until then.
+  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_scan
+    localparam int FABRIC_CHAIN = 6 + pipe / 3;
+
+    assign pipe_scan_in[pipe][0] = scan_in[pipe];
+    assign pipe_scan_in[pipe][1] = pipe_scan_out[pipe][0];
+    assign pipe_scan_in[pipe][2] = pipe_scan_out[pipe][1];
+
+    if (pipe % 3 == 0) begin : g_fabric_head
+      assign pipe_scan_in[pipe][3] = scan_in[FABRIC_CHAIN];
+    end else begin : g_fabric_link
+      assign pipe_scan_in[pipe][3] = pipe_scan_out[pipe-1][3];
+    end
+  end
+
   assign scan_out = '0;
 
   // ==========================================================================
@@ -181,8 +205,8 @@ module ktex_top
     .pmiss_data   (pmiss_data[0]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      ('0),
-    .scan_out     ()
+    .scan_in      (pipe_scan_in[0]),
+    .scan_out     (pipe_scan_out[0])
   );
 
   ktex_pipe u_pipe1 (
@@ -203,8 +227,8 @@ module ktex_top
     .pmiss_data   (pmiss_data[1]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      ('0),
-    .scan_out     ()
+    .scan_in      (pipe_scan_in[1]),
+    .scan_out     (pipe_scan_out[1])
   );
 
   ktex_pipe u_pipe2 (
@@ -225,8 +249,8 @@ module ktex_top
     .pmiss_data   (pmiss_data[2]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      ('0),
-    .scan_out     ()
+    .scan_in      (pipe_scan_in[2]),
+    .scan_out     (pipe_scan_out[2])
   );
 
   ktex_pipe u_pipe3 (
@@ -247,8 +271,8 @@ module ktex_top
     .pmiss_data   (pmiss_data[3]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      ('0),
-    .scan_out     ()
+    .scan_in      (pipe_scan_in[3]),
+    .scan_out     (pipe_scan_out[3])
   );
 
   ktex_pipe u_pipe4 (
@@ -269,8 +293,8 @@ module ktex_top
     .pmiss_data   (pmiss_data[4]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      ('0),
-    .scan_out     ()
+    .scan_in      (pipe_scan_in[4]),
+    .scan_out     (pipe_scan_out[4])
   );
 
   ktex_pipe u_pipe5 (
@@ -291,8 +315,8 @@ module ktex_top
     .pmiss_data   (pmiss_data[5]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      ('0),
-    .scan_out     ()
+    .scan_in      (pipe_scan_in[5]),
+    .scan_out     (pipe_scan_out[5])
   );
 
 endmodule

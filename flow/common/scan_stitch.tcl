@@ -181,6 +181,39 @@ proc scan_free_output {block bterm} {
   }
 }
 
+# A chain starts at its scan_in port, or where the level's hook names a
+# block's scan output in scan_chain_heads, behind that block's own chains.
+proc scan_chain_head {block index} {
+  set head ""
+  if {[info exists ::scan_chain_heads]} {
+    set head [lindex $::scan_chain_heads $index]
+  }
+  if {$head eq ""} {
+    set input [scan_port_net $block "scan_in\[$index\]"]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $input connect $net
+    }
+    return $net
+  }
+  lassign [split $head /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "scan_stitch: chain $index starts at $head, but there is no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "scan_stitch: chain $index starts at $head, but $inst_name has no pin $pin_name"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${inst_name}_$pin_name"]
+    $iterm connect $net
+  }
+  return $net
+}
+
 set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 puts $report [format "%-6s %-11s %7s  %s" chain clock length "first .. last"]
 
@@ -190,12 +223,7 @@ for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
   }
   set flops [dict get $chains $index]
 
-  set input [scan_port_net $block "scan_in\[$index\]"]
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $input connect $net
-  }
+  set net [scan_chain_head $block $index]
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
