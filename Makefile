@@ -73,7 +73,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-pipe equiv-pipe floorplan-pipe place-pipe views-pipe early-pipe
-.PHONY: cts-pipe route-pipe finish-pipe abstract-pipe
+.PHONY: cts-pipe route-pipe finish-pipe
 
 synth-pipe:
 	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_SDC) tools/synth.tcl tools/tools.mk flow/ktex_pipe/config.mk,\
@@ -96,9 +96,6 @@ place-pipe: floorplan-pipe
 	  $(call report_stage,ktex_pipe,$(VARIANT),3_place))
 	@cat $(PIPE_VARIANT)/reports/3_place/slack.txt
 
-views-pipe: place-pipe
-	$(call stage,$(PIPE_VARIANT)/views,$(PIPE_VARIANT)/3_place.odb $(PIPE_SDC) flow/common/write_views.tcl tools/tools.mk,\
-	  $(call write_views,ktex_pipe,$(VARIANT),constraints/ktex_pipe_views.sdc,slow typ fast,3_place))
 
 early-pipe: place-pipe
 	$(call signoff_early,signoff/ktex_pipe.toml,$(VARIANT),$(PIPE_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_pipe-$(VARIANT).early)
@@ -117,11 +114,12 @@ finish-pipe: route-pipe
 	$(call stage,$(PIPE_VARIANT)/finish,$(PIPE_VARIANT)/5_route.odb $(PIPE_FLOW) tools/tools.mk,\
 	  $(call orfs,ktex_pipe,$(VARIANT),do-finish do-gds) > $(PIPE_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),6_final) && \
-	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.gds $(PIPE_VARIANT)/6_final.gds)
+	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.gds $(PIPE_VARIANT)/ && \
+	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.v $(PIPE_VARIANT)/)
 
-# The routed views replace those of the placed pipe
-abstract-pipe: finish-pipe
-	$(call stage,$(PIPE_VARIANT)/abstract,$(PIPE_VARIANT)/6_final.odb $(PIPE_SDC) flow/common/write_views.tcl tools/tools.mk,\
+# The top places and routes on the routed pipe's abstract and timing views
+views-pipe: finish-pipe
+	$(call stage,$(PIPE_VARIANT)/views,$(PIPE_VARIANT)/6_final.odb $(PIPE_SDC) flow/common/write_views.tcl tools/tools.mk,\
 	  $(call write_views,ktex_pipe,$(VARIANT),constraints/ktex_pipe_views.sdc,slow typ fast,6_final))
 
 # ----------------------------------------------------------------------------
@@ -129,6 +127,7 @@ abstract-pipe: finish-pipe
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-top equiv-top floorplan-top place-top check-top check-top-moved early-top
+.PHONY: cts-top route-top finish-top
 
 synth-top:
 	$(call stage,$(TOP)/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,\
@@ -174,6 +173,24 @@ check-top-moved:
 
 early-top: place-top
 	$(call signoff_early,signoff/ktex_top.toml,$(VARIANT),$(TOP_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_top-$(VARIANT).early)
+
+cts-top: place-top
+	$(call stage,$(TOP_VARIANT)/cts,$(TOP_VARIANT)/3_place.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON) $(TOP_SDC) tools/tools.mk,\
+	  $(call orfs,ktex_top,$(VARIANT),do-cts) > $(TOP_VARIANT)/cts/flow.log 2>&1 && \
+	  $(call save_stage,ktex_top,$(VARIANT),4_cts))
+
+route-top: cts-top
+	$(call stage,$(TOP_VARIANT)/route,$(TOP_VARIANT)/4_cts.odb $(PIPE_VIEWS) $(TOP_FLOW) tools/tools.mk,\
+	  $(call orfs,ktex_top,$(VARIANT),do-route) > $(TOP_VARIANT)/route/flow.log 2>&1 && \
+	  $(call save_stage,ktex_top,$(VARIANT),5_route))
+
+# The top's GDS takes the routed pipe's GDS in for each partition
+finish-top: route-top
+	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_route.odb $(PIPE_VARIANT)/6_final.gds $(TOP_FLOW) tools/tools.mk,\
+	  $(call orfs,ktex_top,$(VARIANT),do-finish do-gds) > $(TOP_VARIANT)/finish/flow.log 2>&1 && \
+	  $(call save_stage,ktex_top,$(VARIANT),6_final) && \
+	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.gds $(TOP_VARIANT)/ && \
+	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.v $(TOP_VARIANT)/)
 
 # ----------------------------------------------------------------------------
 # Bench and model
@@ -232,6 +249,58 @@ MODEL_BUILD   := $(BUILD)/model
 include model/Makefile
 
 # ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+include tools/gatesim.mk
+
+.PHONY: scan-shift-pipe scan-shift-top reset-pipe reset-top reset-pipe-rtl reset-top-rtl
+
+# The stage whose database each level's netlist comes from, the routed one
+# unless the command line names another, as in GATESIM_STAGE=3_place
+GATESIM_STAGE      ?= 6_final
+GATESIM_PIPE_STAGE ?= $(GATESIM_STAGE)
+GATESIM            := $(BUILD)/gatesim/$(VARIANT)
+PIPE_GATES         := $(GATESIM)/ktex_pipe_$(GATESIM_PIPE_STAGE).v
+TOP_GATES          := $(GATESIM)/ktex_top_$(GATESIM_STAGE).v
+PIPE_RUNS          := $(GATESIM)/pipe_$(GATESIM_PIPE_STAGE)
+TOP_RUNS           := $(GATESIM)/top_$(GATESIM_STAGE)_pipe_$(GATESIM_PIPE_STAGE)
+
+$(PIPE_GATES): $(PIPE_VARIANT)/$(GATESIM_PIPE_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(GATESIM)
+	$(call write_netlist,$(abspath $<),$(abspath $@))
+
+$(TOP_GATES): $(TOP_VARIANT)/$(GATESIM_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(GATESIM)
+	$(call write_netlist,$(abspath $<),$(abspath $@))
+
+# Every chain traced through the netlist and shifted end to end
+scan-shift-pipe: $(PIPE_GATES)
+	@$(call scan_shift,ktex_pipe,$(PIPE_GATES),,$(PIPE_RUNS)/scan_shift)
+
+scan-shift-top: $(TOP_GATES) $(PIPE_GATES)
+	@$(call scan_shift,ktex_top,$(TOP_GATES),$(PIPE_GATES),$(TOP_RUNS)/scan_shift)
+
+# No control output unknown after each order of reset, from an unknown
+# power-on state
+reset-pipe: $(PIPE_GATES)
+	@$(call netlist_files,$(PIPE_RUNS)/reset,tests/gate/ktex_pipe_reset_tb.sv,$(PIPE_GATES))
+	@$(call reset_runs,$(PIPE_RUNS)/reset/netlist.f,ktex_pipe_reset_tb,$(PIPE_RUNS)/reset,$(GATESIM_FLAGS))
+
+reset-top: $(TOP_GATES) $(PIPE_GATES)
+	@$(call netlist_files,$(TOP_RUNS)/reset,tests/gate/ktex_top_reset_tb.sv,$(TOP_GATES) $(PIPE_GATES))
+	@$(call reset_runs,$(TOP_RUNS)/reset/netlist.f,ktex_top_reset_tb,$(TOP_RUNS)/reset,$(GATESIM_FLAGS))
+
+# The same benches on the RTL
+reset-pipe-rtl:
+	@$(call rtl_files,$(BUILD)/gatesim/rtl_pipe,tests/gate/ktex_pipe_reset_tb.sv,$(PIPE_RTL))
+	@$(call reset_runs,$(BUILD)/gatesim/rtl_pipe/rtl.f,ktex_pipe_reset_tb,$(BUILD)/gatesim/rtl_pipe,$(GATESIM_FLAGS))
+
+reset-top-rtl:
+	@$(call rtl_files,$(BUILD)/gatesim/rtl_top,tests/gate/ktex_top_reset_tb.sv,$(TOP_RTL))
+	@$(call reset_runs,$(BUILD)/gatesim/rtl_top/rtl.f,ktex_top_reset_tb,$(BUILD)/gatesim/rtl_top,$(GATESIM_FLAGS))
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -274,7 +343,8 @@ ci:
 help:
 	@echo "make synth-pipe | equiv-pipe | synth-top | equiv-top"
 	@echo "make floorplan-pipe | place-pipe | views-pipe | early-pipe      [VARIANT=a0|b0]"
-	@echo "make cts-pipe | route-pipe | finish-pipe | abstract-pipe        [VARIANT=a0|b0]"
+	@echo "make cts-pipe | route-pipe | finish-pipe                        [VARIANT=a0|b0]"
+	@echo "make cts-top | route-top | finish-top                           [VARIANT=a0|b0]"
 	@echo "make floorplan-top | place-top | check-top | early-top          [VARIANT=a0|b0]"
 	@echo "make check-top-moved | bench-top | mutants-top | bench-pipe | test | model"
 	@echo "make ci                                                         [BUILD=build/FOLDER]"

@@ -113,3 +113,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after the first placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the reset synchronizers that scan_mode bypasses sit at the top level; the pipe keeps the port so that every partition has the top's full test interface"

@@ -45,9 +45,8 @@ model = ["models/fakeram_32x46.sv"]
 # Pipe partition
 # ----------------------------------------------------------------------------
 
-# The views come from the placed pipe, whose clocks are still ideal, so the
-# top's paths into and out of it leave out the pipe's clock tree until the
-# routed pipe writes its own.
+# The views come from the routed pipe of the same variant, with its clock
+# tree and extracted wires, one corner to each view.
 [[macro]]
 name = "ktex_pipe"
 lef  = "$build/ktex_pipe/$variant/ktex_pipe.lef"

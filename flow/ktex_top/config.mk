@@ -91,3 +91,36 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KTEX_ROOT)/flow/common/dont_use.tcl
 export DONT_BUFFER_PORTS     =  1
 export SKIP_REPORT_METRICS   =  1
 export NUM_CORES             ?= 8
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# Port budgets follow the built tree, so the constraints are read again
+# after it, and repair runs only then. The pipes' timing views carry their
+# own tree's latency, which the top's tree balances against its registers.
+export SKIP_CTS_REPAIR_TIMING =  1
+export PRE_CTS_TCL           =  $(KTEX_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL          =  $(KTEX_ROOT)/flow/common/post_cts.tcl
+export CTS_SDC_FILE          =  $(SDC_FILE)
+export HOLD_SLACK_MARGIN     =  10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Repair on the global routes buffered 57,000 of the top's 43,000 nets
+# against margins that no limit asks for, and the routes then overflowed
+# (run top-a0-r1). Timing is repaired after the tree and on the routed
+# database instead.
+export SKIP_INCREMENTAL_REPAIR =  1
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Each partition's GDS comes from the pipe's own flow. The SRAMs inside it
+# have no layout of the kit's, so the merge must accept them empty.
+export ADDITIONAL_GDS        =  $(PIPE_FLOW_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY       =  fake.*
+export PRE_FINAL_REPORT_TCL  =  $(TOP_FLOW)/final_rc.tcl

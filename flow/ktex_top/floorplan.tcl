@@ -35,12 +35,31 @@ puts "floorplan: $revision outline has [llength $corners] corners as planned"
 # ============================================================================
 
 # The L2 slice owns the notch on every layer, so keep the router and the
-# supply grid out of it even where they look only at the die's box.
-set die    [$block getDieArea]
-set left   [expr {round([::floorplan::get $revision notch_x] * $units)}]
-set bottom [expr {round([::floorplan::get $revision notch_y] * $units)}]
+# supply grid out of it even where they look only at the die's box. The
+# miss and fill pins end on the notch's edges on M4 and M5, and the router
+# takes a blockage that meets a pin's end for a spacing fault, so on those
+# two layers the blockage stands 0.144 um (three M4 tracks) back from both
+# edges. No wire fits along that strip. The floorplan of a polygon die
+# already blocks the notch on every layer, and those M4 and M5 blockages
+# give way to the ones set back.
+set die       [$block getDieArea]
+set left      [expr {round([::floorplan::get $revision notch_x] * $units)}]
+set bottom    [expr {round([::floorplan::get $revision notch_y] * $units)}]
+set clearance [expr {round(0.144 * $units)}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in {M4 M5} && [$box xMin] == $left && [$box yMin] == $bottom} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[$layer getName] in {M4 M5}} {
+    odb::dbObstruction_create $block $layer [expr {$left + $clearance}] [expr {$bottom + $clearance}] \
+        [$die xMax] [$die yMax]
+  } else {
     odb::dbObstruction_create $block $layer $left $bottom [$die xMax] [$die yMax]
   }
 }
