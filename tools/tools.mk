@@ -29,8 +29,9 @@ PLACE_SEED      ?=
 # Flip-flops must map to DFFHQN, whose SDFH twin takes their place for scan.
 # The platform bars the rest, and the list goes on the command line because
 # the platform overwrites any value in a design's config. Layout keeps every
-# clock gate barred, so that its repair never resizes one.
-DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# clock gate barred, so that its repair never resizes one, and may size the
+# SDFH scan flip-flops but never make a falling-edge SDFL of one.
+DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # Synthesis may infer ICGx1_ASAP7_75t_R, the only gate with a model of the
 # project's own for simulation
@@ -159,6 +160,24 @@ top_slack = $(call orfs,ktex_top,$(1),run) NUM_CORES=$(CHECK_THREADS) \
   RUN_LOG_NAME_STEM=slack \
   SLACK_REPORTS=$(TOOLS_BUILD)/ktex_top/$(1)/reports/3_place > /dev/null
 
+# $(call check_routed,LEVEL,VARIANT,OPEN ITEMS,SDC): the routed layout gate
+# on the finished database, the layout items first and then each corner's
+# slack in a session of its own, the tables in
+# build/LEVEL/VARIANT/reports/6_final
+check_routed = \
+  failed=0; \
+  for part in layout slow fast; do \
+    corner=$$part; [ $$part = layout ] && corner=slow; \
+    $(call orfs,$(1),$(2),run) NUM_CORES=$(CHECK_THREADS) CORNERS=$$corner \
+      RUN_SCRIPT=$(TOOLS_ROOT)/flow/common/check_routed.tcl \
+      RUN_LOG_NAME_STEM=check_routed_$$part \
+      CHECK_PART=$$part CHECK_SDC=$(TOOLS_ROOT)/$(4) CHECK_OPEN='$(3)' \
+      CHECK_REPORTS=$(TOOLS_BUILD)/$(1)/$(2)/reports/6_final > /dev/null || failed=1; \
+    cat $(TOOLS_BUILD)/$(1)/$(2)/reports/6_final/routed_$$part.txt 2>/dev/null || \
+      { echo "$$part: no table"; failed=1; }; \
+  done; \
+  test $$failed -eq 0
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
@@ -239,6 +258,36 @@ equivalence = \
     "hints: ['$(realpath $(4))']" \
     "threads: $(SYNTH_THREADS)" \
     "budget_wall_s: 600" > job.yaml && \
+  $(EQCHECK) --config job.yaml > equivalence.log 2>&1
+
+# $(call equivalence_final,TOP,SOURCES,ODB,HINTS,FOLDER,CLOCKS,BLACK BOXES):
+# the last netlist of the layout flow proved against the RTL, in function
+# mode. The scan outputs leave both designs, since the RTL ties them low
+# and the netlist's chains drive them.
+equivalence_final = \
+  mkdir -p $(5)/inputs && \
+  ODB_FILE=$(3) NETLIST_FILE=$(abspath $(5))/inputs/netlist.v NETLIST_DROP_PORTS=scan_out \
+    $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) $(TOOLS_ROOT)/scripts/write_netlist.tcl > $(5)/netlist.log 2>&1 && \
+  $(GATESYN) ref --top $(1) $(foreach lib,$(GATESYN_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) --ignore-assertions \
+    --remove-port scan_out --findings $(5)/inputs/reference.findings -o $(5)/inputs/reference.v $(2) > $(5)/reference.log 2>&1 && \
+  cd $$(realpath $(5)) && \
+  printf '%s\n' \
+    "input_paths:" \
+    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(GATESYN_LIBS),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "control_rule: off" \
+    "clock_gates: as_enables" \
+    "constants: {scan_en: 0}" \
+    "clock: [$(subst $(space),$(comma) ,$(6))]" \
+    "hints: ['$(realpath $(4))']" \
+    "threads: $(SYNTH_THREADS)" \
+    "budget_wall_s: 900" > job.yaml && \
   $(EQCHECK) --config job.yaml > equivalence.log 2>&1
 
 # $(call equivalence_summary,FOLDER): the verdict
