@@ -29,9 +29,11 @@ PLACE_SEED      ?=
 # Flip-flops must map to DFFHQN, whose SDFH twin takes their place for scan.
 # The platform bars the rest, and the list goes on the command line because
 # the platform overwrites any value in a design's config. Layout keeps every
-# clock gate barred, so that its repair never resizes one, and may size the
-# SDFH scan flip-flops but never make a falling-edge SDFL of one.
-DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# clock gate barred, so that its repair never resizes one. The top's repair
+# may size its SDFH scan flip-flops, whose weakest size drove long spine
+# wires with 0.58 ns edges; the pipe keeps the sizes that the swap gave.
+DONT_USE_ktex_pipe := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_ktex_top  := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # Synthesis may infer ICGx1_ASAP7_75t_R, the only gate with a model of the
 # project's own for simulation
@@ -60,7 +62,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   KTEX_BUILD=$(TOOLS_BUILD) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(PNR_THREADS) \
-  DONT_USE_CELLS='$(DONT_USE)' \
+  DONT_USE_CELLS='$(DONT_USE_$(1))' \
   $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS='-random_seed $(PLACE_SEED)') \
   $(3)
 
@@ -143,7 +145,8 @@ write_views = \
   $(foreach corner,$(4),\
     $(call orfs,$(1),$(2),run) CORNERS=$(corner) VIEWS_STAGE=$(5) \
       RUN_SCRIPT=$(TOOLS_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) > /dev/null && \
-    cp $(call orfs_results,$(1),$(2))/$(1)_$(corner).lib $(TOOLS_BUILD)/$(1)/$(2)/ && ) \
+    cp $(call orfs_results,$(1),$(2))/$(1)_$(corner).lib $(call orfs_results,$(1),$(2))/$(1)_$(corner)_clock.txt \
+      $(TOOLS_BUILD)/$(1)/$(2)/ && ) \
   cp $(call orfs_results,$(1),$(2))/$(1).lef $(TOOLS_BUILD)/$(1)/$(2)/
 
 # $(call report_stage,LEVEL,VARIANT,STAGE): slack by clock and corner
@@ -167,8 +170,7 @@ top_slack = $(call orfs,ktex_top,$(1),run) NUM_CORES=$(CHECK_THREADS) \
 check_routed = \
   failed=0; \
   for part in layout slow fast; do \
-    corner=$$part; [ $$part = layout ] && corner=slow; \
-    $(call orfs,$(1),$(2),run) NUM_CORES=$(CHECK_THREADS) CORNERS=$$corner \
+    $(call orfs,$(1),$(2),run) NUM_CORES=$(CHECK_THREADS) \
       RUN_SCRIPT=$(TOOLS_ROOT)/flow/common/check_routed.tcl \
       RUN_LOG_NAME_STEM=check_routed_$$part \
       CHECK_PART=$$part CHECK_SDC=$(TOOLS_ROOT)/$(4) CHECK_OPEN='$(3)' \

@@ -1,0 +1,17 @@
+# ============================================================================
+# routed_repair.tcl : timing repair of the routed layout, as a last step
+# ============================================================================
+
+# Sourced by the flow after detailed routing. Hold and setup are repaired
+# on extracted parasitics with the level's own constraints read again on
+# the built tree, and the changed nets routed again, in rounds that are
+# undone where they lose.
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin 5 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+report_worst_slack -max
+report_worst_slack -min
