@@ -31,10 +31,12 @@ TOP           := $(BUILD)/ktex_top
 PIPE_VARIANT  := $(PIPE)/$(VARIANT)
 TOP_VARIANT   := $(TOP)/$(VARIANT)
 
-FLOW_COMMON   := $(wildcard flow/common/*.tcl)
+# The routed layout gate reads a level's database without changing it
+FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl,$(wildcard flow/common/*.tcl))
 PIPE_FLOW     := $(wildcard flow/ktex_pipe/*) flow/ktex_top/floorplan_sizes.tcl
 TOP_FLOW      := $(wildcard flow/ktex_top/*)
-PIPE_VIEWS    := $(PIPE_VARIANT)/ktex_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VARIANT)/ktex_pipe_$(corner).lib)
+PIPE_VIEWS    := $(PIPE_VARIANT)/ktex_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VARIANT)/ktex_pipe_$(corner).lib) \
+                 $(PIPE_VARIANT)/ktex_pipe_slow_clock.txt
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -76,22 +78,22 @@ endef
 .PHONY: cts-pipe route-pipe finish-pipe
 
 synth-pipe:
-	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_SDC) tools/synth.tcl tools/tools.mk flow/ktex_pipe/config.mk,\
+	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_SDC) tools/synth.tcl flow/ktex_pipe/config.mk,\
 	  rm -rf $(PIPE)/synth/stages $(PIPE)/synth/hints && \
 	  $(call synthesize,ktex_pipe,$(PIPE_RTL),constraints/ktex_pipe_flow.sdc,$(PIPE)/synth))
 	@$(call synth_summary,$(PIPE)/synth)
 
 equiv-pipe: synth-pipe
-	$(call stage,$(PIPE)/equiv,$(PIPE_RTL) $(PIPE)/synth/ktex_pipe.v tools/tools.mk,\
+	$(call stage,$(PIPE)/equiv,$(PIPE_RTL) $(PIPE)/synth/ktex_pipe.v,\
 	  $(call equivalence,ktex_pipe,$(PIPE_RTL),$(PIPE)/synth/ktex_pipe.v,$(PIPE)/synth/hints,$(PIPE)/equiv,clk_core clk_fabric))
 	@$(call equivalence_summary,$(PIPE)/equiv)
 
 floorplan-pipe: synth-pipe
-	$(call stage,$(PIPE_VARIANT)/floorplan,$(PIPE)/synth/ktex_pipe.v $(PIPE_SDC) $(PIPE_FLOW) $(FLOW_COMMON) tools/tools.mk,\
+	$(call stage,$(PIPE_VARIANT)/floorplan,$(PIPE)/synth/ktex_pipe.v $(PIPE_SDC) $(PIPE_FLOW) $(FLOW_COMMON),\
 	  $(call floorplan_stage,ktex_pipe,$(VARIANT),$(PIPE)/synth/ktex_pipe.v,constraints/ktex_pipe_flow.sdc,$(PIPE_VARIANT)/floorplan))
 
 place-pipe: floorplan-pipe
-	$(call stage,$(PIPE_VARIANT)/place,$(PIPE_VARIANT)/2_floorplan.odb $(PIPE_FLOW) $(FLOW_COMMON) tools/tools.mk,\
+	$(call stage,$(PIPE_VARIANT)/place,$(PIPE_VARIANT)/2_floorplan.odb $(PIPE_FLOW) $(FLOW_COMMON),\
 	  $(call place_stage,ktex_pipe,$(VARIANT),$(PIPE_VARIANT)/place) && \
 	  $(call report_stage,ktex_pipe,$(VARIANT),3_place))
 	@cat $(PIPE_VARIANT)/reports/3_place/slack.txt
@@ -101,17 +103,17 @@ early-pipe: place-pipe
 	$(call signoff_early,signoff/ktex_pipe.toml,$(VARIANT),$(PIPE_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_pipe-$(VARIANT).early)
 
 cts-pipe: place-pipe
-	$(call stage,$(PIPE_VARIANT)/cts,$(PIPE_VARIANT)/3_place.odb $(PIPE_FLOW) $(FLOW_COMMON) $(PIPE_SDC) tools/tools.mk,\
+	$(call stage,$(PIPE_VARIANT)/cts,$(PIPE_VARIANT)/3_place.odb $(PIPE_FLOW) $(FLOW_COMMON) $(PIPE_SDC),\
 	  $(call orfs,ktex_pipe,$(VARIANT),do-cts) > $(PIPE_VARIANT)/cts/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),4_cts))
 
 route-pipe: cts-pipe
-	$(call stage,$(PIPE_VARIANT)/route,$(PIPE_VARIANT)/4_cts.odb $(PIPE_FLOW) tools/tools.mk,\
+	$(call stage,$(PIPE_VARIANT)/route,$(PIPE_VARIANT)/4_cts.odb $(PIPE_FLOW),\
 	  $(call orfs,ktex_pipe,$(VARIANT),do-route) > $(PIPE_VARIANT)/route/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),5_route))
 
 finish-pipe: route-pipe
-	$(call stage,$(PIPE_VARIANT)/finish,$(PIPE_VARIANT)/5_route.odb $(PIPE_FLOW) tools/tools.mk,\
+	$(call stage,$(PIPE_VARIANT)/finish,$(PIPE_VARIANT)/5_route.odb $(PIPE_FLOW),\
 	  $(call orfs,ktex_pipe,$(VARIANT),do-finish do-gds) > $(PIPE_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.gds $(PIPE_VARIANT)/ && \
@@ -119,8 +121,46 @@ finish-pipe: route-pipe
 
 # The top places and routes on the routed pipe's abstract and timing views
 views-pipe: finish-pipe
-	$(call stage,$(PIPE_VARIANT)/views,$(PIPE_VARIANT)/6_final.odb $(PIPE_SDC) flow/common/write_views.tcl tools/tools.mk,\
+	$(call stage,$(PIPE_VARIANT)/views,$(PIPE_VARIANT)/6_final.odb $(PIPE_SDC) flow/common/write_views.tcl,\
 	  $(call write_views,ktex_pipe,$(VARIANT),constraints/ktex_pipe_views.sdc,slow typ fast,6_final))
+
+# ----------------------------------------------------------------------------
+# Routed layout gate
+# ----------------------------------------------------------------------------
+
+# Sign-off checks that signoff/pending lists open for a level, as in
+# $(call pending_checks,ktex_pipe,a0)
+pending_checks = $(shell awk -v level=$(1) -v variant=$(1)-$(2) \
+  '$$1 !~ /^\#/ && NF { split($$1, key, ":"); name = key[1]; gsub(/\*/, ".*", name); \
+    if (level ~ "^" name "$$" || variant ~ "^" name "$$") print key[2] }' signoff/pending)
+
+# The gate's items that those checks hold open
+open_items = $(sort $(foreach check,$(call pending_checks,$(1),$(2)),\
+  $(if $(filter slack,$(check)),setup_slow hold_slow setup_fast hold_fast)\
+  $(if $(filter routing,$(check)),drc unrouted)\
+  $(if $(filter grid,$(check)),supply)\
+  $(if $(filter placement,$(check)),placement)))
+
+.PHONY: check-routed-pipe check-routed-top equiv-final-pipe equiv-final-top
+
+# The last netlist of each level's flow proved against the RTL
+equiv-final-pipe: finish-pipe
+	$(call stage,$(PIPE_VARIANT)/equiv_final,$(PIPE_RTL) $(PIPE_VARIANT)/6_final.odb scripts/write_netlist.tcl,\
+	  $(call equivalence_final,ktex_pipe,$(PIPE_RTL),$(PIPE_VARIANT)/6_final.odb,$(PIPE)/synth/hints,$(PIPE_VARIANT)/equiv_final,clk_core clk_fabric))
+	@$(call equivalence_summary,$(PIPE_VARIANT)/equiv_final)
+
+equiv-final-top: finish-top
+	$(call stage,$(TOP_VARIANT)/equiv_final,$(TOP_RTL) $(TOP_VARIANT)/6_final.odb scripts/write_netlist.tcl,\
+	  $(call equivalence_final,ktex_top,$(TOP_RTL),$(TOP_VARIANT)/6_final.odb,$(TOP)/synth/hints,$(TOP_VARIANT)/equiv_final,clk_core clk_fabric,ktex_pipe))
+	@$(call equivalence_summary,$(TOP_VARIANT)/equiv_final)
+
+check-routed-pipe: finish-pipe
+	@rm -f $(PIPE_VARIANT)/reports/6_final/routed_*.txt
+	@$(call check_routed,ktex_pipe,$(VARIANT),$(call open_items,ktex_pipe,$(VARIANT)),constraints/ktex_pipe_flow.sdc)
+
+check-routed-top: finish-top
+	@rm -f $(TOP_VARIANT)/reports/6_final/routed_*.txt
+	@$(call check_routed,ktex_top,$(VARIANT),$(call open_items,ktex_top,$(VARIANT)),constraints/ktex_top_flow.sdc)
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -130,24 +170,24 @@ views-pipe: finish-pipe
 .PHONY: cts-top route-top finish-top
 
 synth-top:
-	$(call stage,$(TOP)/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,\
+	$(call stage,$(TOP)/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,\
 	  rm -rf $(TOP)/synth/stages $(TOP)/synth/hints && \
 	  $(call synthesize,ktex_top,$(TOP_RTL),constraints/ktex_top_flow.sdc,$(TOP)/synth,ktex_pipe))
 	@$(call synth_summary,$(TOP)/synth)
 
 equiv-top: synth-top
-	$(call stage,$(TOP)/equiv,$(TOP_RTL) $(TOP)/synth/ktex_top.v tools/tools.mk,\
+	$(call stage,$(TOP)/equiv,$(TOP_RTL) $(TOP)/synth/ktex_top.v,\
 	  $(call equivalence,ktex_top,$(TOP_RTL),$(TOP)/synth/ktex_top.v,$(TOP)/synth/hints,$(TOP)/equiv,clk_core clk_fabric,ktex_pipe))
 	@$(call equivalence_summary,$(TOP)/equiv)
 
 # The top places on the pipe's own abstract and slow timing view
 floorplan-top: synth-top views-pipe
-	$(call stage,$(TOP_VARIANT)/floorplan,$(TOP)/synth/ktex_top.v $(PIPE_VIEWS) $(TOP_SDC) $(TOP_FLOW) $(FLOW_COMMON) tools/tools.mk,\
+	$(call stage,$(TOP_VARIANT)/floorplan,$(TOP)/synth/ktex_top.v $(PIPE_VIEWS) $(TOP_SDC) $(TOP_FLOW) $(FLOW_COMMON),\
 	  $(call floorplan_stage,ktex_top,$(VARIANT),$(TOP)/synth/ktex_top.v,constraints/ktex_top_flow.sdc,$(TOP_VARIANT)/floorplan) && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/pins.tsv $(TOP_VARIANT)/pins.tsv)
 
 place-top: floorplan-top
-	$(call stage,$(TOP_VARIANT)/place,$(TOP_VARIANT)/2_floorplan.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON) tools/tools.mk,\
+	$(call stage,$(TOP_VARIANT)/place,$(TOP_VARIANT)/2_floorplan.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON),\
 	  $(call place_stage,ktex_top,$(VARIANT),$(TOP_VARIANT)/place) && \
 	  $(call top_slack,$(VARIANT)))
 	@cat $(TOP_VARIANT)/reports/3_place/slack.txt
@@ -175,18 +215,18 @@ early-top: place-top
 	$(call signoff_early,signoff/ktex_top.toml,$(VARIANT),$(TOP_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_top-$(VARIANT).early)
 
 cts-top: place-top
-	$(call stage,$(TOP_VARIANT)/cts,$(TOP_VARIANT)/3_place.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON) $(TOP_SDC) tools/tools.mk,\
+	$(call stage,$(TOP_VARIANT)/cts,$(TOP_VARIANT)/3_place.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON) $(TOP_SDC),\
 	  $(call orfs,ktex_top,$(VARIANT),do-cts) > $(TOP_VARIANT)/cts/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),4_cts))
 
 route-top: cts-top
-	$(call stage,$(TOP_VARIANT)/route,$(TOP_VARIANT)/4_cts.odb $(PIPE_VIEWS) $(TOP_FLOW) tools/tools.mk,\
+	$(call stage,$(TOP_VARIANT)/route,$(TOP_VARIANT)/4_cts.odb $(PIPE_VIEWS) $(TOP_FLOW) $(wildcard tools/hooks/*.tcl),\
 	  $(call orfs,ktex_top,$(VARIANT),do-route) > $(TOP_VARIANT)/route/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),5_route))
 
 # The top's GDS takes the routed pipe's GDS in for each partition
 finish-top: route-top
-	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_route.odb $(PIPE_VARIANT)/6_final.gds $(TOP_FLOW) tools/tools.mk,\
+	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_route.odb $(PIPE_VARIANT)/6_final.gds $(TOP_FLOW),\
 	  $(call orfs,ktex_top,$(VARIANT),do-finish do-gds) > $(TOP_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.gds $(TOP_VARIANT)/ && \
@@ -301,6 +341,131 @@ reset-top-rtl:
 	@$(call reset_runs,$(BUILD)/gatesim/rtl_top/rtl.f,ktex_top_reset_tb,$(BUILD)/gatesim/rtl_top,$(GATESIM_FLAGS))
 
 # ----------------------------------------------------------------------------
+# Flat timing, clock trees and layout figures
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+.PHONY: parasitics flat-timing clock-trees layout-figures
+
+# Each level as far as it is built, as in PIPE_STAGE=4_cts. A placed top
+# has no clock tree yet, so flat timing stands one in.
+CHECKS        ?= $(BUILD)/checks/$(VARIANT)
+last_stage     = $(basename $(notdir $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))))
+PIPE_STAGE    ?= $(call last_stage,$(PIPE_VARIANT))
+TOP_STAGE     ?= $(call last_stage,$(TOP_VARIANT))
+TOP_TREE      := $(if $(filter 2_floorplan 3_place,$(TOP_STAGE)),0,1)
+PARASITICS    := $(CHECKS)/parasitics
+CLOCK_LEVELS  ?= ktex_pipe ktex_top
+
+parasitics:
+	$(call stage,$(PARASITICS),$(PIPE_VARIANT)/$(PIPE_STAGE).odb $(TOP_VARIANT)/$(TOP_STAGE).odb $(PIPE_SDC) $(TOP_SDC) scripts/level_parasitics.tcl tools/checks.mk,\
+	  $(call level_parasitics,$(PIPE_VARIANT)/$(PIPE_STAGE).odb,$(PARASITICS)/ktex_pipe,1,constraints/ktex_pipe_func.sdc) && \
+	  $(call level_parasitics,$(TOP_VARIANT)/$(TOP_STAGE).odb,$(PARASITICS)/ktex_top,$(TOP_TREE),constraints/ktex_top_func.sdc))
+
+# Both need the pipe's own tree
+tree_needed    = test "$(PIPE_STAGE)" != 3_place || { echo "$(1): the pipe has no clock tree in 3_place"; exit 1; }
+
+# The top with all six pipes in one netlist, each pipe with its own
+# parasitics, at the slow and fast corners in both modes
+flat-timing: parasitics
+	@$(call tree_needed,flat-timing)
+	@rm -rf $(CHECKS)/flat && mkdir -p $(CHECKS)/flat
+	@failed=0; \
+	$(foreach corner,slow fast,$(foreach mode,$(CHECK_MODES),\
+	  $(call pipe_alone,$(PARASITICS)/ktex_pipe,$(corner),$(mode),$(CHECKS)/flat/pipe_$(corner)_$(mode)) || failed=1; \
+	  $(call flat_timing,$(PARASITICS)/ktex_top,$(TOP_TREE),$(PARASITICS)/ktex_pipe,$(corner),$(mode),$(CHECKS)/flat/$(corner)_$(mode),$(CHECKS)/flat/pipe_$(corner)_$(mode)) || failed=1; \
+	  tail -n 1 $(CHECKS)/flat/$(corner)_$(mode)/summary.txt || echo "flat_timing: FAIL, no summary, log in $(CHECKS)/flat/$(corner)_$(mode).log";)) \
+	test $$failed -eq 0
+
+# Latency, skew and the slew at every pin of each clock tree, at each
+# corner and mode, against the specification's 60 ps
+clock-trees: parasitics
+	@$(call tree_needed,clock-trees)
+	@rm -rf $(CHECKS)/clock && mkdir -p $(CHECKS)/clock
+	@failed=0; \
+	$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	  $(call clock_tree,$(level),$(PARASITICS)/$(level),$(corner),$(mode),$(CHECKS)/clock/$(level)_$(corner)_$(mode),$(if $(filter ktex_top,$(level)),$(PIPE_VARIANT))) || failed=1; \
+	  tail -n 1 $(CHECKS)/clock/$(level)_$(corner)_$(mode)/summary.txt || echo "clock_tree: FAIL, no summary, log in $(CHECKS)/clock/$(level)_$(corner)_$(mode).log";))) \
+	test $$failed -eq 0
+
+# Utilization, channel widths and SLVT share of each level and the block
+layout-figures:
+	@rm -rf $(CHECKS)/figures && mkdir -p $(CHECKS)/figures
+	@$(call layout_figures,ktex_pipe,$(PIPE_VARIANT)/$(PIPE_STAGE).odb,$(CHECKS)/figures,$(call revision_of,$(VARIANT))) && \
+	$(call layout_figures,ktex_top,$(TOP_VARIANT)/$(TOP_STAGE).odb,$(CHECKS)/figures,$(call revision_of,$(VARIANT))); \
+	status=$$?; cat $(CHECKS)/figures/ktex_top.txt 2>/dev/null || cat $(CHECKS)/figures/ktex_pipe.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------------
+
+include tools/ir.mk
+
+.PHONY: ir
+
+# Both routed levels of one variant, on the activity of the bench's
+# workload run, each level against its share and the two added against the
+# whole limit
+IR_FOLDER     := $(BUILD)/ir/$(VARIANT)
+
+ir: $(TEST)/bench.f
+	@$(call static_ir_stack,$(VARIANT),6_final,6_final,$(IR_FOLDER),$(TEST)/bench.f); \
+	status=$$?; $(call static_ir_summary,$(IR_FOLDER)); exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-pipe signoff-top coverage-top
+
+SIGNOFF_VARIANTS ?= a0 b0
+SIGNOFF_JOBS     := 6
+
+# The whole sign-off command on one level and variant. A run empties its
+# folder, so each has its own.
+signoff-pipe: views-pipe
+	$(SIGNOFF) run signoff/ktex_pipe.toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/ktex_pipe-$(VARIANT)
+
+signoff-top: finish-top
+	$(SIGNOFF) run signoff/ktex_top.toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/ktex_top-$(VARIANT)
+
+coverage-top:
+	$(SIGNOFF) run signoff/ktex_top.toml -j $(CHECK_THREADS) -D build=$(BUILD) --only coverage \
+	  --out $(BUILD)/signoff/ci_top_coverage
+
+# Every level of every variant rebuilt as far as GDS, then the sign-off
+# command on each level, one run at a time, and the project's own checks.
+# Each step runs in a make call of its own with its log in build/signoff,
+# and a failed step does not stop the rest.
+SIGNOFF_STEPS    := finish-pipe views-pipe finish-top \
+                    signoff-pipe signoff-top \
+                    check-routed-pipe check-routed-top equiv-final-pipe equiv-final-top \
+                    scan-shift-pipe scan-shift-top reset-pipe reset-top \
+                    flat-timing clock-trees layout-figures ir
+
+signoff:
+	@mkdir -p $(BUILD)/signoff/logs
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  for step in $(SIGNOFF_STEPS); do \
+	    log=$(BUILD)/signoff/logs/$${step}_$$variant.log; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant BUILD=$(BUILD) > $$log 2>&1; then \
+	      passed=$$((passed + 1)); result=pass; \
+	    else \
+	      failed=$$((failed + 1)); result=FAIL; \
+	    fi; \
+	    printf 'signoff: %-18s %-3s %-4s %5d s  %s\n' $$step $$variant $$result $$(( $$(date +%s) - start )) $$log; \
+	    grep -h '^SIGNOFF ' $$log | tail -n 1 | sed 's/^/    /'; \
+	  done; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - begin )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -308,12 +473,12 @@ reset-top-rtl:
 
 # Steps in order, as TARGET or TARGET/VARIANT. Each runs in a make call of
 # its own with its log in build/ci, and a failed step does not stop the rest.
-CI_STEPS      := bench-top mutants-top bench-pipe \
+CI_STEPS      := bench-top mutants-top coverage-top bench-pipe \
                  synth-pipe synth-top equiv-pipe equiv-top \
-                 place-pipe/a0 views-pipe/a0 early-pipe/a0 \
-                 place-top/a0 check-top/a0 early-top/a0 check-top-moved \
-                 place-pipe/b0 views-pipe/b0 early-pipe/b0 \
-                 place-top/b0 check-top/b0 early-top/b0
+                 place-pipe/a0 early-pipe/a0 check-routed-pipe/a0 equiv-final-pipe/a0 views-pipe/a0 \
+                 place-top/a0 check-top/a0 early-top/a0 check-top-moved check-routed-top/a0 equiv-final-top/a0 \
+                 place-pipe/b0 early-pipe/b0 check-routed-pipe/b0 equiv-final-pipe/b0 views-pipe/b0 \
+                 place-top/b0 check-top/b0 early-top/b0 check-routed-top/b0 equiv-final-top/b0
 CI_LOGS       := $(BUILD)/ci
 
 ci:
@@ -347,4 +512,9 @@ help:
 	@echo "make cts-top | route-top | finish-top                           [VARIANT=a0|b0]"
 	@echo "make floorplan-top | place-top | check-top | early-top          [VARIANT=a0|b0]"
 	@echo "make check-top-moved | bench-top | mutants-top | bench-pipe | test | model"
+	@echo "make check-routed-pipe | check-routed-top | equiv-final-pipe | equiv-final-top [VARIANT=a0|b0]"
+	@echo "make scan-shift-pipe | scan-shift-top | reset-pipe | reset-top  [VARIANT=a0|b0]"
+	@echo "make flat-timing | clock-trees | layout-figures | ir            [VARIANT=a0|b0]"
+	@echo "make signoff-pipe | signoff-top                                 [VARIANT=a0|b0]"
+	@echo "make signoff                                                    [SIGNOFF_VARIANTS=a0]"
 	@echo "make ci                                                         [BUILD=build/FOLDER]"

@@ -12,10 +12,6 @@ if {$mode eq "func"} {
   # Functional mode ties both test inputs low.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
-} elseif {$mode eq "flow"} {
-  # scan_mode stays still in every mode of use, so the flow holds it low
-  # and leaves only scan_en free.
-  set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
   # Shift mode holds both test inputs high.
   set_case_analysis 1 [get_ports scan_en]
@@ -93,10 +89,11 @@ set_output_delay {*}$fabric -min 0.0                 $fabric_scan_out
 # The flow leaves scan_en free, so that the enable tree and the shift paths
 # get their own repair. It reaches registers of both clocks.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core   -max $core_scan_budget              [get_ports scan_en]
-  set_input_delay {*}$core   -min 0.0                            [get_ports scan_en]
-  set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
-  set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]
+  set test_inputs [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core   -max $core_scan_budget              $test_inputs
+  set_input_delay {*}$core   -min 0.0                            $test_inputs
+  set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay $test_inputs
+  set_input_delay {*}$fabric -min 0.0                 -add_delay $test_inputs
 
   # Any path between the clocks, such as scan_en's from the delay on the
   # other clock, is bounded as the pipe bounds its crossings. The sign-off
@@ -112,7 +109,10 @@ if {$mode eq "flow"} {
   # budget of 70% of 10 ns, not the functional period. Timed at the latter,
   # its thousands of late ends steered placement and repair away from the
   # functional paths. The bound takes precedence over those above.
-  set_max_delay [expr {0.70 * $shift_period}] -from [get_ports scan_en]
+  # scan_mode changes only between test sessions. Held by case analysis,
+  # as the sign-off modes hold it, it got no buffer and reached the six
+  # pipes with a 1.4 ns edge, so the flow times it like scan_en.
+  set_max_delay [expr {0.70 * $shift_period}] -from $test_inputs
 
   # scan_en reaches every flip-flop and clock gate across the die. A fanout
   # bound makes the repair build it a tree, where timing repair alone left

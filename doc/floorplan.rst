@@ -221,7 +221,9 @@ Rest of ``req_data``                255    West            M6    Over pipe 4, y 
 =================================== ====== =============== ===== ===========================
 
 Every pin takes every second track of its layer, and the two clocks have a
-free track between them. The request's handshake and header bits, which
+free track between them. The notch pins take every third track, since the
+blockage that closes the notch must stand a line-end keep-out clear of each
+pin and still close the tracks between pins. The request's handshake and header bits, which
 decide ``req_ready``, come first on M4 at the spine's end. Each pipe's 96
 result bits sit together under the middle of that pipe's result pins, the
 north pipes' next to those of the south pipe below them, and the tags with

@@ -3,15 +3,25 @@
 # ============================================================================
 
 # Read by the flow's run step on the finished database of a level, in one
-# session for the layout items and one for each corner's slack, since the
-# port budgets count from the mean clock arrival of the corner that is
-# loaded. Each session writes CHECK_REPORTS/routed_PART.txt, one line per
-# item, and fails on a router fault, an unrouted net, an unconnected supply
-# pin, an illegal place or negative slack, unless CHECK_OPEN names the item
-# as listed open.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# session for the layout items and one for each corner's slack. Each
+# session writes CHECK_REPORTS/routed_PART.txt, one line per item, and
+# fails on a router fault, an unrouted net, an unconnected supply pin, an
+# illegal place or negative slack, unless CHECK_OPEN names the item as
+# listed open.
 set part $::env(CHECK_PART)
+source $::env(SCRIPTS_DIR)/load.tcl
+if {$part eq "layout"} {
+  load_design 6_final.odb 6_final.sdc
+} else {
+  # One corner's libraries alone. The saved constraints name the slow
+  # libraries, and with both corners in one session the top read the pipes'
+  # clock pins at the fast corner's latency in its slow paths.
+  foreach lib $::env([string toupper $part]_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db [file join $::env(RESULTS_DIR) 6_final.odb]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 set folder $::env(CHECK_REPORTS)
 file mkdir $folder
@@ -80,8 +90,7 @@ if {$part eq "layout"} {
 # Slack
 # ----------------------------------------------------------------------------
 
-# The level's flow constraints read again on the built tree, with
-# extracted wires
+# The level's flow constraints read on the built tree, with extracted wires
 if {$part ne "layout"} {
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
@@ -92,7 +101,7 @@ if {$part ne "layout"} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
     item ${name}_$part [expr {$slack < 0.0}] [format "worst %s slack %.1f ps at the %s corner" $name $slack $part]
-    report_checks -path_delay $delay -group_path_count 10 -format end \
+    report_checks -path_delay $delay -group_path_count 20 -format end \
         > [file join $folder ${name}_${part}_ends.txt]
   }
 }

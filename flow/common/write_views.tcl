@@ -32,3 +32,24 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.lib]
 write_abstract_lef -bloat_occupied_layers [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).lef]
+
+# Mean clock arrival at the registers, which the top's tree allows for
+set_propagated_clock [all_clocks]
+set stream [open [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_${corner}_clock.txt] w]
+foreach clock [all_clocks] {
+  set name  [get_name $clock]
+  set count 0
+  set total 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "write_views: no register of $name has a clock arrival"
+  }
+  puts $stream [format "%s %.1f %d" $name [expr {$total / $count}] $count]
+}
+close $stream

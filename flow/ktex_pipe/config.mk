@@ -62,7 +62,7 @@ export IO_PLACER_V                   = M5
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PIPE_DIR)/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PIPE_DIR)/pins.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ROOT_DIR)/flow/common/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ROOT_DIR)/flow/common/pre_repair.tcl
 export PLACE_DENSITY                 = 0.75
 export TNS_END_PERCENT               = 100
 

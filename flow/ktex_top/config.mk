@@ -47,6 +47,14 @@ endif
 export ADDITIONAL_LEFS       += $(PIPE_LEF)
 export ADDITIONAL_LIBS       += $(PIPE_LIB)
 
+# Repair sees the slow and the fast corner, each with the pipe's view of
+# that corner, so that hold into and out of the pipes is repaired where it
+# is tightest
+PIPE_FAST_LIB                ?= $(firstword $(wildcard $(PIPE_FLOW_VIEWS)/ktex_pipe_fast.lib) $(PIPE_LIB))
+export CORNERS               =  slow fast
+export SLOW_LIB_FILES        =  $(WC_NLDM_LIB_FILES) $(PIPE_LIB)
+export FAST_LIB_FILES        =  $(BC_NLDM_LIB_FILES) $(PIPE_FAST_LIB)
+
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -78,16 +86,18 @@ export MACRO_ROWS_HALO_Y     =  0.27
 export MIN_ROUTING_LAYER     =  M2
 export MAX_ROUTING_LAYER     =  M7
 export MIN_CLK_ROUTING_LAYER =  M4
+export FASTROUTE_TCL         =  $(TOP_FLOW)/fastroute.tcl
 
 # ============================================================================
 # Placement
 # ============================================================================
 
 export PLACE_DENSITY         ?= 0.80
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KTEX_ROOT)/flow/common/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KTEX_ROOT)/flow/common/pre_repair.tcl
 
 # Port budgets leave 359 ps inside for requests and 394 ps for results, and
-# a port buffer takes some 35 ps of that. Repair still buffers long nets.
+# a port buffer takes some 35 ps of that. Repair still buffers long nets,
+# and the few ports that it leaves bare get a buffer before repair.
 export DONT_BUFFER_PORTS     =  1
 export SKIP_REPORT_METRICS   =  1
 export NUM_CORES             ?= 8
@@ -101,7 +111,8 @@ export NUM_CORES             ?= 8
 # own tree's latency, which the top's tree balances against its registers.
 export SKIP_CTS_REPAIR_TIMING =  1
 export PRE_CTS_TCL           =  $(KTEX_ROOT)/flow/common/pre_cts.tcl
-export POST_CTS_TCL          =  $(KTEX_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL          =  $(TOP_FLOW)/post_cts.tcl
+export PIPE_CLOCK_LATENCY    =  $(PIPE_FLOW_VIEWS)/ktex_pipe_slow_clock.txt
 export CTS_SDC_FILE          =  $(SDC_FILE)
 export HOLD_SLACK_MARGIN     =  10
 
@@ -111,9 +122,15 @@ export HOLD_SLACK_MARGIN     =  10
 
 # Repair on the global routes buffered 57,000 of the top's 43,000 nets
 # against margins that no limit asks for, and the routes then overflowed
-# (run top-a0-r1). Timing is repaired after the tree and on the routed
-# database instead.
+# (run top-a0-r1). The stock repair is skipped, and the hook repairs only
+# setup and hold on the global routes.
 export SKIP_INCREMENTAL_REPAIR =  1
+export POST_GLOBAL_ROUTE_TCL =  $(KTEX_ROOT)/flow/common/grt_repair.tcl
+
+# The top's hold into and out of the pipes and along its scan chains is
+# closed on the routed layout, where the global routes' repair left it
+# 45 to 80 ps short (run top-a0-r2)
+export POST_DETAIL_ROUTE_TCL =  $(KTEX_ROOT)/tools/hooks/routed_repair.tcl
 
 # ============================================================================
 # Finishing

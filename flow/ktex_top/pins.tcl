@@ -174,12 +174,16 @@ foreach group [lsort -real -index 0 $groups] {
 # Notch edges: fill beats facing south, misses facing west
 # ============================================================================
 
+# Notch pins take every third track. Their ends face the notch's blockage,
+# which leaves a window in front of each pin and must stand a line-end
+# keep-out (0.048 um) clear of the pin's sides, and the blockage between
+# two windows then still closes both tracks between the pins.
 set fill [pins::bits fill_valid fill_ready fill_data]
-set fill_at [pins::tracks M5 [expr {$notch_x + 1.0}] [expr {$notch_x + 40.0}] 2]
+set fill_at [pins::tracks M5 [expr {$notch_x + 1.0}] [expr {$notch_x + 40.0}] 3]
 pins::fill $fill $fill_at M5 notch_south [expr {$notch_y - $half}]
 
 set miss [pins::bits miss_valid miss_ready miss_data]
-set miss_at [pins::tracks M4 [expr {$notch_y + 0.5}] [expr {$notch_y + 10.0}] 2]
+set miss_at [pins::tracks M4 [expr {$notch_y + 0.5}] [expr {$notch_y + 10.0}] 3]
 pins::fill $miss $miss_at M4 notch_west [expr {$notch_x - $half}]
 
 # ============================================================================
