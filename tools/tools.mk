@@ -163,22 +163,13 @@ top_slack = $(call orfs,ktex_top,$(1),run) NUM_CORES=$(CHECK_THREADS) \
   RUN_LOG_NAME_STEM=slack \
   SLACK_REPORTS=$(TOOLS_BUILD)/ktex_top/$(1)/reports/3_place > /dev/null
 
-# $(call check_routed,LEVEL,VARIANT,OPEN ITEMS,SDC): the routed layout gate
-# on the finished database, the layout items first and then each corner's
-# slack in a session of its own, the tables in
-# build/LEVEL/VARIANT/reports/6_final
-check_routed = \
-  failed=0; \
-  for part in layout slow fast; do \
-    $(call orfs,$(1),$(2),run) NUM_CORES=$(CHECK_THREADS) \
-      RUN_SCRIPT=$(TOOLS_ROOT)/flow/common/check_routed.tcl \
-      RUN_LOG_NAME_STEM=check_routed_$$part \
-      CHECK_PART=$$part CHECK_SDC=$(TOOLS_ROOT)/$(4) CHECK_OPEN='$(3)' \
-      CHECK_REPORTS=$(TOOLS_BUILD)/$(1)/$(2)/reports/6_final > /dev/null || failed=1; \
-    cat $(TOOLS_BUILD)/$(1)/$(2)/reports/6_final/routed_$$part.txt 2>/dev/null || \
-      { echo "$$part: no table"; failed=1; }; \
-  done; \
-  test $$failed -eq 0
+# $(call check_routed,LEVEL,VARIANT,OPEN ITEMS): the routed layout gate on
+# the finished database, its table in build/LEVEL/VARIANT/reports/6_final
+check_routed = $(call orfs,$(1),$(2),run) NUM_CORES=$(CHECK_THREADS) \
+  RUN_SCRIPT=$(TOOLS_ROOT)/flow/common/check_routed.tcl \
+  RUN_LOG_NAME_STEM=check_routed \
+  CHECK_OPEN='$(3)' \
+  CHECK_REPORTS=$(TOOLS_BUILD)/$(1)/$(2)/reports/6_final > /dev/null
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -206,6 +197,11 @@ move_instance = awk -v name=$(2) -v shift=$(3) \
 # $(call signoff_early,CONFIG,VARIANT,LAYOUT,OUT)
 signoff_early = $(SIGNOFF) run $(1) -j $(CHECK_THREADS) -D variant=$(2) -D build=$(BUILD) \
   --early $(3) --out $(4)
+
+# $(call signoff_slack,CONFIG,VARIANT,OUT): the routed level's slack in
+# every mode at every corner, against the pending list
+signoff_slack = $(SIGNOFF) run $(1) -j $(CHECK_THREADS) -D variant=$(2) -D build=$(BUILD) \
+  --only slack --out $(3)
 
 # $(call signoff_bench,CONFIG,OUT): lock, design and the bench in Verilator
 signoff_bench = $(SIGNOFF) run $(1) -j $(CHECK_THREADS) -D build=$(BUILD) \
