@@ -134,14 +134,17 @@ pending_checks = $(shell awk -v level=$(1) -v variant=$(1)-$(2) \
   '$$1 !~ /^\#/ && NF { split($$1, key, ":"); name = key[1]; gsub(/\*/, ".*", name); \
     if (level ~ "^" name "$$" || variant ~ "^" name "$$") print key[2] }' signoff/pending)
 
-# The gate's items that those checks hold open
-open_items = $(sort $(foreach check,$(call pending_checks,$(1),$(2)),\
-  $(if $(filter slack,$(check)),setup_slow hold_slow setup_fast hold_fast)\
+# The gate's items that those checks hold open. The router's own faults
+# may also stand open under the project's key LEVEL_router_faults, where
+# the sign-off command's routing check passes.
+router_faults_open = $(shell grep -q '^$(1)_router_faults ' signoff/pending && echo drc)
+
+open_items = $(sort $(call router_faults_open,$(1)) $(foreach check,$(call pending_checks,$(1),$(2)),\
   $(if $(filter routing,$(check)),drc unrouted)\
   $(if $(filter grid,$(check)),supply)\
   $(if $(filter placement,$(check)),placement)))
 
-.PHONY: check-routed-pipe check-routed-top equiv-final-pipe equiv-final-top
+.PHONY: check-routed-pipe check-routed-top slack-pipe slack-top equiv-final-pipe equiv-final-top
 
 # The last netlist of each level's flow proved against the RTL
 equiv-final-pipe: finish-pipe
@@ -155,12 +158,22 @@ equiv-final-top: finish-top
 	@$(call equivalence_summary,$(TOP_VARIANT)/equiv_final)
 
 check-routed-pipe: finish-pipe
-	@rm -f $(PIPE_VARIANT)/reports/6_final/routed_*.txt
-	@$(call check_routed,ktex_pipe,$(VARIANT),$(call open_items,ktex_pipe,$(VARIANT)),constraints/ktex_pipe_flow.sdc)
+	@rm -f $(PIPE_VARIANT)/reports/6_final/routed.txt
+	@$(call check_routed,ktex_pipe,$(VARIANT),$(call open_items,ktex_pipe,$(VARIANT))); \
+	status=$$?; cat $(PIPE_VARIANT)/reports/6_final/routed.txt 2>/dev/null || echo "no table"; exit $$status
 
 check-routed-top: finish-top
-	@rm -f $(TOP_VARIANT)/reports/6_final/routed_*.txt
-	@$(call check_routed,ktex_top,$(VARIANT),$(call open_items,ktex_top,$(VARIANT)),constraints/ktex_top_flow.sdc)
+	@rm -f $(TOP_VARIANT)/reports/6_final/routed.txt
+	@$(call check_routed,ktex_top,$(VARIANT),$(call open_items,ktex_top,$(VARIANT))); \
+	status=$$?; cat $(TOP_VARIANT)/reports/6_final/routed.txt 2>/dev/null || echo "no table"; exit $$status
+
+# The sign-off command's timing of each routed level, which the pending
+# list may hold open
+slack-pipe: finish-pipe
+	$(call signoff_slack,signoff/ktex_pipe.toml,$(VARIANT),$(BUILD)/signoff/ktex_pipe-$(VARIANT).slack)
+
+slack-top: finish-top
+	$(call signoff_slack,signoff/ktex_top.toml,$(VARIANT),$(BUILD)/signoff/ktex_top-$(VARIANT).slack)
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -475,10 +488,10 @@ signoff:
 # its own with its log in build/ci, and a failed step does not stop the rest.
 CI_STEPS      := bench-top mutants-top coverage-top bench-pipe \
                  synth-pipe synth-top equiv-pipe equiv-top \
-                 place-pipe/a0 early-pipe/a0 check-routed-pipe/a0 equiv-final-pipe/a0 views-pipe/a0 \
-                 place-top/a0 check-top/a0 early-top/a0 check-top-moved check-routed-top/a0 equiv-final-top/a0 \
-                 place-pipe/b0 early-pipe/b0 check-routed-pipe/b0 equiv-final-pipe/b0 views-pipe/b0 \
-                 place-top/b0 check-top/b0 early-top/b0 check-routed-top/b0 equiv-final-top/b0
+                 place-pipe/a0 early-pipe/a0 check-routed-pipe/a0 slack-pipe/a0 equiv-final-pipe/a0 views-pipe/a0 \
+                 place-top/a0 check-top/a0 early-top/a0 check-top-moved check-routed-top/a0 slack-top/a0 equiv-final-top/a0 \
+                 place-pipe/b0 early-pipe/b0 check-routed-pipe/b0 slack-pipe/b0 equiv-final-pipe/b0 views-pipe/b0 \
+                 place-top/b0 check-top/b0 early-top/b0 check-routed-top/b0 slack-top/b0 equiv-final-top/b0
 CI_LOGS       := $(BUILD)/ci
 
 ci:

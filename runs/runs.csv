@@ -72,3 +72,7 @@ top-a0-pl12,top A0 of run ci-5 with every inferred clock gate on scan_en,placeme
 top-b0-pl5,top B0 of run ci-5 with every inferred clock gate on scan_en,placement,52.6,,,,,8132.9,37999
 ci-6,CI entry point in a fresh clone of commit 66a942a with mutants: 20 of 20 steps passed in 1432 s,ci,,,,,,,
 bench-2,sign-off mutants of the top at commit 80143e9 after the directed slots case: 29 of 30 and 19 of 20,function,,,,,,,
+pipe-a0-r1,A0 pipe clock tree with a buffer at each SRAM clock pin and M5 kept off the SRAM pin columns,route,,,,0,0,,
+top-a0-r1,A0 top routed without repair on the global routes and with the notch blockage set back,route,-153.0,,-20.0,0,0,8531.3,
+top-a0-r2,A0 top with timing repair on global routes and both corners and notch pin windows (sign-off --only),route,-25.3,-204.1,-1.7,0,3,,
+pipe-a0-so1,whole sign-off of the A0 pipe at commit 3332a77 with 26 checks passed and rtl failed,signoff,7.2,0.0,6.6,0,0,8628.1,

@@ -122,3 +122,11 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the reset synchronizers that scan_mode bypasses sit at the top level; the pipe keeps the port so that every partition has the top's full test interface"
+
+# ----------------------------------------------------------------------------
+# Registers that the RTL check cannot pair
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_address_map.scale_siting", "u_address_map.map_siting"]
+reason    = "the two siting bits pass from the view memory's output through two register stages; the RTL check finds their next states unlike the RTL's, while the equivalence proof of the synthesized netlist against the RTL (make equiv-pipe) and the sign-off equivalence of the final netlist against the synthesized one both pass"

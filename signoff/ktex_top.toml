@@ -85,3 +85,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after the first placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[289]", "req_data[290]", "req_data[291]", "req_data[292]", "req_data[293]", "req_data[294]", "req_data[295]", "req_data[442]"]
+reason = "request bits that neither a sample request (bits 141 to 147 of quad slot 1) nor a configuration packet (bit 442 of its header) defines; the interface specification has them ignored"

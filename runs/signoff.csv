@@ -1,0 +1,19 @@
+name,figure,value
+ktex_pipe-a0,bench_hit_latency_cycles,17
+ktex_pipe-a0,bench_one_to_one_pixels_per_kcycle,8747
+ktex_pipe-a0,bench_pixels_per_kcycle,12000
+ktex_pipe-a0,bench_workload_end_ns,4001
+ktex_pipe-a0,bench_workload_start_ns,1379
+ktex_pipe-a0,cell_area_um2,8628.14
+ktex_pipe-a0,core_area_um2,13373.9
+ktex_pipe-a0,die_area_um2,18158.5
+ktex_pipe-a0,excepted_endpoints,536
+ktex_pipe-a0,exceptions,8
+ktex_pipe-a0,hold_slack_ns,0.006567
+ktex_pipe-a0,max_delays_ns,10.6896
+ktex_pipe-a0,period_ns,0.6896
+ktex_pipe-a0,power_mw,82.1459
+ktex_pipe-a0,setup_slack_ns,0.007156
+ktex_pipe-a0,synth_cells,43996
+ktex_pipe-a0,timed_endpoints,46616
+ktex_pipe-a0,wire_length_um,348390

@@ -10,73 +10,84 @@ for the L2 fill interface, as one top level, `ktex_top`, and six copies of
 the sampler-pipe partition, `ktex_pipe`, each with eight texel SRAMs and
 two view-table SRAMs.
 
-![Top level A0, placed](doc/pictures/ktex_top_a0_placed.png)
+![Top level A0, routed](doc/pictures/ktex_top_a0_routed.png)
 
-The picture shows the placed A0 top level of run top-a0-pl12: four pipes in
+The picture shows the routed A0 top level of run ktex_top-a0: four pipes in
 the south row, two mirrored pipes in the north row, the spine between the
-rows, and the L2 slice's notch at the northeast corner. It is made by
-`scripts/layout_picture.tcl`, as are the pipe's pictures in
-`doc/pictures/`.
+rows, and the L2 slice's notch at the northeast corner.
+`doc/pictures/ktex_pipe_a0_routed.png` shows one routed pipe, with its
+eight texel SRAMs along the south edge and the two view-table SRAMs at the
+port edge. `scripts/layout_picture.tcl` makes both.
 
 ## Status
 
-The figures below come from the runs that they name. The RTL has not
-changed since commit 03e78e8, and the flow since commit 4065de4. The bench
-gained a directed case in its slots run in commit 80143e9. Run bench-2
-used it, while runs bench-1 and ci-6 ran before it.
+Neither level is signed off. The figures below come from the runs that
+they name, on the RTL and flow of commit 3332a77 unless a run says
+otherwise. `signoff/pending` lists every open item with its figure.
+
+**RTL freeze.** The RTL is frozen at commit 73d6e42, its last change. The
+partition outline is 120.096 um x 151.2 um (18,159 um2) in A0, planned at
+61% utilization; the routed pipe uses 62.9% of its core with macros. The
+die is the L-shaped outline of `doc/floorplan.rst`, 552.528 um x 318.6 um
+less the notch, with die_area_um2 = 176,040 (run ktex_top-a0).
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/floorplan.rst`),
-  review table (`doc/design_review.rst`), integration notes, test plan and
-  Murphi models of the line store (`make model`).
-- Full RTL of both levels at P = 2, with clock gates inferred on sets of 16
-  bits or more, and the self-checking top-level bench with its reference
-  model. The sign-off command's bench, mutant and coverage checks pass.
-- Both levels placed at full size in A0 and B0 with the real clocks, scan
-  flip-flops and clock gates, within the placement target of 5% of each
-  period at the slow corner (all four have positive slack).
-- The floorplan check, early sign-off and equivalence of the synthesized
-  netlists in CI.
+- Specification, review table, integration notes, test plan and Murphi
+  models; full RTL of both levels at P = 2 with its self-checking bench.
+- Both A0 levels routed with GDS: the pipe with no router fault, the top
+  with four, at the first and last pin of each notch edge (runs
+  pipe-a0-so1, top-a0-r2).
+- The A0 pipe's whole sign-off run (pipe-a0-so1) passed 26 checks: slack in
+  every mode at every corner (setup +7.2 ps, hold +6.6 ps), clocks,
+  electrical, routing, DRC, LVS, static IR (0.39%), power (82.1 mW on the
+  workload), equivalence, crossings, gatesim, mutants and coverage. Its one
+  failure, the RTL check on two siting registers that the equivalence proof
+  covers, passes with the `[[retimed]]` entry since (run pipe-a0-rtl). The
+  B0 pipe's timing passes too (`make slack-pipe VARIANT=b0`).
+- The project's own checks on the routed A0 levels: the scan shift through
+  all 8 top chains (13,381 flip-flops in each core chain, 81,888 in all)
+  and all 4 pipe chains, the four-state reset simulation in three orders at
+  both levels, utilization, channels (11.664 um) and SLVT share (21.0% of
+  the block's cells).
 
 Open:
 
-- Clock trees, routing, GDS, the hand-off views and a whole sign-off run
-  of either level. Neither level is signed off: `signoff/pending` lists
-  every check that has nothing to judge yet, with its reason.
-- The pipe's timing views are written from the placed pipe with ideal
-  clocks, so the top's paths into and out of the pipes leave out the
-  pipe's clock tree.
-- Mutant survivors 24 and 109 of run bench-2 and one uncovered line of
-  the reset handshake (run bench-1 gives the reasons). Random colour
-  matrices can hide a chroma error, as one try of the slots case showed,
-  so the other runs' chroma checks may be weaker than they look.
-- The project's own scripts for flat timing, the four-state reset
-  simulation, the scan shift through every chain, clock skew and
-  insertion delay, SLVT share and static IR are not written yet.
-- RTL freeze is not declared.
+- The A0 top's whole sign-off run (ktex_top-a0) leaves slack (setup -128 ps
+  from `scan_in[3]` into a pipe in func mode, hold -86 ps at SS and -48 ps
+  at FF on request inputs), slew (61 pins over 0.32 ns at SS) and the top's
+  static IR drop (4.51% on VDD) open.
+- Flat timing of the top with its six pipes fails: -114 ps from pipe to
+  top and -69 ps from top to pipe at the slow corner (`make flat-timing`).
+- The top's clock tree reaches 103 ps of slew (limit 60 ps) on the
+  request unit's gated branches (`make clock-trees`).
+- The project's static IR stack, which feeds each pipe only where the top's
+  straps land, reads 7.2% on VSS against 3% (`make ir`).
+- B0 is placed and routed by CI but has had no whole sign-off run.
 
 ## Targets and results
 
 The targets are the specification's. Each result names the run that made
-it; runs are recorded in `runs/`.
+it; runs are recorded in `runs/`, and sign-off figures in
+`runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 | bench-1 |
-| Hit latency without conflicts | at most 18 core cycles | 17 | bench-1 |
-| Throughput on 1:1 sampling (reported beside it) | none | 8,747 | bench-1 |
-| Pipe placed, `clk_core` slack at SS | at least -34 ps | A0 +4.5 ps, B0 +12.0 ps | pipe-a0-pl24, pipe-b0-pl7 |
-| Pipe placed, `clk_fabric` slack at SS | at least -50 ps | A0 +84.2 ps, B0 +136.8 ps | pipe-a0-pl24, pipe-b0-pl7 |
-| Top placed, `clk_core` slack at SS | at least -34 ps | A0 +25.6 ps, B0 +52.6 ps | top-a0-pl12, top-b0-pl5 |
-| Top placed, `clk_fabric` slack at SS | at least -50 ps | A0 +158.1 ps, B0 +155.1 ps | top-a0-pl12, top-b0-pl5 |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 60.1% (A0), 64.5% (B0) | pipe-a0-pl24, pipe-b0-pl7 |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.88 um | top-a0-pl12 |
-| Cells, synthesis | about 45,000 a pipe, 300,000 in all | 43,521 a pipe, 30,813 top, 291,939 in all | pipe-s3 |
-| Cells, placed | about 300,000 | 6 x 47,598 + 38,404 = 323,992 | pipe-a0-pl24, top-a0-pl12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench-2 |
-| Coverage | 90% of lines and branches | 99.9% and 99.1% | bench-1 |
-| Setup and hold after routing, IR drop, SLVT share, clock slew | the specification's | not measured yet | none |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 | pipe-a0-so1 |
+| Hit latency without conflicts | at most 18 core cycles | 17 | pipe-a0-so1 |
+| Throughput on 1:1 sampling (reported beside it) | none | 8,747 | pipe-a0-so1 |
+| Pipe setup and hold, every mode and corner | not negative | +7.2 ps, +6.6 ps | pipe-a0-so1 |
+| Top setup and hold, every mode and corner | not negative | -128 ps, -86 ps | ktex_top-a0 |
+| Clock slew at register clock pins | at most 60 ps | pipe 30.7 ps (TT); top 103 ps (SS) | pipe-a0-so1, make clock-trees |
+| Static IR drop per rail | 1.5% per level, 3% in all | pipe 0.39%, top 4.51% | pipe-a0-so1, ktex_top-a0 |
+| SLVT share of cells | at most 35% | 21.0% of the block | make layout-figures |
+| Pipe utilization | 61% at RTL freeze (A0) | 62.9% of the core with macros | make layout-figures |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.88 um | make layout-figures |
+| Cells, synthesis | about 45,000 a pipe, 300,000 in all | 43,996 a pipe | pipe-a0-so1 |
+| Cells, routed | about 300,000 | 6 x 52,794 + 47,604 = 364,368 | make layout-figures |
+| Power on the workload, pipe | none | 82.1 mW at TT | pipe-a0-so1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | pipe-a0-so1 |
+| Coverage | 90% of lines and branches | 99.8% and 98.6% | pipe-a0-so1 |
 
 ## Repository
 
@@ -88,8 +99,10 @@ it; runs are recorded in `runs/`.
 | `tests/unit/` | Unit benches of the line store and of the pipe's front and back end |
 | `model/` | Murphi models of the line store protocol |
 | `constraints/` | SDC by level and mode (`func`, `shift`), for the flow and for timing views |
-| `flow/` | Floorplan, macro, pin, power-grid, scan and report scripts of both levels |
-| `scripts/` | Floorplan check and layout picture |
+| `flow/` | Floorplan, macro, pin, power-grid, scan, clock-tree, repair and report scripts of both levels |
+| `scripts/` | Floorplan check, layout picture, and the project's own checks: scan shift, netlists for simulation, flat timing, clock trees, layout figures, static IR |
+| `tests/gate/` | Four-state reset benches of both levels' netlists |
+| `tests/power/` | The trace module that gives the workload's activity for static IR |
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Plan, interface, floorplan, test plan, models, review table, integration notes, pictures |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -111,14 +124,17 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs, each step in a make call of its own and from an empty `build/`:
-the sign-off command's lock, design, bench and mutant checks of the top
-level and its lock, design and bench checks of the pipe, synthesis of both
-levels, the equivalence proof of each synthesized netlist against the RTL,
-placement of the pipe and the top in A0 and B0, the pipe's abstract and
-timing views, `signoff run --early` on every placed level, and the
-floorplan check (also on a copy with a partition moved, where it must
-fail). It ends with a line `N passed, N failed`. In a fresh clone it
-passed all 20 steps in 1,432 s (run ci-6).
+the sign-off command's lock, design, bench, mutant and coverage checks of
+the top and its lock, design and bench checks of the pipe; synthesis and
+the equivalence proof of both levels; then for A0 and B0 each level
+through placement, `signoff run --early`, clock tree, detailed routing and
+GDS, the routed layout gate (router faults, unrouted nets, supply pins,
+legal places), the sign-off command's timing of the routed level, and the
+proof of the last netlist against the RTL; and the floorplan check, also
+on a copy with a partition moved, where it must fail. It ends with a line
+`N passed, N failed`.
 
-Other targets are listed by `make help`. `make test` runs the bench in
-both simulators, and `make model` runs the Murphi models.
+`make signoff` rebuilds every level of both variants to GDS, runs the
+sign-off command on each level, one at a time, and the project's own
+checks, each listed by `make help`. `make test` runs the bench in both
+simulators, and `make model` runs the Murphi models.
