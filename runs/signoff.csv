@@ -17,3 +17,21 @@ ktex_pipe-a0,setup_slack_ns,0.007156
 ktex_pipe-a0,synth_cells,43996
 ktex_pipe-a0,timed_endpoints,46616
 ktex_pipe-a0,wire_length_um,348390
+ktex_top-a0,bench_hit_latency_cycles,17
+ktex_top-a0,bench_one_to_one_pixels_per_kcycle,8747
+ktex_top-a0,bench_pixels_per_kcycle,12000
+ktex_top-a0,bench_workload_end_ns,4001
+ktex_top-a0,bench_workload_start_ns,1379
+ktex_top-a0,cell_area_um2,9155.37
+ktex_top-a0,core_area_um2,172970
+ktex_top-a0,die_area_um2,176035
+ktex_top-a0,excepted_endpoints,8
+ktex_top-a0,exceptions,6
+ktex_top-a0,hold_slack_ns,-0.086016
+ktex_top-a0,max_delays_ns,10.6896
+ktex_top-a0,period_ns,0.6896
+ktex_top-a0,power_mw,521.147
+ktex_top-a0,setup_slack_ns,-0.128372
+ktex_top-a0,synth_cells,30841
+ktex_top-a0,timed_endpoints,71107
+ktex_top-a0,wire_length_um,933804

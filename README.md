@@ -12,7 +12,7 @@ two view-table SRAMs.
 
 ![Top level A0, routed](doc/pictures/ktex_top_a0_routed.png)
 
-The picture shows the routed A0 top level of run ktex_top-a0: four pipes in
+The picture shows the routed A0 top level of run top-a0-so1: four pipes in
 the south row, two mirrored pipes in the north row, the spine between the
 rows, and the L2 slice's notch at the northeast corner.
 `doc/pictures/ktex_pipe_a0_routed.png` shows one routed pipe, with its
@@ -29,7 +29,7 @@ otherwise. `signoff/pending` lists every open item with its figure.
 partition outline is 120.096 um x 151.2 um (18,159 um2) in A0, planned at
 61% utilization; the routed pipe uses 62.9% of its core with macros. The
 die is the L-shaped outline of `doc/floorplan.rst`, 552.528 um x 318.6 um
-less the notch, with die_area_um2 = 176,040 (run ktex_top-a0).
+less the notch, with die_area_um2 = 176,040 (run top-a0-so1).
 
 Closed:
 
@@ -53,10 +53,12 @@ Closed:
 
 Open:
 
-- The A0 top's whole sign-off run (ktex_top-a0) leaves slack (setup -128 ps
+- The A0 top's whole sign-off run leaves slack (setup -128 ps
   from `scan_in[3]` into a pipe in func mode, hold -86 ps at SS and -48 ps
-  at FF on request inputs), slew (61 pins over 0.32 ns at SS) and the top's
-  static IR drop (4.51% on VDD) open.
+  at FF on request inputs), slew (61 pins over 0.32 ns at SS), clock slew
+  (69.8 ps at TT), the top's static IR drop (4.51% on VDD) and DRC (1,572
+  M6 width faults on the grid's stacked vias over the pipes) open (run
+  top-a0-so1).
 - Flat timing of the top with its six pipes fails: -114 ps from pipe to
   top and -69 ps from top to pipe at the slow corner (`make flat-timing`).
 - The top's clock tree reaches 103 ps of slew (limit 60 ps) on the
@@ -77,9 +79,9 @@ it; runs are recorded in `runs/`, and sign-off figures in
 | Hit latency without conflicts | at most 18 core cycles | 17 | pipe-a0-so1 |
 | Throughput on 1:1 sampling (reported beside it) | none | 8,747 | pipe-a0-so1 |
 | Pipe setup and hold, every mode and corner | not negative | +7.2 ps, +6.6 ps | pipe-a0-so1 |
-| Top setup and hold, every mode and corner | not negative | -128 ps, -86 ps | ktex_top-a0 |
-| Clock slew at register clock pins | at most 60 ps | pipe 30.7 ps (TT); top 103 ps (SS) | pipe-a0-so1, make clock-trees |
-| Static IR drop per rail | 1.5% per level, 3% in all | pipe 0.39%, top 4.51% | pipe-a0-so1, ktex_top-a0 |
+| Top setup and hold, every mode and corner | not negative | -128 ps, -86 ps | top-a0-so1 |
+| Clock slew at register clock pins | at most 60 ps | pipe 30.7 ps, top 69.8 ps (TT) | pipe-a0-so1, top-a0-so1 |
+| Static IR drop per rail | 1.5% per level, 3% in all | pipe 0.39%, top 4.51% | pipe-a0-so1, top-a0-so1 |
 | SLVT share of cells | at most 35% | 21.0% of the block | make layout-figures |
 | Pipe utilization | 61% at RTL freeze (A0) | 62.9% of the core with macros | make layout-figures |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.88 um | make layout-figures |
