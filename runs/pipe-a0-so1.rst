@@ -54,3 +54,15 @@ one, so the RTL check's pairing of these registers is what fails. They are
 listed under ``[[retimed]]`` in ``signoff/ktex_pipe.toml`` with that
 reason. An earlier run of the same check (pipe-a0-full1, on the previous
 netlist) found the same four registers and the changed reset handshake.
+
+4. Run pipe-a0-so2
+==================
+
+The whole run was made again on the same layout with the ``[[retimed]]``
+entry and ``--record`` (commit c8b34b9's configuration). All 27 checks
+that judge something passed, with the same figures as above.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed
+   SIGNOFF PASS ktex_pipe-a0: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -21,9 +21,11 @@ port edge. `scripts/layout_picture.tcl` makes both.
 
 ## Status
 
-Neither level is signed off. The figures below come from the runs that
-they name, on the RTL and flow of commit 3332a77 unless a run says
-otherwise. `signoff/pending` lists every open item with its figure.
+The A0 pipe is signed off: its whole sign-off run ended with SIGNOFF PASS
+(run pipe-a0-so2). The A0 top and both B0 levels are not signed off. The
+figures below come from the runs that they name, on the RTL and flow of
+commit 3332a77 unless a run says otherwise. `signoff/pending` lists every
+open item with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 73d6e42, its last change. The
 partition outline is 120.096 um x 151.2 um (18,159 um2) in A0, planned at
@@ -38,13 +40,14 @@ Closed:
 - Both A0 levels routed with GDS: the pipe with no router fault, the top
   with four, at the first and last pin of each notch edge (runs
   pipe-a0-so1, top-a0-r2).
-- The A0 pipe's whole sign-off run (pipe-a0-so1) passed 26 checks: slack in
-  every mode at every corner (setup +7.2 ps, hold +6.6 ps), clocks,
-  electrical, routing, DRC, LVS, static IR (0.39%), power (82.1 mW on the
-  workload), equivalence, crossings, gatesim, mutants and coverage. Its one
-  failure, the RTL check on two siting registers that the equivalence proof
-  covers, passes with the `[[retimed]]` entry since (run pipe-a0-rtl). The
-  B0 pipe's timing passes too (`make slack-pipe VARIANT=b0`).
+- The A0 pipe's whole sign-off run passed all 27 checks that judge it
+  (run pipe-a0-so2): slack in every mode at every corner (setup +7.2 ps,
+  hold +6.6 ps), clocks, electrical, routing, DRC, LVS, static IR (0.39%),
+  power (82.1 mW on the workload), equivalence, RTL, crossings, gatesim,
+  mutants and coverage. The run before it (pipe-a0-so1) failed only the RTL
+  check on two siting registers that the equivalence proof covers, now
+  listed under `[[retimed]]`. The B0 pipe's timing passes too
+  (`make slack-pipe VARIANT=b0`).
 - The project's own checks on the routed A0 levels: the scan shift through
   all 8 top chains (13,381 flip-flops in each core chain, 81,888 in all)
   and all 4 pipe chains, the four-state reset simulation in three orders at
@@ -78,7 +81,7 @@ it; runs are recorded in `runs/`, and sign-off figures in
 | Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 | pipe-a0-so1 |
 | Hit latency without conflicts | at most 18 core cycles | 17 | pipe-a0-so1 |
 | Throughput on 1:1 sampling (reported beside it) | none | 8,747 | pipe-a0-so1 |
-| Pipe setup and hold, every mode and corner | not negative | +7.2 ps, +6.6 ps | pipe-a0-so1 |
+| Pipe setup and hold, every mode and corner | not negative | +7.2 ps, +6.6 ps | pipe-a0-so2 |
 | Top setup and hold, every mode and corner | not negative | -128 ps, -86 ps | top-a0-so1 |
 | Clock slew at register clock pins | at most 60 ps | pipe 30.7 ps, top 69.8 ps (TT) | pipe-a0-so1, top-a0-so1 |
 | Static IR drop per rail | 1.5% per level, 3% in all | pipe 0.39%, top 4.51% | pipe-a0-so1, top-a0-so1 |
