@@ -79,3 +79,4 @@ pipe-a0-so1,whole sign-off of the A0 pipe at commit 3332a77 with 26 checks passe
 top-a0-so1,whole sign-off of the A0 top at commit 3332a77 with slack electrical clocks ir drc and levels open,signoff,-128.4,-1621.0,-86.0,0,1583,9155.4,
 checks-a0,own checks on the routed A0 levels: scan shift and reset pass and flat timing clock trees and static IR fail,check,-225.3,,-48.4,,,,
 pipe-a0-so2,whole sign-off of the A0 pipe again with the retimed siting registers: SIGNOFF PASS with 27 checks passed,signoff,7.2,0.0,6.6,0,0,8628.1,
+ci-7,CI entry point in a fresh clone of commit 4c22f94 with both levels routed in A0 and B0: 33 of 33 steps passed in 5696 s,ci,,,,,,,

@@ -68,7 +68,9 @@ Open:
   request unit's gated branches (`make clock-trees`).
 - The project's static IR stack, which feeds each pipe only where the top's
   straps land, reads 7.2% on VSS against 3% (`make ir`).
-- B0 is placed and routed by CI but has had no whole sign-off run.
+- B0 is placed and routed by CI (top setup -17.7 ps and hold -82.8 ps,
+  run ci-7) but has had no whole sign-off run.
+- CI takes 95 minutes (run ci-7), against the 30 it aims at.
 
 ## Targets and results
 
@@ -137,7 +139,9 @@ GDS, the routed layout gate (router faults, unrouted nets, supply pins,
 legal places), the sign-off command's timing of the routed level, and the
 proof of the last netlist against the RTL; and the floorplan check, also
 on a copy with a partition moved, where it must fail. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`. In a fresh clone it passed all 33 steps in 5,696 s
+(run ci-7), well over the 30 minutes it aims at, most of it in the top's
+routing.
 
 `make signoff` rebuilds every level of both variants to GDS, runs the
 sign-off command on each level, one at a time, and the project's own
