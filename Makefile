@@ -117,7 +117,12 @@ finish-pipe: route-pipe
 	  $(call orfs,ktex_pipe,$(VARIANT),do-finish do-gds) > $(PIPE_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.gds $(PIPE_VARIANT)/ && \
-	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.v $(PIPE_VARIANT)/)
+	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.v $(PIPE_VARIANT)/ && \
+	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.spef $(PIPE_VARIANT)/)
+
+# The hand-off views of each level and variant stand in build/LEVEL/VARIANT:
+# 6_final.gds, the LEF and the Liberty of each corner (the pipe's, from
+# views-pipe), 6_final.v, 6_final.spef and 6_final.sdc.
 
 # The top places and routes on the routed pipe's abstract and timing views
 views-pipe: finish-pipe
@@ -243,7 +248,8 @@ finish-top: route-top
 	  $(call orfs,ktex_top,$(VARIANT),do-finish do-gds) > $(TOP_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.gds $(TOP_VARIANT)/ && \
-	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.v $(TOP_VARIANT)/)
+	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.v $(TOP_VARIANT)/ && \
+	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.spef $(TOP_VARIANT)/)
 
 # ----------------------------------------------------------------------------
 # Bench and model
