@@ -465,6 +465,9 @@ SIGNOFF_STEPS    := finish-pipe views-pipe finish-top \
                     scan-shift-pipe scan-shift-top reset-pipe reset-top \
                     flat-timing clock-trees layout-figures ir
 
+# Steps across both variants, once both are built
+SIGNOFF_ONCE     := $(if $(filter a0,$(SIGNOFF_VARIANTS)),$(if $(filter b0,$(SIGNOFF_VARIANTS)),compare-pins compare-pins-bad))
+
 signoff:
 	@mkdir -p $(BUILD)/signoff/logs
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -480,9 +483,45 @@ signoff:
 	    grep -h '^SIGNOFF ' $$log | tail -n 1 | sed 's/^/    /'; \
 	  done; \
 	done; \
+	for step in $(SIGNOFF_ONCE); do \
+	  log=$(BUILD)/signoff/logs/$$step.log; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step BUILD=$(BUILD) > $$log 2>&1; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  printf 'signoff: %-22s %-4s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) $$log; \
+	done; \
 	echo "signoff: $$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Pin comparison
+# ----------------------------------------------------------------------------
+
+.PHONY: compare-pins compare-pins-bad
+
+# B0 keeps A0's west and notch pins in place and its south pins in order
+PINS_REPORT   := $(TOP)/pins_b0_a0.txt
+PINS_BAD      := $(TOP)/b0/pins_bad/6_final_bad.def
+
+compare-pins:
+	$(MAKE) --no-print-directory finish-top VARIANT=a0 BUILD=$(BUILD)
+	$(MAKE) --no-print-directory finish-top VARIANT=b0 BUILD=$(BUILD)
+	$(PYTHON) scripts/compare_pins.py $(TOP)/a0/6_final.def $(TOP)/b0/6_final.def --report $(PINS_REPORT)
+
+# The comparison must fail on a B0 copy with clk_core one track up and two
+# south pins swapped
+compare-pins-bad:
+	@mkdir -p $(dir $(PINS_BAD))
+	$(PYTHON) scripts/compare_pins.py --make-bad-copy $(TOP)/b0/6_final.def $(PINS_BAD)
+	@if $(PYTHON) scripts/compare_pins.py $(TOP)/a0/6_final.def $(PINS_BAD) --report $(PINS_BAD).txt > /dev/null 2>&1; then \
+	  echo "compare-pins-bad: the comparison passed a copy with a moved and a swapped pin"; exit 1; \
+	fi
+	@grep -q "clk_core moved" $(PINS_BAD).txt && grep -q "swapped" $(PINS_BAD).txt || \
+	  { cat $(PINS_BAD).txt; echo "compare-pins-bad: the comparison failed, but not on both planted faults"; exit 1; }
+	@echo "compare-pins-bad: the comparison failed on both planted faults, as it must"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -535,5 +574,6 @@ help:
 	@echo "make scan-shift-pipe | scan-shift-top | reset-pipe | reset-top  [VARIANT=a0|b0]"
 	@echo "make flat-timing | clock-trees | layout-figures | ir            [VARIANT=a0|b0]"
 	@echo "make signoff-pipe | signoff-top                                 [VARIANT=a0|b0]"
+	@echo "make compare-pins | compare-pins-bad"
 	@echo "make signoff                                                    [SIGNOFF_VARIANTS=a0]"
 	@echo "make ci                                                         [BUILD=build/FOLDER]"

@@ -214,9 +214,9 @@ Rest of ``req_data``                255    West            M6    Over pipe 4, y 
 ``scan_in``, ``scan_out``                                        to 152.8
 ``res_valid``, ``res_data``,        602    South           M7    Grouped by pipe, x 41.2
 ``res_credit``                                                   to 448.7 in A0
-``fill_valid``, ``fill_ready``,     258    Notch, facing   M5    x 283.1 to 307.8
+``fill_valid``, ``fill_ready``,     258    Notch, facing   M5    x 283.1 to 320.1
 ``fill_data``                              south
-``miss_valid``, ``miss_ready``,     50     Notch, facing   M4    y 165.8 to 170.5
+``miss_valid``, ``miss_ready``,     50     Notch, facing   M4    y 165.8 to 172.8
 ``miss_data``                              west
 =================================== ====== =============== ===== ===========================
 
