@@ -10,7 +10,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin 5 \
+# The tree again on extracted wires first: its gated branches came 44 ps
+# late on average at the request registers and up to 103 ps in slew once
+# routed (run top-a0-so1), while the placement's estimates showed them
+# balanced. Rounds are rerouted, extracted and kept only where they gain.
+repair_clock_tree -max_slew 50.0 -max_skew 30.0 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+repair_routed_timing -rounds 6 -setup_margin 0 -hold_margin 5 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 report_worst_slack -max
