@@ -86,6 +86,17 @@ set_input_delay  {*}$fabric -min 0.0                 $fabric_scan_in
 set_output_delay {*}$fabric -max $fabric_scan_budget $fabric_scan_out
 set_output_delay {*}$fabric -min 0.0                 $fabric_scan_out
 
+# Scan data in functional mode
+if {$mode eq "func"} {
+  # scan_in reaches only the scan inputs of flip-flops, which take it only
+  # while scan_en is 1, and this mode holds scan_en at 0. The proofs of both
+  # levels' final netlists against the RTL, with scan_en at 0, show that no
+  # register or output depends on scan_in, since neither level's RTL reads
+  # it. Its wires run from the west edge to pipes across the die, and shift
+  # mode times them at its own period. Hold stays checked.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # The flow leaves scan_en free, so that the enable tree and the shift paths
 # get their own repair. It reaches registers of both clocks.
 if {$mode eq "flow"} {
@@ -113,6 +124,10 @@ if {$mode eq "flow"} {
   # as the sign-off modes hold it, it got no buffer and reached the six
   # pipes with a 1.4 ns edge, so the flow times it like scan_en.
   set_max_delay [expr {0.70 * $shift_period}] -from $test_inputs
+
+  # scan_in matters only in shift mode, as the functional mode's exception
+  # above explains, so the flow gives it the shift budget too.
+  set_max_delay [expr {0.70 * $shift_period}] -from [get_ports {scan_in[*]}]
 
   # scan_en reaches every flip-flop and clock gate across the die. A fanout
   # bound makes the repair build it a tree, where timing repair alone left

@@ -108,6 +108,16 @@ Ports          Clock        External delay    Inside the block
 ``scan_*``     shift        30% of 10 ns      about 6.7 ns
 ============== ============ ================= ===================
 
+The scan ports carry data only in shift mode. In functional mode
+``scan_in`` is false for setup at the top level, because it reaches only
+the scan inputs of flip-flops, which ``scan_en`` at 0 deselects. Neither
+level's RTL reads ``scan_in``, and the equivalence proofs of both final
+netlists against the RTL, run with ``scan_en`` at 0, show that no register
+or output depends on it. The chains enter at the pipes, as the frozen RTL
+connects them, so ``scan_in[3]`` crosses the die to the far pipe of the
+south row without a register. Shift mode times these wires at its own
+period, and hold stays checked in both modes.
+
 2.3 Crossings
 -------------
 
