@@ -20,9 +20,16 @@ load_design $stage.odb views.sdc
 set corner [lindex $::env(CORNERS) 0]
 
 # Parasitics
+# The extraction reaches the timer only through a SPEF file. Without it the
+# views of run pipe-a0-r1 had no wires, and gave a clock latency of 251 ps
+# at the slow corner where the extracted pipe has 328 ps, which let the top
+# balance its tree to the pipes 80 ps short.
 if {$built} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) views_$::env(CORNERS).spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

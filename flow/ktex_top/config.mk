@@ -92,7 +92,10 @@ export FASTROUTE_TCL         =  $(TOP_FLOW)/fastroute.tcl
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         ?= 0.80
+# The spine's cells average about 55% of its rows. At a target of 0.80 the
+# request unit packed its west end to 0.85 before hold buffers came, and the
+# router left 57 faults and clock wires of 86 um there (run top-a0-r3).
+export PLACE_DENSITY         ?= 0.62
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KTEX_ROOT)/flow/common/pre_repair.tcl
 
 # Port budgets leave 359 ps inside for requests and 394 ps for results, and
@@ -112,6 +115,7 @@ export NUM_CORES             ?= 8
 export SKIP_CTS_REPAIR_TIMING =  1
 export PRE_CTS_TCL           =  $(KTEX_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL          =  $(TOP_FLOW)/post_cts.tcl
+export CLOCK_REPAIR_TCL      =  $(KTEX_ROOT)/tools/hooks/clock_repair.tcl
 export PIPE_CLOCK_LATENCY    =  $(PIPE_FLOW_VIEWS)/ktex_pipe_slow_clock.txt
 export CTS_SDC_FILE          =  $(SDC_FILE)
 export HOLD_SLACK_MARGIN     =  10
