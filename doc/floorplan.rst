@@ -261,35 +261,180 @@ enter it.
 5.9 Power grid
 --------------
 
-The top's grid feeds its own cells and the six pipes, and reaches M9. M8
-and M9 carry only supplies. The straps are listed below.
+Each level has its own grid. The pipe's ends in M5 straps, which are its
+supply pins, and the top drops onto them from its M8 straps through stacked
+vias. M8 and M9 carry only supplies. M6 and M7 over the partitions hold no
+top strap and stay for the buses, so only the stacks cross them there. The
+straps of both levels are listed below.
 
-===== =========== ========== =========== ===================================
-Layer Direction   Width (um) Pitch (um)  Role
-===== =========== ========== =========== ===================================
-M1    Horizontal  0.018      0.54        Rails of the top's rows
-M2    Horizontal  0.018      0.54        Rails of the top's rows
-M5    Vertical    0.12       5.4         Straps in the spine and channels
-M8    Horizontal  1.6        10.8        Straps over the whole block
-M9    Vertical    1.6        10.8        Straps and the block's supply pins
-===== =========== ========== =========== ===================================
+===== ======= =========== ========== =========== ==================================
+Level Layer   Direction   Width (um) Pitch (um)  Role
+===== ======= =========== ========== =========== ==================================
+Pipe  M1, M2  Horizontal  0.018      0.54        Rails of the pipe's rows
+Pipe  M5      Vertical    0.408      2.976       Straps over the whole core, and
+                                                 the pipe's supply pins
+Top   M1, M2  Horizontal  0.018      0.54        Rails of the top's rows
+Top   M5      Vertical    0.12       5.4         Straps in the spine and channels
+Top   M8      Horizontal  1.6        10.8        Straps beside the partitions
+Top   M8      Horizontal  1.6        8.1         Straps over each partition
+Top   M9      Vertical    1.6        5.4         Straps and the block's supply pins
+===== ======= =========== ========== =========== ==================================
 
-Each pitch holds one strap of each net. The M8 straps start 1.5 um above
-the spine's south edge, so that both nets cross the spine and meet its M5
-straps. Vias join M1 to M2, M2 to M5, M5 to M8 and M8 to M9. No top strap
-runs on M6 or M7, which stay free for the buses. Each pipe brings its grid
-up to M5 straps, and stacked vias join those to the top's M8 straps above
-it. The cuts from M5 to M8 stand 0.096 um apart and those from M8 to M9
-0.114 um apart. The default via arrays break the V6 spacing rule and the
-GDS of the M8 to M9 vias.
+Each pitch holds one strap of each net. Beside the partitions the M8 straps
+start 1.5 um above the spine's south edge, so that both nets cross the
+spine and meet its M5 straps. Over each partition the M8 straps belong to a
+grid of the partition itself. One pair of them stands astride the pipe's
+centre with 1.0 um between the two straps, which is the least spacing of
+long M8 edges, and the pairs repeat from there. The pattern is thus
+symmetric about the centre and serves the mirrored north row unchanged.
+Vias join M1 to M2, M2 to M5, M5 to M8 and M8 to M9. The cuts from M8 to M9
+stand 0.114 um apart.
+
+A stack from M5 to M8 built as one array leaves an M6 landing as tall as
+the M8 strap, over the M6 maximum of 0.64 um. The stacks are therefore
+split. V5 and V6 cuts stand in single rows on every second M6 track, 0.128
+um apart, each on a small M6 landing, and the V7 cuts sit 0.096 um apart on
+one M7 landing 32 nm wide over an M7 track. The stacks on one crossing of a
+pipe pin and an M8 strap are listed below.
+
+=============== ======= ================ ================
+Cut layer       Cuts    Ohm per cut      Ohm per stack
+=============== ======= ================ ================
+V5              12      11.8             0.98
+V6              12      8.2              0.68
+V7              17      8.2              0.48
+Whole stack                              2.15
+=============== ======= ================ ================
+
+Within an M8 strap the landings close every M6 track, so over a partition
+42% of the M6 tracks are taken (two bands of 1.7 um in 8.1 um) and 58% stay
+free. On M7 each pipe pin takes one track, 80 of the 1,876 over a
+partition. The top's own stacks in the spine and channels are split in the
+same way.
 
 The platform gives M8 and M9 no resistance, so a drop analysis in the flow
 needs their layer resistance set first. The extraction rules give 8.4e-3
 and 8.9e-3 in the units of the platform's RC settings. Sign-off takes about
 0.4 ohm per square for M9, so the width of a feed point counts.
 
-The top's share of the static drop is 1.5% of the supply, on top of the
-pipe's own 1.5%. The drop has not yet been analysed.
+5.9.1 Budget and currents
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop may reach 3% of the supply on each rail for both levels
+together, 1.5% for the top and 1.5% for the pipe. The sign-off analysis
+works at the typical corner and 0.70 V. The project's stack analysis
+(``make ir``) works at the slow corner and 0.63 V, with each SRAM's own
+power plus the specification's 3 mW for a texel SRAM and 1 mW for a view
+SRAM. The budgets and currents of both are listed below.
+
+=============================== ============= =============
+Figure                          Sign-off      Stack check
+=============================== ============= =============
+Supply                          0.70 V        0.63 V
+Share of one level, 1.5%        10.5 mV       9.45 mV
+Both levels, 3%                 21.0 mV       18.9 mV
+Pipe power                      82.1 mW       138 mW
+Pipe current on each rail       117 mA        219 mA
+Current of one pipe M5 pin      2.93 mA       5.5 mA
+Top's own cells                 28.3 mW       23.5 mW
+=============================== ============= =============
+
+The sheet and cut resistances that the derivation uses are those of the
+sign-off analysis. They are 0.463 ohm per square on M5 and 0.401 on M8 and
+M9, and 11.8, 8.2, 8.2 and 6.3 ohm per cut of V5, V6, V7 and V8.
+
+5.9.2 Where the first grid lost its drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first grid had 0.12 um pipe pins and 1.6 um M8 straps at a pitch of
+10.8 um over the whole block, placed for the spine alone. Its drops are
+listed below.
+
+=================================== ======== ======== ======================
+Analysis                            VDD      VSS      Worst place
+=================================== ======== ======== ======================
+Sign-off, top                       4.51%    2.22%    Centre of u_pipe4
+Sign-off, pipe fed over all pins    0.39%    0.37%    View SRAMs
+Stack check, pipe                   2.75%    6.30%    View SRAMs
+Stack check, both levels            3.25%    7.21%    u_pipe0 to u_pipe3
+=================================== ======== ======== ======================
+
+The sign-off analysis draws each pipe's current at the middle of each of
+its M5 pins, so every pin carries 2.93 mA from the nearest stack to the
+pipe's centre. In the north row the nearest VDD strap ended 4.2 um short of
+it, and that length of 0.12 um M5 alone took 26.6 mV of the 31.6 mV. In the
+south row the nearest VSS strap ended 0.7 um short, and the pin and the
+single column of 17 cuts still took 14.7 mV of 15.5 mV. The M8 and M9 mesh
+took about 1 mV in both.
+
+Within the pipe the drop came from the M5 straps between stacks. A strap
+carries a mean of 37 uA for each um of its length, three times that over
+the texel SRAMs and ten times that, 0.36 mA per um, over the view SRAMs,
+whose 8 mA reach only two straps of each net. The last VSS strap of the
+south row ended 8.2 um short of the port edge, which left the view SRAMs'
+upper half fed from one end only and gave 40 mV there.
+
+5.9.3 Derivation
+~~~~~~~~~~~~~~~~
+
+Between two stacks a strap of resistance r per um that carries j per um
+drops j r L^2 / 8 over a span L, and j r L^2 / 2 over an end that runs L past
+its last stack. A pipe strap 0.408 um wide has 1.13 ohm per um. At a pitch
+of 8.1 um the span between the edges of two straps of one net is 6.5 um,
+and 6.9 um between their nearest cut rows. The drops of the pipe's regions
+in the stack check come to those listed below.
+
+=============================== =========== ========= ==========
+Region                          j (mA/um)   L (um)    Drop (mV)
+=============================== =========== ========= ==========
+Mean of the pipe                0.037       6.9       0.25
+Over the texel SRAMs            0.11        6.9       0.74
+Over the view SRAMs, span       0.36        6.9       2.4
+Over the view SRAMs, end        0.36        2.2       1.0
+=============================== =========== ========= ==========
+
+The pitch of 8.1 um puts two pairs of straps over the view SRAMs in both
+rows, so that their band has its own feed and no end longer than 2.2 um.
+The logic has hot spots a few um across that draw more than the texel
+SRAMs' density, and there the rails and the vias from M2 to M5 add their
+share. The check reads 2.7 mV at the view SRAMs and 6.5 mV at worst, among
+the bilinear filter's cells, against the 9.45 mV of the pipe's share.
+
+For the sign-off analysis the pair astride the centre matters most. Its
+nearest cut rows stand 0.57 to 0.62 um from the centre, one strap on each
+side. A model of one pin, with its cut rows and the straps of its net 8.1
+um above and below, gives 6.8 mV from the pin's middle to M8 at 2.93 mA.
+The M8 strap carries the pipe's 117 mA along its length and is fed by M9
+straps 5.4 um apart, which adds 0.9 mV, and the M8 to M9 vias add 0.2 mV.
+That is 7.9 mV, 1.13% of 0.70 V. The same model gives 30.5 mV for the
+first grid, against the 31.6 mV that sign-off read.
+
+The pin width follows from that model, since the gap of 1.0 um is fixed by
+the M8 rules. With 0.12 um pins the pin alone would take 14 mV, over the
+whole share. With 0.312 um it takes 7.8 mV, 8.9 mV in all, which leaves
+0.23% of margin. With 0.408 um it takes 6.7 mV, and the margin is 0.38%.
+The straps then fill 32% of the pipe's M5, against 12% before, and the
+pipe still routes without a fault.
+
+5.9.4 Results
+~~~~~~~~~~~~~
+
+The stack check ran on the routed pipe and the placed top of the A0
+layout. Its results are listed below.
+
+=============================== ======== ======== ======== ========
+Analysis                        VDD (mV) VDD      VSS (mV) VSS
+=============================== ======== ======== ======== ========
+Pipe, worst copy                6.25     0.99%    6.50     1.03%
+Top's own cells                 5.42     0.86%    5.52     0.88%
+Top at the pipes' pins          1.06     0.17%    1.04     0.16%
+Both levels, worst copy         7.31     1.16%    7.53     1.20%
+=============================== ======== ======== ======== ========
+
+The pipe's worst drop now lies among the bilinear filter's cells, no
+longer at the view SRAMs. The sign-off analysis and its rule deck judge
+the routed top only, so the drop that sign-off reads at the pipes' centres
+and the rules of the split stacks are still to be confirmed there.
 
 5.10 Floorplan check
 --------------------

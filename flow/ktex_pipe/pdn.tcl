@@ -20,11 +20,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The M5 straps are the pipe's supply pins. The top level drops onto them
-# from M6, so they run the full height of the core.
+# from M6, so they run the full height of the core. They are 0.408 um wide
+# because the top feeds each one only every 8.1 um, and because the top's
+# sign-off analysis draws each strap's share of the pipe's current at its
+# middle.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe  -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
