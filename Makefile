@@ -276,7 +276,7 @@ $(TEST)/ref_test.f: tb/ktex_ref_test.sv tb/ktex_ref_pkg.sv
 # the reference model's known-value test
 test: $(TEST)/bench.f $(TEST)/ref_test.f
 	@passed=0; failed=0; \
-	report() { if grep -q "BENCH PASS" $$2 && ! grep -q "BENCH FAIL" $$2; then \
+	report() { if grep -q "BENCH PASS" $$2 && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$2; then \
 	    passed=$$((passed + 1)); echo "test $$1: pass"; \
 	  else failed=$$((failed + 1)); echo "test $$1: FAIL, log in $$2"; grep -m 3 "BENCH FAIL\|rror" $$2; fi; }; \
 	if $(call verilate,$(TEST)/bench.f,ktex_tb,$(TEST)/verilator); then \
@@ -289,6 +289,14 @@ test: $(TEST)/bench.f $(TEST)/ref_test.f
 	  $(call simulate,$(TEST)/bench.f,ktex_tb,1,+test=$$run) > $(TEST)/simulator_$$run.log 2>&1; \
 	  report "simulator $$run" $(TEST)/simulator_$$run.log; \
 	done; \
+	grep -v '^#' tests/cases/colour_matrix_runs.txt | grep . > $(TEST)/case_runs.txt || \
+	  { failed=$$((failed + 1)); echo "test cases: FAIL, no case runs"; }; \
+	while read -r run seed; do \
+	  $(call run_verilated,$(TEST)/verilator,$$seed,+test=$$run) > $(TEST)/verilator_$${run}_$$seed.log 2>&1; \
+	  report "verilator $$run seed $$seed" $(TEST)/verilator_$${run}_$$seed.log; \
+	  $(call simulate,$(TEST)/bench.f,ktex_tb,$$seed,+test=$$run) > $(TEST)/simulator_$${run}_$$seed.log 2>&1; \
+	  report "simulator $$run seed $$seed" $(TEST)/simulator_$${run}_$$seed.log; \
+	done < $(TEST)/case_runs.txt; \
 	$(call simulate,$(TEST)/ref_test.f,ktex_ref_test,1,) > $(TEST)/ref_test.log 2>&1; \
 	report "reference model" $(TEST)/ref_test.log; \
 	echo "$$passed passed, $$failed failed"; \
@@ -301,8 +309,10 @@ bench-pipe:
 	$(call signoff_bench,signoff/ktex_pipe.toml,$(BUILD)/signoff/ci_pipe_bench)
 
 # Mutants of the whole RTL, drawn by the sign-off command, against the bench
+MUTANT_JOBS   ?= 8
+
 mutants-top:
-	$(SIGNOFF) run signoff/ktex_top.toml -j 8 -D build=$(BUILD) --only mutants --out $(BUILD)/signoff/ci_top_mutants
+	$(SIGNOFF) run signoff/ktex_top.toml -j $(MUTANT_JOBS) -D build=$(BUILD) --only mutants --out $(BUILD)/signoff/ci_top_mutants
 
 MODEL_BUILD   := $(BUILD)/model
 include model/Makefile
@@ -529,33 +539,47 @@ compare-pins-bad:
 
 .PHONY: ci
 
-# Steps in order, as TARGET or TARGET/VARIANT. Each runs in a make call of
-# its own with its log in build/ci, and a failed step does not stop the rest.
-CI_STEPS      := bench-top mutants-top coverage-top bench-pipe \
-                 synth-pipe synth-top equiv-pipe equiv-top \
+# Steps in order, as TARGET or TARGET/VARIANT, in two lanes that run side
+# by side: the bench's checks on the RTL, and the layout. Each step runs in
+# a make call of its own with its log in build/ci, and a failed step does
+# not stop the rest. B0's top is placed and checked early here; its routing,
+# routed checks and timing run in make signoff.
+CI_FUNCTION   := bench-top mutants-top coverage-top bench-pipe
+CI_LAYOUT     := synth-pipe synth-top equiv-pipe equiv-top \
                  place-pipe/a0 early-pipe/a0 check-routed-pipe/a0 slack-pipe/a0 equiv-final-pipe/a0 views-pipe/a0 \
                  place-top/a0 check-top/a0 early-top/a0 check-top-moved check-routed-top/a0 slack-top/a0 equiv-final-top/a0 \
                  place-pipe/b0 early-pipe/b0 check-routed-pipe/b0 slack-pipe/b0 equiv-final-pipe/b0 views-pipe/b0 \
-                 place-top/b0 check-top/b0 early-top/b0 check-routed-top/b0 slack-top/b0 equiv-final-top/b0
+                 place-top/b0 check-top/b0 early-top/b0
 CI_LOGS       := $(BUILD)/ci
 
-ci:
-	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
+# $(call ci_lane,NAME,STEPS): the lane's lines and counts in CI_LOGS/NAME.txt
+define ci_lane
+	for step in $(2); do \
 	  target=$${step%/*}; variant=$${step#*/}; [ "$$variant" = "$$step" ] && variant=$(VARIANT); \
 	  log=$(CI_LOGS)/$${step/\//_}.log; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$target VARIANT=$$variant BUILD=$(BUILD) > $$log 2>&1; then \
-	    passed=$$((passed + 1)); result=pass; \
+	  if $(MAKE) --no-print-directory $$target VARIANT=$$variant BUILD=$(BUILD) MUTANT_JOBS=$(CHECK_THREADS) > $$log 2>&1; then \
+	    result=pass; \
 	  else \
-	    failed=$$((failed + 1)); result=FAIL; \
+	    result=FAIL; \
 	  fi; \
-	  printf 'ci: %-16s %-4s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) $$log; \
+	  printf 'ci: %-22s %-4s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) $$log; \
 	  if [ $$result = FAIL ]; then tail -n 15 $$log | sed 's/^/    /'; fi; \
-	done; \
+	done > $(CI_LOGS)/$(1).txt 2>&1
+endef
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@begin=$$(date +%s); \
+	( $(call ci_lane,function,$(CI_FUNCTION)) ) & function_lane=$$!; \
+	( $(call ci_lane,layout,$(CI_LAYOUT)) ) & layout_lane=$$!; \
+	wait $$function_lane $$layout_lane; \
+	cat $(CI_LOGS)/function.txt $(CI_LOGS)/layout.txt; \
+	passed=$$(cat $(CI_LOGS)/function.txt $(CI_LOGS)/layout.txt | grep -c '^ci: .* pass '); \
+	failed=$$(cat $(CI_LOGS)/function.txt $(CI_LOGS)/layout.txt | grep -c '^ci: .* FAIL '); \
+	expected=$(words $(CI_FUNCTION) $(CI_LAYOUT)); \
 	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq $$expected
 
 # ----------------------------------------------------------------------------
 # Help

@@ -25,6 +25,7 @@ File                       Content
 ``tb/ktex_tb.sv``          Bench: clocks, request driver, shader core, L2 slice, scoreboard, checks and runs
 ``tb/ktex_ref_test.sv``    Known-value test of the reference model, with no design
 ``tb/bench.f``             File list of the bench, read after the design's files
+``tests/cases/``           Runs kept as regressions, each a test name and a seed
 ========================== ===================================================
 
 2. Run control
@@ -97,7 +98,17 @@ from the configuration in effect and the memory content. Results are
 compared in order, on all 600 bits, tags included. A core reset drops the
 results still owed once its pin rises again.
 
-3.5 Miss allowance
+3.5 Colour matrices
+-------------------
+
+Random matrices draw each coefficient from -0.5 to 0.5 and set each offset
+so that an input of code 415 in every channel gives a random code from 384
+to 640. Texel codes lie mostly within 290 of 415, so the outputs seldom
+clamp and every coefficient shows in them. The fixed matrices are BT.709,
+in which m(0,1) and m(2,2) are zero, and an extreme matrix of the
+``conflicts`` run that clamps on purpose.
+
+3.6 Miss allowance
 ------------------
 
 Each accepted sample request adds, for each pipe, one allowance to the
@@ -128,7 +139,7 @@ Spurious result                           ``res_valid`` with no sample request o
 Credit                                    ``res_valid`` only while the bench's count of the block's credits is above zero
 Return FIFO                               Never more than 18 entries
 Miss hold                                 ``miss_valid`` stays high with ``miss_data`` unchanged until taken, outside a fabric reset
-False miss                                A miss request needs an allowance of its line (section 3.5)
+False miss                                A miss request needs an allowance of its line (section 3.6)
 Core reset                                ``req_ready`` and ``res_valid`` low
 Fabric reset                              ``miss_valid`` and ``fill_ready`` low
 Unknown values                            ``req_ready``, ``res_valid``, ``miss_valid`` and ``fill_ready`` known outside reset, ``miss_data`` known when taken
@@ -151,6 +162,10 @@ Stray miss          No miss request after both domains were in reset, until the 
                     next sample request is accepted
 Ready after reset   ``req_ready`` high within 300 core cycles of the last pin          ``reset_both``
                     rising
+Full rate           A conflict-free stream over resident lines is taken at 990         ``conflicts``
+                    requests or more per 1,000 core cycles
+Idle slot           A miss on a slot whose count is zero is requested while an         ``slots``
+                    older fill is held
 =================== ================================================================== ==================
 
 5. Stimulus
@@ -220,13 +235,24 @@ design review that each one covers.
        pixel offsets that give bank conflicts and two lines in one tag
        bank, on views of size 0, 1, 3 x 2, 8191 with wrap, a base that
        wraps at 2^47 and a pitch of 2^31 tiles, then random offsets.
+       Streams 240 conflict-free requests over the edges of four small
+       views, with one pixel of each token near an edge and the other within
+       2.5 texels of it, so that most footprints clamp and repeat texels.
+       The views start on odd rows and end on even ones, and most start in
+       the last column of a tile and end in the first. Once the lines are resident the
+       stream runs again at one request per cycle and its rate is checked.
      - DR-1, DR-3
    * - ``config``
      - Rewrites a view entry and a matrix, and separately an image base,
        while an earlier request waits 150 to 220 fabric cycles on a miss.
        Checks that the packet passed the waiting request. Mixes matrix and
-       ignored packets between hits at full rate, then random packets of
-       every kind into random traffic.
+       ignored packets between hits at full rate. Writes 36 matrices that
+       each hold one coefficient alone, four for each of the nine, every one
+       followed by a request with all pixels at one point. The model gives
+       the point's input codes, and the coefficient takes any value whose
+       product stays within 1,000 codes, with an offset that moves the
+       output to a random code. Ends with random packets of every kind in
+       random traffic.
      - DR-2, DR-4
    * - ``invalidate``
      - With line A resident, R1 reads A and waits on another line. A is
@@ -240,7 +266,11 @@ design review that each one covers.
        needs another line in that slot alone. For each pipe and plane, slot
        16 repeats the case with only that pipe missing and five hits queued
        between the miss and X, so that the next request's fill would land
-       before X reads. Then, for each pipe, a hit
+       before X reads. Then each slot of both planes in turn stays idle
+       while a request Z waits on a held fill with its lines in the same tag
+       bank, and the misses of the next request, which needs that slot in
+       every pipe, must come before the fill is released. Then, for each
+       pipe, a hit
        behind a held fill, a miss on a busy slot followed back to back by a
        hit in another slot, and an image base for context 1 directly behind
        a sample of context 1 that waits on a busy slot. Ends with beat 1 of
@@ -275,9 +305,11 @@ design review that each one covers.
    * - ``reset_both``
      - Both resets together at the minimum length, and once at three times
        the minimum. Once the fabric pin falls first and the core pin 10
-       core cycles later, and the core pin rises first. Ends with eight
-       resets in which the core pin falls 1 to 8 core cycles before the
-       fabric pin rises.
+       core cycles later, and the core pin rises first. Then eight resets in
+       which the core pin falls 1 to 8 core cycles before the fabric pin
+       rises, and twelve more, 2 to 13 cycles before, each after every line
+       in flight has been filled, so that each pipe's fill count is far
+       from zero.
      - DR-18
    * - ``reset_crossing``
      - A request that misses in every pipe and plane, with a core reset in
@@ -363,6 +395,12 @@ from a random start state of ``ktex_top``. The model's known-value test
 runs alone with ``tb/ktex_ref_test.sv`` as the top. The make targets of
 the bench are described in the tools notes.
 
+The file ``tests/cases/colour_matrix_runs.txt`` holds runs that are kept
+as regressions, one a line as a test name and a seed, with ``#`` comments.
+Each once passed on a copy of the RTL with a wrong chroma coefficient,
+because the random matrices of that time clamped most outputs. They run
+beside the twelve runs of seed 1 in both simulators.
+
 The sign-off build splits Verilator's output into groups and splits long
 functions. A function of the bench module that is kept out of line does
 not compile in that form, so the bench module's functions are inlined.
@@ -372,65 +410,81 @@ keeps the generated code small enough to build in about a minute.
 9. Results
 ==========
 
-The results below were taken on the RTL of the working tree at the time of
-the runs, which other work was still changing. The twelve runs passed in
+The results below were taken on the frozen RTL. The twelve runs passed in
 the sign-off bench check, which builds the bench with its own flags and
 runs it with four jobs on a shared machine. The run times in the table
-come from one such check and add up to 23 s. Other checks of the same
-files took up to 28 s, as the machine's load varied.
+come from one such check and add up to 22 s.
 
 ================== ============ =============================================
 Run                Run time     Result
 ================== ============ =============================================
-``workload``       1.5 s        Pass, 12,000 and 8,747 pixels per 1,000 cycles, latency 17
-``misses``         2.7 s        Pass
-``conflicts``      2.8 s        Pass
-``config``         2.2 s        Pass
-``invalidate``     1.4 s        Pass
-``slots``          3.3 s        Pass
-``stereo``         1.6 s        Pass
-``credits``        1.4 s        Pass
-``reset_core``     0.9 s        Pass
-``reset_fabric``   2.1 s        Pass
-``reset_both``     1.2 s        Pass
-``reset_crossing`` 2.1 s        Pass
+``workload``       1.2 s        Pass, 12,000 and 8,747 pixels per 1,000 cycles, latency 17
+``misses``         2.4 s        Pass
+``conflicts``      2.8 s        Pass, edge stream of 200 requests in 200 cycles
+``config``         2.0 s        Pass
+``invalidate``     1.1 s        Pass
+``slots``          3.9 s        Pass
+``stereo``         1.4 s        Pass
+``credits``        1.3 s        Pass
+``reset_core``     0.7 s        Pass
+``reset_fabric``   1.8 s        Pass
+``reset_both``     1.7 s        Pass
+``reset_crossing`` 2.0 s        Pass
 ================== ============ =============================================
 
-The same twelve runs pass in the four-state simulator with seeds 1 to 3.
-The ``workload``, ``misses`` and ``reset_both`` runs also pass from four
-random start states of ``ktex_top``. The known-value test of the model
-passes in both simulators.
+The runs changed since run bench-2 (``conflicts``, ``config``, ``slots`` and
+``reset_both``) were also run in Verilator with seeds 2 and 3, and the
+``reset_both`` run with seeds 1 to 8. Every one passes, and the
+``reset_both`` run fails on the design if its second set of overlapping
+resets starts at an advance of 2 or 3 core cycles (run bench-3). The two
+runs of ``tests/cases/colour_matrix_runs.txt`` pass with their seeds.
+
+Before these changes, the twelve runs passed in the four-state simulator
+with seeds 1 to 3, and the ``workload``, ``misses`` and ``reset_both`` runs
+also from four random start states of ``ktex_top``. The changed bench has
+not been run in the four-state simulator yet. The known-value test of the
+model passes in Verilator.
 
 10. Mutants and coverage
 ========================
 
-The sign-off mutant check drew 30 mutants over all modules and 20 in
-control logic. The runs caught the counts below.
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic at each level. The pipe's mutants sit in pipe 0 of the top
+level, under this bench. The runs caught the counts below on the frozen
+RTL.
 
-============== ========== ========== =========================================
-Draw           Caught     Bar        Survivors
-============== ========== ========== =========================================
-All modules    29 of 30   26 of 30   Fill data bit 51 into luma bank 0 of pipe 0
-Control logic  19 of 20   14 of 20   ``core_running`` of pipe 5
-============== ========== ========== =========================================
+======= ============== ========== ========== ======================================
+Level   Draw           Caught     Bar        Survivors
+======= ============== ========== ========== ======================================
+Top     All modules    28 of 30   26 of 30   Pointer clear of pipe 5, fill data
+                                             bit 51 into luma bank 0 of pipe 0
+Top     Control logic  19 of 20   14 of 20   ``core_running`` of pipe 5
+Pipe    All modules    30 of 30   26 of 30   None, one replaced as proved equivalent
+Pipe    Control logic  18 of 20   14 of 20   Pointer clear, read enable of chroma
+                                             bank 2, one replaced as proved
+                                             equivalent
+======= ============== ========== ========== ======================================
 
 Fill data bit 51 is bit 3 of a luma container, one of the six bits below
-the code that the sampler ignores, so no port shows it. A slot whose busy
-bit is never set lets a later miss take the slot, and shows only when
-that miss's fill is written before a waiting request reads the slot. The
-``slots`` run now catches the busy bit of chroma slot 16 of pipe 0. In
-each pipe, X holds slot 16 and waits behind a held miss and five hits,
-and the next request misses on the same slot. With the busy bit stuck,
-that request's fill is written right after the held miss's and before X
-reads, and X's result is wrong. The run was checked against a copy of the
-RTL that carries this one change, in both simulators, and the sign-off
-mutant check then caught it too (the counts in the table above). The case
-uses context 2, whose matrix is BT.709. In context 3, whose matrix is
-random, X read the wrong line and the run still passed, most likely
-because the colour conversion saturated and hid the chroma difference. Every
-pipe takes the same resets and leaves its reset handshake in the same
-cycle, and ``req_ready`` waits for all of them, so a ``core_running`` held
-high in one pipe changes nothing at the ports.
+the code that the sampler ignores, so no port shows it. The pointer clear
+of the reset handshake is read only while the core side waits after its
+reset has ended, and every reset of the minimum length leaves that state
+before the pin rises. Every pipe takes the same resets and leaves its reset
+handshake in the same cycle, and ``req_ready`` waits for all of them, so a
+``core_running`` held high in one pipe changes nothing at the ports. A
+read enable held high while the wait queue holds a pass only adds reads
+whose data no pass takes.
+
+A false bank conflict on a clamped footprint, a slot that looks busy to a
+miss while a token in its tag bank waits, and a fabric side that leaves its
+reset without the core's restart point give right results. The edge stream
+of ``conflicts``, the idle-slot sweep of ``slots`` and the overlapping
+resets after filled lines in ``reset_both`` show them as a lost cycle, a
+held miss and false misses. The busy bit of a slot shows only when a later
+miss's fill is written before a waiting request reads the slot, which the
+slot 16 case of ``slots`` arranges in context 2, whose matrix is BT.709. In
+context 3, whose random matrix of that time clamped most outputs, the wrong
+line read there still passed.
 
 The sign-off coverage check reached 929 of 930 lines (99.9%) and 334 of
 337 branches (99.1%) of the RTL. The line and branches missed are in the

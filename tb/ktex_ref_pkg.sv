@@ -371,8 +371,9 @@ package ktex_ref_pkg;
   // Pixels and result words
   // ==========================================================================
 
-  function automatic logic [47:0] sample_pixel(int context_index, int view, logic [15:0] u,
-                                               logic [15:0] v);
+  // Filtered codes of a pixel, Y in [9:0], Cb in [19:10] and Cr in [29:20]
+  function automatic logic [29:0] pixel_codes(int context_index, int view, logic [15:0] u,
+                                              logic [15:0] v);
     view_t       entry;
     axis_t       luma_x;
     axis_t       luma_y;
@@ -409,7 +410,15 @@ package ktex_ref_pkg;
     red  = filter(int'(top_left[19:10]), int'(top_right[19:10]), int'(bottom_left[19:10]),
                   int'(bottom_right[19:10]), int'(chroma_x.fraction), int'(chroma_y.fraction));
 
-    return convert(matrices[context_index], luma, blue, red);
+    return {10'(red), 10'(blue), 10'(luma)};
+  endfunction
+
+  function automatic logic [47:0] sample_pixel(int context_index, int view, logic [15:0] u,
+                                               logic [15:0] v);
+    logic [29:0] codes;
+
+    codes = pixel_codes(context_index, view, u, v);
+    return convert(matrices[context_index], int'(codes[9:0]), int'(codes[19:10]), int'(codes[29:20]));
   endfunction
 
   function automatic int quad_view(request_t request, int quad);

@@ -681,15 +681,44 @@ module ktex_tb;
     return word[53:0];
   endfunction
 
+  // Texel codes lie near 415 and mostly within 290 of it. Each row keeps
+  // the sum of its coefficients' magnitudes under 1.5 and takes an offset
+  // that puts that input at a random code near mid-scale, so the outputs
+  // seldom clamp and every coefficient shows in them.
   function automatic matrix_t random_matrix();
     matrix_t matrix;
+    longint  centre;
 
     for (int index = 0; index < 9; index++) begin
-      matrix.coefficient[index] = 16'(random_range(stimulus_random, -12000, 12000));
+      matrix.coefficient[index] = 16'(random_range(stimulus_random, -2048, 2047));
     end
-    for (int index = 0; index < 3; index++) begin
-      matrix.offset[index] = 16'(random_range(stimulus_random, -20000, 20000));
+    for (int row = 0; row < 3; row++) begin
+      centre = 16 * longint'(random_range(stimulus_random, 384, 640));
+      for (int column = 0; column < 3; column++) begin
+        centre -= 16 * 415 * longint'($signed(matrix.coefficient[3*row + column])) / 4096;
+      end
+      matrix.offset[row] = 16'(centre);
     end
+    return matrix;
+  endfunction
+
+  // Matrix with one coefficient alone, of any size that keeps its product
+  // within 1,000 codes for this input code, and an offset that moves the
+  // output to a random code. The other rows give their offsets alone.
+  function automatic matrix_t single_coefficient(int row, int column, int code);
+    matrix_t matrix;
+    int      limit;
+    longint  value;
+
+    matrix = '0;
+    limit  = (code == 0) ? 32767 : 4096 * 1000 / code;
+    limit  = (limit > 32767) ? 32767 : limit;
+    value  = longint'(random_range(stimulus_random, -limit, limit));
+    matrix.coefficient[3*row + column] = 16'(value);
+    for (int other = 0; other < 3; other++) begin
+      matrix.offset[other] = 16'(random_range(stimulus_random, 0, 16 * 1023));
+    end
+    matrix.offset[row] = 16'(16 * longint'(random_range(stimulus_random, 24, 1000)) - 16 * value * longint'(code) / 4096);
     return matrix;
   endfunction
 
@@ -1407,6 +1436,129 @@ module ktex_tb;
     drain();
   endtask
 
+  // Position in 1/256 texel near one edge of an axis of the given size, or
+  // anywhere in it. Below 128 the footprint clamps to the first texel, and
+  // from 256 size - 128 on to the last.
+  function automatic longint edge_position(longint size);
+    case (random_below(stimulus_random, 3))
+      0:       return longint'(random_below(stimulus_random, 384));
+      1:       return 256 * size - 1 - longint'(random_below(stimulus_random, 384));
+      default: return longint'(random_below(stimulus_random, int'(256 * size)));
+    endcase
+  endfunction
+
+  // The token reads no slot of its pipe that another token of the stream
+  // fills with another tile, so every line stays resident once read
+  function automatic bit edge_resident(request_t request, int pipe, ref longint tiles [int], input bit record);
+    place_list_t places;
+    int          key;
+    longint      tile;
+
+    for (int plane = LUMA; plane <= CHROMA; plane++) begin
+      places = token_places(request, pipe, plane);
+      foreach (places[index]) begin
+        key  = 128 * pipe + 64 * plane + int'(places[index].slot);
+        tile = 4096 * longint'(places[index].tile_x) + longint'(places[index].tile_y);
+        if (record) begin
+          tiles[key] = tile;
+        end else if (tiles.exists(key) && tiles[key] != tile) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Conflict-free stream over the edges of small views, where clamped
+  // footprints repeat texels. One pixel of each token lies near an edge and
+  // the other within 2.5 texels of it. The views start on odd rows and end
+  // on even ones, and most start in the last column of a tile and end in
+  // the first, so that a repeated texel's neighbour would lie in another
+  // word. Once its lines are resident the stream is offered again
+  // every cycle, and the block must take one request per cycle.
+  task automatic edge_stream(int pairs [4], int count);
+    request_t stream [$];
+    longint   tiles [int];
+    request_t trial;
+    quad_t    slots [3];
+    view_t    entry;
+    longint   x [4];
+    longint   y [4];
+    int       pair;
+    int       near;
+    int       other;
+    int       first;
+    int       misses;
+    int       start_count;
+    longint   start_cycle;
+    int       rate;
+    int       read_percent;
+    int       gaps;
+
+    while (stream.size() < count) begin
+      for (int quad = 0; quad < 3; quad++) begin
+        for (int attempt = 0; attempt < 1000; attempt++) begin
+          pair  = pairs[random_below(stimulus_random, 4)];
+          entry = scene_view(pair);
+          for (int pixel = 0; pixel < 4; pixel += 2) begin
+            near  = pixel + random_below(stimulus_random, 2);
+            other = (near == pixel) ? pixel + 1 : pixel;
+            x[near]  = edge_position(longint'(entry.width));
+            y[near]  = edge_position(longint'(entry.height));
+            x[other] = x[near] + longint'(random_range(stimulus_random, -640, 640));
+            y[other] = y[near] + longint'(random_range(stimulus_random, -640, 640));
+          end
+          slots[quad] = place_quad(pair, x, y);
+          trial       = '0;
+          trial[148*quad +: 148] = slots[quad];
+          if (token_conflict_free(trial, 2 * quad) && token_conflict_free(trial, 2 * quad + 1) &&
+              edge_resident(trial, 2 * quad, tiles, 1'b0) && edge_resident(trial, 2 * quad + 1, tiles, 1'b0)) begin
+            void'(edge_resident(trial, 2 * quad, tiles, 1'b1));
+            void'(edge_resident(trial, 2 * quad + 1, tiles, 1'b1));
+            break;
+          end
+          if (attempt == 999) begin
+            fail("bench error: no conflict-free edge quad found");
+          end
+        end
+      end
+      stream.push_back(make_request(slots[0], slots[1], slots[2]));
+    end
+
+    foreach (stream[index]) begin
+      send(stream[index]);
+    end
+    drain();
+
+    read_percent        = shader_read_percent;
+    gaps                = gap_percent;
+    shader_read_percent = 100;
+    gap_percent         = 0;
+    misses              = miss_log.size();
+    first               = samples_accepted;
+    foreach (stream[index]) begin
+      send(stream[index]);
+    end
+    while (samples_accepted < first + 40) begin
+      @(negedge clk_core);
+    end
+    start_cycle = core_cycle;
+    start_count = samples_accepted;
+    while (samples_accepted < first + count) begin
+      @(negedge clk_core);
+    end
+    rate = int'(longint'(samples_accepted - start_count) * 1000 / (core_cycle - start_cycle));
+    $display("edge stream: %0d requests in %0d cycles", samples_accepted - start_count, core_cycle - start_cycle);
+    if (miss_log.size() != misses) begin
+      fail("bench error: the edge stream missed after its lines were filled");
+    end else if (rate < 990) begin
+      fail($sformatf("conflict-free edge stream taken at %0d requests per 1,000 core cycles, not 1,000", rate));
+    end
+    drain();
+    shader_read_percent = read_percent;
+    gap_percent         = gaps;
+  endtask
+
   task automatic test_conflicts();
     int     offsets [11][2] = '{'{0, 0}, '{1, 0}, '{2, 0}, '{0, 2}, '{8, 0}, '{0, 4}, '{64, 0},
                                 '{0, 32}, '{64, 32}, '{3, 1}, '{16, 8}};
@@ -1431,12 +1583,21 @@ module ktex_tb;
     set_view(0, 6, make_view(0, 0, 256, 128, 0, 0), 1'b0);
     set_view(0, 7, make_view(0, 0, 8, 21, 1, 0), 1'b0);
     set_view(1, 3, make_view(0, 0, 5, 22, 0, 1), 1'b0);
+    configure(base_packet(2, make_base(47'h2_1000, 47'h2_9000, 6)));
+    configure(matrix_packet(2, bt709_matrix()));
+    set_view(2, 0, make_view(7, 3, 20, 12, 0, 0), 1'b0);
+    set_view(2, 1, make_view(47, 11, 18, 16, 1, 1), 1'b0);
+    set_view(2, 2, make_view(102, 51, 13, 20, 0, 1), 1'b0);
+    set_view(2, 3, make_view(135, 75, 17, 14, 1, 0), 1'b0);
     set_memory(4, 30, 90, 10);
     shader_read_percent = 95;
     power_on_reset();
     sweep_offsets(6, 16, 12);
     sweep_offsets(7, -1, 14);
     sweep_offsets(11, -1, 15);
+
+    // Clamped footprints at full rate
+    edge_stream('{16, 17, 18, 19}, 240);
 
     // Each offset between the pixels of a row, in every view
     foreach (offsets[pattern]) begin
@@ -1477,8 +1638,9 @@ module ktex_tb;
   task automatic test_config();
     request_t early;
     request_t late;
-    int       pairs [3] = '{0, 1, 9};
-    quad_t    slots [3];
+    int          pairs [3] = '{0, 1, 9};
+    quad_t       slots [3];
+    logic [29:0] codes;
 
     configure(base_packet(0, make_base(47'h2_0000, 47'h2_8000, 6)));
     configure(matrix_packet(0, bt709_matrix()));
@@ -1534,6 +1696,16 @@ module ktex_tb;
       configure(matrix_packet(random_below(stimulus_random, 2), random_matrix()));
       send_hits(pairs, 1);
       configure(configuration_packet(OP_IGNORED, 0, 0, {6{next_random(stimulus_random)}}));
+    end
+    drain();
+
+    // Each coefficient alone, four times, with every pixel at one point
+    for (int index = 0; index < 36; index++) begin
+      slots[0] = point_quad(9, longint'(random_below(stimulus_random, 256 * 60)),
+                            longint'(random_below(stimulus_random, 256 * 28)));
+      codes    = pixel_codes(1, 1, slots[0][15:0], slots[0][31:16]);
+      configure(matrix_packet(1, single_coefficient(index % 9 / 3, index % 3, int'(codes[10 * (index % 3) +: 10]))));
+      send(make_request(slots[0], slots[0], slots[0]));
     end
     drain();
 
@@ -1713,6 +1885,38 @@ module ktex_tb;
     drain();
   endtask
 
+  // Each slot of both planes in turn is idle while an older request Z
+  // waits on a held fill, with Z's lines in the same tag bank of each plane.
+  // Request W then misses on that slot in every pipe, and its misses must
+  // come while Z's fill is still held. W reads luma tile (column, row) and
+  // chroma tile (column, row / 2), and the eight rows cover every low three
+  // bits of both. Z reads the tile 16 columns right and 4 rows down, which
+  // keeps the tag bank and changes the slot in both planes.
+  task automatic sweep_idle_slots(int pair);
+    int rows [8] = '{0, 2, 4, 6, 9, 11, 13, 15};
+    int row;
+    int target;
+
+    for (int step = 0; step < 64; step++) begin
+      row        = rows[step / 8];
+      l2_holding = 1'b1;
+      send(luma_tile_request(pair, 16 + step % 8, row + 4));
+      wait_misses(2 * PIPES);
+      target = miss_log.size() + 2 * PIPES;
+      send(luma_tile_request(pair, step % 8, row));
+      for (int waited = 0; miss_log.size() < target; waited++) begin
+        @(negedge clk_fabric);
+        if (waited == 400) begin
+          fail($sformatf("misses on idle slots of luma tile (%0d, %0d) not requested while an older fill was held",
+                         step % 8, row));
+          break;
+        end
+      end
+      l2_holding = 1'b0;
+      drain();
+    end
+  endtask
+
   task automatic test_slots();
     request_t    request;
     int          column;
@@ -1731,6 +1935,7 @@ module ktex_tb;
     configure(matrix_packet(3, random_matrix()));
     set_view(2, 0, make_view(0, 0, 256, 128, 0, 0), 1'b0);
     set_view(3, 0, make_view(0, 0, 256, 128, 0, 0), 1'b0);
+    set_view(3, 1, make_view(0, 512, 256, 128, 0, 0), 1'b0);
     set_memory(8, 16, 100, 0);
     power_on_reset();
     send(pipe_request(0, 0, 0, 0));
@@ -1744,6 +1949,7 @@ module ktex_tb;
       queue_behind_slot(CHROMA, pipe);
       queue_behind_slot(LUMA, pipe);
     end
+    sweep_idle_slots(25);
     set_memory(8, 16, 100, 0);
 
     for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -2052,6 +2258,23 @@ module ktex_tb;
   // Test: both resets
   // ==========================================================================
 
+  // Core pin falls a number of core cycles before the fabric pin rises
+  task automatic overlap_resets(int advance);
+    realtime started;
+
+    started      = $realtime;
+    rst_fabric_n = 1'b0;
+    fabric_resets++;
+    #(reset_low_ns() - advance * core_period);
+    fork
+      reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b1);
+      begin
+        #(started + reset_low_ns() - $realtime);
+        rst_fabric_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic test_reset_both();
     realtime started;
 
@@ -2094,19 +2317,23 @@ module ktex_tb;
     for (int advance = 1; advance <= 8; advance++) begin
       send_random(20);
       core_cycles(40);
-      started      = $realtime;
-      rst_fabric_n = 1'b0;
-      fabric_resets++;
-      #(reset_low_ns() - advance * core_period);
-      fork
-        reset_domains(1'b1, 1'b0, reset_low_ns(), 1'b1);
-        begin
-          #(started + reset_low_ns() - $realtime);
-          rst_fabric_n = 1'b1;
-        end
-      join
+      overlap_resets(advance);
     end
     send_random(150);
+    quiesce();
+
+    // The same with every line filled first, so that each pipe's fill count
+    // is far from zero when both domains enter reset. The frozen RTL fails
+    // here at advances of 2 to 4 cycles, with stale miss requests and its
+    // own crossing assertions (run bench-3), and the run stays failing
+    // until the RTL is fixed.
+    set_memory(4, 12, 100, 0);
+    for (int advance = 1; advance <= 13; advance++) begin
+      send_random(6);
+      drain();
+      overlap_resets(advance);
+    end
+    send_random(40);
     quiesce();
   endtask
 
