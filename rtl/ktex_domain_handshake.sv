@@ -29,7 +29,8 @@ module ktex_domain_handshake (
   output logic issue_enable,
   output logic core_reset_seen,
   output logic count_hold,
-  output logic restart_load
+  output logic restart_load,
+  output logic count_clear
 );
 
   typedef enum logic [1:0] {
@@ -171,5 +172,11 @@ module ktex_domain_handshake (
 
   assign core_reset_seen = core_status_seen && !fabric_ack;
   assign issue_enable    = fabric_active && !fabric_ack && !core_status_seen;
+
+  // The fabric pointers clear in every cycle of a core reset, up to the fall
+  // of the acknowledge, but never while the fabric status is shown. A fabric
+  // side that leaves its own reset just as the core enters one still holds the
+  // restart point from before the core reset, and is cleared once it resumes.
+  assign count_clear = (core_status_seen || fabric_ack) && !fabric_status && !count_hold;
 
 endmodule

@@ -14,6 +14,7 @@ module ktex_fill_writer
   input  logic                         core_reset_seen,
   input  logic                         count_hold,
   input  logic                         restart_load,
+  input  logic                         count_clear,
   output logic                         write_zero,
 
   // Crossing to and from the core side
@@ -162,7 +163,7 @@ module ktex_fill_writer
   logic take_counted;
   logic fill_counted;
 
-  assign clear        = core_reset_seen && !count_hold;
+  assign clear        = count_clear;
   assign take_counted = miss_take && !orphan && !core_reset_seen && !count_hold;
   assign fill_counted = fill_done && !core_reset_seen && !count_hold;
 

@@ -84,6 +84,7 @@ module ktex_line_store
   logic core_reset_seen;
   logic count_hold;
   logic restart_load;
+  logic count_clear;
 
   ktex_domain_handshake u_handshake (
     .clk_core           (clk_core),
@@ -108,7 +109,8 @@ module ktex_line_store
     .issue_enable       (issue_enable),
     .core_reset_seen    (core_reset_seen),
     .count_hold         (count_hold),
-    .restart_load       (restart_load)
+    .restart_load       (restart_load),
+    .count_clear        (count_clear)
   );
 
   // ==========================================================================
@@ -301,6 +303,7 @@ module ktex_line_store
     .core_reset_seen (core_reset_seen),
     .count_hold      (count_hold),
     .restart_load    (restart_load),
+    .count_clear     (count_clear),
     .write_zero      (write_zero),
     .write_gray      (write_gray),
     .restart_gray    (restart_gray),

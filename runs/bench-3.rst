@@ -129,3 +129,86 @@ The changed bench was not run in the four-state simulator, nor from random
 start states, and coverage was not run again. ``make test`` runs the case
 runs of ``tests/cases/`` after the bench's own runs, in both simulators,
 and now also fails a run whose log holds an assertion error.
+
+5. RTL fix
+==========
+
+The fault lay in the fabric side of the reset handshake, which every pipe's
+line store holds. In the failing overlap the fabric side is still in its own
+reset in FABRIC_LOADED, where it takes the core's count copy as its restart
+point in every cycle in which it sees the core's acknowledge. The core side
+raises its status one core cycle before it drops that acknowledge, so the
+status arrives while the old acknowledge is still seen. The fabric side then
+cleared its pointers only in the one cycle before its own acknowledge rose,
+and in that cycle the restart load took priority. The fabric reset ended at
+the next edge, and the fabric side ran with the restart point from before
+the core reset. The edges of pipe 0 with seed 1 are listed below.
+
+========== ================== ======================== ==========================================
+Fabric     State              Seen                     Effect
+edge (ns)
+========== ================== ======================== ==========================================
+14698.750  Loaded, in reset   Core status and old      One-cycle clear lost to the restart load
+                              acknowledge              of count 19, own acknowledge rises
+14699.750  Loaded, released   Acknowledge gone         Next state FABRIC_RESUME, no clear follows
+14700.750  Resume             Acknowledge gone         Next state FABRIC_RUN
+14701.750  Run                Core cleared at 14701.5  Read pointer and fill count still 19
+========== ================== ======================== ==========================================
+
+Once the core was released, the fabric side issued the stale entries
+between its read pointer and the core's cleared write pointer, and the core
+took the fill count of 19 as its own, which ``a_restart_step`` flags. With
+seeds 2 and 3 the fabric reset ended in the cycle in which the status
+arrived and the acknowledge had already gone. The clear then fell in the
+FABRIC_LOADED cycle while the fabric status was shown, and
+``a_completed_frozen`` fired, although the pointers ended at zero.
+
+The handshake now drives a clear level, ``count_clear``, in place of the
+one-cycle clear. It is high from the core status to the fall of the fabric
+acknowledge, but not while the fabric status is shown or the pointers hold.
+In the overlap above the stale restart point is cleared at 14700.750, before
+the fabric side runs. With the fabric side running, the clear starts at the
+same edge as before, and the later cycles change nothing, because no miss
+is issued and no fill is counted while the acknowledge is high. The
+acknowledge, the one-cycle ``core_reset_seen`` that loads the drop count and
+marks an orphan miss, the pipe's ports and the reset length of the plan,
+section 2.5, are unchanged. The change adds one output to
+``ktex_domain_handshake``, takes the fill writer's clear from it and wires
+it in ``ktex_line_store``.
+
+.. code-block:: none
+
+   signoff run signoff/ktex_top.toml --only bench -j 4 --out build/h_rtl/bench
+   signoff run signoff/ktex_pipe.toml --only bench -j 4 --out build/h_rtl/pipe_bench
+   signoff run signoff/ktex_top.toml --only mutants,coverage -j 4 --out build/h_rtl/mut
+   signoff run signoff/ktex_pipe.toml --only mutants -j 4 --out build/h_rtl/pipe_mut
+   make test BUILD=build/h_rtl/mk
+
+The results before and after the change are listed below. The ``reset_both``
+run covers advances 1 to 13 in both columns.
+
+================================= ========================== ==========================
+Figure                            Frozen RTL                 Fixed RTL
+================================= ========================== ==========================
+``reset_both``, Verilator,        Fails all 8, false misses  Pass, 8 of 8
+seeds 1 to 8                      with 6 of them
+``reset_both``, seeds 9 to 24     n/a                        15 of 16, seed 23 below
+``reset_both``, four-state        Fails seeds 1, 2 and 3     Pass, seed 1
+simulator
+Other reset runs, seeds 2 to 5    n/a                        Pass, 12 of 12
+Bench check, top and pipe         11 of 12 runs, section 2   12 of 12 runs
+``make test``                     n/a                        29 passed, 0 failed
+Top mutants, all and control      28 of 30, 19 of 20         28 of 30, 19 of 20
+Pipe mutants, all and control     30 of 30, 18 of 20         30 of 30, 18 of 20
+Top coverage, lines and branches  n/a                        928 of 929, 332 of 335
+================================= ========================== ==========================
+
+The survivors are the five of section 3. The line and the three branches
+left uncovered are the CORE_FREEZE step of the core side out of reset,
+which the bench never reaches, as mutants 21 and 96 also show. Seed 23
+fails on both RTLs at 638 ns, long before the overlaps, where the bench
+sends a sample request that names a view not written since the core reset. The bench checks of
+both levels still fail on their rows of the pending list, which must now be
+removed. The four-state gate-level reset run and random start states were
+not run, and the four-state simulator ran seed 1 of each run and the two
+case runs only.
