@@ -185,7 +185,7 @@ slack-top: finish-top
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-top equiv-top floorplan-top place-top check-top check-top-moved early-top
-.PHONY: cts-top route-top finish-top
+.PHONY: cts-top route-top eco-top finish-top
 
 synth-top:
 	$(call stage,$(TOP)/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,\
@@ -242,9 +242,21 @@ route-top: cts-top
 	  $(call orfs,ktex_top,$(VARIANT),do-route) > $(TOP_VARIANT)/route/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),5_route))
 
+# Hold buffers that the repair on the global routes placed for a tree that
+# moved later come out where their paths miss setup. The stage starts from
+# the routed database each time, and the finish stage takes its result.
+eco-top: route-top
+	$(call stage,$(TOP_VARIANT)/eco,$(TOP_VARIANT)/5_route.odb flow/common/eco_hold_trim.tcl $(TOP_SDC),\
+	  cp $(TOP_VARIANT)/5_route.odb $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb && \
+	  cp $(TOP_VARIANT)/5_route.sdc $(call orfs_results,ktex_top,$(VARIANT))/5_route.sdc && \
+	  $(call orfs,ktex_top,$(VARIANT),run) RUN_SCRIPT=$(abspath flow/common/eco_hold_trim.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco > $(TOP_VARIANT)/eco/flow.log 2>&1 && \
+	  cp $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb $(TOP_VARIANT)/5_eco.odb)
+	@grep -h "eco_hold_trim:\|worst slack" $(TOP_VARIANT)/eco/flow.log
+
 # The top's GDS takes the routed pipe's GDS in for each partition
-finish-top: route-top
-	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_route.odb $(PIPE_VARIANT)/6_final.gds $(TOP_FLOW),\
+finish-top: eco-top
+	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_eco.odb $(PIPE_VARIANT)/6_final.gds $(TOP_FLOW),\
 	  $(call orfs,ktex_top,$(VARIANT),do-finish do-gds) > $(TOP_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.gds $(TOP_VARIANT)/ && \
@@ -276,7 +288,7 @@ $(TEST)/ref_test.f: tb/ktex_ref_test.sv tb/ktex_ref_pkg.sv
 # the reference model's known-value test
 test: $(TEST)/bench.f $(TEST)/ref_test.f
 	@passed=0; failed=0; \
-	report() { if grep -q "BENCH PASS" $$2 && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$2; then \
+	report() { if grep -q "BENCH PASS" $$2 && ! grep -q "BENCH FAIL\|%Error\|Assertion failed\|ProcAssertFail\|^ERROR" $$2; then \
 	    passed=$$((passed + 1)); echo "test $$1: pass"; \
 	  else failed=$$((failed + 1)); echo "test $$1: FAIL, log in $$2"; grep -m 3 "BENCH FAIL\|rror" $$2; fi; }; \
 	if $(call verilate,$(TEST)/bench.f,ktex_tb,$(TEST)/verilator); then \
@@ -424,6 +436,26 @@ layout-figures:
 	@$(call layout_figures,ktex_pipe,$(PIPE_VARIANT)/$(PIPE_STAGE).odb,$(CHECKS)/figures,$(call revision_of,$(VARIANT))) && \
 	$(call layout_figures,ktex_top,$(TOP_VARIANT)/$(TOP_STAGE).odb,$(CHECKS)/figures,$(call revision_of,$(VARIANT))); \
 	status=$$?; cat $(CHECKS)/figures/ktex_top.txt 2>/dev/null || cat $(CHECKS)/figures/ktex_pipe.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+# The committed pictures of doc/pictures, written by scripts/layout_picture.tcl
+# from each level's routed DEF, and the spine's west end from the placed top
+OPENROAD      ?= openroad
+picture = PICTURE_DEF=$(1) PICTURE_LEFS='$(PIPE_VARIANT)/ktex_pipe.lef' PICTURE_PNG=$(2) PICTURE_VIEW=$(3) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > $(2).log 2>&1 && rm -f $(2).log
+
+pictures:
+	@mkdir -p doc/pictures
+	$(call picture,$(PIPE_VARIANT)/6_final.def,doc/pictures/ktex_pipe_$(VARIANT)_routed.png,cells)
+	$(call picture,$(TOP_VARIANT)/6_final.def,doc/pictures/ktex_top_$(VARIANT)_routed.png,cells)
+	$(call picture,$(TOP_VARIANT)/6_final.def,doc/pictures/ktex_top_$(VARIANT)_buses.png,buses)
+	$(call picture,$(TOP_VARIANT)/6_final.def,doc/pictures/ktex_top_$(VARIANT)_clock.png,clock)
+	$(call picture,$(TOP_VARIANT)/3_place.def,doc/pictures/ktex_top_$(VARIANT)_spine.png,spine)
 
 # ----------------------------------------------------------------------------
 # Static IR drop
@@ -591,13 +623,13 @@ help:
 	@echo "make synth-pipe | equiv-pipe | synth-top | equiv-top"
 	@echo "make floorplan-pipe | place-pipe | views-pipe | early-pipe      [VARIANT=a0|b0]"
 	@echo "make cts-pipe | route-pipe | finish-pipe                        [VARIANT=a0|b0]"
-	@echo "make cts-top | route-top | finish-top                           [VARIANT=a0|b0]"
+	@echo "make cts-top | route-top | eco-top | finish-top                 [VARIANT=a0|b0]"
 	@echo "make floorplan-top | place-top | check-top | early-top          [VARIANT=a0|b0]"
 	@echo "make check-top-moved | bench-top | mutants-top | bench-pipe | test | model"
 	@echo "make check-routed-pipe | check-routed-top | equiv-final-pipe | equiv-final-top [VARIANT=a0|b0]"
 	@echo "make scan-shift-pipe | scan-shift-top | reset-pipe | reset-top  [VARIANT=a0|b0]"
 	@echo "make flat-timing | clock-trees | layout-figures | ir            [VARIANT=a0|b0]"
 	@echo "make signoff-pipe | signoff-top                                 [VARIANT=a0|b0]"
-	@echo "make compare-pins | compare-pins-bad"
+	@echo "make compare-pins | compare-pins-bad | pictures [VARIANT=a0|b0]"
 	@echo "make signoff                                                    [SIGNOFF_VARIANTS=a0]"
 	@echo "make ci                                                         [BUILD=build/FOLDER]"

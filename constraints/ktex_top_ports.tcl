@@ -95,6 +95,11 @@ if {$mode eq "func"} {
   # it. Its wires run from the west edge to pipes across the die, and shift
   # mode times them at its own period. Hold stays checked.
   set_false_path -setup -from [get_ports {scan_in[*]}]
+
+  # scan_out has a defined value only in shift mode, and integration reads
+  # it only then. The proofs take it off both sides for that reason. Its
+  # last stage is the end of a chain, often far from the west edge.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # The flow leaves scan_en free, so that the enable tree and the shift paths
@@ -125,9 +130,11 @@ if {$mode eq "flow"} {
   # pipes with a 1.4 ns edge, so the flow times it like scan_en.
   set_max_delay [expr {0.70 * $shift_period}] -from $test_inputs
 
-  # scan_in matters only in shift mode, as the functional mode's exception
-  # above explains, so the flow gives it the shift budget too.
+  # scan_in and scan_out matter only in shift mode, as the functional
+  # mode's exceptions above explain, so the flow gives them the shift
+  # budget too.
   set_max_delay [expr {0.70 * $shift_period}] -from [get_ports {scan_in[*]}]
+  set_max_delay [expr {0.70 * $shift_period}] -to [get_ports {scan_out[*]}]
 
   # scan_en reaches every flip-flop and clock gate across the die. A fanout
   # bound makes the repair build it a tree, where timing repair alone left

@@ -433,7 +433,9 @@ plan, section 2.5, derives this length.
 In functional mode ``scan_en`` and ``scan_mode`` are 0. In scan shift
 mode both clocks run at 10 ns, both scan inputs are 1 and the chains shift
 on the rising edge. No chain mixes the two clock domains. ``scan_mode``
-holds the reset synchronizers' outputs inactive.
+holds the reset synchronizers' outputs inactive. ``scan_in`` is read and
+``scan_out`` has a defined value only in scan shift mode. In functional
+mode ``scan_in`` is ignored and ``scan_out`` may toggle.
 
 10. Pipe ports
 ==============

@@ -109,8 +109,10 @@ Ports          Clock        External delay    Inside the block
 ============== ============ ================= ===================
 
 The scan ports carry data only in shift mode. In functional mode
-``scan_in`` is false for setup at the top level, because it reaches only
-the scan inputs of flip-flops, which ``scan_en`` at 0 deselects. Neither
+``scan_out`` is false for setup at the top level, since it has no defined
+value there and the proofs take it off both sides, and ``scan_in`` is
+false for setup because it reaches only the scan inputs of flip-flops,
+which ``scan_en`` at 0 deselects. Neither
 level's RTL reads ``scan_in``, and the equivalence proofs of both final
 netlists against the RTL, run with ``scan_en`` at 0, show that no register
 or output depends on it. The chains enter at the pipes, as the frozen RTL
@@ -263,6 +265,56 @@ waits for the other domain to leave reset, because the acknowledge logic of
 each domain works during its reset. The block starts empty once both
 are released, in either order. A request accepted before the fabric reset
 ends waits for its fills.
+
+The fabric side keeps its miss pointers and fill count cleared in every
+cycle from the core status to the fall of its own acknowledge, except
+while it shows its own status. A fabric reset that ends just as a core
+reset begins may leave the fabric side holding a restart point from before
+the core reset, because the core's acknowledge of the fabric reset falls
+only after its status rises. That restart point is cleared at the first
+edge after the fabric status falls, before any miss is issued.
+
+2.7 Clock trees
+---------------
+
+Each level builds its own trees from its clock pins. The pipe's tree drives
+its registers, clock gates and a buffer beside each SRAM clock pin, and its
+timing views carry the mean insertion delay from each clock pin to its
+registers, extracted and with a 40 ps edge at the pin. The top's tree starts
+at the clock ports on the west edge and drives the top's registers and
+clock gates and the twelve clock pins of the six pipes. A pipe's clock pin
+is a sink whose insertion delay is the pipe's own, so the tree reaches the
+pipe's pins early by that much, and the pipes' registers are clocked with
+the top's.
+
+The targets of the top's tree are derived from the limits below.
+
+==================================== ========== ==================================
+Target                               Value      Derived from
+==================================== ========== ==================================
+Clock slew at a register, slow       45 ps      60 ps limit, less a quarter for
+corner, on placement estimates                  the wires that routing adds
+Clock slew on the global routes      45 ps      The same, judged again before the
+                                                hold repair
+Skew of the top's registers          30 ps      Port registers within 34.5 ps (5%
+                                                of the core period) of the mean
+Pipe clock pin                       Mean top   Pipe registers clocked with the
+                                     arrival    top's, so that the pipe's half
+                                     less the   period port budgets hold across
+                                     pipe's     the boundary
+                                     latency
+==================================== ========== ==================================
+
+The tree builder alone relaxed its slew aim to 1.6 times the limit and left
+the gated branches of the request unit and the gather on small buffers, so
+the built tree is repaired to the slew and skew targets after it is built
+and again on the extracted wires after routing. Hold buffers that the repair on
+the global routes placed for a tree that later moved are taken out again
+by a scripted ECO on the routed layout where their paths miss setup and
+their hold is met with room to spare. A pipe clock pin
+that arrives more than 10 ps later than its aim is moved to an earlier tree
+net within 60 um. The insertion delay and skew of each level, at each
+corner and mode, are written by ``make clock-trees``.
 
 3. Top level
 ============

@@ -80,3 +80,8 @@ top-a0-so1,whole sign-off of the A0 top at commit 3332a77 with slack electrical 
 checks-a0,own checks on the routed A0 levels: scan shift and reset pass and flat timing clock trees and static IR fail,check,-225.3,,-48.4,,,,
 pipe-a0-so2,whole sign-off of the A0 pipe again with the retimed siting registers: SIGNOFF PASS with 27 checks passed,signoff,7.2,0.0,6.6,0,0,8628.1,
 ci-7,CI entry point in a fresh clone of commit 4c22f94 with both levels routed in A0 and B0: 33 of 33 steps passed in 5696 s,ci,,,,,,,
+bench-3,sign-off bench and mutants of both levels after the directed runs and the colour check: pipe 30 of 30 and 18 of 20 and top 28 of 30 and 19 of 20,function,,,,,,,
+pins-b0,B0 top pins held to A0's from the routed DEFs: 776 west and notch pins at the same place and 602 south pins in order; a copy with two planted faults fails,check,,,,,,,
+top-a0-r3,A0 top with the tree repair and the scan exception: 57 router faults at the spine's west end and no parasitics,route,-128.7,,-15.3,,57,,
+pipe-a0-so3,whole sign-off of the A0 pipe with the new grid at 0.408 um pins: every check but record passed (wire length 2.4% over the recorded run),signoff,4.2,,3.8,0,0,8592.8,
+top-a0-r4,A0 top on wired pipe views and the new grid at density 0.62 (sign-off --only slack electrical clocks),signoff,-79.3,-3689.0,-3.3,0,4,,

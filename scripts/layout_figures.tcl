@@ -26,6 +26,28 @@ set tap_um2 0.0
 set macro_um2 0.0
 set partitions {}
 set vt_cells {LVT 0 RVT 0 SLVT 0}
+set origins [dict create synthesis 0 ports 0 clock 0 hold 0 repair 0 ties 0]
+
+# What put a cell in, told by the names that each step gives its cells
+proc cell_origin {name master} {
+  set leaf [lindex [split $name /] end]
+  if {[string match TIE* $master]} {
+    return ties
+  }
+  if {[regexp {^(clkbuf_|clkload|clkinv|clone_clk|sram_clock_buffer)} $leaf]} {
+    return clock
+  }
+  if {[regexp {^hold[0-9]} $leaf]} {
+    return hold
+  }
+  if {[regexp {^(port_|input[0-9]|output[0-9])} $leaf]} {
+    return ports
+  }
+  if {[regexp {^(rebuffer|load_slew|max_length|split|wire|fanout|buffer|gate_clone|place|clone|rsz)[0-9_]} $leaf]} {
+    return repair
+  }
+  return synthesis
+}
 set vt_um2 {LVT 0.0 RVT 0.0 SLVT 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -47,6 +69,7 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_um2 [expr {$cell_um2 + $area}]
+  dict incr origins [cell_origin [$inst getName] [$master getName]]
   switch -glob -- [$master getName] {
     *_ASAP7_75t_SL { set vt SLVT }
     *_ASAP7_75t_L  { set vt LVT }
@@ -147,7 +170,7 @@ if {[llength $partitions]} {
 # Figures and the block
 # ============================================================================
 
-set figures [dict create cells $cells cell_um2 $cell_um2 tap_um2 $tap_um2 macro_um2 $macro_um2 \
+set figures [dict create origins $origins cells $cells cell_um2 $cell_um2 tap_um2 $tap_um2 macro_um2 $macro_um2 \
     free_um2 $free_um2 core_um2 $core_um2 vt_cells $vt_cells vt_um2 $vt_um2 channels $channels]
 set stream [open [file join $reports $level.dict] w]
 puts $stream $figures
@@ -201,6 +224,20 @@ foreach {name part} $levels {
 }
 if {[info exists ::env(FIGURES_PLANNED)] && $level eq "ktex_pipe"} {
   puts $stream "  The floorplan plans the pipe at [percent $::env(FIGURES_PLANNED)] of all over core."
+}
+puts $stream ""
+
+puts $stream "Cells by origin, taps, fill and decap cells left out"
+puts $stream [format "%-12s %9s %9s %9s %9s %9s %9s %9s" level synthesis ports clock hold repair ties all]
+foreach {name part} $levels {
+  if {![dict exists $part origins]} {
+    continue
+  }
+  set row {}
+  foreach origin {synthesis ports clock hold repair ties} {
+    lappend row [dict get $part origins $origin]
+  }
+  puts $stream [format "%-12s %9d %9d %9d %9d %9d %9d %9d" $name {*}$row [dict get $part cells]]
 }
 puts $stream ""
 

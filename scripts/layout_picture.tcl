@@ -2,9 +2,13 @@
 # layout_picture.tcl : PNG of a placed or routed DEF
 # ============================================================================
 
-# Writes the picture that the README and doc/ show of each level. Run in
+# Writes the pictures that the README and doc/ show of each level. Run in
 # openroad with QT_QPA_PLATFORM=offscreen:
-#   PICTURE_DEF=... PICTURE_LEFS="..." PICTURE_PNG=... openroad -exit scripts/layout_picture.tcl
+#   PICTURE_DEF=... PICTURE_LEFS="..." PICTURE_PNG=... [PICTURE_VIEW=...] \
+#     openroad -exit scripts/layout_picture.tcl
+# PICTURE_VIEW is cells (the default), buses (cells with the M6 and M7
+# wires), clock (cells with the clock nets alone) or spine (the spine's west
+# end, cells only, at a scale where single rows show).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -21,15 +25,58 @@ foreach lef $::env(PICTURE_LEFS) {
 
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros without wires, so the placement shows
+set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "cells"}]
 set block [ord::get_db_block]
+set units [expr {double([$block getDefUnits])}]
 set die [$block getDieArea]
-set width_um [expr {[$die dx] / double([$block getDefUnits])}]
+set width_um [expr {[$die dx] / $units}]
 set resolution [expr {max(0.2, $width_um / 900.0)}]
 
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  $::env(PICTURE_PNG)
+# Supplies stay hidden in every view
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+switch -- $view {
+  cells {
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  }
+  buses {
+    foreach layer {M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+      lappend options -display_option [list Layers/$layer false]
+    }
+    lappend options -display_option {Nets/Clock false}
+  }
+  clock {
+    lappend options -display_option {Nets/Signal false}
+  }
+  spine {
+    # West end of the spine, between the partitions of both rows
+    set pipes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "ktex_pipe"} {
+        lappend pipes [$inst getBBox]
+      }
+    }
+    set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+    set south [expr {[$die yMin] / $units}]
+    set north [expr {[$die yMax] / $units}]
+    foreach box $pipes {
+      set y0 [expr {[$box yMin] / $units}]
+      set y1 [expr {[$box yMax] / $units}]
+      if {$y0 < $middle && $y1 > $south} {
+        set south $y1
+      }
+      if {$y0 >= $middle && $y0 < $north} {
+        set north $y0
+      }
+    }
+    set margin 4.0
+    lappend options -area [list 0 [expr {$south - $margin}] 140 [expr {$north + $margin}]] \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+    set resolution 0.1
+  }
+  default {
+    error "layout_picture: unknown view $view"
+  }
+}
+
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -33,7 +33,11 @@ proc item {name count text} {
 # Router faults
 # ----------------------------------------------------------------------------
 
+# The top's ECO stage routes again and writes its own report
 set drc_file [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {[file exists [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]]} {
+  set drc_file [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
+}
 if {![file exists $drc_file]} {
   error "check_routed: no router fault report $drc_file"
 }

@@ -11,6 +11,16 @@ set block  [ord::get_db_block]
 set units  [$block getDefUnits]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
+# A level's outputs may drive long wires of the level above, so they may
+# take a stronger buffer than the inputs
+set output_master $master
+if {[info exists ::env(PORT_OUTPUT_BUFFER)]} {
+  set output_master [[ord::get_db] findMaster $::env(PORT_OUTPUT_BUFFER)]
+  if {$output_master eq "NULL"} {
+    error "port_buffers: no cell $::env(PORT_OUTPUT_BUFFER)"
+  }
+}
+
 proc master_of {iterm} {
   return [[[$iterm getInst] getMaster] getName]
 }
@@ -44,8 +54,9 @@ foreach clock [all_clocks] {
   }
 }
 
-set held  0
-set added 0
+set held    0
+set added   0
+set swapped 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
@@ -64,8 +75,13 @@ foreach bterm [$block getBTerms] {
     set buffer [$block findInst [get_full_name $buffer]]
     incr added
   }
+  if {[$bterm getIoType] eq "OUTPUT" && [$buffer getMaster] ne $output_master} {
+    $buffer setDoNotTouch 0
+    $buffer swapMaster $output_master
+    incr swapped
+  }
   $buffer setDoNotTouch 1
   incr held
 }
 detailed_placement
-puts "port_buffers: $held port buffers held, $added of them new"
+puts "port_buffers: $held port buffers held, $added of them new, $swapped outputs given [$output_master getName]"

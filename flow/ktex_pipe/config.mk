@@ -77,4 +77,14 @@ export PRE_CTS_TCL                   = $(ROOT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL                  = $(ROOT_DIR)/flow/common/post_cts.tcl
 export CTS_SDC_FILE                  = $(SDC_FILE)
 export HOLD_SLACK_MARGIN             = 10
+
+# Inside the top the pipe's clock pins see an edge of 40 to 50 ps, where the
+# pipe's own run drives them ideally. With no margin, each pipe's period
+# check in the top's run missed by 1.7 ps (run top-a0-r4).
+export SETUP_SLACK_MARGIN            = 10
+
+# The pipe's result and miss outputs run on into the top's long wires. With
+# BUFx2 at these ports, 68 pins of the top broke the 320 ps slew limit at
+# the slow corner, the worst at u_pipe2/pres_data[85] (run top-a0-r4).
+export PORT_OUTPUT_BUFFER            = BUFx6f_ASAP7_75t_R
 export SKIP_REPORT_METRICS           = 1

@@ -53,6 +53,7 @@ set top       [$die yMax]
 set depth     [expr {round(0.144 * $units)}]
 set margin    [expr {round(0.048 * $units)}]
 set inset     [expr {round(0.072 * $units)}]
+set end_margin [expr {round(0.048 * $units)}]
 
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -103,6 +104,18 @@ foreach layer [$tech getLayers] {
         }
       }
     }
+  }
+
+  # The first and last pin of an edge face a long stretch of blockage, which
+  # needs the wider spacing of a long parallel run. With the keep-out alone
+  # the router kept one fault at each of these four pins (run top-a0-r4).
+  foreach name {west_windows south_windows} {
+    set windows [lsort -integer -index 0 [set $name]]
+    if {[llength $windows]} {
+      lset windows 0 0 [expr {[lindex $windows 0 0] - $end_margin}]
+      lset windows end 1 [expr {[lindex $windows end 1] + $end_margin}]
+    }
+    set $name $windows
   }
 
   odb::dbObstruction_create $block $layer [expr {$left + $depth}] [expr {$bottom + $depth}] $right $top

@@ -12,6 +12,11 @@ set block     [ord::get_db_block]
 set units     [$block getDefUnits]
 set tolerance 10.0
 
+# A tap further than this from the pin would add its own wire's delay, as
+# two far pipes on one leaf did in the first run with wired views, which
+# put them 350 ps late
+set reach [expr {60 * $units}]
+
 set pipe_latency {}
 set stream [open $::env(PIPE_CLOCK_LATENCY)]
 foreach line [split [read $stream] \n] {
@@ -35,6 +40,14 @@ proc distance {iterm_a iterm_b} {
   lassign [$iterm_a getAvgXY] found_a xa ya
   lassign [$iterm_b getAvgXY] found_b xb yb
   return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# The pipes, listed before any buffer is removed
+set pipe_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ktex_pipe"} {
+    lappend pipe_insts $inst
+  }
 }
 
 foreach clock {clk_core clk_fabric} {
@@ -73,10 +86,7 @@ foreach clock {clk_core clk_fabric} {
     }
   }
 
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ktex_pipe"} {
-      continue
-    }
+  foreach inst $pipe_insts {
     set iterm   [$inst findITerm $clock]
     set now     [rise_arrival [get_pins [$inst getName]/$clock]]
     if {$now eq "" || $now - $target < $tolerance} {
@@ -91,11 +101,20 @@ foreach clock {clk_core clk_fabric} {
     foreach tap $taps {
       lassign $tap arrival driver
       set gap [expr {abs($arrival - $target)}]
-      set key [expr {$gap <= $tolerance ? [distance $driver $iterm] : 1e12 + $gap}]
+      set length [distance $driver $iterm]
+      if {$length > $reach || $arrival >= $now || $gap >= $now - $target} {
+        continue
+      }
+      set key [expr {$gap <= $tolerance ? $length : 1e12 + $gap}]
       if {$best eq "" || $key < $best_key} {
         set best $tap
         set best_key $key
       }
+    }
+    if {$best eq ""} {
+      puts [format "pipe_clock_taps: %s/%s at %.1f ps, aim %.1f ps, kept: no earlier tap within %.0f um" \
+          [$inst getName] $clock $now $target [expr {$reach / double($units)}]]
+      continue
     }
     lassign $best arrival driver
     set old_net [$iterm getNet]
@@ -118,6 +137,13 @@ foreach clock {clk_core clk_fabric} {
         }
       }
       puts "pipe_clock_taps: [$buffer getName] drives nothing now and is removed"
+      set kept {}
+      foreach tap $taps {
+        if {[[lindex $tap 1] getInst] ne $buffer} {
+          lappend kept $tap
+        }
+      }
+      set taps $kept
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $old_net
       set old_net $parent
