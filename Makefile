@@ -38,6 +38,10 @@ TOP_FLOW      := $(wildcard flow/ktex_top/*)
 PIPE_VIEWS    := $(PIPE_VARIANT)/ktex_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VARIANT)/ktex_pipe_$(corner).lib) \
                  $(PIPE_VARIANT)/ktex_pipe_slow_clock.txt
 
+# Each revision has a sign-off configuration of its own, B0's with its frozen
+# start and its own outline
+signoff_config = signoff/$(1)$(if $(filter b0,$(2)),_b0).toml
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -100,7 +104,7 @@ place-pipe: floorplan-pipe
 
 
 early-pipe: place-pipe
-	$(call signoff_early,signoff/ktex_pipe.toml,$(VARIANT),$(PIPE_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_pipe-$(VARIANT).early)
+	$(call signoff_early,$(call signoff_config,ktex_pipe,$(VARIANT)),$(VARIANT),$(PIPE_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_pipe-$(VARIANT).early)
 
 cts-pipe: place-pipe
 	$(call stage,$(PIPE_VARIANT)/cts,$(PIPE_VARIANT)/3_place.odb $(PIPE_FLOW) $(FLOW_COMMON) $(PIPE_SDC),\
@@ -135,16 +139,16 @@ views-pipe: finish-pipe
 
 # Sign-off checks that signoff/pending lists open for a level, as in
 # $(call pending_checks,ktex_pipe,a0)
-pending_checks = $(shell awk -v level=$(1) -v variant=$(1)-$(2) \
+pending_checks = $(shell awk -v config=$(notdir $(basename $(call signoff_config,$(1),$(2)))) \
   '$$1 !~ /^\#/ && NF { split($$1, key, ":"); name = key[1]; gsub(/\*/, ".*", name); \
-    if (level ~ "^" name "$$" || variant ~ "^" name "$$") print key[2] }' signoff/pending)
+    if (config ~ "^" name "$$") print key[2] }' signoff/pending)
 
 # The gate's items that those checks hold open. The router's own faults
 # may also stand open under the project's key LEVEL_router_faults, where
 # the sign-off command's routing check passes.
-router_faults_open = $(shell grep -q '^$(1)_router_faults ' signoff/pending && echo drc)
+router_faults_open = $(shell grep -q '^$(notdir $(basename $(call signoff_config,$(1),$(2))))_router_faults ' signoff/pending && echo drc)
 
-open_items = $(sort $(call router_faults_open,$(1)) $(foreach check,$(call pending_checks,$(1),$(2)),\
+open_items = $(sort $(call router_faults_open,$(1),$(2)) $(foreach check,$(call pending_checks,$(1),$(2)),\
   $(if $(filter routing,$(check)),drc unrouted)\
   $(if $(filter grid,$(check)),supply)\
   $(if $(filter placement,$(check)),placement)))
@@ -175,10 +179,10 @@ check-routed-top: finish-top
 # The sign-off command's timing of each routed level, which the pending
 # list may hold open
 slack-pipe: finish-pipe
-	$(call signoff_slack,signoff/ktex_pipe.toml,$(VARIANT),$(BUILD)/signoff/ktex_pipe-$(VARIANT).slack)
+	$(call signoff_slack,$(call signoff_config,ktex_pipe,$(VARIANT)),$(VARIANT),$(BUILD)/signoff/ktex_pipe-$(VARIANT).slack)
 
 slack-top: finish-top
-	$(call signoff_slack,signoff/ktex_top.toml,$(VARIANT),$(BUILD)/signoff/ktex_top-$(VARIANT).slack)
+	$(call signoff_slack,$(call signoff_config,ktex_top,$(VARIANT)),$(VARIANT),$(BUILD)/signoff/ktex_top-$(VARIANT).slack)
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -230,7 +234,7 @@ check-top-moved:
 	@echo "check-top-moved: the floorplan check failed on the moved partition, as it must"
 
 early-top: place-top
-	$(call signoff_early,signoff/ktex_top.toml,$(VARIANT),$(TOP_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_top-$(VARIANT).early)
+	$(call signoff_early,$(call signoff_config,ktex_top,$(VARIANT)),$(VARIANT),$(TOP_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_top-$(VARIANT).early)
 
 cts-top: place-top
 	$(call stage,$(TOP_VARIANT)/cts,$(TOP_VARIANT)/3_place.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON) $(TOP_SDC),\
@@ -486,11 +490,11 @@ SIGNOFF_JOBS     := 6
 # The whole sign-off command on one level and variant. A run empties its
 # folder, so each has its own.
 signoff-pipe: views-pipe
-	$(SIGNOFF) run signoff/ktex_pipe.toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
+	$(SIGNOFF) run $(call signoff_config,ktex_pipe,$(VARIANT)) -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/ktex_pipe-$(VARIANT)
 
 signoff-top: finish-top
-	$(SIGNOFF) run signoff/ktex_top.toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
+	$(SIGNOFF) run $(call signoff_config,ktex_top,$(VARIANT)) -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/ktex_top-$(VARIANT)
 
 coverage-top:
