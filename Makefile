@@ -442,6 +442,45 @@ layout-figures:
 	status=$$?; cat $(CHECKS)/figures/ktex_top.txt 2>/dev/null || cat $(CHECKS)/figures/ktex_pipe.txt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views-top handoff
+
+# The top's own abstract and timing views, one corner to each session, for
+# the chip's integration
+views-top: finish-top
+	$(call stage,$(TOP_VARIANT)/views,$(TOP_VARIANT)/6_final.odb $(TOP_SDC) flow/common/write_views.tcl,\
+	  $(call write_views,ktex_top,$(VARIANT),constraints/ktex_top_views.sdc,slow typ fast,6_final))
+
+# One folder for each revision: each level's GDS, LEF, Liberty at each
+# corner, netlist, SPEF (ASAP7 has one set of extraction rules, so one file
+# serves every corner) and SDC by mode, and the sign-off command's timing and
+# IR reports of each level where a run has left them
+HANDOFF       := $(BUILD)/handoff/$(VARIANT)
+
+handoff: views-pipe views-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for level in ktex_pipe ktex_top; do \
+	  folder=$(HANDOFF)/$$level; source=$(BUILD)/$$level/$(VARIANT); mkdir -p $$folder/sdc $$folder/reports; \
+	  cp $$source/6_final.gds $$source/6_final.v $$source/6_final.spef $$source/$$level.lef $$folder/ && \
+	  for corner in slow typ fast; do cp $$source/$${level}_$$corner.lib $$source/$${level}_$${corner}_clock.txt $$folder/; done && \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$folder/sdc/; done && \
+	  cp constraints/ktex_clocks.tcl constraints/ktex_derates.tcl constraints/$${level}_ports.tcl $$folder/sdc/ || exit 1; \
+	  run=$(BUILD)/signoff/$$level-$(VARIANT); \
+	  if [ -f $$run/report.json ]; then \
+	    cp $$run/report.json $$folder/reports/signoff.json; \
+	    for rpt in $$run/timing/*/*/setup.rpt $$run/timing/*/*/hold.rpt; do \
+	      [ -f $$rpt ] && cp $$rpt $$folder/reports/$$(echo $${rpt#$$run/timing/} | tr / _); \
+	    done; \
+	    for log in $$run/ir/*.log; do [ -f $$log ] && cp $$log $$folder/reports/ir_$$(basename $$log); done; \
+	  else \
+	    echo "handoff: no sign-off run of $$level-$(VARIANT) in $$run, reports left out" | tee $$folder/reports/MISSING.txt; \
+	  fi; \
+	done
+	@find $(HANDOFF) -type f | sort
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -634,6 +673,6 @@ help:
 	@echo "make scan-shift-pipe | scan-shift-top | reset-pipe | reset-top  [VARIANT=a0|b0]"
 	@echo "make flat-timing | clock-trees | layout-figures | ir            [VARIANT=a0|b0]"
 	@echo "make signoff-pipe | signoff-top                                 [VARIANT=a0|b0]"
-	@echo "make compare-pins | compare-pins-bad | pictures [VARIANT=a0|b0]"
+	@echo "make compare-pins | compare-pins-bad | pictures | views-top | handoff [VARIANT=a0|b0]"
 	@echo "make signoff                                                    [SIGNOFF_VARIANTS=a0]"
 	@echo "make ci                                                         [BUILD=build/FOLDER]"
