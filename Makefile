@@ -31,8 +31,9 @@ TOP           := $(BUILD)/ktex_top
 PIPE_VARIANT  := $(PIPE)/$(VARIANT)
 TOP_VARIANT   := $(TOP)/$(VARIANT)
 
-# The routed layout gate reads a level's database without changing it
-FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl,$(wildcard flow/common/*.tcl))
+# The routed layout gate reads a level's database without changing it, and
+# the top's ECO script is an input of its own stage alone
+FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl,$(wildcard flow/common/*.tcl))
 PIPE_FLOW     := $(wildcard flow/ktex_pipe/*) flow/ktex_top/floorplan_sizes.tcl
 TOP_FLOW      := $(wildcard flow/ktex_top/*)
 PIPE_VIEWS    := $(PIPE_VARIANT)/ktex_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VARIANT)/ktex_pipe_$(corner).lib) \

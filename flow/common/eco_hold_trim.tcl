@@ -124,13 +124,15 @@ puts "eco_hold_trim: [dict size $chains] chains miss setup behind hold buffers, 
 # The request unit sits by the clock ports, and its registers came up to
 # 97 ps ahead of the mean arrival that the request budget counts from, so
 # paths from the request inputs missed setup by up to 37 ps (run
-# top-a0-r7). A register there that misses setup by less than the buffer
+# top-a0-r7). The input registers of the request word are left out, since
+# they must stay within 34.5 ps of the mean arrival. A register there that
+# misses setup by less than the buffer
 # can give, whose own outputs keep 80 ps and whose hold keeps 25 ps, gets a
 # clock buffer at its clock pin.
 set skewed {}
 foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
   set register [get_full_name [get_cells -of_objects $pin]]
-  if {![string match u_request.* $register]} {
+  if {![string match u_request.* $register] || [string match {u_request.word\[*} $register]} {
     continue
   }
   set worst_in 1e9
