@@ -70,6 +70,15 @@ from   = ["rst_core_n", "rst_fabric_n"]
 modes  = ["func"]
 reason = "reset pins, asynchronous to both clocks, each into the two-flop synchronizer of its own domain"
 
+# Functional mode takes scan_in as false for setup, so it reads as
+# asynchronous there
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_pipe*.scan_in"]
+modes  = ["func"]
+reason = "scan_in reaches only scan inputs of flip-flops, which scan_en at 0 deselects in functional mode; the proofs of both levels at scan_en 0 show that no register depends on it, and shift mode times it on its own clocks"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
