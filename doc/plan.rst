@@ -314,7 +314,26 @@ by a scripted ECO on the routed layout where their paths miss setup and
 their hold is met with room to spare. A pipe clock pin
 that arrives more than 10 ps later than its aim is moved to an earlier tree
 net within 60 um. The insertion delay and skew of each level, at each
-corner and mode, are written by ``make clock-trees``.
+corner and mode, are written by ``make clock-trees``. Those of the A0
+layouts of run top-a0-r7 in functional mode are listed below, as the mean
+latency at the registers and the spread between the earliest and the
+latest.
+
+============================ ========= ========= ========= ========= ========= =========
+Clock and level              Slow      Slow      Typical   Typical   Fast      Fast
+                             latency   skew      latency   skew      latency   skew
+============================ ========= ========= ========= ========= ========= =========
+``clk_core``, top            620.7 ps  105.7 ps  450.9 ps  65.9 ps   351.9 ps  44.4 ps
+``clk_core``, pipe           298.7 ps  40.5 ps   215.5 ps  29.8 ps   168.2 ps  24.5 ps
+``clk_core``, pipe clock     321.8 ps  33.4 ps   239.2 ps  34.9 ps   190.3 ps  33.9 ps
+pins at the top
+``clk_fabric``, top          614.7 ps  16.8 ps   458.2 ps  20.9 ps   367.4 ps  23.9 ps
+============================ ========= ========= ========= ========= ========= =========
+
+The top's skew at the slow corner exceeds its 30 ps target. The widest
+spread is between the gated branches of the request unit and the rest,
+and the request registers at the ports come 35 ps after the mean arrival
+on average.
 
 3. Top level
 ============
