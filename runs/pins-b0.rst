@@ -120,12 +120,28 @@ Supply       2      2      0            0            0
 Result                     PASS         FAIL         FAIL
 ============ ====== ====== ============ ============ ================
 
-5. Not checked
+5. The final layouts
+====================
+
+The comparison ran again on the routed tops of runs top-a0-r7 and
+top-b0-r2, after the notch pin windows changed, and passed with the same
+counts: 468 west, 258 and 50 notch pins at the same place, layer and shape,
+and 602 south pins in the same order. Each pipe's result group lies
+between 13.376 um west and 11.264 um east of its A0 place in B0.
+
+.. code-block:: none
+
+   python3 scripts/compare_pins.py build/ktex_top/a0/6_final.def build/ktex_top/b0/6_final.def \
+       --report build/ktex_top/pins_b0_a0.txt
+   ...
+   total         1380  1380       0
+   PASS
+
+6. Not checked
 ==============
 
 The supply pins are counted but not compared, since B0's M9 straps are
 shorter. South pins are held to their order alone, not to their layer or
 pitch. Pin shapes given as vias are taken as points, since the script reads
 no LEF. The place ranges of the notch pins in the pin table of Floorplan,
-section 5.6, are those of the older every-second-track rule, not of the
-present pins.
+section 5.6, have been corrected to the present pins since.

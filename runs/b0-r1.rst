@@ -1,0 +1,60 @@
+.. ===========================================================================
+.. b0-r1.rst : B0 re-closure of both levels with the A0 closure fixes
+.. ===========================================================================
+
+===============================================================
+Run b0-r1: B0 pipe and top with the fixes of the A0 closure
+===============================================================
+
+1. Setup
+========
+
+The netlist of the RTL at commit b303e63, the reset handshake fix and the
+last RTL change, was placed and routed again in the B0 outline at both
+levels, with every fix of the A0 closure: the power grids of both levels,
+the pipe's output buffers, margin and wired views, the top's tree repair,
+placement density and ECO stage, and the notch pin windows. The sign-off
+configurations of B0 (``signoff/ktex_pipe_b0.toml``, ``ktex_top_b0.toml``)
+carry a frozen table on the synthesized netlists and B0's own outlines as
+goals.
+
+.. code-block:: none
+
+   make views-pipe VARIANT=b0
+   make finish-top VARIANT=b0
+   signoff run signoff/ktex_pipe_b0.toml -j 3 --only slack --out build/signoff/pipe-b0-slack
+   make layout-figures VARIANT=b0
+
+2. Results
+==========
+
+The B0 pipe routed with no fault, and the sign-off command's timing passed
+all 36 items. The B0 top routed with no router fault. The ECO stage found
+no hold buffer to take out and no request register to buffer, and sized 4
+drivers. The flow read -8.4 ps of setup and +5.3 ps of hold at the end.
+
+=================================== ============ ============
+Figure                              A0           B0
+=================================== ============ ============
+Pipe outline                        120.096 x    128.304 x
+                                    151.2 um     131.76 um
+Pipe utilization, all over core     63.3%        67.5%
+Pipe cells and macros over free     66.9%        75.0%
+Pipe cells                          53,152       52,043
+Top cells                           47,408       47,071
+SLVT share of the block             27.3%        25.0%
+Channels                            11.664 um    11.664 um
+Top setup, flow's last figure       -40.8 ps     -8.4 ps
+Top hold, flow's last figure        +4.9 ps      +5.3 ps
+Router faults, top                  0            0
+=================================== ============ ============
+
+The pin comparison of B0 against A0 passed on these layouts (run pins-b0,
+section 5).
+
+3. Not checked
+==============
+
+Neither B0 level had a whole sign-off run, and the B0 top was not timed by
+the sign-off command. The project's own checks other than the layout
+figures were not run on B0.
