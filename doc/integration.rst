@@ -207,3 +207,36 @@ South               Pins keep their order and follow the B0 outline
 The request, fill and miss connections of the chip stay as they are in A0.
 The result bus may need rerouting along the south edge, without any change
 in the order of its wires.
+
+10. Hand-off views
+==================
+
+``make handoff VARIANT=a0`` (or ``b0``) builds the views of both levels of
+one revision into ``build/handoff/VARIANT``, one folder for each level. The
+files are listed below.
+
+========================================= ==============================================
+File                                      Content
+========================================= ==============================================
+``6_final.gds``                           Layout, the pipes' GDS merged into the top's
+``LEVEL.lef``                             Abstract with pins and obstructions
+``LEVEL_slow.lib``, ``_typ``, ``_fast``   Timing view of each corner, written from the
+                                          extracted layout with a 40 ps clock edge
+``LEVEL_CORNER_clock.txt``                Mean clock latency from each clock pin to the
+                                          level's registers, and their count
+``6_final.v``                             Netlist of the routed layout
+``6_final.spef``                          Extracted parasitics; ASAP7 has one set of
+                                          extraction rules, so one file serves every
+                                          corner
+``sdc/``                                  Constraints of each mode with the files they
+                                          read
+``reports/``                              The sign-off command's report, worst timing
+                                          paths of each mode and corner and IR logs,
+                                          where a run of that level has left them
+========================================= ==============================================
+
+The constraints read the sign-off command's helper for the mean clock
+arrival (``/opt/signoff/sdc.tcl``), which an integration flow must replace
+with its own reference pins. The clock latencies of the routed A0 levels at
+each corner are those of the Kickapoo-TEX plan, section 2.7. The block's
+supply pins are the top's M9 straps, VDD and VSS alternating every 2.7 um.

@@ -85,3 +85,10 @@ pins-b0,B0 top pins held to A0's from the routed DEFs: 776 west and notch pins a
 top-a0-r3,A0 top with the tree repair and the scan exception: 57 router faults at the spine's west end and no parasitics,route,-128.7,,-15.3,,57,,
 pipe-a0-so3,whole sign-off of the A0 pipe with the new grid at 0.408 um pins: every check but record passed (wire length 2.4% over the recorded run),signoff,4.2,,3.8,0,0,8592.8,
 top-a0-r4,A0 top on wired pipe views and the new grid at density 0.62 (sign-off --only slack electrical clocks),signoff,-79.3,-3689.0,-3.3,0,4,,
+top-a0-r5,A0 top with the tree repaired on the global routes before hold repair: -216 ps there and 1069 router faults after 10 rounds; stopped,route,-216.7,,-6.1,,1069,,
+top-a0-r6,A0 top with the tree allowed to clock registers behind late inputs 60 ps late: 47 router faults at the spine's west end; stopped,route,-104.3,,2.1,,47,,
+pipe-a0-so4,whole sign-off of the A0 pipe on the fixed RTL with output buffers and margin: every check but record passed (wire length renewed after),signoff,11.9,,4.2,0,0,8684.7,53152
+top-a0-r7,A0 top on the fixed RTL with the routed ECO stage (sign-off --only slack electrical after the second ECO),signoff,-36.9,-110.6,0.0,0,0,9070.3,47408
+checks-a0-2,own checks on the A0 layouts of top-a0-r7: flat timing -11.2 and -13.8 ps on request inputs; 22 clock pins over 60 ps; IR stack 1.41% with the top alone 1.685% on VDD,check,-11.2,,-13.8,,,,
+b0-r1,B0 pipe and top routed with the A0 closure fixes: pipe timing passes and the top reads -6.1 ps setup on 3 ends in sign-off --only slack,route,-6.1,-12.3,0.0,0,0,9084.8,47071
+ci-8,CI entry point in a fresh clone of commit d1d2ed9 in two lanes: 30 of 30 steps passed in 2270 s,ci,,,,,,,
