@@ -92,3 +92,4 @@ top-a0-r7,A0 top on the fixed RTL with the routed ECO stage (sign-off --only sla
 checks-a0-2,own checks on the A0 layouts of top-a0-r7: flat timing -11.2 and -13.8 ps on request inputs; 22 clock pins over 60 ps; IR stack 1.41% with the top alone 1.685% on VDD,check,-11.2,,-13.8,,,,
 b0-r1,B0 pipe and top routed with the A0 closure fixes: pipe timing passes and the top reads -6.1 ps setup on 3 ends in sign-off --only slack,route,-6.1,-12.3,0.0,0,0,9084.8,47071
 ci-8,CI entry point in a fresh clone of commit d1d2ed9 in two lanes: 30 of 30 steps passed in 2270 s,ci,,,,,,,
+top-a0-so2,whole sign-off of the A0 top at commit b387847: 24 passed; slack clocks drc levels open; ir (stale row) and record failed,signoff,-13.6,-36.4,1.9,0,667,9070.3,47408

@@ -25,13 +25,13 @@ ktex_top-a0,bench_workload_start_ns,1379
 ktex_top-a0,cell_area_um2,9155.37
 ktex_top-a0,core_area_um2,172970
 ktex_top-a0,die_area_um2,176035
-ktex_top-a0,excepted_endpoints,8
-ktex_top-a0,exceptions,6
-ktex_top-a0,hold_slack_ns,-0.086016
+ktex_top-a0,excepted_endpoints,24
+ktex_top-a0,exceptions,8
+ktex_top-a0,hold_slack_ns,0.00194
 ktex_top-a0,max_delays_ns,10.6896
 ktex_top-a0,period_ns,0.6896
 ktex_top-a0,power_mw,521.147
-ktex_top-a0,setup_slack_ns,-0.128372
+ktex_top-a0,setup_slack_ns,-0.013551
 ktex_top-a0,synth_cells,30841
 ktex_top-a0,timed_endpoints,71107
-ktex_top-a0,wire_length_um,933804
+ktex_top-a0,wire_length_um,897387
