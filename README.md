@@ -34,7 +34,7 @@ not measured.
 | Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so4) | same RTL |
 | Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so4) | same RTL |
 | Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so4) | same RTL |
-| Pipe setup and hold, every mode and corner | not negative | +11.9 ps, +4.2 ps (pipe-a0-so4) | +2.1 ps, +5.5 ps (b0-r1) |
+| Pipe setup and hold, every mode and corner | not negative | +11.9 ps, +4.2 ps (pipe-a0-so5) | +2.1 ps, +5.5 ps (b0-r1) |
 | Top setup and hold, every mode and corner | not negative | -13.6 ps on 4 request inputs, +1.9 ps (top-a0-so2) | -6.1 ps on 3 request inputs, pipes' period check -4.0 ps (b0-r1) |
 | Flat timing across the hierarchy, slow corner | not negative | -11.2 ps setup, -13.8 ps hold, request inputs only (checks-a0-2) | - |
 | Slew, capacitance and fanout | Liberty's and the SDC's | pass (top-a0-so2) | pass (b0-r1) |
@@ -57,10 +57,9 @@ not measured.
 
 ## Status
 
-Neither revision is signed off. The A0 pipe's last whole sign-off run
-passed every check but the comparison with its recorded wire length, which
-the new power grid had moved, and whose record was renewed afterwards (run
-pipe-a0-so4). The A0 top's whole run passed 24 checks and
+The A0 pipe is signed off: its whole run pipe-a0-so5 ends with SIGNOFF
+PASS, 29 checks passed, on commit 8a9e9d1. The A0 top and both B0 levels
+are not signed off. The A0 top's whole run passed 24 checks and
 left setup (-13.6 ps on four request inputs), the skew of the request
 word's port registers (67.6 ps), DRC (667 faults, most of them V7
 enclosures of the new supply stacks) and the levels check open, with the
@@ -104,8 +103,9 @@ Open, each listed in `signoff/pending` with its figure:
 - `ktex_top:drc`: 563 V7 enclosure faults on the one-column M7 landings of
   the split supply stacks, 88 M4.W.3 and 16 M4.S.2 inside the pipes
   (top-a0-so2).
-- `ktex_top:levels`: the top read the pipe's whole run pipe-a0-so4, which
-  failed only its record; see that run and pipe-a0-so5.
+- `ktex_top:levels`: the top's run read the pipe's run pipe-a0-so4, which
+  failed only its record; the pipe's next run pipe-a0-so5 passes, and the
+  top's next whole run reads it.
 - `ktex_top_b0:slack`: B0 top setup -6.1 ps on three request inputs, and
   each pipe's period check -4.0 ps (b0-r1).
 - `flat_timing`: -11.2 ps setup and -13.8 ps hold on request inputs at the
