@@ -49,12 +49,24 @@ Top hold, flow's last figure        +4.9 ps      +5.3 ps
 Router faults, top                  0            0
 =================================== ============ ============
 
+The sign-off command then timed the B0 top (``--only
+slack,electrical,clocks``). Slew, load and every clock check passed, the
+skew of the port registers included. Setup missed on three request inputs
+and on each pipe's own period check, which the B0 pipe meets with only
++2.1 ps of its own.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006061 ns (at least 0), req_data[441] to u_request.req_ready$_DFF_P_/D;
+        3 of 34892 endpoints miss, by 0.01229 ns in all
+   fail min_period/func/SS: -0.003998 ns (at least 0), u_pipe0/clk_core; 6 of 6 endpoints miss
+   PASS  clocks       16 of 16 items passed
+
 The pin comparison of B0 against A0 passed on these layouts (run pins-b0,
 section 5).
 
 3. Not checked
 ==============
 
-Neither B0 level had a whole sign-off run, and the B0 top was not timed by
-the sign-off command. The project's own checks other than the layout
+Neither B0 level had a whole sign-off run. The project's own checks other than the layout
 figures were not run on B0.

@@ -25,32 +25,33 @@ them.
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it; runs are recorded in `runs/`, and the figures of A0 come from commit
-f9b6336 (the A0 layouts) to b387847 (the top's whole run) unless a run says otherwise. A dash marks a figure that was
+it. Runs are recorded in `runs/`. The A0 figures come from the layouts of
+commit f9b6336 and the whole runs at commits 8a9e9d1 (pipe) and b387847
+(top), the B0 figures from commit f9b6336. A dash marks a figure that was
 not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so4) | same RTL |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so4) | same RTL |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so4) | same RTL |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so5) | same RTL |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so5) | same RTL |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so5) | same RTL |
 | Pipe setup and hold, every mode and corner | not negative | +11.9 ps, +4.2 ps (pipe-a0-so5) | +2.1 ps, +5.5 ps (b0-r1) |
 | Top setup and hold, every mode and corner | not negative | -13.6 ps on 4 request inputs, +1.9 ps (top-a0-so2) | -6.1 ps on 3 request inputs, pipes' period check -4.0 ps (b0-r1) |
 | Flat timing across the hierarchy, slow corner | not negative | -11.2 ps setup, -13.8 ps hold, request inputs only (checks-a0-2) | - |
 | Slew, capacitance and fanout | Liberty's and the SDC's | pass (top-a0-so2) | pass (b0-r1) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.8 ps, top 37.8 ps (pipe-a0-so4, top-a0-so2) | pass (b0-r1) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.8 ps, top 37.8 ps (pipe-a0-so5, top-a0-so2) | pass (b0-r1) |
 | Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes, top 76.6 ps at 22 pins (checks-a0-2) | - |
 | Port registers from the mean clock arrival | at most 34.5 ps | top 67.6 ps at SS (top-a0-so2) | pass (b0-r1) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.20% (pipe-a0-so4, top-a0-so2) | - |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.20% (pipe-a0-so5, top-a0-so2) | - |
 | Static IR drop, both levels stacked | at most 3% | 1.41%, the top alone 1.685% (checks-a0-2) | - |
 | DRC | no rule beyond a stock block's | pipe clean, top 667 faults (top-a0-so2) | - |
 | SLVT share of cells | at most 35% | 27.3% of the block (checks-a0-2) | 25.0% (b0-r1) |
 | Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 63.3% of the core with macros (checks-a0-2) | 67.5% (b0-r1) |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-2) | 11.664 um (b0-r1) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so2, pipe-a0-so4) | - |
-| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so4, top-a0-so2) | same netlist |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so2, pipe-a0-so5) | - |
+| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so5, top-a0-so2) | same netlist |
 | Cells, routed | about 300,000 | 366,320 (checks-a0-2) | 359,329 (b0-r1) |
-| Power on the workload | none | pipe 83.1 mW, block 527.3 mW at TT (pipe-a0-so4, top-a0-so2) | - |
+| Power on the workload | none | pipe 83.1 mW, block 527.3 mW at TT (pipe-a0-so5, top-a0-so2) | - |
 | Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3) | same RTL |
 | Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so2) | same RTL |
 | B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0) | |
