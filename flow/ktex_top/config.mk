@@ -55,6 +55,10 @@ export CORNERS               =  slow fast
 export SLOW_LIB_FILES        =  $(WC_NLDM_LIB_FILES) $(PIPE_LIB)
 export FAST_LIB_FILES        =  $(BC_NLDM_LIB_FILES) $(PIPE_FAST_LIB)
 
+# The top's own typical view for integration reads the pipe's typical one
+PIPE_TYP_LIB                 ?= $(firstword $(wildcard $(PIPE_FLOW_VIEWS)/ktex_pipe_typ.lib) $(PIPE_LIB))
+export TYP_LIB_FILES         =  $(TC_NLDM_LIB_FILES) $(PIPE_TYP_LIB)
+
 # ============================================================================
 # Floorplan
 # ============================================================================
