@@ -94,3 +94,4 @@ b0-r1,B0 pipe and top routed with the A0 closure fixes: pipe timing passes and t
 ci-8,CI entry point in a fresh clone of commit d1d2ed9 in two lanes: 30 of 30 steps passed in 2270 s,ci,,,,,,,
 top-a0-so2,whole sign-off of the A0 top at commit b387847: 24 passed; slack clocks drc levels open; ir (stale row) and record failed,signoff,-13.6,-36.4,1.9,0,667,9070.3,47408
 pipe-a0-so5,whole sign-off of the A0 pipe at commit 8a9e9d1 after the record was renewed: SIGNOFF PASS with 29 checks passed,signoff,11.9,0.0,4.2,0,0,8684.7,53152
+handoff-a0,make handoff for A0 at commit 7291728: both levels' GDS LEF Liberty at three corners netlist SPEF SDC by mode and sign-off reports,check,,,,,,,
