@@ -432,9 +432,14 @@ Both levels, worst copy         7.31     1.16%    7.53     1.20%
 =============================== ======== ======== ======== ========
 
 The pipe's worst drop now lies among the bilinear filter's cells, no
-longer at the view SRAMs. The sign-off analysis and its rule deck judge
-the routed top only, so the drop that sign-off reads at the pipes' centres
-and the rules of the split stacks are still to be confirmed there.
+longer at the view SRAMs. On the routed layouts of run top-a0-r7 the stack
+check reads at most 1.41% for both levels (run checks-a0-2), but the top
+alone reaches 1.685% on VDD against its 1.5%, in the band of rows between
+the die's south edge and the south row, which the pipes' M8 pairs do not
+cover. The sign-off command reads 1.20% for the top and 0.25% for the pipe
+(runs top-a0-so2, pipe-a0-so5). Its rule deck finds no M6 width fault on
+the split stacks any more, but 563 faults of V7 enclosure by M7 on their
+one-column M7 landings, which must be widened.
 
 5.10 Floorplan check
 --------------------
