@@ -65,8 +65,29 @@ and on each pipe's own period check, which the B0 pipe meets with only
 The pin comparison of B0 against A0 passed on these layouts (run pins-b0,
 section 5).
 
-3. Not checked
+3. Whole run of the B0 pipe
+===========================
+
+The whole sign-off command then ran on the B0 pipe at commit d772530 (run
+pipe-b0-so1). 28 checks passed, among them slack (+2.1 ps setup, +5.5 ps
+hold), clocks (33.9 ps), IR (0.21%), DRC, LVS, power (82.4 mW), gatesim,
+mutants and the goal of B0's outline (16,905 um2). Two failed.
+
+.. code-block:: text
+
+   FAIL  frozen       fail logic: 10991 changes: core_reset_n (its cell or an input differs), ...
+   ERROR record       error run: runs/signoff.csv has no row for ktex_pipe-b0
+   SIGNOFF FAIL ktex_pipe-b0 (not signed off): 28 passed; failed: frozen, record
+
+The frozen table starts from the synthesized netlist, which has no scan,
+so every scan flip-flop that layout swaps in and every chain that it
+stitches by place counts as a change of logic. Its start must be a netlist
+after scan insertion, or the scan must be excepted with its reason. The
+record has no figures of B0 yet, and the next whole run must be made with
+``--record``. Both stand in the pending list.
+
+4. Not checked
 ==============
 
-Neither B0 level had a whole sign-off run. The project's own checks other than the layout
+The B0 top had no whole sign-off run. The project's own checks other than the layout
 figures were not run on B0.

@@ -95,3 +95,4 @@ ci-8,CI entry point in a fresh clone of commit d1d2ed9 in two lanes: 30 of 30 st
 top-a0-so2,whole sign-off of the A0 top at commit b387847: 24 passed; slack clocks drc levels open; ir (stale row) and record failed,signoff,-13.6,-36.4,1.9,0,667,9070.3,47408
 pipe-a0-so5,whole sign-off of the A0 pipe at commit 8a9e9d1 after the record was renewed: SIGNOFF PASS with 29 checks passed,signoff,11.9,0.0,4.2,0,0,8684.7,53152
 handoff-a0,make handoff for A0 at commit 7291728: both levels' GDS LEF Liberty at three corners netlist SPEF SDC by mode and sign-off reports,check,,,,,,,
+pipe-b0-so1,whole sign-off of the B0 pipe at commit d772530: 28 passed; frozen (start without scan) and record (no B0 row) failed,signoff,2.1,0.0,5.5,0,0,8599.8,52043

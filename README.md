@@ -27,7 +27,8 @@ them.
 The targets are the specification's. Each figure names the run that made
 it. Runs are recorded in `runs/`. The A0 figures come from the layouts of
 commit f9b6336 and the whole runs at commits 8a9e9d1 (pipe) and b387847
-(top), the B0 figures from commit f9b6336. A dash marks a figure that was
+(top), the B0 figures from the layouts of commit f9b6336 and the B0 pipe's whole
+run at commit d772530. A dash marks a figure that was
 not measured.
 
 | Target | Limit | A0 | B0 |
@@ -42,16 +43,16 @@ not measured.
 | Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.8 ps, top 37.8 ps (pipe-a0-so5, top-a0-so2) | pass (b0-r1) |
 | Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes, top 76.6 ps at 22 pins (checks-a0-2) | - |
 | Port registers from the mean clock arrival | at most 34.5 ps | top 67.6 ps at SS (top-a0-so2) | pass (b0-r1) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.20% (pipe-a0-so5, top-a0-so2) | - |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.20% (pipe-a0-so5, top-a0-so2) | pipe 0.21% (b0-r1) |
 | Static IR drop, both levels stacked | at most 3% | 1.41%, the top alone 1.685% (checks-a0-2) | - |
-| DRC | no rule beyond a stock block's | pipe clean, top 667 faults (top-a0-so2) | - |
+| DRC | no rule beyond a stock block's | pipe clean, top 667 faults (top-a0-so2) | pipe clean (b0-r1) |
 | SLVT share of cells | at most 35% | 27.3% of the block (checks-a0-2) | 25.0% (b0-r1) |
 | Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 63.3% of the core with macros (checks-a0-2) | 67.5% (b0-r1) |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-2) | 11.664 um (b0-r1) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so2, pipe-a0-so5) | - |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so2, pipe-a0-so5) | pipe 16,905 (b0-r1) |
 | Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so5, top-a0-so2) | same netlist |
 | Cells, routed | about 300,000 | 366,320 (checks-a0-2) | 359,329 (b0-r1) |
-| Power on the workload | none | pipe 83.1 mW, block 527.3 mW at TT (pipe-a0-so5, top-a0-so2) | - |
+| Power on the workload | none | pipe 83.1 mW, block 527.3 mW at TT (pipe-a0-so5, top-a0-so2) | pipe 82.4 mW (b0-r1) |
 | Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3) | same RTL |
 | Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so2) | same RTL |
 | B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0) | |
@@ -66,8 +67,10 @@ word's port registers (67.6 ps), DRC (667 faults, most of them V7
 enclosures of the new supply stacks) and the levels check open, with the
 IR and record checks failing only on a stale pending row and the moved
 figures, both since brought up to date (run top-a0-so2). B0's levels are
-routed with every A0 fix and the B0 pipe's timing passes (run b0-r1), but
-neither B0 level had a whole run.
+routed with every A0 fix. The B0 pipe's whole run passed 28 checks and
+failed only the frozen table, which starts from a netlist without scan,
+and the record, which has no B0 figures yet; the B0 top had no whole run
+(run b0-r1).
 
 Closed in this round, each with its run record:
 
@@ -119,8 +122,12 @@ Open, each listed in `signoff/pending` with its figure:
 - `mutant_survivors`: five survivors that no port shows, each with its
   reason (bench-3).
 
-Also open, outside the pending list: B0 has no whole sign-off run of
-either level and none of the project's own checks but the layout figures;
+- `ktex_pipe_b0:frozen` and `ktex_pipe_b0:record`: the B0 pipe's frozen
+  table starts from a netlist without scan, and B0's figures are not yet
+  recorded (b0-r1).
+
+Also open, outside the pending list: the B0 top has no whole sign-off run,
+and B0 none of the project's own checks but the layout figures;
 the Murphi model does not cover the reset handshake that the RTL fix
 changed (run bench-3, section 5); `reset_both` with seed 23 fails on a
 stimulus fault of the bench, not of the RTL (run bench-3); the release run
