@@ -25,7 +25,14 @@ proc srams_of {block master} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Each macro's left edge lies on a 4 nm grid. Its M4 supply pins begin
+# 48 nm inside it, and the grid's vias onto them are centred on the 1 nm
+# grid, so a pin that begins on an odd nanometre under a strap's edge got a
+# landing 1 nm short of the pin's end. The deck then read the landing's own
+# 96 nm height and its 25 nm gap to a signal pin beside it (88 of M4.W.3
+# and 16 of M4.S.2 in the top's run top-a0-so2).
 proc place_sram {inst x y orientation} {
+  set x [expr {round($x * 250.0) / 250.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
