@@ -1,5 +1,6 @@
 # ============================================================================
-# grid_trim.tcl : top straps cut back at the pipes' edges
+# grid_trim.tcl : top straps cut back at the pipes' edges, M7 landings
+#                 of the stacked vias lengthened
 # ============================================================================
 
 # The pipes' abstracts may leave M5 open along the port edge for the pins,
@@ -58,3 +59,59 @@ foreach net [$block getNets] {
   }
 }
 puts "grid_trim: $trimmed top supply wires cut back at the pipes"
+
+# ============================================================================
+# M7 landings of the stacks
+# ============================================================================
+
+# The technology's rule for generated M7 to M8 vias gives the M7 landing no
+# enclosure, so a stack's column of cuts ends flush with its M7 at both
+# ends, where the deck asks 11 nm on two opposite sides of each cut
+# (V7.M7.EN.1, 563 faults in run top-a0-so2). Each landing gets an M7 piece
+# of its own as tall as the via's M8, which the M8 strap covers anyway and
+# which reaches 16 to 20 nm past the end cuts.
+set landings 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set pieces {}
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      set m7 {}
+      set m8 {}
+      foreach box [$via getBoxes] {
+        set name [[$box getTechLayer] getName]
+        if {$name eq "M7"} {
+          set m7 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getTechLayer]]
+        } elseif {$name eq "M8"} {
+          set m8 [list [$box yMin] [$box yMax]]
+        }
+      }
+      if {$m7 eq "" || $m8 eq ""} {
+        continue
+      }
+      lassign [$wire getViaXY] x y
+      lassign $m7 x0 y0 x1 y1 layer
+      lassign $m8 top_y0 top_y1
+      if {$top_y0 >= $y0 || $top_y1 <= $y1} {
+        continue
+      }
+      lappend pieces [list $layer [expr {$x + $x0}] [expr {$y + $top_y0}] \
+          [expr {$x + $x1}] [expr {$y + $top_y1}]]
+    }
+    foreach piece $pieces {
+      lassign $piece layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      incr landings
+    }
+  }
+}
+puts "grid_trim: $landings M7 landings of stacked vias lengthened to their M8"
