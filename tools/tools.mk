@@ -40,6 +40,14 @@ DONT_USE_ktex_top  := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* \
                    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
+# The tree builder's skew limit defaults to a tenth of the period (69 ps),
+# which it spends on timing. At the top it clocked the request word's
+# registers up to 67.6 ps after the mean arrival that the port budgets
+# count from, where sign-off allows 34.5 ps, and the hold repair then filled
+# the request inputs' paths with buffers that missed setup (run
+# top-a0-so2). The top's tree is built to 30 ps, the aim of its repairs.
+CTS_ARGS_ktex_top := -sink_clustering_enable -repair_clock_nets -max_skew 30
+
 comma           := ,
 empty           :=
 space           := $(empty) $(empty)
@@ -63,6 +71,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_$(1))' \
+  $(if $(CTS_ARGS_$(1)),CTS_ARGS='$(CTS_ARGS_$(1))') \
   $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS='-random_seed $(PLACE_SEED)') \
   $(3)
 
