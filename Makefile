@@ -80,7 +80,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-pipe equiv-pipe floorplan-pipe place-pipe views-pipe early-pipe
-.PHONY: cts-pipe route-pipe finish-pipe
+.PHONY: cts-pipe route-pipe finish-pipe frozen-start-pipe
 
 synth-pipe:
 	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_SDC) tools/synth.tcl flow/ktex_pipe/config.mk,\
@@ -103,6 +103,16 @@ place-pipe: floorplan-pipe
 	  $(call report_stage,ktex_pipe,$(VARIANT),3_place))
 	@cat $(PIPE_VARIANT)/reports/3_place/slack.txt
 
+
+# B0's [frozen] start: the frozen netlist as layout leaves it once its scan
+# flip-flops are swapped in and its chains stitched by place, before any
+# repair. Sign-off then holds every later step to sizes and buffers, while
+# equiv proves the final netlist against the frozen netlist itself.
+PIPE_SCAN_ODB := $(call orfs_results,ktex_pipe,$(VARIANT))/3_1_place_gp_skip_io.odb
+
+frozen-start-pipe: place-pipe
+	$(call stage,$(PIPE_VARIANT)/frozen_start,$(PIPE_SCAN_ODB) scripts/write_netlist.tcl,\
+	  $(call write_netlist,$(PIPE_SCAN_ODB),$(abspath $(PIPE_VARIANT))/frozen_start.v))
 
 early-pipe: place-pipe
 	$(call signoff_early,$(call signoff_config,ktex_pipe,$(VARIANT)),$(VARIANT),$(PIPE_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_pipe-$(VARIANT).early)
@@ -190,7 +200,7 @@ slack-top: finish-top
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-top equiv-top floorplan-top place-top check-top check-top-moved early-top
-.PHONY: cts-top route-top eco-top finish-top
+.PHONY: cts-top route-top eco-top finish-top frozen-start-top
 
 synth-top:
 	$(call stage,$(TOP)/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,\
@@ -214,6 +224,14 @@ place-top: floorplan-top
 	  $(call place_stage,ktex_top,$(VARIANT),$(TOP_VARIANT)/place) && \
 	  $(call top_slack,$(VARIANT)))
 	@cat $(TOP_VARIANT)/reports/3_place/slack.txt
+
+# B0's [frozen] start at the top, as at the pipe: the netlist once scan is
+# swapped in and stitched after the first global placement
+TOP_SCAN_ODB  := $(call orfs_results,ktex_top,$(VARIANT))/3_3_place_gp.odb
+
+frozen-start-top: place-top
+	$(call stage,$(TOP_VARIANT)/frozen_start,$(TOP_SCAN_ODB) scripts/write_netlist.tcl,\
+	  $(call write_netlist,$(TOP_SCAN_ODB),$(abspath $(TOP_VARIANT))/frozen_start.v))
 
 # B0's pins are held against A0's table, which place-top VARIANT=a0 leaves
 check-top: place-top
@@ -529,11 +547,11 @@ SIGNOFF_JOBS     := 6
 
 # The whole sign-off command on one level and variant. A run empties its
 # folder, so each has its own.
-signoff-pipe: views-pipe
+signoff-pipe: views-pipe $(if $(filter b0,$(VARIANT)),frozen-start-pipe)
 	$(SIGNOFF) run $(call signoff_config,ktex_pipe,$(VARIANT)) -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/ktex_pipe-$(VARIANT)
 
-signoff-top: finish-top
+signoff-top: finish-top $(if $(filter b0,$(VARIANT)),frozen-start-top)
 	$(SIGNOFF) run $(call signoff_config,ktex_top,$(VARIANT)) -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/ktex_top-$(VARIANT)
 

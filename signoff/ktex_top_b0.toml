@@ -9,11 +9,12 @@ name    = "ktex_top-b0"
 variant = "b0"
 build   = "build"
 
-# B0 re-closes the netlist of the RTL freeze in the shorter outline
+# B0 re-closes the netlist of the RTL freeze in the shorter outline, from
+# the point where its scan is in (make frozen-start-top)
 [frozen]
-start  = "$build/ktex_top/synth/ktex_top.v"
+start  = "$build/ktex_top/b0/frozen_start.v"
 keep   = ["logic"]
-reason = "B0 places and routes the frozen netlist again in the outline that the load-store strip leaves; only layout may change its cells"
+reason = "B0 places and routes the netlist of the RTL freeze again in its new outline. The start is that netlist once layout has swapped in the scan flip-flops and stitched the chains by place, since the chains follow B0's own placement; every later step may change only sizes and buffers. equiv proves the final netlist against the frozen netlist itself, with scan held off"
 
 # B0's own die, the bounding box of the L less the south strip of 19.44 um,
 # 552.528 um x 299.16 um
