@@ -562,9 +562,11 @@ coverage-top:
 # Every level of every variant rebuilt as far as GDS, then the sign-off
 # command on each level, one run at a time, and the project's own checks.
 # Each step runs in a make call of its own with its log in build/signoff,
-# and a failed step does not stop the rest.
-SIGNOFF_STEPS    := finish-pipe views-pipe finish-top \
-                    signoff-pipe signoff-top \
+# and a failed step does not stop the rest. A variant's layout (eight
+# threads) is built while the variant before it is signed off (six jobs),
+# so that the cores stay busy without more than one sign-off at a time.
+SIGNOFF_BUILD    := finish-pipe views-pipe finish-top
+SIGNOFF_STEPS    := signoff-pipe signoff-top \
                     check-routed-pipe check-routed-top equiv-final-pipe equiv-final-top \
                     scan-shift-pipe scan-shift-top reset-pipe reset-top \
                     flat-timing clock-trees layout-figures ir
@@ -572,30 +574,46 @@ SIGNOFF_STEPS    := finish-pipe views-pipe finish-top \
 # Steps across both variants, once both are built
 SIGNOFF_ONCE     := $(if $(filter a0,$(SIGNOFF_VARIANTS)),$(if $(filter b0,$(SIGNOFF_VARIANTS)),compare-pins compare-pins-bad))
 
+# $(call signoff_step,STEP,VARIANT or empty): one step with its log and line
+define signoff_step
+	log=$(BUILD)/signoff/logs/$(1)$(if $(2),_$(2)).log; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(1) $(if $(2),VARIANT=$(2)) BUILD=$(BUILD) > $$log 2>&1; then \
+	  result=pass; \
+	else \
+	  result=FAIL; \
+	fi; \
+	printf 'signoff: %-18s %-3s %-4s %5d s  %s\n' $(1) "$(2)" $$result $$(( $$(date +%s) - start )) $$log; \
+	grep -h '^SIGNOFF ' $$log | tail -n 1 | sed 's/^/    /'
+endef
+
 signoff:
 	@mkdir -p $(BUILD)/signoff/logs
-	@passed=0; failed=0; begin=$$(date +%s); \
+	@rm -f $(BUILD)/signoff/logs/*.txt
+	@begin=$$(date +%s); steps=$(BUILD)/signoff/logs/steps.txt; \
+	first=$(firstword $(SIGNOFF_VARIANTS)); \
+	for step in $(SIGNOFF_BUILD); do \
+	  $(call signoff_step,$${step},$${first}); \
+	done >> $$steps; \
 	for variant in $(SIGNOFF_VARIANTS); do \
+	  next=$$(echo $(SIGNOFF_VARIANTS) | tr ' ' '\n' | grep -A1 -x $$variant | sed -n 2p); \
+	  if [ -n "$$next" ]; then \
+	    ( for step in $(SIGNOFF_BUILD); do \
+	        $(call signoff_step,$${step},$${next}); \
+	      done > $(BUILD)/signoff/logs/build_$$next.txt ) & builder=$$!; \
+	  fi; \
 	  for step in $(SIGNOFF_STEPS); do \
-	    log=$(BUILD)/signoff/logs/$${step}_$$variant.log; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant BUILD=$(BUILD) > $$log 2>&1; then \
-	      passed=$$((passed + 1)); result=pass; \
-	    else \
-	      failed=$$((failed + 1)); result=FAIL; \
-	    fi; \
-	    printf 'signoff: %-18s %-3s %-4s %5d s  %s\n' $$step $$variant $$result $$(( $$(date +%s) - start )) $$log; \
-	    grep -h '^SIGNOFF ' $$log | tail -n 1 | sed 's/^/    /'; \
-	  done; \
+	    $(call signoff_step,$${step},$${variant}); \
+	  done >> $$steps; \
+	  if [ -n "$$next" ]; then \
+	    wait $$builder; cat $(BUILD)/signoff/logs/build_$$next.txt >> $$steps; \
+	  fi; \
 	done; \
 	for step in $(SIGNOFF_ONCE); do \
-	  log=$(BUILD)/signoff/logs/$$step.log; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step BUILD=$(BUILD) > $$log 2>&1; then \
-	    passed=$$((passed + 1)); result=pass; \
-	  else \
-	    failed=$$((failed + 1)); result=FAIL; \
-	  fi; \
-	  printf 'signoff: %-22s %-4s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) $$log; \
-	done; \
+	  $(call signoff_step,$${step},); \
+	done >> $$steps; \
+	cat $$steps; \
+	passed=$$(grep -c '^signoff: .* pass ' $$steps); \
+	failed=$$(grep -c '^signoff: .* FAIL ' $$steps); \
 	echo "signoff: $$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
