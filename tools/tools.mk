@@ -40,13 +40,14 @@ DONT_USE_ktex_top  := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* \
                    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-# The tree builder's skew limit defaults to a tenth of the period (69 ps),
-# which it spends on timing. At the top it clocked the request word's
-# registers up to 67.6 ps after the mean arrival that the port budgets
-# count from, where sign-off allows 34.5 ps, and the hold repair then filled
-# the request inputs' paths with buffers that missed setup (run
-# top-a0-so2). The top's tree is built to 30 ps, the aim of its repairs.
-CTS_ARGS_ktex_top := -sink_clustering_enable -repair_clock_nets -max_skew 30
+# A level may give the tree builder options of its own. The top's tree
+# built to 30 ps of skew (run top-a0-r8) balanced the request unit's
+# registers, which had been late on purpose, and paths from the request
+# inputs then missed setup by 65.6 ps at 95 ends, against 13.6 ps at 4
+# with the builder's default (run top-a0-so2); the gated branches behind
+# the request unit's clock gates stayed late all the same. The top keeps
+# the default.
+CTS_ARGS_ktex_top :=
 
 comma           := ,
 empty           :=
