@@ -16,7 +16,7 @@ ktex_pipe-a0,power_mw,82.1459
 ktex_pipe-a0,setup_slack_ns,0.007156
 ktex_pipe-a0,synth_cells,43996
 ktex_pipe-a0,timed_endpoints,46616
-ktex_pipe-a0,wire_length_um,360842
+ktex_pipe-a0,wire_length_um,350072
 ktex_top-a0,bench_hit_latency_cycles,17
 ktex_top-a0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-a0,bench_pixels_per_kcycle,12000
