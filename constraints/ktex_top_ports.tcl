@@ -64,13 +64,16 @@ set fabric [at_mean_arrival clk_fabric]
 # Once the tree is built, each budget counts from a reference register near
 # the mean arrival. Sign-off's timer corrects the delays at every corner so
 # that they count from the mean itself. The layout flow's timer gets the
-# reference pin alone, and times an input's late edge from the pin's late
-# arrival and its early edge from the pin's early one: at the slow corner
-# these lay some 45 ps either side of the mean. Hold repair then padded the
-# request inputs with buffers that sign-off found 48 ps beyond need, and
-# these missed setup (runs top-a0-so2 and top-a0-r8). There the delays are
-# corrected here, by the least gap over the corners on each side, which
-# leaves the flow no more optimistic than sign-off at any corner.
+# reference pin alone, and times an input's early edge from the pin's
+# early arrival: some 16 ps ahead of the mean at each corner. Hold repair
+# then padded the request inputs with buffers beyond need, and these
+# missed setup (runs top-a0-so2 and top-a0-r8). The flow's hold delays are
+# corrected here, by the least gap over the corners, so that its hold
+# agrees with sign-off's (-25.8 against -23.0 ps at the slow corner on the
+# worst request input of run top-a0-r8). Its setup delays stay as given:
+# the flow read setup on these paths up to 30 ps better than sign-off
+# already, and a correction there made it read still better (run
+# top-a0-r9).
 # {late early}: the least of (late arrival - mean) and of (mean - early
 # arrival) of the reference pin over the corners; 0 where the timer
 # corrects, or before the tree.
@@ -99,14 +102,15 @@ proc reference_gaps {spec} {
 lassign [reference_gaps $core]   core_late   core_early
 lassign [reference_gaps $fabric] fabric_late fabric_early
 
-# An input's or output's delays at its budget, corrected as above
+# An input's or output's delays at its budget, the hold side corrected as
+# above
 proc budget_in {spec late early budget ports args} {
-  set_input_delay  {*}$spec -max [expr {$budget - $late}] {*}$args $ports
-  set_input_delay  {*}$spec -min [expr {$early}]          {*}$args $ports
+  set_input_delay  {*}$spec -max $budget         {*}$args $ports
+  set_input_delay  {*}$spec -min [expr {$early}] {*}$args $ports
 }
 proc budget_out {spec late early budget ports} {
-  set_output_delay {*}$spec -max [expr {$budget - $early}] $ports
-  set_output_delay {*}$spec -min [expr {$late}]            $ports
+  set_output_delay {*}$spec -max $budget        $ports
+  set_output_delay {*}$spec -min [expr {$late}] $ports
 }
 
 budget_in  $core   $core_late   $core_early   $request_budget     $request_inputs
