@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. top-a0-r8.rst : two attempts at the request unit's clocks, runs r8 and r9
+.. ===========================================================================
+
+==================================================================
+Runs top-a0-r8 and top-a0-r9: the request unit's clocks and inputs
+==================================================================
+
+Both runs carry the fixes of this session's first commits: the pipe of run
+pipe-a0-so7, every M7 landing of the top grid's stacked vias lengthened to
+its M8 (V7.M7.EN.1), and the top's M5 straps 5.004 um into their pitch
+(the top's IR share in the channels). Each was timed by the sign-off
+command with --only, not by a whole run.
+
+1. Run top-a0-r8: the tree built to 30 ps of skew
+===================================================
+
+Cause read: in run top-a0-so2 the request word's registers were clocked up
+to 67.6 ps after the mean arrival at the slow corner (limit 34.5 ps), and
+the request inputs missed setup by 13.6 ps behind hold buffers. The tree
+builder's skew limit defaults to a tenth of the period (69 ps), which it
+spends on timing. Run r8 built the top's tree with -max_skew 30.
+
+.. code-block:: text
+
+   CTS-0912 The tree of clk_core has a skew of 18.9 ps, and routing may add 42.3 ps.
+   CTS-0929 The skew of clk_core is 263.7 ps (263.7 before), over -max_skew.      (routed)
+   fail setup/func/SS: -0.065609 ns, req_data[440] to u_request.req_ready$_DFF_P_/D; 95 of 34892 endpoints miss
+   fail port_skew/func/SS/clk_core: 0.093384 ns (at most 0.03448), u_request.word[173]$_DFFE_PP_/CLK; 250 of 1052
+
+The request unit's own registers came to the mean (req_ready -7.4 ps), so
+the input paths lost the skew that they had; the gated word registers
+stayed 24 to 93 ps late, since the timer's skew after routing is not the
+builder's. Decision: the top keeps the builder's default.
+
+2. Run top-a0-r9: the flow's port delays against sign-off's
+=============================================================
+
+Cause read: with run r8's database and the flow's own extraction, the flow
+read hold at u_request.word[415] as -42.4 ps at the slow corner where the
+sign-off command read -23.0 ps. The flow times a port from the reference
+register's early or late arrival, sign-off from the mean arrival; the
+reference register lay 16.2 ps (late) and 16.6 ps (early) from the mean.
+With the delays corrected on both sides the flow read -25.8 ps.
+
+Run r9 used the corrected delays on both sides, and its ECO stage also
+moved the clock pin of each clock gate whose registers came more than
+15 ps late to an earlier tree buffer (17 gates), counting the time won in
+the hold budget of the hold buffers behind them.
+
+.. code-block:: text
+
+   worst slack max -145.59   (flow, routed, before the ECO)
+   fail setup/func/SS: -0.10519 ns, req_data[441] to u_request.word_ready$_DFF_P_/D; 8 of 34892 endpoints miss
+   fail hold/func/FF: -0.034637 ns, req_data[263] to u_request.word[263]$_DFFE_PP_/D; 309 of 34898 endpoints miss
+   fail hold/func/SS: -0.042543 ns, u_gather.res_data[500]$_DFFE_PP_/QN to ...lane_data[3]$_DFFE_PP_/SI
+
+The setup correction made the flow read the request inputs 16 ps better,
+where it already read them up to 30 ps better than sign-off, so repair
+left them; and the gate moves' time, counted at the slow corner, was less
+at the fast one, where the trimmed hold buffers then missed. Decision: the
+correction stays on the hold side only, and the gate moves were taken out
+of the ECO stage.
+
+3. Figures
+==========
+
+=================================== ============= ============= =============
+Figure, sign-off command            top-a0-so2    top-a0-r8     top-a0-r9
+=================================== ============= ============= =============
+Setup, slow corner                  -13.6 ps (4)  -65.6 ps (95) -105.2 ps (8)
+Hold, worst corner                  +1.9 ps       -23.0 ps      -42.5 ps
+Port registers over 34.5 ps, SS     94, 67.6 ps   250, 93.4 ps  not read
+=================================== ============= ============= =============
+
+Neither layout went on to a whole run. Both are replaced by run top-a0-r10.
