@@ -33,16 +33,6 @@ set m9_pitch     5.4
 set pipe_pitch   8.1
 set pair_gap     1.0
 
-# The M5 straps' place along the rows. Rows in the channels between pipes
-# reach their M5 straps only along M1 and M2 rails, and straps that meet a
-# pipe's halo are dropped. With the straps 1.5 um into the pitch, the west
-# end of the channel at x = 402 um lay 5.6 um from its nearest strap of
-# each net, and the top alone dropped 1.685% of VDD there against its 1.5%
-# share (run checks-a0-2). 5.004 um (73 M5 tracks on from 1.5) keeps every
-# channel's rows within 3.8 um of a strap of each net, with all straps at
-# least 36 nm clear of the halos.
-set m5_offset    5.004
-
 # Both nets' M8 straps cross the spine clear of its edges, so that the
 # spine's M5 straps reach them.
 set spine_y0     [::floorplan::get $revision spine_y0]
@@ -84,7 +74,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing \
-    -pitch $m5_pitch -offset $m5_offset
+    -pitch $m5_pitch -offset 1.5
 add_pdn_stripe -grid top -layer M8 -width $upper_width -spacing $upper_gap \
     -pitch $upper_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $m9_gap \
