@@ -61,68 +61,30 @@ source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]
 
-# Once the tree is built, each budget counts from a reference register near
-# the mean arrival. Sign-off's timer corrects the delays at every corner so
-# that they count from the mean itself. The layout flow's timer gets the
-# reference pin alone, and times an input's early edge from the pin's
-# early arrival: some 16 ps ahead of the mean at each corner. Hold repair
-# then padded the request inputs with buffers beyond need, and these
-# missed setup (runs top-a0-so2 and top-a0-r8). The flow's hold delays are
-# corrected here, by the least gap over the corners, so that its hold
-# agrees with sign-off's (-25.8 against -23.0 ps at the slow corner on the
-# worst request input of run top-a0-r8). Its setup delays stay as given:
-# the flow read setup on these paths up to 30 ps better than sign-off
-# already, and a correction there made it read still better (run
-# top-a0-r9).
-# {late early}: the least of (late arrival - mean) and of (mean - early
-# arrival) of the reference pin over the corners; 0 where the timer
-# corrects, or before the tree.
-proc reference_gaps {spec} {
-  if {[info commands ::sta::set_input_delay_cmd] ne "" || [llength $spec] < 4} {
-    return {0.0 0.0}
-  }
-  set clock [lindex $spec 1]
-  set pin   [lindex $spec 3]
-  set found [::clock_arrival::sinks $clock]
-  set head  "([get_name [lindex [get_clocks $clock] 0]] ^) r "
-  set late_gaps  {}
-  set early_gaps {}
-  dict for {corner pins} $found {
-    set mean [::clock_arrival::mean $pins]
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-      error "reference_gaps: no arrival of [get_full_name $pin] at $corner"
-    }
-    lappend late_gaps  [expr {$late - $mean}]
-    lappend early_gaps [expr {$mean - $early}]
-  }
-  return [list [tcl::mathfunc::min {*}$late_gaps] [tcl::mathfunc::min {*}$early_gaps]]
-}
-lassign [reference_gaps $core]   core_late   core_early
-lassign [reference_gaps $fabric] fabric_late fabric_early
+set_input_delay  {*}$core   -max $request_budget     $request_inputs
+set_input_delay  {*}$core   -min 0.0                 $request_inputs
+set_output_delay {*}$core   -max $request_budget     $request_outputs
+set_output_delay {*}$core   -min 0.0                 $request_outputs
 
-# An input's or output's delays at its budget, the hold side corrected as
-# above
-proc budget_in {spec late early budget ports args} {
-  set_input_delay  {*}$spec -max $budget         {*}$args $ports
-  set_input_delay  {*}$spec -min [expr {$early}] {*}$args $ports
-}
-proc budget_out {spec late early budget ports} {
-  set_output_delay {*}$spec -max $budget        $ports
-  set_output_delay {*}$spec -min [expr {$late}] $ports
-}
+set_input_delay  {*}$core   -max $result_budget      $result_inputs
+set_input_delay  {*}$core   -min 0.0                 $result_inputs
+set_output_delay {*}$core   -max $result_budget      $result_outputs
+set_output_delay {*}$core   -min 0.0                 $result_outputs
 
-budget_in  $core   $core_late   $core_early   $request_budget     $request_inputs
-budget_out $core   $core_late   $core_early   $request_budget     $request_outputs
-budget_in  $core   $core_late   $core_early   $result_budget      $result_inputs
-budget_out $core   $core_late   $core_early   $result_budget      $result_outputs
-budget_in  $fabric $fabric_late $fabric_early $fabric_budget      $fabric_inputs
-budget_out $fabric $fabric_late $fabric_early $fabric_budget      $fabric_outputs
-budget_in  $core   $core_late   $core_early   $core_scan_budget   $core_scan_in
-budget_out $core   $core_late   $core_early   $core_scan_budget   $core_scan_out
-budget_in  $fabric $fabric_late $fabric_early $fabric_scan_budget $fabric_scan_in
-budget_out $fabric $fabric_late $fabric_early $fabric_scan_budget $fabric_scan_out
+set_input_delay  {*}$fabric -max $fabric_budget      $fabric_inputs
+set_input_delay  {*}$fabric -min 0.0                 $fabric_inputs
+set_output_delay {*}$fabric -max $fabric_budget      $fabric_outputs
+set_output_delay {*}$fabric -min 0.0                 $fabric_outputs
+
+set_input_delay  {*}$core   -max $core_scan_budget   $core_scan_in
+set_input_delay  {*}$core   -min 0.0                 $core_scan_in
+set_output_delay {*}$core   -max $core_scan_budget   $core_scan_out
+set_output_delay {*}$core   -min 0.0                 $core_scan_out
+
+set_input_delay  {*}$fabric -max $fabric_scan_budget $fabric_scan_in
+set_input_delay  {*}$fabric -min 0.0                 $fabric_scan_in
+set_output_delay {*}$fabric -max $fabric_scan_budget $fabric_scan_out
+set_output_delay {*}$fabric -min 0.0                 $fabric_scan_out
 
 # Scan data in functional mode
 if {$mode eq "func"} {
@@ -144,8 +106,10 @@ if {$mode eq "func"} {
 # get their own repair. It reaches registers of both clocks.
 if {$mode eq "flow"} {
   set test_inputs [get_ports {scan_en scan_mode}]
-  budget_in $core   $core_late   $core_early   $core_scan_budget   $test_inputs
-  budget_in $fabric $fabric_late $fabric_early $fabric_scan_budget $test_inputs -add_delay
+  set_input_delay {*}$core   -max $core_scan_budget              $test_inputs
+  set_input_delay {*}$core   -min 0.0                            $test_inputs
+  set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay $test_inputs
+  set_input_delay {*}$fabric -min 0.0                 -add_delay $test_inputs
 
   # Any path between the clocks, such as scan_en's from the delay on the
   # other clock, is bounded as the pipe bounds its crossings. The sign-off
