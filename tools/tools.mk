@@ -49,6 +49,10 @@ SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* \
 # the default.
 CTS_ARGS_ktex_top :=
 
+# B0 re-closes the frozen netlist: every step of its layouts loads
+# tools/hooks/keep_logic.tcl, so that no repair rebuilds logic or copies
+# clock gates, as its [frozen] table asks.
+
 comma           := ,
 empty           :=
 space           := $(empty) $(empty)
@@ -72,7 +76,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_$(1))' \
-  $(if $(CTS_ARGS_$(1)),CTS_ARGS='$(CTS_ARGS_$(1))') \
+  $(if $(CTS_ARGS_$(1)),CTS_ARGS='$(CTS_ARGS_$(1))')$(if $(filter b0,$(2)), PLATFORM_TCL=$(TOOLS_ROOT)/tools/hooks/keep_logic.tcl) \
   $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS='-random_seed $(PLACE_SEED)') \
   $(3)
 

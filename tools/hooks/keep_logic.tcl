@@ -1,0 +1,13 @@
+# ============================================================================
+# keep_logic.tcl : B0 keeps the logic of its frozen netlist
+# ============================================================================
+
+# Sourced whenever a step of a B0 layout loads its design, in place of the
+# platform's own file, which it sources first. B0 re-closes the netlist of
+# the RTL freeze: its [frozen] table allows sizes, buffers, inverter pairs,
+# cloned gates and swaps of like pins, and nothing else. laypnr's repair
+# otherwise rebuilds cones of logic (remap* cells) and copies clock gates,
+# which run pipe-b0-so2 read as 7,086 changes of logic. With keep_logic no
+# step swaps pins, rebuilds logic, drops inverters or copies clock gates.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set_opt_config -keep_logic 1
