@@ -96,3 +96,9 @@ top-a0-so2,whole sign-off of the A0 top at commit b387847: 24 passed; slack cloc
 pipe-a0-so5,whole sign-off of the A0 pipe at commit 8a9e9d1 after the record was renewed: SIGNOFF PASS with 29 checks passed,signoff,11.9,0.0,4.2,0,0,8684.7,53152
 handoff-a0,make handoff for A0 at commit 7291728: both levels' GDS LEF Liberty at three corners netlist SPEF SDC by mode and sign-off reports,check,,,,,,,
 pipe-b0-so1,whole sign-off of the B0 pipe at commit d772530: 28 passed; frozen (start without scan) and record (no B0 row) failed,signoff,2.1,0.0,5.5,0,0,8599.8,52043
+pipe-a0-so6,whole sign-off of the A0 pipe with its SRAMs on a 4 nm grid: 28 passed; record failed on the wire length that the new placement moved by 3%,signoff,3.5,0.0,7.7,0,0,8584.4,
+pipe-a0-so7,whole sign-off of the A0 pipe after the wire length was recorded again: SIGNOFF PASS with 29 checks,signoff,3.5,0.0,7.7,0,0,8584.4,
+top-a0-r8,A0 top with the tree built to 30 ps of skew (sign-off --only slack clocks electrical): request inputs -65.6 ps at 95 ends and port registers 93.4 ps from the mean; reverted,signoff-only,-65.6,-1413.0,-23.0,0,,,
+top-a0-r9,A0 top with the flow's port delays corrected on both sides and clock gates moved up in the ECO (sign-off --only slack): -105.2 ps setup and -42.5 ps hold; the setup side and the gate moves were taken out,signoff-only,-105.2,-293.6,-42.5,0,,,
+top-a0-r10,A0 top with the flow's hold-side port correction (sign-off --only slack clocks electrical): -139.2 ps setup and -20.4 ps hold at FF; the correction was taken out,signoff-only,-139.2,-1697.0,-20.4,0,,,
+top-a0-r11,A0 top with run top-a0-so2's settings and the two DRC fixes (sign-off --only slack electrical): -71.7 ps setup at 8 request ends; -11.7 ps hold on 2 scan inputs; 4 pins over the slew limit,signoff-only,-71.7,-179.4,-11.7,0,,,

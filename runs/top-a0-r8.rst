@@ -74,3 +74,32 @@ Port registers over 34.5 ps, SS     94, 67.6 ps   250, 93.4 ps  not read
 =================================== ============= ============= =============
 
 Neither layout went on to a whole run. Both are replaced by run top-a0-r10.
+
+4. Runs top-a0-r10 and top-a0-r11
+=================================
+
+Run r10 kept the flow's correction on the hold side alone. Its routed
+repair traded 66 ps of setup for limit pins in one round (RCX-0911, round
+3: -85.6 to -151.2 ps), and the sign-off command read setup -139.2 ps from
+u_request.preq_data to u_pipe3 and hold -20.4 ps at the fast corner on
+323 request inputs, where the ECO had trimmed hold buffers by the flow's
+corrected hold. The correction was taken out.
+
+Runs r8 to r10 shared a placement that differed from run top-a0-so2's in
+two inputs: the new pipe and the top's M5 straps at 5.004 um. Run r11
+took the straps back to 1.5 um and keeps every other setting of run
+top-a0-so2, with the two DRC fixes. Its sign-off --only slack,electrical:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.071741 ns, req_data[440] to u_request.req_ready$_DFF_P_/D; 8 of 34892 endpoints miss
+   fail hold/func/SS: -0.011706 ns, u_gather.res_data[577]$_DFFE_PP_/QN to u_gather.u_tag_queue...lane_data[22]$_DFFE_PP_/SI
+   fail slew/func/SS: 4 pins over; worst u_gather.return_data[193]$_DFF_P_/D 0.3601 ns (at most 0.32)
+
+Setup at the request inputs thus moves by 58 ps between run top-a0-so2's
+layout and run r11's, whose inputs differ only in the pipe (its SRAMs
+moved by under 1 nm, and the pipe placed and routed anew) and in the top
+grid's M7 landings. The cause found is the request word's width: req_ready
+decides on header bits whose pins and logic lie far apart along the west
+edge, and its path crosses two long repeated wires (rebuffer cells of
+13.7 and 11.2 fF). Run r11 is the layout of the whole run top-a0-so3.
