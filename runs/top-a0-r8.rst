@@ -103,3 +103,36 @@ grid's M7 landings. The cause found is the request word's width: req_ready
 decides on header bits whose pins and logic lie far apart along the west
 edge, and its path crosses two long repeated wires (rebuffer cells of
 13.7 and 11.2 fF). Run r11 is the layout of the whole run top-a0-so3.
+
+5. Trials top-a0-x1 and x2: the ready decision by its pins
+===========================================================
+
+In run r11 the placer put u_request.req_ready and word_ready at
+(139.8, 217.9) um, 140 um east and 64 um north of the req_ready pin at
+(0.19, 154.0) um and of the header pins beside it, in the channel between
+the north pipes. Two trials in a scratch copy of the tree placed the two
+ready registers, the 98 cells of logic behind them and the registers at
+its start in a region of the spine's west end (flow/ktex_top/request_region.tcl,
+not sourced by the committed flow):
+
+========================== =============== =============== ===============
+Figure, flow timing        r11             x1: x 1 to 30   x2: x 30 to 60
+========================== =============== =============== ===============
+Setup after placement      -23.4 ps        +33.9 ps        not read
+Setup after the tree       -80.4 ps        -8.6 ps         -8.2 ps
+Hold after the tree        +4.5 ps         +10.0 ps        -100.4 ps
+Global routes, overflow    142             13,811 (fails)  146
+Setup on global routes     -69.4 ps        -137.2 ps       -56.3 ps
+Hold on global routes      -36.5 ps        +10.0 ps        -158.5 ps
+========================== =============== =============== ===============
+
+In the pins' own 30 um the region sits where the request word's 444
+pins come into the spine, and global routing overflowed there (GRT-0232);
+the wires to the ready logic went round (EST-0332) and setup fell to
+-137 ps. 30 um further east routing closed, but hold at the request
+word's registers fell to -158 ps, which repair could not mend in the
+crowded rows. Both trials were stopped at global routing. The cause
+stands: a one-cycle decision over header bits and per-pipe credits, with
+its pins at the spine's west end and its credits across the die. What
+would close it is a change of the frozen RTL (a registered header) or of
+the west edge's pin plan, which B0 keeps; neither was made.
