@@ -112,8 +112,8 @@ In run r11 the placer put u_request.req_ready and word_ready at
 (0.19, 154.0) um and of the header pins beside it, in the channel between
 the north pipes. Two trials in a scratch copy of the tree placed the two
 ready registers, the 98 cells of logic behind them and the registers at
-its start in a region of the spine's west end (flow/ktex_top/request_region.tcl,
-not sourced by the committed flow):
+its start in a region of the spine's west end (flow/trials/request_region.tcl,
+which the committed flow does not source):
 
 ========================== =============== =============== ===============
 Figure, flow timing        r11             x1: x 1 to 30   x2: x 30 to 60
