@@ -102,3 +102,5 @@ top-a0-r8,A0 top with the tree built to 30 ps of skew (sign-off --only slack clo
 top-a0-r9,A0 top with the flow's port delays corrected on both sides and clock gates moved up in the ECO (sign-off --only slack): -105.2 ps setup and -42.5 ps hold; the setup side and the gate moves were taken out,signoff-only,-105.2,-293.6,-42.5,0,,,
 top-a0-r10,A0 top with the flow's hold-side port correction (sign-off --only slack clocks electrical): -139.2 ps setup and -20.4 ps hold at FF; the correction was taken out,signoff-only,-139.2,-1697.0,-20.4,0,,,
 top-a0-r11,A0 top with run top-a0-so2's settings and the two DRC fixes (sign-off --only slack electrical): -71.7 ps setup at 8 request ends; -11.7 ps hold on 2 scan inputs; 4 pins over the slew limit,signoff-only,-71.7,-179.4,-11.7,0,,,
+top-a0-so3,whole sign-off of the A0 top on run top-a0-r11's layout at commit 0d67fef with the record written anew: 24 passed; slack and drc open; electrical failed; clocks and levels failed only on stale pending rows,signoff,-71.7,-179.4,-11.7,0,104,8939.7,
+checks-a0-3,own checks on the A0 layouts of run top-a0-r11: flat timing fails on request ports (-54.4 ps) and scan hold (-5.6 ps); 35 top clock pins over 60 ps; IR stack 1.17% and top alone 1.717%; scan shift reset pass,check,-54.4,,-5.6,,,,

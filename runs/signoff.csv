@@ -22,16 +22,16 @@ ktex_top-a0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-a0,bench_pixels_per_kcycle,12000
 ktex_top-a0,bench_workload_end_ns,4001
 ktex_top-a0,bench_workload_start_ns,1379
-ktex_top-a0,cell_area_um2,9155.37
+ktex_top-a0,cell_area_um2,8939.65
 ktex_top-a0,core_area_um2,172970
 ktex_top-a0,die_area_um2,176035
 ktex_top-a0,excepted_endpoints,24
 ktex_top-a0,exceptions,8
-ktex_top-a0,hold_slack_ns,0.00194
+ktex_top-a0,hold_slack_ns,-0.011706
 ktex_top-a0,max_delays_ns,10.6896
 ktex_top-a0,period_ns,0.6896
-ktex_top-a0,power_mw,521.147
-ktex_top-a0,setup_slack_ns,-0.013551
-ktex_top-a0,synth_cells,30841
-ktex_top-a0,timed_endpoints,71107
-ktex_top-a0,wire_length_um,897387
+ktex_top-a0,power_mw,523.237
+ktex_top-a0,setup_slack_ns,-0.071741
+ktex_top-a0,synth_cells,30837
+ktex_top-a0,timed_endpoints,71091
+ktex_top-a0,wire_length_um,881498
