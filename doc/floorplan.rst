@@ -294,7 +294,11 @@ A stack from M5 to M8 built as one array leaves an M6 landing as tall as
 the M8 strap, over the M6 maximum of 0.64 um. The stacks are therefore
 split. V5 and V6 cuts stand in single rows on every second M6 track, 0.128
 um apart, each on a small M6 landing, and the V7 cuts sit 0.096 um apart on
-one M7 landing 32 nm wide over an M7 track. The stacks on one crossing of a
+one M7 landing 32 nm wide over an M7 track. The technology's rule for
+generated M7 to M8 vias gives that landing no enclosure, so it would end
+flush with its end cuts, where the deck asks 11 nm on two opposite sides.
+The grid script lengthens each landing to the height of its M8, 16 to 20
+nm past the end cuts, inside the strap. The stacks on one crossing of a
 pipe pin and an M8 strap are listed below.
 
 =============== ======= ================ ================
@@ -439,7 +443,24 @@ the die's south edge and the south row, which the pipes' M8 pairs do not
 cover. The sign-off command reads 1.20% for the top and 0.25% for the pipe
 (runs top-a0-so2, pipe-a0-so5). Its rule deck finds no M6 width fault on
 the split stacks any more, but 563 faults of V7 enclosure by M7 on their
-one-column M7 landings, which must be widened.
+one-column M7 landings. With the landings lengthened, the whole run
+top-a0-so3 finds none (layout of run top-a0-r11). There the stack check
+reads 1.17% and the top alone 1.717% on VDD, at the west end of the
+channel between the south pipes at x = 402 um (run checks-a0-3), whose
+rows lie 5.6 um from the nearest M5 strap of each net: a strap that would
+stand closer meets the pipe's halo and is dropped. M5 straps 5.004 um into
+their pitch bring every channel's rows within 3.8 um of a strap, but the
+layouts built on them (runs top-a0-r8 to r10) missed setup by 65 to 139
+ps, and the straps went back to 1.5 um. The top's share in the channels
+stays open.
+
+The deck also reads M4 faults inside the pipes (88 of M4.W.3 and 16 of
+M4.S.2 in run top-a0-so3) where a pipe's M5 supply strap crosses the west
+end of a texel SRAM's M4 supply pin: the grid's via landing ends on the
+pin's end, and the deck reads the pin's 96 nm end there. Putting the SRAMs
+on a 4 nm grid (run pipe-a0-so7) made the landing's end meet the pin's end
+exactly, but did not remove them; the pipe's M5 straps or its SRAMs must
+stand clear of each other's ends.
 
 5.10 Floorplan check
 --------------------
