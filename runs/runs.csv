@@ -104,3 +104,5 @@ top-a0-r10,A0 top with the flow's hold-side port correction (sign-off --only sla
 top-a0-r11,A0 top with run top-a0-so2's settings and the two DRC fixes (sign-off --only slack electrical): -71.7 ps setup at 8 request ends; -11.7 ps hold on 2 scan inputs; 4 pins over the slew limit,signoff-only,-71.7,-179.4,-11.7,0,,,
 top-a0-so3,whole sign-off of the A0 top on run top-a0-r11's layout at commit 0d67fef with the record written anew: 24 passed; slack and drc open; electrical failed; clocks and levels failed only on stale pending rows,signoff,-71.7,-179.4,-11.7,0,104,8939.7,
 checks-a0-3,own checks on the A0 layouts of run top-a0-r11: flat timing fails on request ports (-54.4 ps) and scan hold (-5.6 ps); 35 top clock pins over 60 ps; IR stack 1.17% and top alone 1.717%; scan shift reset pass,check,-54.4,,-5.6,,,,
+pipe-b0-so3,whole sign-off of the B0 pipe built from its frozen start with the logic kept at commit 1370f2a: 28 passed; frozen passes; slack failed (-31.9 ps setup),signoff,-31.9,-1478.0,-1.6,0,0,8527.8,
+checks-b0-1,own checks on the B0 layouts of run b0-r2: flat timing -115.5 ps; 83 top clock pins over 60 ps; IR stack 2.885%; scan shift and reset pass; SLVT 17.6%; pipe 74.4% of free area,check,-115.5,,-1.8,,,,
