@@ -145,3 +145,11 @@ shorter. South pins are held to their order alone, not to their layer or
 pitch. Pin shapes given as vias are taken as points, since the script reads
 no LEF. The place ranges of the notch pins in the pin table of Floorplan,
 section 5.6, have been corrected to the present pins since.
+
+Repeated on the layouts of runs top-a0-r11 and b0-r2
+====================================================
+
+``make compare-pins`` and ``make compare-pins-bad`` ran again on the routed
+A0 top of run top-a0-r11 and the routed B0 top of run b0-r2. The pair
+passed with the same counts (1,380 pins per revision, no mismatch), and the
+failing copy failed on both planted faults.
