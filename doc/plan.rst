@@ -315,25 +315,26 @@ their hold is met with room to spare. A pipe clock pin
 that arrives more than 10 ps later than its aim is moved to an earlier tree
 net within 60 um. The insertion delay and skew of each level, at each
 corner and mode, are written by ``make clock-trees``. Those of the A0
-layouts of run top-a0-r7 in functional mode are listed below, as the mean
-latency at the registers and the spread between the earliest and the
-latest.
+layouts of run top-a0-r11 in functional mode (run checks-a0-3) are listed
+below, as the mean latency at the registers and the spread between the
+earliest and the latest.
 
 ============================ ========= ========= ========= ========= ========= =========
 Clock and level              Slow      Slow      Typical   Typical   Fast      Fast
                              latency   skew      latency   skew      latency   skew
 ============================ ========= ========= ========= ========= ========= =========
-``clk_core``, top            620.7 ps  105.7 ps  450.9 ps  65.9 ps   351.9 ps  44.4 ps
-``clk_core``, pipe           298.7 ps  40.5 ps   215.5 ps  29.8 ps   168.2 ps  24.5 ps
-``clk_core``, pipe clock     321.8 ps  33.4 ps   239.2 ps  34.9 ps   190.3 ps  33.9 ps
+``clk_core``, top            604.6 ps  68.3 ps   451.1 ps  51.1 ps   363.6 ps  46.3 ps
+``clk_core``, pipe           304.7 ps  44.3 ps   218.4 ps  32.7 ps   169.6 ps  26.8 ps
+``clk_core``, pipe clock     273.0 ps  19.5 ps   215.1 ps  16.3 ps   182.7 ps  18.5 ps
 pins at the top
-``clk_fabric``, top          614.7 ps  16.8 ps   458.2 ps  20.9 ps   367.4 ps  23.9 ps
+``clk_fabric``, top          560.5 ps  17.4 ps   427.6 ps  15.2 ps   353.1 ps  23.0 ps
 ============================ ========= ========= ========= ========= ========= =========
 
-The top's skew at the slow corner exceeds its 30 ps target. The widest
-spread is between the gated branches of the request unit and the rest,
-and the request registers at the ports come 35 ps after the mean arrival
-on average.
+The top's skew at the slow corner still exceeds its 30 ps target, but the
+registers at the ports now lie within 34.5 ps of the mean at every corner
+(run top-a0-so3); in run top-a0-r7 the request word's came up to 67.6 ps
+late. A tree built to 30 ps of skew took from the request unit the skew
+that its input paths need, and was not kept (run top-a0-r8).
 
 3. Top level
 ============
