@@ -86,3 +86,33 @@ to rebuild cones, and the B0 top, which may not rebuild its request and
 gather logic either, ends far short. B0's timing stays open; closing it
 within the frozen logic needs placement and tree work on the shorter
 pipe that this session did not reach.
+
+5. The B0 top's whole run top-b0-so1
+====================================
+
+.. code-block:: none
+
+   signoff run signoff/ktex_top_b0.toml -j 6 -D variant=b0 -D build=build --record --out build/signoff/ktex_top-b0
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10612 ns (at least 0), req_data[127] to u_request.word[127]$_DFFE_PP_/D; 384 of 34892 endpoints miss, by 13.73 ns in all
+   fail min_period/func/SS: -0.028075 ns (at least 0), u_pipe0/clk_core; 6 of 6 endpoints miss
+   fail port_skew/func/SS/clk_core: 0.058217 ns (at most 0.03448), u_request.word[427]$_DFFE_PP_/CLK; 122 of 1052 port registers over
+   fail shorts: 1 shorts: VDD to VSS to _0001_ to _0003_ (the database has no metal on M4 at 2.580 159.270 um)
+   fail rule/M4.W.3: 12481 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (34.91, 158.76) ...
+   fail drop/VSS: 1.6407 % (at most 1.5), 11.5 mV at hold15902 (5.373, 164.7)
+   SIGNOFF FAIL ktex_top-b0 (not signed off): 23 passed; failed: ir, drc, lvs, clocks, electrical, levels; open: slack
+
+The short and the DRC faults have one cause. The merged GDS holds a single
+cell VIA_VIA45_1_2_58_58 for two different vias: the top's own supply via
+from M4 to M5 (M4 104 x 24 nm) and the B0 pipe's via onto its SRAMs' M4
+pins (M4 132 x 96 nm), which the SRAMs' new places gave the B0 pipe. The
+top's vias were streamed with the pipe's tall landing, which touches the
+wires beside them. The faults lie at the top's M5 supply straps (x = 29.6
+and 35.0 um and on, every 5.4 um). The A0 pipe has no cell of that name,
+and the A0 top's LVS passes. A fix keeps the pipe's cells under names of
+their own in the merge; it was not made in this session.
+
+The frozen check passes at the top too, and the die is 165,290 um2
+against B0's 165,295.

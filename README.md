@@ -14,136 +14,140 @@ along the south edge.
 
 ![Top level A0, routed](doc/pictures/ktex_top_a0_routed.png)
 
-The picture shows the routed A0 top of run top-a0-r7: four pipes in the
+The picture shows the routed A0 top of run top-a0-r11: four pipes in the
 south row, two mirrored pipes in the north row, the spine between them and
 the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
 clock nets (`ktex_top_a0_clock.png`), the placed cells of the spine's west
-end (`ktex_top_a0_spine.png`) and one routed pipe; `make pictures` draws
-them.
+end (`ktex_top_a0_spine.png`), one routed pipe and the same pictures of
+B0; `make pictures` draws them.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it. Runs are recorded in `runs/`. The A0 figures come from the layouts of
-commit f9b6336 and the whole runs at commits 8a9e9d1 (pipe) and b387847
-(top), the B0 figures from the layouts of commit f9b6336 and the B0 pipe's whole
-run at commit d772530. A dash marks a figure that was
-not measured.
+it. Runs are recorded in `runs/`. The A0 figures come from the whole runs
+pipe-a0-so7 and top-a0-so3 on the layouts of runs pipe-a0-so7 and
+top-a0-r11, which a build of commit 0d67fef gives, and the own checks of
+run checks-a0-3; the
+B0 figures from the whole runs pipe-b0-so3 and top-b0-so1 (the layouts of run b0-r2, commit 1370f2a)
+and the own checks of run checks-b0-1. A dash marks a figure that was not
+measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so5) | same RTL |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so5) | same RTL |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so5) | same RTL |
-| Pipe setup and hold, every mode and corner | not negative | +11.9 ps, +4.2 ps (pipe-a0-so5) | +2.1 ps, +5.5 ps (b0-r1) |
-| Top setup and hold, every mode and corner | not negative | -13.6 ps on 4 request inputs, +1.9 ps (top-a0-so2) | -6.1 ps on 3 request inputs, pipes' period check -4.0 ps (b0-r1) |
-| Flat timing across the hierarchy, slow corner | not negative | -11.2 ps setup, -13.8 ps hold, request inputs only (checks-a0-2) | - |
-| Slew, capacitance and fanout | Liberty's and the SDC's | pass (top-a0-so2) | pass (b0-r1) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.8 ps, top 37.8 ps (pipe-a0-so5, top-a0-so2) | pass (b0-r1) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes, top 76.6 ps at 22 pins (checks-a0-2) | - |
-| Port registers from the mean clock arrival | at most 34.5 ps | top 67.6 ps at SS (top-a0-so2) | pass (b0-r1) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.20% (pipe-a0-so5, top-a0-so2) | pipe 0.21% (b0-r1) |
-| Static IR drop, both levels stacked | at most 3% | 1.41%, the top alone 1.685% (checks-a0-2) | - |
-| DRC | no rule beyond a stock block's | pipe clean, top 667 faults (top-a0-so2) | pipe clean (b0-r1) |
-| SLVT share of cells | at most 35% | 27.3% of the block (checks-a0-2) | 25.0% (b0-r1) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 63.3% of the core with macros (checks-a0-2) | 67.5% (b0-r1) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-2) | 11.664 um (b0-r1) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so2, pipe-a0-so5) | pipe 16,905 (b0-r1) |
-| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so5, top-a0-so2) | same netlist |
-| Cells, routed | about 300,000 | 366,320 (checks-a0-2) | 359,329 (b0-r1) |
-| Power on the workload | none | pipe 83.1 mW, block 527.3 mW at TT (pipe-a0-so5, top-a0-so2) | pipe 82.4 mW (b0-r1) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3) | same RTL |
-| Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so2) | same RTL |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so7) | 12,000 (pipe-b0-so3) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so7) | 17 (pipe-b0-so3) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so7) | 8,747 (pipe-b0-so3) |
+| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so7) | -31.9 ps at 209 ends, -1.6 ps (pipe-b0-so3) |
+| Top setup and hold, every mode and corner | not negative | -71.7 ps at 8 request ends, -11.7 ps on 2 scan inputs (top-a0-so3) | -106.1 ps at 384 request ends, each pipe's period check -28.1 ps, hold -4.3 ps (top-b0-so1) |
+| Flat timing across the hierarchy, slow corner | not negative | -54.4 ps on request inputs, -57.0 ps on req_ready, hold -5.6 ps; pipe to top +9.7 ps, top to pipe +41.9 ps (checks-a0-3) | -115.5 ps, top to pipe -89.0 ps (checks-b0-1) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | pipe passes; top 4 pins over slew, worst 0.360 ns (pipe-a0-so7, top-a0-so3) | pipe passes (pipe-b0-so3); top 1 pin over slew, 0.324 ns (top-b0-so1) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 42.0 ps (pipe-a0-so7, top-a0-so3) | pipe 33.6 ps (pipe-b0-so3); top 78.6 ps at 6 request word pins (top-b0-so1) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 35 pins over, worst 84.9 ps at FF (checks-a0-3) | top 83 pins over, worst 100.7 ps (checks-b0-1) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.3 ps at SS (pipe-a0-so7, top-a0-so3) | pipe 15.3 ps (pipe-b0-so3); top 58.2 ps at SS (top-b0-so1) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.23% (pipe-a0-so7, top-a0-so3) | pipe 0.21% (pipe-b0-so3); top 1.58% VDD, 1.64% VSS (top-b0-so1) |
+| Static IR drop, both levels stacked | at most 3% | 1.17%; the top alone 1.717% against its 1.5% share (checks-a0-3) | 2.885%; the pipe fed by the top 2.381% (checks-b0-1) |
+| DRC | no rule beyond a stock block's | pipe clean; top 104 M4 faults at the pipes' SRAM pin ends (pipe-a0-so7, top-a0-so3) | pipe clean (pipe-b0-so3); top 57,147 faults on a fifth of the windows and one LVS short, from one GDS cell name that the top and the pipe share (top-b0-so1) |
+| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-3) | 17.6% (checks-b0-1) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-3) | 67.0% of the core, 74.4% of the free area (checks-b0-1) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-3) | 11.664 um (checks-b0-1) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so3, pipe-a0-so7) | pipe 16,905 (pipe-b0-so3); top 165,290 (top-b0-so1) |
+| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so7, top-a0-so3) | same netlist |
+| Cells, routed | about 300,000 | 358,497 (checks-a0-3) | 353,287 (checks-b0-1) |
+| Power on the workload | none | pipe 82.7 mW, block 523.2 mW at TT (pipe-a0-so7, top-a0-so3) | pipe 81.7 mW (pipe-b0-so3); block 519.0 mW at TT (top-b0-so1) |
+| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so3); top passes (top-b0-so1) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so3) | same RTL |
+| Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so3) | same RTL |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-3) | pass (checks-b0-1) |
 | B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0) | |
 
 ## Status
 
-The A0 pipe is signed off: its whole run pipe-a0-so5 ends with SIGNOFF
-PASS, 29 checks passed, on commit 8a9e9d1. The A0 top and both B0 levels
-are not signed off. The A0 top's whole run passed 24 checks and
-left setup (-13.6 ps on four request inputs), the skew of the request
-word's port registers (67.6 ps), DRC (667 faults, most of them V7
-enclosures of the new supply stacks) and the levels check open, with the
-IR and record checks failing only on a stale pending row and the moved
-figures, both since brought up to date (run top-a0-so2). B0's levels are
-routed with every A0 fix. The B0 pipe's whole run passed 28 checks and
-failed only the frozen table, which starts from a netlist without scan,
-and the record, which has no B0 figures yet; the B0 top had no whole run
-(run b0-r1).
+One level is signed off: the A0 pipe. Its whole run pipe-a0-so7 ends with
+SIGNOFF PASS, 29 checks passed. The A0 top and both B0 levels are not
+signed off.
 
-Closed in this round, each with its run record:
+- A0 top, whole run top-a0-so3: 24 checks pass. Setup at the request
+  unit's ready decision stays open (-71.7 ps), with hold on two scan inputs
+  (-11.7 ps), 104 M4 faults at the pipes' SRAM pin ends and four pins over
+  the slew limit. Port skew, IR, LVS, crossings, power and the levels
+  check pass. The clocks and levels checks failed only on pending rows that
+  this run made stale; both rows are gone.
+- B0 pipe, whole run pipe-b0-so3: 28 checks pass, the frozen check among
+  them, and B0's figures are recorded. Setup misses by 31.9 ps, since B0
+  keeps the frozen netlist's logic and its repair may not rebuild cones.
+- B0 top, whole run top-b0-so1: 23 checks pass, the frozen check
+  among them. Setup misses by 106.1 ps at 384 request ends, the request
+  word's port registers come up to 58.2 ps from the mean, IR reaches
+  1.64%, and the levels check reads the failing B0 pipe run. The merged
+  GDS streams the top's M2 to M5 supply vias with the B0 pipe's cell of the
+  same name (VIA_VIA45_1_2_58_58), whose M4 landing is 96 nm tall: that
+  gives one LVS short and the DRC faults of this run.
 
-- Pipe views with wires: the pipe's timing views had been written without
-  its extracted wires, which put its clock latency 80 ps short, and the top
-  balanced its tree to that. Flat timing across the hierarchy now reads
-  +35 ps from pipe to top and +6 ps from top to pipe at the slow corner,
-  against -114 ps and -69 ps before (runs top-a0-r3, checks-a0-2).
-- Power grids of both levels designed from the current
-  (`doc/floorplan.rst`, section 5.9): the project's IR stack reads at most
-  1.41% of 3% for both levels together (run checks-a0-2), against 7.2%.
-- The top's clock tree is repaired to its slew target after it is built
-  and on the routed layout; 22 clock pins stay over 60 ps at the slow
-  corner, against 3,681 (run checks-a0-2).
-- Scan inputs and outputs are false for setup in functional mode, with the
-  proof in `doc/plan.rst`, section 2.2; slew and load pass at every corner;
-  the router leaves no fault, the notch's end pins included (run
-  top-a0-r7).
-- An RTL fault under overlapping resets, found by the bench (run bench-3),
-  is fixed; the RTL freeze moves to that commit (b303e63).
-- Mutants: the pipe's draw catches 30 of 30 and 18 of 20, the top's 28 of
-  30 and 19 of 20; each survivor is listed with the reason that no port
-  shows it (run bench-3).
-- B0's pins match A0's: every west and notch pin at the same place, layer
-  and shape, and every south pin in the same order (run pins-b0).
+Closed in this session, each with its run record:
 
-Open, each listed in `signoff/pending` with its figure:
+- The top grid's V7 enclosure faults (563 in top-a0-so2): every M7 landing
+  of a stacked via is lengthened to its M8 (top-a0-so3).
+- The request word's port registers: within 34.5 ps of the mean at every
+  corner (top-a0-so3), against 67.6 ps.
+- B0's frozen check: the start is the frozen netlist once scan is in, and
+  every B0 step keeps its logic (b0-r2, pipe-b0-so3).
+- `make signoff` builds each later revision's layout while the one before
+  it is signed off.
 
-- `ktex_top:slack`: setup -13.6 ps at the slow corner on four request
-  inputs into the request word; the tree clocks the request unit, which
-  sits by the clock ports, apart from the mean arrival (top-a0-so2).
-- `ktex_top:clocks`: the request word's port registers come up to 67.6 ps
-  after the mean arrival at the slow corner, against 34.5 ps (top-a0-so2).
-- `ktex_top:drc`: 563 V7 enclosure faults on the one-column M7 landings of
-  the split supply stacks, 88 M4.W.3 and 16 M4.S.2 inside the pipes
-  (top-a0-so2).
-- `ktex_top:levels`: the top's run read the pipe's run pipe-a0-so4, which
-  failed only its record; the pipe's next run pipe-a0-so5 passes, and the
-  top's next whole run reads it.
-- `ktex_top_b0:slack`: B0 top setup -6.1 ps on three request inputs, and
-  each pipe's period check -4.0 ps (b0-r1).
-- `flat_timing`: -11.2 ps setup and -13.8 ps hold on request inputs at the
-  slow corner (checks-a0-2).
-- `clock_tree`: 22 pins of the top's tree over 60 ps at the slow corner,
-  worst 76.6 ps (checks-a0-2).
-- `static_ir`: the top alone drops 1.685% on VDD against its 1.5% share, in
-  the rows between the die's south edge and the south row of pipes; both
-  levels stacked stay at 1.41% of 3% (checks-a0-2).
+Tried and not kept, each recorded with its figures (runs/top-a0-r8.rst):
+the top's tree built to 30 ps of skew (r8), the flow's port delays
+corrected to the mean (r9, r10), clock gates moved up the tree in the ECO
+(r9), M5 straps moved for the channels' IR share (r8 to r10), and the
+ready decision placed in a region by its pins (trials x1 and x2, stopped at
+global routing on overflow and on hold).
+
+Open, each listed in `signoff/pending` with its figure and reason:
+
+- `ktex_top:slack`: setup -71.7 ps at 8 request ends and hold -11.7 ps on
+  two scan inputs (top-a0-so3). The one-cycle ready decision over header
+  bits and per-pipe credits is placed 140 um from its pins.
+- `ktex_top:drc`: 88 M4.W.3 and 16 M4.S.2 faults where a pipe's M5 strap
+  crosses the west end of a texel SRAM's supply pin (top-a0-so3).
+- `ktex_top:electrical`: 4 pins over the slew limit on a net that a pipe's
+  output port drives (top-a0-so3).
+- `ktex_top_b0:slack`: setup -106.1 ps at 384 request ends and each pipe's
+  period check -28.1 ps, with the frozen logic kept (top-b0-so1); also
+  `ktex_top_b0:clocks` (port registers 58.2 ps from the mean),
+  `ktex_top_b0:lvs` and `ktex_top_b0:drc` (the shared GDS cell name),
+  `ktex_top_b0:ir` (1.64%), `ktex_top_b0:electrical` (one pin) and
+  `ktex_top_b0:levels` (the B0 pipe's run fails).
+- `ktex_pipe_b0:slack`: setup -31.9 ps at 209 ends and hold -1.6 ps with
+  the frozen logic kept (pipe-b0-so3).
+- `flat_timing`: request ports -54.4 ps and -57.0 ps, hold -5.6 ps on scan
+  inputs at the slow corner (checks-a0-3).
+- `clock_tree`: 35 pins of the top's tree over 60 ps at the slow corner, 7
+  at the typical and fast ones, worst 84.9 ps (checks-a0-3).
+- `static_ir`: the top alone drops 1.717% on VDD against its 1.5% share in
+  a channel's rows; both levels stacked stay at 1.17% of 3% (checks-a0-3).
 - `mutant_survivors`: five survivors that no port shows, each with its
   reason (bench-3).
 
-- `ktex_pipe_b0:frozen` and `ktex_pipe_b0:record`: the B0 pipe's frozen
-  table starts from a netlist without scan, and B0's figures are not yet
-  recorded (b0-r1).
-
-Also open, outside the pending list: the B0 top has no whole sign-off run,
-and B0 none of the project's own checks but the layout figures;
-the Murphi model does not cover the reset handshake that the RTL fix
-changed (run bench-3, section 5); `reset_both` with seed 23 fails on a
-stimulus fault of the bench, not of the RTL (run bench-3); the release run
-of `make signoff` from a clean checkout has not been made.
+Also open, outside the pending list: B0's own checks fail as the table
+shows (run checks-b0-1) and are not listed row by row; the Murphi model
+does not cover the reset handshake that the RTL fix changed (run bench-3,
+section 5); `reset_both` with seed 23 fails on a stimulus fault of the
+bench, not of the RTL (run bench-3); the DRC deck of each whole run covers
+a fifth of the windows, as the sign-off command draws them; the release
+run of `make signoff` from a clean checkout has not been made, since no
+revision is closed.
 
 ## Cells
 
 The routed cell count holds more than synthesis gives. The cells of each
 level by the step that put them in are listed below (make layout-figures,
-run checks-a0-2); taps, fill and decap cells are left out.
+run checks-a0-3); taps, fill and decap cells are left out.
 
 | Level | Synthesis | Port buffers | Clock tree | Hold buffers | Repair | Ties | All |
 |---|---|---|---|---|---|---|---|
-| `ktex_pipe` | 43,663 | 489 | 1,022 | 3,332 | 4,051 | 595 | 53,152 |
-| `ktex_top` | 30,431 | 851 | 1,563 | 6,102 | 8,461 | 0 | 47,408 |
-| Block (six pipes) | 292,409 | 3,785 | 7,695 | 26,094 | 32,767 | 3,570 | 366,320 |
+| `ktex_pipe` | 43,398 | 488 | 968 | 2,902 | 3,891 | 595 | 52,242 |
+| `ktex_top` | 30,426 | 850 | 1,445 | 5,789 | 6,535 | 0 | 45,045 |
+| Block (six pipes) | 290,814 | 3,778 | 7,253 | 23,201 | 29,881 | 3,570 | 358,497 |
 
 ## Repository
 
