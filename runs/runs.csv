@@ -108,3 +108,6 @@ pipe-b0-so3,whole sign-off of the B0 pipe built from its frozen start with the l
 checks-b0-1,own checks on the B0 layouts of run b0-r2: flat timing -115.5 ps; 83 top clock pins over 60 ps; IR stack 2.885%; scan shift and reset pass; SLVT 17.6%; pipe 74.4% of free area,check,-115.5,,-1.8,,,,
 pins-b0-2,make compare-pins on the routed tops of runs top-a0-r11 and b0-r2: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
 top-b0-so1,whole sign-off of the B0 top on run b0-r2's layout at commit 1370f2a with the record written: 23 passed; frozen passes; slack open; ir drc lvs clocks electrical levels failed; drc and lvs from one GDS cell name shared by the top and the B0 pipe,signoff,-106.1,-13730.0,-4.3,0,57147,8983.2,
+handoff-a0-2,make handoff for A0 on the layouts of runs pipe-a0-so7 and top-a0-r11: both levels' GDS LEF Liberty at three corners netlist SPEF SDC by mode and sign-off reports,check,,,,,,,
+handoff-b0,make handoff for B0 on the layouts of run b0-r2: both levels' views and sign-off reports,check,,,,,,,
+ci-9,CI entry point in a fresh clone of commit 25e227e in two lanes: 30 of 30 steps passed in 2147 s; layouts hash equal to the working build,ci,,,,,,,

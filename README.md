@@ -192,12 +192,14 @@ timing and the proof of the final netlist. B0's pipe goes the same way,
 and B0's top through placement, the floorplan check and
 `signoff run --early`. B0's top is routed, timed and proved only in
 `make signoff`, which moved out of CI to bring it from 95 minutes (run
-ci-7) to 38 minutes (run ci-8). The lane ends with a line `N passed, N
+ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 36 minutes
+and passed 30 of 30 steps (run ci-9, commit 25e227e). The lane ends with a line `N passed, N
 failed`.
 
 `make signoff` rebuilds every level of both revisions to GDS, runs the
 sign-off command on each level and revision, one at a time, the project's
-own checks and the pin comparison of B0 against A0. `make handoff` collects
+own checks and the pin comparison of B0 against A0. B0's layouts are
+built while A0 is signed off. `make handoff` collects
 each revision's views (GDS, LEF, Liberty at each corner, netlist, SPEF and
 SDC by mode) with the sign-off reports. `make test` runs the bench in both
 simulators with the kept case runs, and `make model` runs the Murphi models.
