@@ -111,3 +111,4 @@ top-b0-so1,whole sign-off of the B0 top on run b0-r2's layout at commit 1370f2a 
 handoff-a0-2,make handoff for A0 on the layouts of runs pipe-a0-so7 and top-a0-r11: both levels' GDS LEF Liberty at three corners netlist SPEF SDC by mode and sign-off reports,check,,,,,,,
 handoff-b0,make handoff for B0 on the layouts of run b0-r2: both levels' views and sign-off reports,check,,,,,,,
 ci-9,CI entry point in a fresh clone of commit 25e227e in two lanes: 30 of 30 steps passed in 2147 s; layouts hash equal to the working build,ci,,,,,,,
+pipe-a0-drc-seed2,second draw of the A0 pipe's DRC windows (--seed 2): passes; neither draw covers the 83 places of the M4 faults that the top's run finds in the pipe's geometry,signoff-only,,,,,0,,

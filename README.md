@@ -64,7 +64,11 @@ measured.
 ## Status
 
 One level is signed off: the A0 pipe. Its whole run pipe-a0-so7 ends with
-SIGNOFF PASS, 29 checks passed. The A0 top and both B0 levels are not
+SIGNOFF PASS, 29 checks passed. That pass rests on the DRC windows that the
+sign-off command draws, a fifth of the pipe: neither its draw nor a second
+one (--seed 2, run pipe-a0-drc-seed2) covers the places where the top's
+run finds 104 M4 faults in the pipe's own geometry (see `ktex_top:drc`),
+so the pipe carries them too. The A0 top and both B0 levels are not
 signed off.
 
 - A0 top, whole run top-a0-so3: 24 checks pass. Setup at the request
