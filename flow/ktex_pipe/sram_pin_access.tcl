@@ -1,5 +1,5 @@
 # ============================================================================
-# sram_pin_access.tcl : M5 kept off the SRAM pin columns
+# sram_pin_access.tcl : SRAM pin columns and supply pin ends kept clear
 # ============================================================================
 
 # The SRAM pins are 24 nm squares on M4 at the macro's edge, 48 nm from the
@@ -47,3 +47,57 @@ foreach inst [$block getInsts] {
 }
 
 puts "sram_pin_access: M5 blocked along $strips SRAM pin edges"
+
+# ----------------------------------------------------------------------------
+# Supply vias at the ends of the SRAM supply bars
+# ----------------------------------------------------------------------------
+
+# Where an M5 strap crosses the end of an SRAM's M4 supply bar, the grid
+# puts a narrower via on the part of the bar under the strap, and gives it
+# an M4 landing 96 nm tall. Outside the macro that landing stands alone,
+# and the deck reads its height as an even multiple of the M4 width and its
+# gap to the next bar (88 of M4.W.3 and 16 of M4.S.2 inside the pipes, top
+# run top-a0-so3). Such vias are removed. Every bar keeps at least two full
+# vias, since the straps of each net repeat every 2.976 um along a bar of
+# 8.264 um.
+set strap_width [expr {round(0.408 * $units)}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      if {[$wire getDX] >= $strap_width} {
+        continue
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      foreach sram $sram_boxes {
+        lassign $sram x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $wire
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+
+puts "sram_pin_access: $removed supply vias removed at the ends of SRAM supply bars"
