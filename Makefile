@@ -277,9 +277,12 @@ eco-top: route-top
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb $(TOP_VARIANT)/5_eco.odb)
 	@grep -h "eco_hold_trim:\|worst slack" $(TOP_VARIANT)/eco/flow.log
 
-# The top's GDS takes the routed pipe's GDS in for each partition
+# The top's GDS takes the routed pipe's GDS in for each partition, from a
+# copy whose cells carry the pipe's name, so that no name meets the top's
 finish-top: eco-top
-	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_eco.odb $(PIPE_VARIANT)/6_final.gds $(TOP_FLOW),\
+	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_eco.odb $(PIPE_VARIANT)/6_final.gds scripts/gds_prefix.py $(TOP_FLOW),\
+	  $(PYTHON) scripts/gds_prefix.py $(PIPE_VARIANT)/6_final.gds $(TOP_VARIANT)/ktex_pipe_merge.gds --top ktex_pipe \
+	    > $(TOP_VARIANT)/finish/gds_prefix.log 2>&1 && \
 	  $(call orfs,ktex_top,$(VARIANT),do-finish do-gds) > $(TOP_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/6_final.gds $(TOP_VARIANT)/ && \

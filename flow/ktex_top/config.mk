@@ -144,8 +144,9 @@ export POST_DETAIL_ROUTE_TCL =  $(KTEX_ROOT)/tools/hooks/routed_repair.tcl
 # Finishing
 # ============================================================================
 
-# Each partition's GDS comes from the pipe's own flow. The SRAMs inside it
+# Each partition's GDS comes from the pipe's own flow, in the copy that the
+# finish stage makes with the pipe's cells renamed. The SRAMs inside it
 # have no layout of the kit's, so the merge must accept them empty.
-export ADDITIONAL_GDS        =  $(PIPE_FLOW_VIEWS)/6_final.gds
+export ADDITIONAL_GDS        =  $(TOOLS_BUILD)/ktex_top/$(VARIANT)/ktex_pipe_merge.gds
 export GDS_ALLOW_EMPTY       =  fake.*
 export PRE_FINAL_REPORT_TCL  =  $(TOP_FLOW)/final_rc.tcl
