@@ -2,8 +2,14 @@
 # eco_hold_trim.tcl : last timing and slew fixes on the routed layout
 # ============================================================================
 
-# Three edits on the routed database, then the touched nets are routed
+# Six edits on the routed database, then the touched nets are routed
 # again:
+# - A request register that misses setup from an input port, at the end of
+#   a long wire, moves with the logic behind it to the port side of that
+#   wire (the one-cycle ready decision).
+# - A partition's output port whose net breaks the slew limit gets a
+#   buffer beside the port.
+# - A scan input within 10 ps of hold gets a buffer at the pin.
 # - Hold buffers that a repair placed before the tree moved can stay on
 #   paths that now miss setup while their hold is far met. Each buffer named
 #   hold* whose output misses setup goes where the hold slack through it
@@ -194,7 +200,7 @@ foreach pin [get_pins -quiet -hierarchical *] {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set name [get_full_name $inst]
-    if {[string match */* $name] || [dict exists $upsized $name]} {
+    if {[string match */* $name] || [dict exists $upsized $name] || [[[$block findInst $name] getMaster] isBlock]} {
       continue
     }
     dict set upsized $name [get_property $inst ref_name]
@@ -202,10 +208,220 @@ foreach pin [get_pins -quiet -hierarchical *] {
 }
 
 # ============================================================================
+# Ready decision by its pins
+# ============================================================================
+
+# req_ready and word_ready are decided in one cycle from req_valid and the
+# request's header bits, which enter at the spine's west end, and from the
+# pipes' credits. The placer put both registers and the last gates of the
+# decision 140 um east and 64 um north of the header's pins, nearer the
+# credits, and the header's wire then crossed that distance on two
+# repeaters, to miss setup by 71.7 ps (run top-a0-so3), while the credit
+# inputs kept 100 ps or more. A request register that misses setup from an
+# input port, with a hop longer than 50 um on its worst path, moves to the
+# cell before that hop, with the gates after it. Gates that feed a moved
+# gate within 50 ps of setup follow them from further than 25 um, so that
+# no other critical input turns back. Repeaters among them are removed.
+# A moved register then takes, among the registers within 60 um of its new
+# place whose clock comes from the same gate or port through buffers and
+# inverters alone, with the same sense, the clock net of the one nearest
+# the mean arrival, from which both the port budgets and its other inputs
+# count. Left on its own branch, 94 ps ahead of the mean, it passed the
+# setup miss on to those inside paths.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The gate or port at the root of a clock net, through buffers and
+# inverters, and the number of inverters on the way
+proc clock_root {net} {
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] [expr {$inverted % 2}]]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+    } elseif {[string match INV* $master]} {
+      incr inverted
+    } else {
+      return [list [$driver getName] [expr {$inverted % 2}]]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list [$driver getName] [expr {$inverted % 2}]]
+    }
+    set net [$input getNet]
+  }
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set hop_limit    [expr {50.0 * $units}]
+set clock_reach  [expr {60.0 * $units}]
+set follow_limit [expr {25.0 * $units}]
+set follow_slack 50.0
+set pulled  {}
+set anchors {}
+foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  set register [get_full_name [get_cells -of_objects $pin]]
+  if {![string match u_request.* $register] || [string match {u_request.word\[*} $register]} {
+    continue
+  }
+  set data [get_pins -quiet $register/D]
+  if {$data eq "" || [get_property $data slack_max] >= 0.0} {
+    continue
+  }
+  set path [lindex [find_timing_paths -to $data -path_delay max] 0]
+  if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} {
+    continue
+  }
+
+  set chain {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_ports -quiet [get_full_name $point_pin]] ne ""} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $point_pin]]]
+    if {[lindex $chain end] ne $inst} {
+      lappend chain $inst
+    }
+  }
+
+  set longest 0
+  set split   -1
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    set hop [distance [inst_centre [lindex $chain [expr {$index - 1}]]] [inst_centre [lindex $chain $index]]]
+    if {$hop > $longest} {
+      set longest $hop
+      set split   $index
+    }
+  }
+  if {$longest < $hop_limit} {
+    continue
+  }
+  set target [inst_centre [lindex $chain [expr {$split - 1}]]]
+  set queue  [lrange $chain $split end]
+  while {[llength $queue]} {
+    set inst  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $pulled [$inst getName]]} {
+      continue
+    }
+    dict set pulled [$inst getName] $target
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {![string is double -strict $slack] || $slack >= $follow_slack} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match *ICG* [$master getName]]} {
+          continue
+        }
+        if {[distance [inst_centre $source] $target] > $follow_limit} {
+          lappend queue $source
+        }
+      }
+    }
+  }
+  puts [format "eco_hold_trim: %s misses setup by %.1f ps after a hop of %.1f um" \
+      $register [get_property $data slack_max] [expr {double($longest) / $units}]]
+}
+puts "eco_hold_trim: [dict size $pulled] cells of the ready decision move to its pins"
+
+set arrivals {}
+foreach pin [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+set mean_arrival [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+puts [format "eco_hold_trim: mean clock arrival %.1f ps at %d registers" $mean_arrival [llength $arrivals]]
+
+# A moved register is timed anew on its new clock, so it takes no buffer
+set skewed [lmap pin $skewed {
+  if {[dict exists $pulled [get_full_name [get_cells -of_objects [get_pins $pin]]]]} continue
+  set pin
+}]
+
+# ============================================================================
+# Partition outputs on slow edges
+# ============================================================================
+
+# The ECO cannot size the driver inside a partition, so a net that the
+# partition drives and that breaks the slew limit at a load is buffered at
+# the partition's pin.
+set port_buffered {}
+foreach pin [get_pins -quiet -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $slew_limit} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      dict set port_buffered [get_full_name $net] [get_full_name $driver]
+    }
+  }
+}
+puts "eco_hold_trim: [dict size $port_buffered] partition outputs get a buffer"
+
+# ============================================================================
+# Scan inputs short of hold
+# ============================================================================
+
+# A chain's link from one register's output to the next one's scan input
+# can be a few microns of wire, and the repair on global routes left two of
+# them 11.7 ps short of hold at the slow corner (run top-a0-so3). Shift
+# mode times these links at 10 ns, so a buffer costs nothing there.
+set hold_floor 10.0
+set scan_held {}
+foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && $slack < $hold_floor} {
+    lappend scan_held [get_full_name $pin]
+  }
+}
+puts "eco_hold_trim: [llength $scan_held] scan inputs get a hold buffer"
+
+# ============================================================================
 # Edits and routing
 # ============================================================================
 
-set edits [expr {[llength $trimmed] + [dict size $upsized] + [llength $skewed]}]
+set edits [expr {[llength $trimmed] + [dict size $upsized] + [llength $skewed] \
+    + [dict size $pulled] + [dict size $port_buffered] + [llength $scan_held]}]
 if {$edits} {
   global_route -start_incremental
   remove_fillers
@@ -216,6 +432,88 @@ if {$edits} {
   }
   if {[llength $trimmed]} {
     remove_buffers {*}$trimmed
+  }
+
+  # The ready decision: repeaters out, the rest to the target, each moved
+  # register on a clock net near the mean arrival
+  set repeaters {}
+  dict for {name target} $pulled {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    if {[get_property [get_cells $name] is_buffer]} {
+      lappend repeaters $name
+      continue
+    }
+    $inst setLocation {*}$target
+    $inst setPlacementStatus PLACED
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set root    [clock_root [$clock_pin getNet]]
+    set nearest ""
+    set best    1e12
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![[$other getMaster] isSequential] || [dict exists $pulled [$other getName]]} {
+        continue
+      }
+      set other_clock [$other findITerm CLK]
+      if {$other_clock eq "NULL" || [$other_clock getNet] eq "NULL"} {
+        continue
+      }
+      if {[distance [inst_centre $other] $target] > $clock_reach} {
+        continue
+      }
+      set arrival [get_property [get_pins [$other getName]/CLK] arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival - $mean_arrival) >= $best} {
+        continue
+      }
+      if {[clock_root [$other_clock getNet]] ne $root} {
+        continue
+      }
+      set best    [expr {abs($arrival - $mean_arrival)}]
+      set nearest [$other_clock getNet]
+    }
+    if {$nearest ne "" && $nearest ne [$clock_pin getNet]} {
+      dict set touched [[$clock_pin getNet] getName] 1
+      dict set touched [$nearest getName] 1
+      $clock_pin disconnect
+      $clock_pin connect $nearest
+      puts [format "eco_hold_trim: %s clocked from %s, %.1f ps from the mean arrival" $name [$nearest getName] $best]
+    }
+  }
+  if {[llength $repeaters]} {
+    remove_buffers {*}$repeaters
+  }
+
+  set count 0
+  foreach pin $scan_held {
+    touch $pin
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    lassign [[$inst findITerm SI] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_scan_$count -net_name eco_scan_$count
+    incr count
+  }
+
+  set count 0
+  dict for {net_name driver} $port_buffered {
+    touch $driver
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set partition [$block findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]]
+    lassign [[$partition findITerm [get_property [get_pins $driver] lib_pin_name]] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_port_$count -net_name eco_port_$count
+    incr count
   }
 
   set count 0
@@ -249,6 +547,36 @@ if {$edits} {
   }
 
   detailed_placement
+
+  # Hold round for the moved decision. On a clock near the mean arrival,
+  # its short paths from the header pins missed hold by up to 22.5 ps at
+  # the slow corner. Every net of a cell that the repair adds, resizes or
+  # moves is routed again.
+  if {[dict size $pulled]} {
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 0 -repair_tns 100
+    detailed_placement
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+      }
+      incr changed
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    puts "eco_hold_trim: the hold round changed $changed cells"
+  }
+
   filler_placement $::env(FILL_CELLS)
   global_connect
 
@@ -260,7 +588,7 @@ if {$edits} {
   }
   global_route -end_incremental
 }
-puts "eco_hold_trim: [llength $trimmed] hold buffers out, [llength $skewed] clock buffers in, [dict size $upsized] drivers sized up"
+puts "eco_hold_trim: [llength $trimmed] hold buffers out, [llength $skewed] clock buffers in, [dict size $upsized] drivers sized up, [dict size $pulled] cells moved, [dict size $port_buffered] partition outputs buffered, [llength $scan_held] scan inputs buffered"
 
 # The router's report of the layout that leaves this stage
 set report [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
