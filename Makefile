@@ -266,13 +266,21 @@ route-top: cts-top
 	  $(call save_stage,ktex_top,$(VARIANT),5_route))
 
 # Hold buffers that the repair on the global routes placed for a tree that
-# moved later come out where their paths miss setup. The stage starts from
-# the routed database each time, and the finish stage takes its result.
+# moved later come out where their paths miss setup, judged from one
+# session for each corner. The stage starts from the routed database each
+# time, and the finish stage takes its result.
 eco-top: route-top
-	$(call stage,$(TOP_VARIANT)/eco,$(TOP_VARIANT)/5_route.odb flow/common/eco_hold_trim.tcl $(TOP_SDC),\
+	$(call stage,$(TOP_VARIANT)/eco,$(TOP_VARIANT)/5_route.odb flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl $(TOP_SDC),\
 	  cp $(TOP_VARIANT)/5_route.odb $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb && \
 	  cp $(TOP_VARIANT)/5_route.sdc $(call orfs_results,ktex_top,$(VARIANT))/5_route.sdc && \
+	  $(foreach corner,slow fast,\
+	    $(call orfs,ktex_top,$(VARIANT),run) CORNERS=$(corner) SLACK_STAGE=5_route \
+	      SLACK_TABLE=$(abspath $(TOP_VARIANT))/eco/slack_$(corner).tsv \
+	      RUN_SCRIPT=$(abspath flow/common/corner_slack.tcl) RUN_LOG_NAME_STEM=5_4_slack_$(corner) \
+	      > $(TOP_VARIANT)/eco/slack_$(corner).log 2>&1 && ) \
 	  $(call orfs,ktex_top,$(VARIANT),run) RUN_SCRIPT=$(abspath flow/common/eco_hold_trim.tcl) \
+	    ECO_SLACK_SLOW=$(abspath $(TOP_VARIANT))/eco/slack_slow.tsv \
+	    ECO_SLACK_FAST=$(abspath $(TOP_VARIANT))/eco/slack_fast.tsv \
 	    RUN_LOG_NAME_STEM=5_4_eco > $(TOP_VARIANT)/eco/flow.log 2>&1 && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb $(TOP_VARIANT)/5_eco.odb)
 	@grep -h "eco_hold_trim:\|worst slack" $(TOP_VARIANT)/eco/flow.log

@@ -6,14 +6,18 @@
 # again:
 # - A request register that misses setup from an input port, at the end of
 #   a long wire, moves with the logic behind it to the port side of that
-#   wire (the one-cycle ready decision).
+#   wire (the one-cycle ready decision), onto a clock net near the mean
+#   arrival. Hold buffers that would drive the distance back are sized up,
+#   and a hold round follows.
 # - A partition's output port whose net breaks the slew limit gets a
 #   buffer beside the port.
 # - A scan input within 10 ps of hold gets a buffer at the pin.
 # - Hold buffers that a repair placed before the tree moved can stay on
 #   paths that now miss setup while their hold is far met. Each buffer named
-#   hold* whose output misses setup goes where the hold slack through it
-#   exceeds its delay at the slow corner and the margin.
+#   hold* whose output misses setup at the slow corner goes where, at each
+#   corner, the hold slack through it exceeds its delay there and the
+#   margin. Both figures come from sessions with one corner each
+#   (corner_slack.tcl), as sign-off times them.
 # - A request register that misses setup while its own outputs have time
 #   to spare gets a clock buffer at its clock pin, where its hold allows.
 # - A driver whose load pins break the slew limit is sized up in its family.
@@ -37,23 +41,6 @@ proc extract {} {
   foreach corner [sta::corners] {
     read_spef -corner [$corner name] $::spef
   }
-}
-
-# Delay of a buffer's arc, the larger of the early and the late one
-proc arc_delay {inst} {
-  set in  [get_pins $inst/A]
-  set out [get_pins $inst/Y]
-  set delays {}
-  foreach kind {min max} {
-    foreach edge {rise fall} {
-      set from [get_property $in arrival_${kind}_$edge]
-      set to   [get_property $out arrival_${kind}_$edge]
-      if {[string is double -strict $from] && [string is double -strict $to]} {
-        lappend delays [expr {$to - $from}]
-      }
-    }
-  }
-  return [tcl::mathfunc::max 0.0 {*}$delays]
 }
 
 # The end that a chain of buffers leads to, as the first load that is not
@@ -90,36 +77,75 @@ report_worst_slack -min
 # Hold buffers
 # ============================================================================
 
+# The slow and fast corner tables: setup, hold and delay of each buffer
+proc read_corner_table {path} {
+  set table {}
+  set stream [open $path]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name setup hold delay
+    dict set table $name [list $setup $hold $delay]
+  }
+  close $stream
+  if {![dict size $table]} {
+    error "eco_hold_trim: no hold buffer in $path"
+  }
+  return $table
+}
+set corner_tables [list [read_corner_table $::env(ECO_SLACK_SLOW)] [read_corner_table $::env(ECO_SLACK_FAST)]]
+
 set chains {}
 foreach inst [get_cells -quiet hold*] {
   if {![get_property $inst is_buffer]} {
     continue
   }
   set name  [get_full_name $inst]
-  set setup [get_property [get_pins $name/Y] slack_max]
-  set hold  [get_property [get_pins $name/Y] slack_min]
-  if {![string is double -strict $setup] || ![string is double -strict $hold] || $setup >= 0.0} {
+  set slow  [lindex $corner_tables 0]
+  if {![dict exists $slow $name] || [lindex [dict get $slow $name] 0] >= 0.0} {
     continue
   }
-  dict lappend chains [chain_end $name] [list $name $hold [arc_delay $name]]
+  dict lappend chains [chain_end $name] $name
 }
 
-# Within a chain, buffers go while the hold slack left stays above the
-# margin. The chain's slack is that of its least buffer.
+# Within a chain, buffers go while the hold slack left at each corner stays
+# above the margin. The chain's slack at a corner is that of its least
+# buffer.
+proc trim_chain {members margin} {
+  set budgets {}
+  foreach table $::corner_tables {
+    set budget 1e9
+    foreach member $members {
+      if {![dict exists $table $member]} {
+        return {}
+      }
+      set budget [expr {min($budget, [lindex [dict get $table $member] 1])}]
+    }
+    lappend budgets [expr {$budget - $margin}]
+  }
+  set slow [lindex $::corner_tables 0]
+  set gone {}
+  foreach member [lsort -command [list apply {{table a b} {
+      expr {[lindex [dict get $table $b] 2] < [lindex [dict get $table $a] 2] ? -1 : 1}}} $slow] $members] {
+    set fits 1
+    foreach table $::corner_tables budget $budgets {
+      if {[lindex [dict get $table $member] 2] > $budget} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      continue
+    }
+    lappend gone $member
+    set budgets [lmap table $::corner_tables budget $budgets {
+      expr {$budget - [lindex [dict get $table $member] 2]}
+    }]
+  }
+  return $gone
+}
+
 set trimmed {}
 dict for {end members} $chains {
-  set budget 1e9
-  foreach member $members {
-    set budget [expr {min($budget, [lindex $member 1])}]
-  }
-  set budget [expr {$budget - $margin}]
-  foreach member [lsort -real -decreasing -index 2 $members] {
-    lassign $member name hold delay
-    if {$delay <= $budget} {
-      lappend trimmed $name
-      set budget [expr {$budget - $delay}]
-    }
-  }
+  lappend trimmed {*}[trim_chain $members $margin]
 }
 puts "eco_hold_trim: [dict size $chains] chains miss setup behind hold buffers, [llength $trimmed] buffers go"
 
@@ -222,12 +248,13 @@ foreach pin [get_pins -quiet -hierarchical *] {
 # cell before that hop, with the gates after it. Gates that feed a moved
 # gate within 50 ps of setup follow them from further than 25 um, so that
 # no other critical input turns back. Repeaters among them are removed.
-# A moved register then takes, among the registers within 60 um of its new
+# A moved register then takes, among the registers within 40 um of its new
 # place whose clock comes from the same gate or port through buffers and
-# inverters alone, with the same sense, the clock net of the one nearest
-# the mean arrival, from which both the port budgets and its other inputs
-# count. Left on its own branch, 94 ps ahead of the mean, it passed the
-# setup miss on to those inside paths.
+# inverters alone, with the same sense, the clock net of one within 15 ps
+# of the mean arrival, from which both the port budgets and its other
+# inputs count, and of those the net whose driver stands nearest, so that
+# the branch stays short for the slew limit. Left on its own branch, 94 ps
+# ahead of the mean, it passed the setup miss on to those inside paths.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -267,11 +294,11 @@ proc distance {a b} {
 }
 
 set hop_limit    [expr {50.0 * $units}]
-set clock_reach  [expr {60.0 * $units}]
+set clock_reach  [expr {40.0 * $units}]
+set arrival_window 15.0
 set follow_limit [expr {25.0 * $units}]
 set follow_slack 50.0
 set pulled  {}
-set anchors {}
 foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
   set register [get_full_name [get_cells -of_objects $pin]]
   if {![string match u_request.* $register] || [string match {u_request.word\[*} $register]} {
@@ -349,6 +376,57 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
       $register [get_property $data slack_max] [expr {double($longest) / $units}]]
 }
 puts "eco_hold_trim: [dict size $pulled] cells of the ready decision move to its pins"
+
+# A hold buffer that feeds a moved gate from further than the follow limit
+# would drive the whole distance back on its own. It goes where its hold
+# slack at each corner exceeds its delay there by 100 ps, which covers the
+# later clock that the moved register takes. One that must stay is sized up
+# to a BUFx6f of its threshold voltage for the distance.
+set far_hold    0
+set far_drivers {}
+dict for {name target} $pulled {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      set source_name [$source getName]
+      if {![string match hold* $source_name] || [lsearch -exact $trimmed $source_name] >= 0} {
+        continue
+      }
+      if {[llength [$net getITerms]] != 2 || [distance [inst_centre $source] $target] <= $follow_limit} {
+        continue
+      }
+      set fits 1
+      foreach table $corner_tables {
+        if {![dict exists $table $source_name]} {
+          set fits 0
+          continue
+        }
+        lassign [dict get $table $source_name] setup hold delay
+        if {$hold - $delay < 100.0} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        lappend trimmed $source_name
+        incr far_hold
+      } else {
+        dict set far_drivers $source_name 1
+      }
+    }
+  }
+}
+puts "eco_hold_trim: $far_hold hold buffers that feed the moved gates from afar go, [dict size $far_drivers] stay and are sized up"
 
 set arrivals {}
 foreach pin [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
@@ -459,7 +537,7 @@ if {$edits} {
     set clock_pin [$inst findITerm CLK]
     set root    [clock_root [$clock_pin getNet]]
     set nearest ""
-    set best    1e12
+    set best    {1e12 1e12}
     foreach other [$block getInsts] {
       if {$other eq $inst || ![[$other getMaster] isSequential] || [dict exists $pulled [$other getName]]} {
         continue
@@ -472,22 +550,51 @@ if {$edits} {
         continue
       }
       set arrival [get_property [get_pins [$other getName]/CLK] arrival_max_rise]
-      if {![string is double -strict $arrival] || abs($arrival - $mean_arrival) >= $best} {
+      if {![string is double -strict $arrival]} {
         continue
       }
-      if {[clock_root [$other_clock getNet]] ne $root} {
+      set net [$other_clock getNet]
+      set reach 1e12
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set reach [distance [inst_centre [$iterm getInst]] $target]
+        }
+      }
+      set score [list [expr {max(abs($arrival - $mean_arrival), $arrival_window)}] $reach]
+      if {[lindex $score 0] > [lindex $best 0] || ([lindex $score 0] == [lindex $best 0] && $reach >= [lindex $best 1])} {
         continue
       }
-      set best    [expr {abs($arrival - $mean_arrival)}]
-      set nearest [$other_clock getNet]
+      if {[clock_root $net] ne $root} {
+        continue
+      }
+      set best    $score
+      set nearest $net
+      set gap     [expr {abs($arrival - $mean_arrival)}]
     }
     if {$nearest ne "" && $nearest ne [$clock_pin getNet]} {
       dict set touched [[$clock_pin getNet] getName] 1
       dict set touched [$nearest getName] 1
       $clock_pin disconnect
       $clock_pin connect $nearest
-      puts [format "eco_hold_trim: %s clocked from %s, %.1f ps from the mean arrival" $name [$nearest getName] $best]
+      puts [format "eco_hold_trim: %s clocked from %s, %.1f ps from the mean arrival, %.1f um from its driver" \
+          $name [$nearest getName] $gap [expr {double([lindex $best 1]) / $units}]]
     }
+  }
+
+  dict for {name unused} $far_drivers {
+    set inst [$block findInst $name]
+    set old  [[$inst getMaster] getName]
+    set master [$db findMaster [regsub {x[0-9]+f?_} $old x6f_]]
+    if {$master eq "NULL" || $master eq [$inst getMaster]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    $inst swapMaster $master
+    puts "eco_hold_trim: $name from $old to [$master getName]"
   }
   if {[llength $repeaters]} {
     remove_buffers {*}$repeaters
