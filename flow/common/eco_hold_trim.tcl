@@ -14,10 +14,10 @@
 # - A scan input within 10 ps of hold gets a buffer at the pin.
 # - Hold buffers that a repair placed before the tree moved can stay on
 #   paths that now miss setup while their hold is far met. Each buffer named
-#   hold* whose output misses setup at the slow corner goes where, at each
-#   corner, the hold slack through it exceeds its delay there and the
-#   margin. Both figures come from sessions with one corner each
-#   (corner_slack.tcl), as sign-off times them.
+#   hold* whose output is within 10 ps of setup at the slow corner goes
+#   where, at each corner, the hold slack through it exceeds its delay
+#   there and the margin. Both figures come from sessions with one corner
+#   each (corner_slack.tcl), as sign-off times them.
 # - A request register that misses setup while its own outputs have time
 #   to spare gets a clock buffer at its clock pin, where its hold allows.
 # - A driver whose load pins break the slew limit is sized up in its family.
@@ -94,6 +94,10 @@ proc read_corner_table {path} {
 }
 set corner_tables [list [read_corner_table $::env(ECO_SLACK_SLOW)] [read_corner_table $::env(ECO_SLACK_FAST)]]
 
+# A chain counts as missing setup within 10 ps of it, the difference seen
+# between this flow's extraction and sign-off's on the request inputs
+# (word[408] read +0.2 ps here and -5.3 ps at sign-off, run top-a0-r13).
+set setup_margin 10.0
 set chains {}
 foreach inst [get_cells -quiet hold*] {
   if {![get_property $inst is_buffer]} {
@@ -101,7 +105,7 @@ foreach inst [get_cells -quiet hold*] {
   }
   set name  [get_full_name $inst]
   set slow  [lindex $corner_tables 0]
-  if {![dict exists $slow $name] || [lindex [dict get $slow $name] 0] >= 0.0} {
+  if {![dict exists $slow $name] || [lindex [dict get $slow $name] 0] >= $setup_margin} {
     continue
   }
   dict lappend chains [chain_end $name] $name
@@ -337,8 +341,20 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
   if {$longest < $hop_limit} {
     continue
   }
-  set target [inst_centre [lindex $chain [expr {$split - 1}]]]
-  set queue  [lrange $chain $split end]
+  # A repeater just before the hop, with the moved gate as its only load,
+  # would stay in series on a short wire, so it goes too
+  set first $split
+  while {$first > 1} {
+    set before [lindex $chain [expr {$first - 1}]]
+    set output [get_pins -quiet [$before getName]/Y]
+    if {![get_property [get_cells [$before getName]] is_buffer] || $output eq ""
+        || [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]] != 1} {
+      break
+    }
+    incr first -1
+  }
+  set target [inst_centre [lindex $chain [expr {$first - 1}]]]
+  set queue  [lrange $chain $first end]
   while {[llength $queue]} {
     set inst  [lindex $queue 0]
     set queue [lrange $queue 1 end]
