@@ -7,8 +7,10 @@
 # both name their generated vias after the via definitions (VIA_VIA45_1_2_58_58
 # and the like), with different shapes under the same name, and the merge
 # kept only one of each (an LVS short and 57,147 DRC markers in the B0 top,
-# run top-b0-so1). In this copy every cell of the partition but its top cell
-# and the empty SRAM stand-ins takes the partition's name as a prefix.
+# run top-b0-so1). In this copy the partition's via cells take its name as
+# a prefix. Its standard cells keep their names, which they share with the
+# kit's own: renamed as well, they left the sign-off deck's windows without
+# the pipes' tap cells, and the latch-up rule failed there (run top-a0-so5).
 
 import argparse
 import re
@@ -20,7 +22,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--top", required=True)
-parser.add_argument("--keep", default="fake.*")
+parser.add_argument("--rename", default="VIA_.*")
 arguments = parser.parse_args()
 
 layout = kdb.Layout()
@@ -29,10 +31,10 @@ tops = [cell.name for cell in layout.top_cells()]
 if tops != [arguments.top]:
     sys.exit(f"gds_prefix: {arguments.source} has top cells {tops}, expected {arguments.top}")
 
-keep = re.compile(arguments.keep)
+rename = re.compile(arguments.rename)
 renamed = 0
 for cell in layout.each_cell():
-    if cell.name == arguments.top or keep.fullmatch(cell.name):
+    if cell.name == arguments.top or not rename.fullmatch(cell.name):
         continue
     cell.name = f"{arguments.top}_{cell.name}"
     renamed += 1
