@@ -32,8 +32,9 @@ PIPE_VARIANT  := $(PIPE)/$(VARIANT)
 TOP_VARIANT   := $(TOP)/$(VARIANT)
 
 # The routed layout gate reads a level's database without changing it, and
-# the top's ECO script is an input of its own stage alone
-FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl,$(wildcard flow/common/*.tcl))
+# the top's ECO scripts are inputs of their own stage alone
+FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl,\
+                   $(wildcard flow/common/*.tcl))
 PIPE_FLOW     := $(wildcard flow/ktex_pipe/*) flow/ktex_top/floorplan_sizes.tcl
 TOP_FLOW      := $(wildcard flow/ktex_top/*)
 PIPE_VIEWS    := $(PIPE_VARIANT)/ktex_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VARIANT)/ktex_pipe_$(corner).lib) \
@@ -286,7 +287,7 @@ eco-top: route-top
 	@grep -h "eco_hold_trim:\|worst slack" $(TOP_VARIANT)/eco/flow.log
 
 # The top's GDS takes the routed pipe's GDS in for each partition, from a
-# copy whose cells carry the pipe's name, so that no name meets the top's
+# copy whose via cells carry the pipe's name, so that none meets the top's
 finish-top: eco-top
 	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_eco.odb $(PIPE_VARIANT)/6_final.gds scripts/gds_prefix.py $(TOP_FLOW),\
 	  $(PYTHON) scripts/gds_prefix.py $(PIPE_VARIANT)/6_final.gds $(TOP_VARIANT)/ktex_pipe_merge.gds --top ktex_pipe \
