@@ -454,13 +454,17 @@ layouts built on them (runs top-a0-r8 to r10) missed setup by 65 to 139
 ps, and the straps went back to 1.5 um. The top's share in the channels
 stays open.
 
-The deck also reads M4 faults inside the pipes (88 of M4.W.3 and 16 of
-M4.S.2 in run top-a0-so3) where a pipe's M5 supply strap crosses the west
-end of a texel SRAM's M4 supply pin: the grid's via landing ends on the
-pin's end, and the deck reads the pin's 96 nm end there. Putting the SRAMs
-on a 4 nm grid (run pipe-a0-so7) made the landing's end meet the pin's end
-exactly, but did not remove them; the pipe's M5 straps or its SRAMs must
-stand clear of each other's ends.
+The deck also read M4 faults inside the pipes (88 of M4.W.3 and 16 of
+M4.S.2 in run top-a0-so3) where a pipe's M5 supply strap crosses the end
+of a texel SRAM's M4 supply bar. There the strap covers only part of the
+bar, and the grid puts a narrower via array whose M4 landing is 96 nm tall
+and stands partly outside the macro. The pipe's grid script removes every
+such via after the grid is built (88 in the A0 pipe, 116 in the B0 pipe).
+Each texel SRAM's bar keeps at least two full vias of its net, since a
+net's straps repeat every 2.976 um along a bar of 8.264 um, and each view
+SRAM's bar of 5.984 um keeps at least one. The top's run top-a0-so4 finds
+no M4 fault. In B0 the drop of the pipe fed by the top rose from 2.381% to
+4.269% at the view SRAMs, which lost 28 of the vias (run checks-b0-2).
 
 5.10 Floorplan check
 --------------------

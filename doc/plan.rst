@@ -311,7 +311,13 @@ the built tree is repaired to the slew and skew targets after it is built
 and again on the extracted wires after routing. Hold buffers that the repair on
 the global routes placed for a tree that later moved are taken out again
 by a scripted ECO on the routed layout where their paths miss setup and
-their hold is met with room to spare. A pipe clock pin
+their hold is met with room to spare, judged from one timing session for
+each corner as sign-off judges them. The same ECO moves the request
+unit's ready decision (``req_ready`` and ``word_ready`` with the last gates
+before them) next to the header pins, and clocks both registers from a
+tree net within 15 ps of the mean arrival: their inputs mix port paths,
+which count from the mean arrival, with paths from the credit registers.
+On their own branch they were clocked 94 ps before the mean. A pipe clock pin
 that arrives more than 10 ps later than its aim is moved to an earlier tree
 net within 60 um. The insertion delay and skew of each level, at each
 corner and mode, are written by ``make clock-trees``. Those of the A0

@@ -57,9 +57,10 @@ puts "sram_pin_access: M5 blocked along $strips SRAM pin edges"
 # an M4 landing 96 nm tall. Outside the macro that landing stands alone,
 # and the deck reads its height as an even multiple of the M4 width and its
 # gap to the next bar (88 of M4.W.3 and 16 of M4.S.2 inside the pipes, top
-# run top-a0-so3). Such vias are removed. Every bar keeps at least two full
-# vias, since the straps of each net repeat every 2.976 um along a bar of
-# 8.264 um.
+# run top-a0-so3). Such vias are removed. A texel SRAM's bar of 8.264 um
+# keeps at least two full vias, since the straps of each net repeat every
+# 2.976 um. A view SRAM's bar is 5.984 um long; in both revisions each of
+# them keeps at least one, which a rebuild of the grid showed.
 set strap_width [expr {round(0.408 * $units)}]
 set sram_boxes {}
 foreach inst [$block getInsts] {
