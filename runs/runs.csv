@@ -112,3 +112,9 @@ handoff-a0-2,make handoff for A0 on the layouts of runs pipe-a0-so7 and top-a0-r
 handoff-b0,make handoff for B0 on the layouts of run b0-r2: both levels' views and sign-off reports,check,,,,,,,
 ci-9,CI entry point in a fresh clone of commit 25e227e in two lanes: 30 of 30 steps passed in 2147 s; layouts hash equal to the working build,ci,,,,,,,
 pipe-a0-drc-seed2,second draw of the A0 pipe's DRC windows (--seed 2): passes; neither draw covers the 83 places of the M4 faults that the top's run finds in the pipe's geometry,signoff-only,,,,,0,,
+pipe-a0-so8,whole sign-off of the A0 pipe after the clipped supply vias at the SRAM bars' ends were removed (commit 53a6396): SIGNOFF PASS with 28 checks,signoff,3.5,0.0,7.7,0,0,8584.4,
+top-a0-so4,whole sign-off of the A0 top at commit 5464e99 (pipe of pipe-a0-so8; renamed pipe GDS; first ready-decision ECO): 25 passed; M4 faults gone; slack and drc open (10 ACTIVE.LUP.1 window markers); clocks failed (66.1 ps at word_ready's clock pin); electrical failed on a stale pending row,signoff,-37.1,-137.4,-4.7,0,10,8960.6,
+pipe-b0-so4,whole sign-off of the B0 pipe rebuilt with the via removal from its frozen start: 28 passed; frozen passes; slack open (-27.5 ps setup at 97 ends),signoff,-27.5,-466.0,-0.6,0,0,8580.4,
+top-a0-r13,sign-off slack electrical and clocks only on the A0 top of commit a9dba91 (hold buffers judged per corner; ready registers on a net within 15 ps of the mean): setup -6.1 ps at 6 ends; hold passes; stopped before clocks to build the next layout,signoff-only,-6.1,-24.6,,,,,
+top-a0-r14,sign-off slack and electrical only on the A0 top of commit ce8e9c5 (repeater before the hop removed; hold buffers within 10 ps of setup trimmed): setup -8.4 ps at 5 ends; hold -2.5 ps at word_ready,signoff-only,-8.4,-19.7,-2.5,,,,
+pipe-b0-r4,trial ECO on the routed B0 pipe (flow/trials/eco_sram_clock.tcl): two clock buffers at each view SRAM and a hold round; sign-off slack only: setup -31.6 ps at 116 ends and hold -6.1 ps; not kept,signoff-only,-31.6,-666.1,-6.1,,,,

@@ -4,17 +4,17 @@ ktex_pipe-a0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_pipe-a0,bench_pixels_per_kcycle,12000
 ktex_pipe-a0,bench_workload_end_ns,4001
 ktex_pipe-a0,bench_workload_start_ns,1379
-ktex_pipe-a0,cell_area_um2,8628.14
+ktex_pipe-a0,cell_area_um2,8584.38
 ktex_pipe-a0,core_area_um2,13373.9
 ktex_pipe-a0,die_area_um2,18158.5
 ktex_pipe-a0,excepted_endpoints,536
 ktex_pipe-a0,exceptions,8
-ktex_pipe-a0,hold_slack_ns,0.006567
+ktex_pipe-a0,hold_slack_ns,0.007739
 ktex_pipe-a0,max_delays_ns,10.6896
 ktex_pipe-a0,period_ns,0.6896
-ktex_pipe-a0,power_mw,82.1459
-ktex_pipe-a0,setup_slack_ns,0.007156
-ktex_pipe-a0,synth_cells,43996
+ktex_pipe-a0,power_mw,82.6593
+ktex_pipe-a0,setup_slack_ns,0.003509
+ktex_pipe-a0,synth_cells,43470
 ktex_pipe-a0,timed_endpoints,46616
 ktex_pipe-a0,wire_length_um,350072
 ktex_pipe-b0,bench_hit_latency_cycles,17
@@ -22,37 +22,37 @@ ktex_pipe-b0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_pipe-b0,bench_pixels_per_kcycle,12000
 ktex_pipe-b0,bench_workload_end_ns,4001
 ktex_pipe-b0,bench_workload_start_ns,1379
-ktex_pipe-b0,cell_area_um2,8527.81
+ktex_pipe-b0,cell_area_um2,8580.39
 ktex_pipe-b0,core_area_um2,11852.5
 ktex_pipe-b0,die_area_um2,16905.3
 ktex_pipe-b0,excepted_endpoints,536
 ktex_pipe-b0,exceptions,8
-ktex_pipe-b0,hold_slack_ns,-0.001604
+ktex_pipe-b0,hold_slack_ns,-0.000582
 ktex_pipe-b0,max_delays_ns,10.6896
 ktex_pipe-b0,period_ns,0.6896
-ktex_pipe-b0,power_mw,81.7362
-ktex_pipe-b0,setup_slack_ns,-0.031853
+ktex_pipe-b0,power_mw,81.8596
+ktex_pipe-b0,setup_slack_ns,-0.027484
 ktex_pipe-b0,synth_cells,43470
 ktex_pipe-b0,timed_endpoints,46616
-ktex_pipe-b0,wire_length_um,338125
+ktex_pipe-b0,wire_length_um,344095
 ktex_top-a0,bench_hit_latency_cycles,17
 ktex_top-a0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-a0,bench_pixels_per_kcycle,12000
 ktex_top-a0,bench_workload_end_ns,4001
 ktex_top-a0,bench_workload_start_ns,1379
-ktex_top-a0,cell_area_um2,8939.65
+ktex_top-a0,cell_area_um2,8954.7
 ktex_top-a0,core_area_um2,172970
 ktex_top-a0,die_area_um2,176035
 ktex_top-a0,excepted_endpoints,24
 ktex_top-a0,exceptions,8
-ktex_top-a0,hold_slack_ns,-0.011706
+ktex_top-a0,hold_slack_ns,-0.002529
 ktex_top-a0,max_delays_ns,10.6896
 ktex_top-a0,period_ns,0.6896
-ktex_top-a0,power_mw,523.237
-ktex_top-a0,setup_slack_ns,-0.071741
+ktex_top-a0,power_mw,523.248
+ktex_top-a0,setup_slack_ns,-0.008352
 ktex_top-a0,synth_cells,30837
 ktex_top-a0,timed_endpoints,71091
-ktex_top-a0,wire_length_um,881498
+ktex_top-a0,wire_length_um,881761
 ktex_top-b0,bench_hit_latency_cycles,17
 ktex_top-b0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-b0,bench_pixels_per_kcycle,12000
