@@ -118,3 +118,8 @@ pipe-b0-so4,whole sign-off of the B0 pipe rebuilt with the via removal from its 
 top-a0-r13,sign-off slack electrical and clocks only on the A0 top of commit a9dba91 (hold buffers judged per corner; ready registers on a net within 15 ps of the mean): setup -6.1 ps at 6 ends; hold passes; stopped before clocks to build the next layout,signoff-only,-6.1,-24.6,,,,,
 top-a0-r14,sign-off slack and electrical only on the A0 top of commit ce8e9c5 (repeater before the hop removed; hold buffers within 10 ps of setup trimmed): setup -8.4 ps at 5 ends; hold -2.5 ps at word_ready,signoff-only,-8.4,-19.7,-2.5,,,,
 pipe-b0-r4,trial ECO on the routed B0 pipe (flow/trials/eco_sram_clock.tcl): two clock buffers at each view SRAM and a hold round; sign-off slack only: setup -31.6 ps at 116 ends and hold -6.1 ps; not kept,signoff-only,-31.6,-666.1,-6.1,,,,
+top-a0-so5,whole sign-off of the A0 top at commit ce8e9c5 (ECO judging hold buffers per corner): 26 passed; clocks pass; slack open (-8.4 ps at 5 ends and hold -2.5 ps); drc open on 10 ACTIVE.LUP.1 window markers; electrical failed only on its stale pending row,signoff,-8.4,-19.7,-2.5,0,10,8954.7,
+top-a0-r15,sign-off drc and lvs only on the A0 top's GDS merged again by commit 6287947 (only the pipe's via cells renamed) on the layout of top-a0-so5: no DRC marker; LVS passes,signoff-only,,,,,0,,
+checks-a0-4,own checks on the A0 layouts of top-a0-r15: flat timing fails (-55.7 ps at res_data[72] and hold -37.3 ps at word_ready); top clock tree 50 pins over 60 ps at SS; IR stack 1.17% and top alone 1.718%; scan shift and reset pass; SLVT 24.7%,check,-55.7,,-37.3,,,,
+top-b0-so2,whole sign-off of the B0 top at commit 6287947 on the pipe of pipe-b0-so4: 23 passed; lvs drc and ir pass (their rows stale); slack open (-8.5 ps at 2 ends and the pipes' period -19.4 ps); clocks open (port registers 70.0 ps); electrical open (2 pins); levels open,signoff,-8.5,-10.8,2.3,0,0,8809.5,
+checks-b0-2,own checks on the B0 layouts of top-b0-so2: flat timing -19.4 ps inside the pipes and hold -4.1 ps; top clock tree 55 pins over at SS; IR stack 4.770% at the north pipes' view SRAMs; scan shift and reset pass; SLVT 17.7%,check,-19.4,,-4.1,,,,
