@@ -153,3 +153,11 @@ Repeated on the layouts of runs top-a0-r11 and b0-r2
 A0 top of run top-a0-r11 and the routed B0 top of run b0-r2. The pair
 passed with the same counts (1,380 pins per revision, no mismatch), and the
 failing copy failed on both planted faults.
+
+Repeated on the layouts of runs top-a0-r15 and top-b0-so2
+==========================================================
+
+``make compare-pins`` and ``make compare-pins-bad`` ran again on the routed
+A0 top of run top-a0-r15 and the routed B0 top of run top-b0-so2. The pair
+passed with the same counts (1,380 pins per revision, no mismatch), and the
+failing copy failed on both planted faults.
