@@ -124,3 +124,4 @@ checks-a0-4,own checks on the A0 layouts of top-a0-r15: flat timing fails (-55.7
 top-b0-so2,whole sign-off of the B0 top at commit 6287947 on the pipe of pipe-b0-so4: 23 passed; lvs drc and ir pass (their rows stale); slack open (-8.5 ps at 2 ends and the pipes' period -19.4 ps); clocks open (port registers 70.0 ps); electrical open (2 pins); levels open,signoff,-8.5,-10.8,2.3,0,0,8809.5,
 checks-b0-2,own checks on the B0 layouts of top-b0-so2: flat timing -19.4 ps inside the pipes and hold -4.1 ps; top clock tree 55 pins over at SS; IR stack 4.770% at the north pipes' view SRAMs; scan shift and reset pass; SLVT 17.7%,check,-19.4,,-4.1,,,,
 pins-b0-3,pin comparison of the routed B0 top of top-b0-so2 against the A0 top of top-a0-r15: 1380 of 1380 pins match; the copy with two planted faults fails,check,,,,,,,
+ci-10,CI entry point in a fresh clone of commit 00e3bcc after the disk guard: 30 of 30 steps passed in 2275 s; layouts hash equal to the working build,ci,,,,,,,

@@ -14,7 +14,7 @@ along the south edge.
 
 ![Top level A0, routed](doc/pictures/ktex_top_a0_routed.png)
 
-The picture shows the routed A0 top of run top-a0-r11: four pipes in the
+The picture shows the routed A0 top of run top-a0-r15: four pipes in the
 south row, two mirrored pipes in the north row, the spine between them and
 the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
@@ -26,132 +26,117 @@ B0; `make pictures` draws them.
 
 The targets are the specification's. Each figure names the run that made
 it. Runs are recorded in `runs/`. The A0 figures come from the whole runs
-pipe-a0-so7 and top-a0-so3 on the layouts of runs pipe-a0-so7 and
-top-a0-r11, which a build of commit 0d67fef gives, and the own checks of
-run checks-a0-3; the
-B0 figures from the whole runs pipe-b0-so3 and top-b0-so1 (the layouts of run b0-r2, commit 1370f2a)
-and the own checks of run checks-b0-1. A dash marks a figure that was not
+pipe-a0-so8 and top-a0-so5, with DRC and LVS of the top from run
+top-a0-r15 on the same layout merged again, which commit 6287947 builds,
+and the own checks of run checks-a0-4. The B0 figures come from the whole
+runs pipe-b0-so4 (commit 53a6396) and top-b0-so2 (commit 6287947) and
+the own checks of run checks-b0-2. A dash marks a figure that was not
 measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so7) | 12,000 (pipe-b0-so3) |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so7) | 17 (pipe-b0-so3) |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so7) | 8,747 (pipe-b0-so3) |
-| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so7) | -31.9 ps at 209 ends, -1.6 ps (pipe-b0-so3) |
-| Top setup and hold, every mode and corner | not negative | -71.7 ps at 8 request ends, -11.7 ps on 2 scan inputs (top-a0-so3) | -106.1 ps at 384 request ends, each pipe's period check -28.1 ps, hold -4.3 ps (top-b0-so1) |
-| Flat timing across the hierarchy, slow corner | not negative | -54.4 ps on request inputs, -57.0 ps on req_ready, hold -5.6 ps; pipe to top +9.7 ps, top to pipe +41.9 ps (checks-a0-3) | -115.5 ps, top to pipe -89.0 ps (checks-b0-1) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | pipe passes; top 4 pins over slew, worst 0.360 ns (pipe-a0-so7, top-a0-so3) | pipe passes (pipe-b0-so3); top 1 pin over slew, 0.324 ns (top-b0-so1) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 42.0 ps (pipe-a0-so7, top-a0-so3) | pipe 33.6 ps (pipe-b0-so3); top 78.6 ps at 6 request word pins (top-b0-so1) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 35 pins over, worst 84.9 ps at FF (checks-a0-3) | top 83 pins over, worst 100.7 ps (checks-b0-1) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.3 ps at SS (pipe-a0-so7, top-a0-so3) | pipe 15.3 ps (pipe-b0-so3); top 58.2 ps at SS (top-b0-so1) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.23% (pipe-a0-so7, top-a0-so3) | pipe 0.21% (pipe-b0-so3); top 1.58% VDD, 1.64% VSS (top-b0-so1) |
-| Static IR drop, both levels stacked | at most 3% | 1.17%; the top alone 1.717% against its 1.5% share (checks-a0-3) | 2.885%; the pipe fed by the top 2.381% (checks-b0-1) |
-| DRC | no rule beyond a stock block's | pipe clean; top 104 M4 faults at the pipes' SRAM pin ends (pipe-a0-so7, top-a0-so3) | pipe clean (pipe-b0-so3); top 57,147 faults on a fifth of the windows and one LVS short, from one GDS cell name that the top and the pipe share (top-b0-so1) |
-| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-3) | 17.6% (checks-b0-1) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-3) | 67.0% of the core, 74.4% of the free area (checks-b0-1) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-3) | 11.664 um (checks-b0-1) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so3, pipe-a0-so7) | pipe 16,905 (pipe-b0-so3); top 165,290 (top-b0-so1) |
-| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so7, top-a0-so3) | same netlist |
-| Cells, routed | about 300,000 | 358,497 (checks-a0-3) | 353,287 (checks-b0-1) |
-| Power on the workload | none | pipe 82.7 mW, block 523.2 mW at TT (pipe-a0-so7, top-a0-so3) | pipe 81.7 mW (pipe-b0-so3); block 519.0 mW at TT (top-b0-so1) |
-| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so3); top passes (top-b0-so1) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so3) | same RTL |
-| Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so3) | same RTL |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-3) | pass (checks-b0-1) |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so8) | 12,000 (pipe-b0-so4) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so8) | 17 (pipe-b0-so4) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so8) | 8,747 (pipe-b0-so4) |
+| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so8) | -27.5 ps at 97 ends, -0.6 ps (pipe-b0-so4) |
+| Top setup and hold, every mode and corner | not negative | -8.4 ps at 5 request ends, hold -2.5 ps at one (top-a0-so5) | -8.5 ps at 2 request ends, each pipe's period check -19.4 ps, hold +2.3 ps (top-b0-so2) |
+| Flat timing across the hierarchy, slow corner | not negative | -55.7 ps at res_data[72], hold -37.3 ps at word_ready, top -15.1 ps; pipe to top +9.8 ps, top to pipe +41.9 ps (checks-a0-4) | -19.4 ps inside the pipes, hold -4.1 ps at the fast corner; top +27.3 ps (checks-b0-2) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so8, top-a0-so5) | pipe passes (pipe-b0-so4); top 2 pins over slew, worst 0.327 ns (top-b0-so2) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 54.4 ps (pipe-a0-so8, top-a0-so5) | pipe 31.6 ps, top 36.8 ps (pipe-b0-so4, top-b0-so2) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 50 pins over, worst 90.6 ps (checks-a0-4) | pipe passes; top 55 pins over, worst 91.0 ps (checks-b0-2) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 33.7 ps at SS (pipe-a0-so8, top-a0-so5) | pipe 17.6 ps (pipe-b0-so4); top 70.0 ps at SS (top-b0-so2) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.23% (pipe-a0-so8, top-a0-so5) | pipe 0.23%, top 1.47% (pipe-b0-so4, top-b0-so2) |
+| Static IR drop, both levels stacked | at most 3% | 1.17%; the top alone 1.718% against its 1.5% share (checks-a0-4) | 4.770%; the pipe fed by the top 4.269% at its view SRAMs (checks-b0-2) |
+| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so8, top-a0-r15) | pipe clean (pipe-b0-so4); top clean, LVS passes (top-b0-so2) |
+| SLVT share of cells | at most 35% | 24.7% of the block (checks-a0-4) | 17.7% (checks-b0-2) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-4) | 67.4% of the core, 74.8% of the free area (checks-b0-2) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-4) | 11.664 um (checks-b0-2) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so8) | 165,294 and 16,905 (top-b0-so2, pipe-b0-so4) |
+| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so8, top-a0-so5) | same netlist |
+| Cells, routed | about 300,000 | 358,725 (checks-a0-4) | 355,254 (checks-b0-2) |
+| Power on the workload | none | pipe 82.7 mW, block 523.2 mW at TT (pipe-a0-so8, top-a0-so5) | pipe 81.9 mW (pipe-b0-so4); the top's run counts its own 27.0 mW alone, since no pipe run judged the GDS it merged (top-b0-so2) |
+| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so4); top passes (top-b0-so2) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so5) | same RTL |
+| Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so5) | same RTL |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-4) | pass (checks-b0-2) |
 | B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0) | |
 
 ## Status
 
-One level is signed off: the A0 pipe. Its whole run pipe-a0-so7 ends with
-SIGNOFF PASS, 29 checks passed. That pass rests on the DRC windows that the
-sign-off command draws, a fifth of the pipe: neither its draw nor a second
-one (--seed 2, run pipe-a0-drc-seed2) covers the places where the top's
-run finds 104 M4 faults in the pipe's own geometry (see `ktex_top:drc`),
-so the pipe carries them too. The A0 top and both B0 levels are not
-signed off.
+One level is signed off: the A0 pipe, whose whole run pipe-a0-so8 ends
+with SIGNOFF PASS (28 checks). The A0 top, and both B0 levels, are not
+signed off. Every open item has a row in `signoff/pending`.
 
-- A0 top, whole run top-a0-so3: 24 checks pass. Setup at the request
-  unit's ready decision stays open (-71.7 ps), with hold on two scan inputs
-  (-11.7 ps), 104 M4 faults at the pipes' SRAM pin ends and four pins over
-  the slew limit. Port skew, IR, LVS, crossings, power and the levels
-  check pass. The clocks and levels checks failed only on pending rows that
-  this run made stale; both rows are gone.
-- B0 pipe, whole run pipe-b0-so3: 28 checks pass, the frozen check among
-  them, and B0's figures are recorded. Setup misses by 31.9 ps, since B0
-  keeps the frozen netlist's logic and its repair may not rebuild cones.
-- B0 top, whole run top-b0-so1: 23 checks pass, the frozen check
-  among them. Setup misses by 106.1 ps at 384 request ends, the request
-  word's port registers come up to 58.2 ps from the mean, IR reaches
-  1.64%, and the levels check reads the failing B0 pipe run. The merged
-  GDS streams the top's M2 to M5 supply vias with the B0 pipe's cell of the
-  same name (VIA_VIA45_1_2_58_58), whose M4 landing is 96 nm tall: that
-  gives one LVS short and the DRC faults of this run.
+- A0 top, whole run top-a0-so5: 26 checks pass, and the DRC and LVS of run
+  top-a0-r15 pass on the same layout. Setup misses by 8.4 ps at 5 ends of
+  the request unit and hold by 2.5 ps at one. Clocks, slew, IR and the
+  levels check pass.
+- B0 pipe, whole run pipe-b0-so4: 28 checks pass, the frozen check among
+  them. Setup misses by 27.5 ps at 97 ends into the view SRAMs, which the
+  tree clocks 136 ps ahead of the pipe's registers; B0 keeps the frozen
+  logic in front of them.
+- B0 top, whole run top-b0-so2: 23 checks pass, the frozen check, LVS, DRC
+  and IR among them. Setup misses by 8.5 ps at 2 ends and by the pipes'
+  own 19.4 ps, the request word's port registers spread to 70.0 ps from
+  the mean, two pins are over the slew limit, and the levels check finds
+  no pipe run on the merged GDS.
 
 Closed in this session, each with its run record:
 
-- The top grid's V7 enclosure faults (563 in top-a0-so2): every M7 landing
-  of a stacked via is lengthened to its M8 (top-a0-so3).
-- The request word's port registers: within 34.5 ps of the mean at every
-  corner (top-a0-so3), against 67.6 ps.
-- B0's frozen check: the start is the frozen netlist once scan is in, and
-  every B0 step keeps its logic (b0-r2, pipe-b0-so3).
-- `make signoff` builds each later revision's layout while the one before
-  it is signed off.
+- The A0 top's 104 M4 faults inside the pipes: the pipe's grid now removes
+  the clipped supply vias at the ends of SRAM bars (pipe-a0-so8,
+  top-a0-so4).
+- The B0 top's LVS short and 57,147 DRC markers: the GDS merge takes the
+  pipe's via cells under names of their own (top-b0-so2, top-a0-r15).
+- The A0 top's four pins over the slew limit and its scan inputs' hold
+  misses, and the B0 top's clock-pin slew and IR (top-a0-so5, top-b0-so2).
 
-Tried and not kept, each recorded with its figures (runs/top-a0-r8.rst):
-the top's tree built to 30 ps of skew (r8), the flow's port delays
-corrected to the mean (r9, r10), clock gates moved up the tree in the ECO
-(r9), M5 straps moved for the channels' IR share (r8 to r10), and the
-ready decision placed in a region by its pins (trials x1 and x2, stopped at
-global routing on overflow and on hold).
+Improved and still open: the A0 top's setup, from -71.7 ps at 8 ends to
+-8.4 ps at 5. The ECO moves the one-cycle ready decision to its header
+pins onto a clock near the mean arrival, and judges hold buffers from one
+timing session per corner (top-a0-so4, top-a0-so5). The same ECO took the
+B0 top from -106.1 ps at 384 ends to -8.5 ps at 2.
+
+Tried and not kept: a B0 pipe ECO that delays the view SRAMs' clock with a
+hold round made its setup and hold worse (trial pipe-b0-r4,
+`flow/trials/eco_sram_clock.tcl`).
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
-- `ktex_top:slack`: setup -71.7 ps at 8 request ends and hold -11.7 ps on
-  two scan inputs (top-a0-so3). The one-cycle ready decision over header
-  bits and per-pipe credits is placed 140 um from its pins.
-- `ktex_top:drc`: 88 M4.W.3 and 16 M4.S.2 faults where a pipe's M5 strap
-  crosses the west end of a texel SRAM's supply pin (top-a0-so3).
-- `ktex_top:electrical`: 4 pins over the slew limit on a net that a pipe's
-  output port drives (top-a0-so3).
-- `ktex_top_b0:slack`: setup -106.1 ps at 384 request ends and each pipe's
-  period check -28.1 ps, with the frozen logic kept (top-b0-so1); also
-  `ktex_top_b0:clocks` (port registers 58.2 ps from the mean),
-  `ktex_top_b0:lvs` and `ktex_top_b0:drc` (the shared GDS cell name),
-  `ktex_top_b0:ir` (1.64%), `ktex_top_b0:electrical` (one pin) and
-  `ktex_top_b0:levels` (the B0 pipe's run fails).
-- `ktex_pipe_b0:slack`: setup -31.9 ps at 209 ends and hold -1.6 ps with
-  the frozen logic kept (pipe-b0-so3).
-- `flat_timing`: request ports -54.4 ps and -57.0 ps, hold -5.6 ps on scan
-  inputs at the slow corner (checks-a0-3).
-- `clock_tree`: 35 pins of the top's tree over 60 ps at the slow corner, 7
-  at the typical and fast ones, worst 84.9 ps (checks-a0-3).
-- `static_ir`: the top alone drops 1.717% on VDD against its 1.5% share in
-  a channel's rows; both levels stacked stay at 1.17% of 3% (checks-a0-3).
+- `ktex_top:slack` and `ktex_top_b0:slack`: the last picoseconds at the
+  ready decision and the request word, within the difference between the
+  flow's extraction and sign-off's; B0 also carries the pipe's miss.
+- `ktex_pipe_b0:slack`: the view SRAMs' inputs in the B0 pipe.
+- `ktex_top_b0:clocks`, `ktex_top_b0:electrical`, `ktex_top_b0:levels`.
+- `flat_timing`: the flat run reads the top's ports 30 to 50 ps worse than
+  sign-off does on the same layout, and the gap was not traced.
+- `clock_tree`: the top's upper tree buffers and the moved ready
+  registers over 60 ps at the slow corner.
+- `static_ir`: the A0 top alone at 1.718% against its 1.5% share; the B0
+  stack at 4.770% at the north pipes' view SRAMs, likely from the clipped
+  vias removed at their bars.
 - `mutant_survivors`: five survivors that no port shows, each with its
   reason (bench-3).
 
-Also open, outside the pending list: B0's own checks fail as the table
-shows (run checks-b0-1) and are not listed row by row; the Murphi model
-does not cover the reset handshake that the RTL fix changed (run bench-3,
-section 5); `reset_both` with seed 23 fails on a stimulus fault of the
-bench, not of the RTL (run bench-3); the DRC deck of each whole run covers
-a fifth of the windows, as the sign-off command draws them; the release
-run of `make signoff` from a clean checkout has not been made, since no
-revision is closed.
+Also open, outside the pending list: the Murphi model does not cover the
+reset handshake that the RTL fix changed (run bench-3, section 5);
+`reset_both` with seed 23 fails on a stimulus fault of the bench, not of
+the RTL (run bench-3); the DRC deck of each whole run covers a fifth of
+the windows, as the sign-off command draws them; the release run of
+`make signoff` from a clean checkout has not been made, since no revision
+is closed.
 
 ## Cells
 
 The routed cell count holds more than synthesis gives. The cells of each
 level by the step that put them in are listed below (make layout-figures,
-run checks-a0-3); taps, fill and decap cells are left out.
+run checks-a0-4); taps, fill and decap cells are left out.
 
 | Level | Synthesis | Port buffers | Clock tree | Hold buffers | Repair | Ties | All |
 |---|---|---|---|---|---|---|---|
 | `ktex_pipe` | 43,398 | 488 | 968 | 2,902 | 3,891 | 595 | 52,242 |
-| `ktex_top` | 30,426 | 850 | 1,445 | 5,789 | 6,535 | 0 | 45,045 |
-| Block (six pipes) | 290,814 | 3,778 | 7,253 | 23,201 | 29,881 | 3,570 | 358,497 |
+| `ktex_top` | 30,681 | 850 | 1,445 | 5,765 | 6,532 | 0 | 45,273 |
+| Block (six pipes) | 291,069 | 3,778 | 7,253 | 23,177 | 29,878 | 3,570 | 358,725 |
 
 ## Repository
 
@@ -196,9 +181,10 @@ timing and the proof of the final netlist. B0's pipe goes the same way,
 and B0's top through placement, the floorplan check and
 `signoff run --early`. B0's top is routed, timed and proved only in
 `make signoff`, which moved out of CI to bring it from 95 minutes (run
-ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 36 minutes
-and passed 30 of 30 steps (run ci-9, commit 25e227e). The lane ends with a line `N passed, N
-failed`.
+ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 38 minutes
+and passed 30 of 30 steps (run ci-10, commit 00e3bcc). The run ends with
+a line `N passed, N failed`. `.ci/run` first stops where the build folder
+has under 20 GB free, which a fresh build of every level needs.
 
 `make signoff` rebuilds every level of both revisions to GDS, runs the
 sign-off command on each level and revision, one at a time, the project's
