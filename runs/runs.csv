@@ -125,3 +125,5 @@ top-b0-so2,whole sign-off of the B0 top at commit 6287947 on the pipe of pipe-b0
 checks-b0-2,own checks on the B0 layouts of top-b0-so2: flat timing -19.4 ps inside the pipes and hold -4.1 ps; top clock tree 55 pins over at SS; IR stack 4.770% at the north pipes' view SRAMs; scan shift and reset pass; SLVT 17.7%,check,-19.4,,-4.1,,,,
 pins-b0-3,pin comparison of the routed B0 top of top-b0-so2 against the A0 top of top-a0-r15: 1380 of 1380 pins match; the copy with two planted faults fails,check,,,,,,,
 ci-10,CI entry point in a fresh clone of commit 00e3bcc after the disk guard: 30 of 30 steps passed in 2275 s; layouts hash equal to the working build,ci,,,,,,,
+handoff-a0-3,make handoff for A0 on the layouts of runs pipe-a0-so8 and top-a0-r15: both levels' GDS LEF Liberty at three corners netlist SPEF SDC by mode and sign-off reports,check,,,,,,,
+handoff-b0-2,make handoff for B0 on the layouts of runs pipe-b0-so4 and top-b0-so2: both levels' views and sign-off reports,check,,,,,,,
