@@ -33,7 +33,8 @@ TOP_VARIANT   := $(TOP)/$(VARIANT)
 
 # The routed layout gate reads a level's database without changing it, and
 # the top's ECO scripts are inputs of their own stage alone
-FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl,\
+FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl \
+                   flow/common/open_extract.tcl,\
                    $(wildcard flow/common/*.tcl))
 PIPE_FLOW     := $(wildcard flow/ktex_pipe/*) flow/ktex_top/floorplan_sizes.tcl
 TOP_FLOW      := $(wildcard flow/ktex_top/*)
@@ -271,7 +272,8 @@ route-top: cts-top
 # session for each corner. The stage starts from the routed database each
 # time, and the finish stage takes its result.
 eco-top: route-top
-	$(call stage,$(TOP_VARIANT)/eco,$(TOP_VARIANT)/5_route.odb flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl $(TOP_SDC),\
+	$(call stage,$(TOP_VARIANT)/eco,$(TOP_VARIANT)/5_route.odb flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl \
+	    flow/common/open_extract.tcl $(TOP_SDC),\
 	  cp $(TOP_VARIANT)/5_route.odb $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb && \
 	  cp $(TOP_VARIANT)/5_route.sdc $(call orfs_results,ktex_top,$(VARIANT))/5_route.sdc && \
 	  $(foreach corner,slow fast,\
@@ -435,7 +437,7 @@ PARASITICS    := $(CHECKS)/parasitics
 CLOCK_LEVELS  ?= ktex_pipe ktex_top
 
 parasitics:
-	$(call stage,$(PARASITICS),$(PIPE_VARIANT)/$(PIPE_STAGE).odb $(TOP_VARIANT)/$(TOP_STAGE).odb $(PIPE_SDC) $(TOP_SDC) scripts/level_parasitics.tcl tools/checks.mk,\
+	$(call stage,$(PARASITICS),$(PIPE_VARIANT)/$(PIPE_STAGE).odb $(TOP_VARIANT)/$(TOP_STAGE).odb $(PIPE_SDC) $(TOP_SDC) scripts/level_parasitics.tcl flow/common/open_extract.tcl tools/checks.mk,\
 	  $(call level_parasitics,$(PIPE_VARIANT)/$(PIPE_STAGE).odb,$(PARASITICS)/ktex_pipe,1,constraints/ktex_pipe_func.sdc) && \
 	  $(call level_parasitics,$(TOP_VARIANT)/$(TOP_STAGE).odb,$(PARASITICS)/ktex_top,$(TOP_TREE),constraints/ktex_top_func.sdc))
 

@@ -25,9 +25,13 @@ foreach net [$block getNets] {
   }
 }
 
+# A routed layout goes through OpenROAD's extractor with the cut layers'
+# resistances, as sign-off extracts it (flow/common/open_extract.tcl); this
+# session's own extraction read 15% more wire capacitance on the A0 top.
 if {$routed} {
-  extract_parasitics {*}$::env(LEVEL_EXTRACT_OPTIONS) -ext_model_file $::env(LEVEL_RCX)
-  write_spef $prefix.spef
+  source [file join [file dirname [info script]] .. flow common open_extract.tcl]
+  open_extract $prefix.spef $::env(LEVEL_LEFS) $::env(LEVEL_RC) $::env(LEVEL_RCX) \
+    $::env(LEVEL_THREADS) $::env(LEVEL_EXTRACT_OPTIONS)
 } else {
   source $::env(LEVEL_RC)
   estimate_parasitics -placement -spef_file $prefix.spef

@@ -18,10 +18,10 @@ close $stream
 load_design $::env(SLACK_STAGE).odb corner_slack.sdc
 set_propagated_clock [all_clocks]
 
+# Parasitics as sign-off extracts them (open_extract.tcl)
+source [file join [file dirname [info script]] open_extract.tcl]
 set spef [file join $::env(RESULTS_DIR) corner_slack_$::env(CORNERS).spef]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+read_spef [open_extract $spef]
 
 # Delay of a buffer's arc, the larger of the early and the late one
 proc arc_delay {inst} {

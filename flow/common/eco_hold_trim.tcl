@@ -35,9 +35,10 @@ set db    [ord::get_db]
 set units [$block getDefUnits]
 set spef  [file join $::env(RESULTS_DIR) eco_hold_trim.spef]
 
+# Parasitics as sign-off extracts them (open_extract.tcl)
+source [file join [file dirname [info script]] open_extract.tcl]
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::spef
+  open_extract $::spef
   foreach corner [sta::corners] {
     read_spef -corner [$corner name] $::spef
   }
@@ -94,9 +95,10 @@ proc read_corner_table {path} {
 }
 set corner_tables [list [read_corner_table $::env(ECO_SLACK_SLOW)] [read_corner_table $::env(ECO_SLACK_FAST)]]
 
-# A chain counts as missing setup within 10 ps of it, the difference seen
-# between this flow's extraction and sign-off's on the request inputs
-# (word[408] read +0.2 ps here and -5.3 ps at sign-off, run top-a0-r13).
+# A chain counts as missing setup within 10 ps of it. With sign-off's own
+# parasitics read into this flow's timer, the request inputs' paths still
+# read 1.5 to 2.2 ps apart from sign-off's figures (runs/eco-a0-x1.rst),
+# and before the extraction matched they were 5 to 11 ps apart.
 set setup_margin 10.0
 set chains {}
 foreach inst [get_cells -quiet hold*] {
