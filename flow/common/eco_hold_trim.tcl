@@ -2,8 +2,8 @@
 # eco_hold_trim.tcl : last timing and slew fixes on the routed layout
 # ============================================================================
 
-# Six edits on the routed database, then the touched nets are routed
-# again:
+# Seven edits on the routed database, then the touched nets are routed
+# again, and last a change of threshold voltage on the routed cells:
 # - A request register that misses setup from an input port, at the end of
 #   a long wire, moves with the logic behind it to the port side of that
 #   wire (the one-cycle ready decision), onto a clock net near the mean
@@ -21,6 +21,8 @@
 # - A request register that misses setup while its own outputs have time
 #   to spare gets a clock buffer at its clock pin, where its hold allows.
 # - A driver whose load pins break the slew limit is sized up in its family.
+# - A clock gate whose port registers sit far from the mean arrival takes
+#   its clock from a nearer tree net.
 set margin     [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
 set slew_limit 320.0
 
@@ -456,6 +458,201 @@ foreach pin [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_tr
 set mean_arrival [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
 puts [format "eco_hold_trim: mean clock arrival %.1f ps at %d registers" $mean_arrival [llength $arrivals]]
 
+# ============================================================================
+# Clock gates of the port registers
+# ============================================================================
+
+# Sign-off holds the registers on port paths within 5% of the period
+# (34.5 ps) of the mean clock arrival at every corner. The tree builder
+# balances a gated branch only coarsely: in run top-b0-so2 the request
+# word's registers, 16 behind each clock gate and a BUFx4, were clocked up
+# to 70 ps after the mean at the slow corner. A gate whose port registers
+# lie on average more than 20 ps from the mean takes its clock from the
+# tree net within 80 um whose arrival brings them nearest to the mean
+# among those that gain at least 10 ps and whose shift the registers'
+# inputs and outputs and the gate's enable keep, with 10 ps of setup, or
+# 5 ps of hold where the gate moves earlier and 15 ps where it moves later:
+# with 5 ps, sign-off read hold -3.4 ps at the fast corner at word[127],
+# whose gate had moved 13 ps later (run top-a0-x5). Within 40 um, and with the nearest net alone tried, no
+# gate of the B0 top moved (run top-b0-x3).
+set gate_limit  20.0
+set gate_gain   10.0
+set gate_reach  [expr {80.0 * $units}]
+
+proc pin_slack {pins kind} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_$kind]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Registers behind a gate, through buffers and inverters
+proc gated_registers {gate} {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend found $inst
+      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The port registers of clk_core, whose mean arrival is the one above
+set core_registers {}
+foreach cell [all_registers -clock clk_core -edge_triggered] {
+  dict set core_registers [get_full_name $cell] 1
+}
+set port_registers {}
+foreach object [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                       [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[catch {get_property $object is_port} is_port] || $is_port} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $object]]
+  if {[get_property $object lib_pin_name] in {D CLK} && [dict exists $core_registers $name]} {
+    dict set port_registers $name 1
+  }
+}
+
+# Tree nets by their driver's place and output arrival
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend tree_nets [list [$output getNet] [inst_centre $inst] $arrival]
+  }
+}
+
+set rehung {}
+set gates {}
+dict for {name unused} $port_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set gate [$block findInst [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    dict lappend gates [$gate getName] $name
+  }
+}
+dict for {gate_name members} $gates {
+  set deviations {}
+  foreach name $members {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend deviations [expr {$arrival - $mean_arrival}]
+    }
+  }
+  if {![llength $deviations]} {
+    continue
+  }
+  set deviation [expr {[tcl::mathop::+ {*}$deviations] / [llength $deviations]}]
+  if {abs($deviation) <= $gate_limit} {
+    continue
+  }
+  set gate     [$block findInst $gate_name]
+  set clock    [$gate findITerm CLK]
+  set current  [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+  set root     [clock_root [$clock getNet]]
+  set wanted   [expr {$current - $deviation}]
+  set place    [inst_centre $gate]
+  set registers [gated_registers $gate]
+  set inputs  {}
+  set outputs {}
+  foreach register $registers {
+    foreach pin [get_pins -quiet [list [$register getName]/D [$register getName]/SI]] {
+      lappend inputs $pin
+    }
+    foreach pin [get_pins -quiet [list [$register getName]/QN [$register getName]/Q]] {
+      lappend outputs $pin
+    }
+  }
+  set enable [get_pins -quiet $gate_name/ENA]
+  # Tree nets in reach, nearest in arrival to the wanted one first; the
+  # first that gains enough and whose shift the slack allows is taken
+  set candidates {}
+  foreach candidate $tree_nets {
+    lassign $candidate net centre arrival
+    if {$net eq [$clock getNet]} {
+      continue
+    }
+    set reach [distance $centre $place]
+    if {$reach > $gate_reach || abs($deviation) - abs($arrival - $wanted) < $gate_gain} {
+      continue
+    }
+    lappend candidates [list [expr {abs($arrival - $wanted)}] $reach $net $arrival]
+  }
+  set chosen ""
+  set refused {}
+  foreach candidate [lsort -real -index 0 [lsort -integer -index 1 $candidates]] {
+    lassign $candidate miss reach net arrival
+    if {[clock_root $net] ne $root} {
+      continue
+    }
+    set shift [expr {$arrival - $current}]
+    if {$shift < 0.0} {
+      set checks [list inputs [expr {[pin_slack $inputs max] + $shift - 10.0}] \
+                       enable [expr {[pin_slack $enable max] + $shift - 10.0}] \
+                       outputs [expr {[pin_slack $outputs min] + $shift - 5.0}]]
+    } else {
+      set checks [list inputs [expr {[pin_slack $inputs min] - $shift - 15.0}] \
+                       enable [expr {[pin_slack $enable min] - $shift - 15.0}] \
+                       outputs [expr {[pin_slack $outputs max] - $shift - 10.0}]]
+    }
+    set short {}
+    dict for {kind left} $checks {
+      if {$left < 0.0} {
+        lappend short $kind
+      }
+    }
+    if {[llength $short]} {
+      dict incr refused [join $short ,]
+      continue
+    }
+    set chosen [list $net $shift $reach]
+    break
+  }
+  if {$chosen eq ""} {
+    puts [format "eco_hold_trim: %s clocks %d port registers %.1f ps from the mean, kept: %d tree nets in reach, refused for %s" \
+        $gate_name [llength $members] $deviation [llength $candidates] [expr {[dict size $refused] ? $refused : "none"}]]
+    continue
+  }
+  lassign $chosen net shift reach
+  dict set rehung $gate_name [$net getName]
+  puts [format "eco_hold_trim: %s clocks %d port registers %.1f ps from the mean, from %s, shift %.1f ps, %.1f um" \
+      $gate_name [llength $members] $deviation [$net getName] $shift [expr {double($reach) / $units}]]
+}
+puts "eco_hold_trim: [dict size $rehung] clock gates of port registers take another tree net"
+
 # A moved register is timed anew on its new clock, so it takes no buffer
 set skewed [lmap pin $skewed {
   if {[dict exists $pulled [get_full_name [get_cells -of_objects [get_pins $pin]]]]} continue
@@ -517,7 +714,7 @@ puts "eco_hold_trim: [llength $scan_held] scan inputs get a hold buffer"
 # ============================================================================
 
 set edits [expr {[llength $trimmed] + [dict size $upsized] + [llength $skewed] \
-    + [dict size $pulled] + [dict size $port_buffered] + [llength $scan_held]}]
+    + [dict size $pulled] + [dict size $port_buffered] + [llength $scan_held] + [dict size $rehung]}]
 if {$edits} {
   global_route -start_incremental
   remove_fillers
@@ -671,6 +868,14 @@ if {$edits} {
     puts "eco_hold_trim: $name from $old to [$master getName]"
   }
 
+  dict for {gate_name net_name} $rehung {
+    set clock [[$block findInst $gate_name] findITerm CLK]
+    dict set touched [[$clock getNet] getName] 1
+    dict set touched $net_name 1
+    $clock disconnect
+    $clock connect [$block findNet $net_name]
+  }
+
   detailed_placement
 
   # Hold round for the moved decision. On a clock near the mean arrival,
@@ -713,7 +918,7 @@ if {$edits} {
   }
   global_route -end_incremental
 }
-puts "eco_hold_trim: [llength $trimmed] hold buffers out, [llength $skewed] clock buffers in, [dict size $upsized] drivers sized up, [dict size $pulled] cells moved, [dict size $port_buffered] partition outputs buffered, [llength $scan_held] scan inputs buffered"
+puts "eco_hold_trim: [llength $trimmed] hold buffers out, [llength $skewed] clock buffers in, [dict size $upsized] drivers sized up, [dict size $pulled] cells moved, [dict size $port_buffered] partition outputs buffered, [llength $scan_held] scan inputs buffered, [dict size $rehung] clock gates moved to another tree net"
 
 # The router's report of the layout that leaves this stage
 set report [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
@@ -724,6 +929,121 @@ if {$edits} {
 }
 
 extract
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Threshold voltage on the last misses
+# ============================================================================
+
+# With sign-off's parasitics, the routed top still missed setup by 6.4 ps
+# at four ends (run top-a0-x2): the ready decision's registers from the
+# credit registers, whose clocks part at the tree's second level, and
+# tokens_left from the request ports. Cells on paths that miss setup or
+# come within 10 ps of it, the path's end register among them, then swap
+# from LVT or RVT to the SLVT cell of the same name, or from RVT to LVT:
+# the three flavours have the same outline and pins, so the wires stay. A
+# cell swaps only where the hold slack through its outputs keeps about
+# twice what the faster cell gains at the fast corner. The clock tree and the
+# partitions are left alone. With a margin of 5 ps and a hold floor of
+# 15 ps, 24 cells swapped and sign-off still read -4.1 ps at three ends
+# (run top-a0-x3), with the port buffer and the end register unswapped;
+# with 10 ps and SLVT alone, -0.7 ps at two ends behind an RVT port buffer
+# (run top-a0-x4); with LVT where SLVT did not fit, setup passed, but hold
+# at the slow corner missed by 13.3 ps at word_ready (run top-a0-x5), where
+# the slow corner's larger gain had gone under the floor. A swap that
+# leaves less than 3 ps of hold through the cell now goes back.
+set vt_margin 10.0
+set vt_hold   10.0
+set vt_hold_lvt 6.0
+set vt_hold_after 3.0
+set vt_swapped {}
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $vt_margin] {
+    set points [get_property $path points]
+    set last   [get_property [lindex $points end] pin]
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output" && $pin ne $last} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [dict exists $vt_swapped [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match clkbuf_* [$inst getName]] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} {
+        continue
+      }
+      # The hold slack through every output, none on a clock net
+      set hold 1e9
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+          set hold -1e9
+          break
+        }
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+        if {[string is double -strict $slack]} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+      # SLVT where the hold slack keeps 10 ps, else LVT for an RVT cell where
+      # it keeps 6 ps: at the fast corner a BUFx2 gains 4.2 to 5.1 ps from
+      # RVT to SLVT and 2.6 to 3.1 ps from RVT to LVT, at the slow one 10.8
+      # to 14.0 ps and 6.8 to 8.7 ps (the platform's Liberty, 10 ps input
+      # slew, 2.9 to 5.8 fF)
+      set faster "NULL"
+      if {$hold >= $vt_hold} {
+        set faster [$db findMaster ${base}_ASAP7_75t_SL]
+      }
+      if {$faster eq "NULL" && $flavour eq "R" && $hold >= $vt_hold_lvt} {
+        set faster [$db findMaster ${base}_ASAP7_75t_L]
+      }
+      if {$faster eq "NULL"} {
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $faster
+      # The gain at the slow corner is twice that at the fast one, and the
+      # slow corner's hold can bind too: a swap that leaves less than 3 ps
+      # of hold through the cell goes back
+      set after 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+          if {[string is double -strict $slack]} {
+            set after [expr {min($after, $slack)}]
+          }
+        }
+      }
+      if {$after < $vt_hold_after} {
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
+        dict set vt_swapped [$inst getName] ""
+        continue
+      }
+      $inst setDoNotTouch $held
+      dict set vt_swapped [$inst getName] [$master getName]
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set vt_kept [dict filter $vt_swapped value ?*]
+puts "eco_hold_trim: [dict size $vt_kept] cells on the last misses take a faster threshold voltage, [expr {[dict size $vt_swapped] - [dict size $vt_kept]}] went back for hold"
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/5_route.odb
