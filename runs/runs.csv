@@ -127,3 +127,14 @@ pins-b0-3,pin comparison of the routed B0 top of top-b0-so2 against the A0 top o
 ci-10,CI entry point in a fresh clone of commit 00e3bcc after the disk guard: 30 of 30 steps passed in 2275 s; layouts hash equal to the working build,ci,,,,,,,
 handoff-a0-3,make handoff for A0 on the layouts of runs pipe-a0-so8 and top-a0-r15: both levels' GDS LEF Liberty at three corners netlist SPEF SDC by mode and sign-off reports,check,,,,,,,
 handoff-b0-2,make handoff for B0 on the layouts of runs pipe-b0-so4 and top-b0-so2: both levels' views and sign-off reports,check,,,,,,,
+eco-a0-x1,probe on the A0 top of run top-a0-so5: the layout session's extraction reads 15% more wire capacitance than sign-off's; OpenROAD's extractor with the cut resistances equals sign-off's SPEF,probe,,,,,,,
+top-a0-x2,sign-off slack electrical and clocks only on the A0 top after the ECO ran on sign-off's parasitics (commit be92635): setup -6.4 ps at 4 ends (credit_level to req_ready); hold passes; electrical and clocks pass,signoff-only,-6.4,-18.9,,,,,
+pipe-b0-x5,sign-off slack electrical clocks and frozen only on the B0 pipe with seven buffers before each view SRAM's clock gate after the tree (layout run pipe-b0-r5): setup -3.2 ps at 1 end and hold -13.6 ps at FF at 63 view SRAM data inputs; the SRAMs are clocked 11 ps after the mean at SS and 66 ps after it at FF; not kept,signoff-only,-3.2,-3.2,-13.6,,,,
+pipe-b0-x6,sign-off slack and electrical only on the B0 pipe whose view SRAMs' clock gates took a later tree net and one buffer by the inputs' slack on the built tree (layout run pipe-b0-r6): setup -14.4 ps at 42 ends and hold -30.5 ps at FF at 66; the SRAMs were clocked 110 ps after the mean at SS; not kept,signoff-only,-14.4,-257.0,-30.5,,,,
+top-a0-x3,sign-off slack and electrical only on the A0 top after the ECO's threshold-voltage step (24 cells to SLVT) and clock-gate step: setup -4.1 ps at 3 ends (req_data[440] to tokens_left[2]); hold passes,signoff-only,-4.1,-4.8,1.7,,,,
+top-b0-x3,sign-off slack electrical and clocks only on the B0 top rebuilt on the pipe of run pipe-b0-r7 (no SRAM change) with the ECO on sign-off's parasitics: top paths pass (setup +6.9 ps and hold +1.1 ps) but each pipe's period check -19.4 ps; port registers up to 70.6 ps from the mean at SS (147 over); electrical passes,signoff-only,6.9,,1.1,,,,
+top-a0-x4,sign-off slack and electrical only on the A0 top with 147 cells to SLVT on paths within 10 ps (hold floor 10 ps): setup -0.7 ps at 2 ends behind an RVT port buffer; hold passes,signoff-only,-0.7,-0.7,1.7,,,,
+pipe-b0-x8,sign-off slack and electrical only on the B0 pipe with its view SRAMs' clock gates moved to later tree nets on the routed layout (eco_sram_clock.tcl first form): setup -16.7 ps at 110 data inputs after hold buffers at their pins and hold -14.1 ps at FF at the write enables; not kept,signoff-only,-16.7,-465.3,-14.1,,,,
+top-a0-x5,sign-off slack and electrical only on the A0 top with LVT swaps where SLVT did not fit and six clock gates moved later by 13 to 19 ps: setup passes (+10.2 ps) but hold -13.3 ps at SS at word_ready and -3.4 ps at FF at word[127]; not kept,signoff-only,10.2,,-13.3,,,,
+pipe-b0-r9,B0 pipe ECO with a setup target of 25 ps: the view SRAMs moved 59 to 71 ps and their address and data inputs missed hold by 10 to 24 ps at FF with no point keeping the setup for two RVT buffers; not judged by sign-off,layout,,,,,,,
+pipe-b0-r10,B0 pipe ECO with a setup target of 10 ps and SLVT hold buffers: the high view SRAM's gate took a tree net whose far driver made it 28 ps later than planned and its data inputs missed hold by up to 28.8 ps at FF; not judged by sign-off,layout,,,,,,,
