@@ -82,7 +82,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-pipe equiv-pipe floorplan-pipe place-pipe views-pipe early-pipe
-.PHONY: cts-pipe route-pipe eco-pipe finish-pipe frozen-start-pipe
+.PHONY: cts-pipe route-pipe finish-pipe frozen-start-pipe
 
 synth-pipe:
 	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_SDC) tools/synth.tcl flow/ktex_pipe/config.mk,\
@@ -129,29 +129,9 @@ route-pipe: cts-pipe
 	  $(call orfs,ktex_pipe,$(VARIANT),do-route) > $(PIPE_VARIANT)/route/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),5_route))
 
-# B0's pipe clocks its view SRAMs nearer the registers' mean arrival on the
-# routed layout (flow/ktex_pipe_b0/eco_sram_clock.tcl), and its finish
-# takes that database. A0's finish takes the routed database as it stands,
-# with its inputs and command as before.
-eco-pipe: route-pipe
-	$(call stage,$(PIPE_VARIANT)/eco,$(PIPE_VARIANT)/5_route.odb $(PIPE_SDC) flow/ktex_pipe_b0/eco_sram_clock.tcl \
-	    flow/common/open_extract.tcl,\
-	  cp $(PIPE_VARIANT)/5_route.odb $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.odb && \
-	  cp $(PIPE_VARIANT)/5_route.sdc $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.sdc && \
-	  $(call orfs,ktex_pipe,$(VARIANT),run) RUN_SCRIPT=$(abspath flow/ktex_pipe_b0/eco_sram_clock.tcl) \
-	    RUN_LOG_NAME_STEM=5_4_eco > $(PIPE_VARIANT)/eco/flow.log 2>&1 && \
-	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.odb $(PIPE_VARIANT)/5_eco.odb)
-	@grep -h "eco_sram_clock:\|worst slack" $(PIPE_VARIANT)/eco/flow.log
-
-PIPE_ROUTED_STEP_a0  := route-pipe
-PIPE_ROUTED_STEP_b0  := eco-pipe
-PIPE_ROUTED_a0       := 5_route.odb
-PIPE_ROUTED_b0       := 5_eco.odb
-PIPE_ROUTED_COPY_b0  := cp $(PIPE)/b0/5_eco.odb $(call orfs_results,ktex_pipe,b0)/5_route.odb &&$(space)
-
-finish-pipe: $(PIPE_ROUTED_STEP_$(VARIANT))
-	$(call stage,$(PIPE_VARIANT)/finish,$(PIPE_VARIANT)/$(PIPE_ROUTED_$(VARIANT)) $(PIPE_FLOW),\
-	  $(PIPE_ROUTED_COPY_$(VARIANT))$(call orfs,ktex_pipe,$(VARIANT),do-finish do-gds) > $(PIPE_VARIANT)/finish/flow.log 2>&1 && \
+finish-pipe: route-pipe
+	$(call stage,$(PIPE_VARIANT)/finish,$(PIPE_VARIANT)/5_route.odb $(PIPE_FLOW),\
+	  $(call orfs,ktex_pipe,$(VARIANT),do-finish do-gds) > $(PIPE_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.gds $(PIPE_VARIANT)/ && \
 	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.v $(PIPE_VARIANT)/ && \
@@ -736,7 +716,7 @@ ci:
 help:
 	@echo "make synth-pipe | equiv-pipe | synth-top | equiv-top"
 	@echo "make floorplan-pipe | place-pipe | views-pipe | early-pipe      [VARIANT=a0|b0]"
-	@echo "make cts-pipe | route-pipe | eco-pipe (b0) | finish-pipe          [VARIANT=a0|b0]"
+	@echo "make cts-pipe | route-pipe | finish-pipe                        [VARIANT=a0|b0]"
 	@echo "make cts-top | route-top | eco-top | finish-top                 [VARIANT=a0|b0]"
 	@echo "make floorplan-top | place-top | check-top | early-top          [VARIANT=a0|b0]"
 	@echo "make check-top-moved | bench-top | mutants-top | bench-pipe | test | model"

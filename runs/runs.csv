@@ -138,3 +138,4 @@ pipe-b0-x8,sign-off slack and electrical only on the B0 pipe with its view SRAMs
 top-a0-x5,sign-off slack and electrical only on the A0 top with LVT swaps where SLVT did not fit and six clock gates moved later by 13 to 19 ps: setup passes (+10.2 ps) but hold -13.3 ps at SS at word_ready and -3.4 ps at FF at word[127]; not kept,signoff-only,10.2,,-13.3,,,,
 pipe-b0-r9,B0 pipe ECO with a setup target of 25 ps: the view SRAMs moved 59 to 71 ps and their address and data inputs missed hold by 10 to 24 ps at FF with no point keeping the setup for two RVT buffers; not judged by sign-off,layout,,,,,,,
 pipe-b0-r10,B0 pipe ECO with a setup target of 10 ps and SLVT hold buffers: the high view SRAM's gate took a tree net whose far driver made it 28 ps later than planned and its data inputs missed hold by up to 28.8 ps at FF; not judged by sign-off,layout,,,,,,,
+pipe-b0-x11,sign-off slack only on the B0 pipe with its view SRAMs' gates two buffers later on the routed layout and SLVT hold buffers on their inputs' short paths (layout run pipe-b0-r11): setup -14.9 ps at 91 ends and hold -22.7 ps at FF at 51; not kept (runs/pipe-b0-r11.rst),signoff-only,-14.9,-392.6,-22.7,,,,

@@ -1,6 +1,13 @@
 # ============================================================================
-# eco_sram_clock.tcl : the B0 pipe's view SRAMs clocked nearer the mean
+# eco_sram_gate.tcl : the B0 pipe's view SRAMs clocked nearer the mean
 # ============================================================================
+
+# A trial, run as an ECO stage of the B0 pipe between routing and the
+# finish (the eco-pipe target of commit 87cbd0c) in runs pipe-b0-r8 to
+# r11; the committed flow does not run it. Its last form (run pipe-b0-r11,
+# sign-off slack as run pipe-b0-x11) read setup -14.9 ps at 91 ends and
+# hold -22.7 ps at the fast corner at 51 ends, against -27.5 ps and
+# -0.6 ps without it (run pipe-b0-so4); see runs/pipe-b0-r11.rst.
 
 # B0 keeps the frozen netlist's logic, so its repair cannot rebuild the
 # cones from the request ports to the view SRAMs. The tree clocks those
