@@ -36,14 +36,15 @@ check_tool = $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) $(TOOLS_ROOT)/sc
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# $(call level_parasitics,DB,PREFIX,TREE,SDC): PREFIX.v and PREFIX.spef of a
-# saved layout, extracted if routed and estimated if placed. TREE=0 also
-# writes PREFIX.noclock.spef without the clock nets.
+# $(call level_parasitics,DB,PREFIX,TREE,SDC,LEFS): PREFIX.v and PREFIX.spef
+# of a saved layout, extracted if routed and estimated if placed. TREE=0
+# also writes PREFIX.noclock.spef without the clock nets. LEFS are the
+# abstracts of its partitions, which the extraction reads with the kit's.
 level_parasitics = \
   LEVEL_DB=$(1) LEVEL_OUT=$(2) LEVEL_TREE=$(3) LEVEL_SDC=$(TOOLS_ROOT)/$(4) \
   LEVEL_LIBS='$(CHECK_LIBS_slow)' LEVEL_RC=$(CHECK_PLATFORM)/setRC.tcl \
   LEVEL_RCX=$(CHECK_PLATFORM)/rcx_patterns.rules LEVEL_EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
-  LEVEL_LEFS='$(CHECK_LEFS)' LEVEL_THREADS=$(CHECK_THREADS) \
+  LEVEL_LEFS='$(CHECK_LEFS) $(5)' LEVEL_THREADS=$(CHECK_THREADS) \
   $(call check_tool,level_parasitics.tcl,$(2).log) && tail -n 1 $(2).log && \
   echo "  $$(grep -c RCX-0572 $(2).log) nets touch metal of another net"
 
