@@ -437,9 +437,9 @@ PARASITICS    := $(CHECKS)/parasitics
 CLOCK_LEVELS  ?= ktex_pipe ktex_top
 
 parasitics:
-	$(call stage,$(PARASITICS),$(PIPE_VARIANT)/$(PIPE_STAGE).odb $(TOP_VARIANT)/$(TOP_STAGE).odb $(PIPE_SDC) $(TOP_SDC) scripts/level_parasitics.tcl flow/common/open_extract.tcl tools/checks.mk,\
+	$(call stage,$(PARASITICS),$(PIPE_VARIANT)/$(PIPE_STAGE).odb $(TOP_VARIANT)/$(TOP_STAGE).odb $(PIPE_VARIANT)/ktex_pipe.lef $(PIPE_SDC) $(TOP_SDC) scripts/level_parasitics.tcl flow/common/open_extract.tcl tools/checks.mk,\
 	  $(call level_parasitics,$(PIPE_VARIANT)/$(PIPE_STAGE).odb,$(PARASITICS)/ktex_pipe,1,constraints/ktex_pipe_func.sdc) && \
-	  $(call level_parasitics,$(TOP_VARIANT)/$(TOP_STAGE).odb,$(PARASITICS)/ktex_top,$(TOP_TREE),constraints/ktex_top_func.sdc))
+	  $(call level_parasitics,$(TOP_VARIANT)/$(TOP_STAGE).odb,$(PARASITICS)/ktex_top,$(TOP_TREE),constraints/ktex_top_func.sdc,$(abspath $(PIPE_VARIANT))/ktex_pipe.lef))
 
 # Both need the pipe's own tree
 tree_needed    = test "$(PIPE_STAGE)" != 3_place || { echo "$(1): the pipe has no clock tree in 3_place"; exit 1; }
