@@ -139,3 +139,8 @@ top-a0-x5,sign-off slack and electrical only on the A0 top with LVT swaps where 
 pipe-b0-r9,B0 pipe ECO with a setup target of 25 ps: the view SRAMs moved 59 to 71 ps and their address and data inputs missed hold by 10 to 24 ps at FF with no point keeping the setup for two RVT buffers; not judged by sign-off,layout,,,,,,,
 pipe-b0-r10,B0 pipe ECO with a setup target of 10 ps and SLVT hold buffers: the high view SRAM's gate took a tree net whose far driver made it 28 ps later than planned and its data inputs missed hold by up to 28.8 ps at FF; not judged by sign-off,layout,,,,,,,
 pipe-b0-x11,sign-off slack only on the B0 pipe with its view SRAMs' gates two buffers later on the routed layout and SLVT hold buffers on their inputs' short paths (layout run pipe-b0-r11): setup -14.9 ps at 91 ends and hold -22.7 ps at FF at 51; not kept (runs/pipe-b0-r11.rst),signoff-only,-14.9,-392.6,-22.7,,,,
+pipe-a0-so9,whole sign-off of the A0 pipe at commit 87cbd0c on the layout of run pipe-a0-so8: SIGNOFF PASS with 28 checks,signoff,3.5,0.0,7.7,0,0,8584.4,
+top-a0-r19,A0 top ECO of commit 88bc2ac on sign-off's parasitics: 166 hold buffers out; 158 cells to a faster threshold voltage; no clock gate moved,layout,,,,,,,
+top-a0-so6,whole sign-off of the A0 top at commit b95f5b6 on the layout of run top-a0-r19 and the pipe of pipe-a0-so9: SIGNOFF PASS with 29 checks (setup +7.5 ps and hold +1.9 ps),signoff,7.5,0.0,1.9,0,0,8959.8,
+checks-a0-5,own checks on the A0 layouts of top-a0-so6: flat timing passes inside the top and across every crossing but fails on the top's ports (-65.4 ps at res_data[72] and hold -26.0 ps on inputs); top clock tree 37 pins over 60 ps at SS; IR stack 1.172% and top alone 1.718%; scan shift and reset pass; SLVT 24.8%,check,-65.4,,-26.0,,,,
+top-b0-x4,sign-off slack electrical and clocks only on the B0 top that commit 5aac2e8 builds (ECO on sign-off's parasitics with the clock-gate and threshold-voltage steps; 342 cells swapped): setup -7.5 ps at one inter-pipe scan link and each pipe's period check -19.4 ps; hold +1.9 ps; electrical passes; clocks pass (port registers 20.0 ps at SS); the stale pending rows for electrical and clocks fail,signoff-only,-7.5,-7.5,1.9,,,,

@@ -14,7 +14,7 @@ along the south edge.
 
 ![Top level A0, routed](doc/pictures/ktex_top_a0_routed.png)
 
-The picture shows the routed A0 top of run top-a0-r15: four pipes in the
+The picture shows the routed A0 top of run top-a0-so6: four pipes in the
 south row, two mirrored pipes in the north row, the spine between them and
 the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
@@ -26,92 +26,103 @@ B0; `make pictures` draws them.
 
 The targets are the specification's. Each figure names the run that made
 it. Runs are recorded in `runs/`. The A0 figures come from the whole runs
-pipe-a0-so8 and top-a0-so5, with DRC and LVS of the top from run
-top-a0-r15 on the same layout merged again, which commit 6287947 builds,
-and the own checks of run checks-a0-4. The B0 figures come from the whole
-runs pipe-b0-so4 (commit 53a6396) and top-b0-so2 (commit 6287947) and
-the own checks of run checks-b0-2. A dash marks a figure that was not
-measured.
+pipe-a0-so9 (commit 87cbd0c) and top-a0-so6 (commit b95f5b6), both
+SIGNOFF PASS on the layout that commit 5aac2e8 builds, and the own checks
+of run checks-a0-5 on that layout. The B0 figures come from the whole runs
+pipe-b0-so4 (commit 53a6396) and top-b0-so2 (commit 6287947), from run
+top-b0-x4 (sign-off's slack, electrical and clocks checks alone on the B0
+top that commit 5aac2e8 builds) and from the own checks of run
+checks-b0-2. A dash marks a figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so8) | 12,000 (pipe-b0-so4) |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so8) | 17 (pipe-b0-so4) |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so8) | 8,747 (pipe-b0-so4) |
-| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so8) | -27.5 ps at 97 ends, -0.6 ps (pipe-b0-so4) |
-| Top setup and hold, every mode and corner | not negative | -8.4 ps at 5 request ends, hold -2.5 ps at one (top-a0-so5) | -8.5 ps at 2 request ends, each pipe's period check -19.4 ps, hold +2.3 ps (top-b0-so2) |
-| Flat timing across the hierarchy, slow corner | not negative | -55.7 ps at res_data[72], hold -37.3 ps at word_ready, top -15.1 ps; pipe to top +9.8 ps, top to pipe +41.9 ps (checks-a0-4) | -19.4 ps inside the pipes, hold -4.1 ps at the fast corner; top +27.3 ps (checks-b0-2) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so8, top-a0-so5) | pipe passes (pipe-b0-so4); top 2 pins over slew, worst 0.327 ns (top-b0-so2) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 54.4 ps (pipe-a0-so8, top-a0-so5) | pipe 31.6 ps, top 36.8 ps (pipe-b0-so4, top-b0-so2) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 50 pins over, worst 90.6 ps (checks-a0-4) | pipe passes; top 55 pins over, worst 91.0 ps (checks-b0-2) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 33.7 ps at SS (pipe-a0-so8, top-a0-so5) | pipe 17.6 ps (pipe-b0-so4); top 70.0 ps at SS (top-b0-so2) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.23% (pipe-a0-so8, top-a0-so5) | pipe 0.23%, top 1.47% (pipe-b0-so4, top-b0-so2) |
-| Static IR drop, both levels stacked | at most 3% | 1.17%; the top alone 1.718% against its 1.5% share (checks-a0-4) | 4.770%; the pipe fed by the top 4.269% at its view SRAMs (checks-b0-2) |
-| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so8, top-a0-r15) | pipe clean (pipe-b0-so4); top clean, LVS passes (top-b0-so2) |
-| SLVT share of cells | at most 35% | 24.7% of the block (checks-a0-4) | 17.7% (checks-b0-2) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-4) | 67.4% of the core, 74.8% of the free area (checks-b0-2) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-4) | 11.664 um (checks-b0-2) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so8) | 165,294 and 16,905 (top-b0-so2, pipe-b0-so4) |
-| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so8, top-a0-so5) | same netlist |
-| Cells, routed | about 300,000 | 358,725 (checks-a0-4) | 355,254 (checks-b0-2) |
-| Power on the workload | none | pipe 82.7 mW, block 523.2 mW at TT (pipe-a0-so8, top-a0-so5) | pipe 81.9 mW (pipe-b0-so4); the top's run counts its own 27.0 mW alone, since no pipe run judged the GDS it merged (top-b0-so2) |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so9) | 12,000 (pipe-b0-so4) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so9) | 17 (pipe-b0-so4) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so9) | 8,747 (pipe-b0-so4) |
+| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so9) | -27.5 ps at 97 ends, -0.6 ps (pipe-b0-so4) |
+| Top setup and hold, every mode and corner | not negative | +7.5 ps, hold +1.9 ps (top-a0-so6) | -7.5 ps at one inter-pipe scan link in func mode, each pipe's period check -19.4 ps (top-b0-x4) |
+| Flat timing across the hierarchy, slow corner | not negative | the top's ports: -65.4 ps at res_data[72], hold -26.0 ps on inputs; top +14.1 ps, pipe to top +53.9 ps, top to pipe +56.6 ps, inside the pipes +7.4 ps; fast corner hold -6.3 ps (checks-a0-5) | -19.4 ps inside the pipes, hold -4.1 ps at the fast corner; top +27.3 ps (checks-b0-2) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so9, top-a0-so6) | both levels pass (pipe-b0-so4, top-b0-x4) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 45.1 ps (pipe-a0-so9, top-a0-so6) | pipe 31.6 ps, top 38.1 ps (pipe-b0-so4, top-b0-x4) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 37 pins over, worst 83.8 ps (checks-a0-5) | pipe passes; top 55 pins over, worst 91.0 ps (checks-b0-2) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.0 ps at SS (pipe-a0-so9, top-a0-so6) | pipe 17.6 ps (pipe-b0-so4); top 20.0 ps at SS, 25.1 ps at FF (top-b0-x4) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.24% (pipe-a0-so9, top-a0-so6) | pipe 0.23%, top 1.47% (pipe-b0-so4, top-b0-so2) |
+| Static IR drop, both levels stacked | at most 3% | 1.172%; the top alone 1.718% against its 1.5% share (checks-a0-5) | 4.770%; the pipe fed by the top 4.269% at its view SRAMs (checks-b0-2) |
+| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so9, top-a0-so6) | pipe clean (pipe-b0-so4); top clean, LVS passes (top-b0-so2) |
+| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-5) | 17.7% (checks-b0-2) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-5) | 67.4% of the core, 74.8% of the free area (checks-b0-2) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-5) | 11.664 um (checks-b0-2) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so9); the same outline passes its goals in top-a0-so6 | 165,294 and 16,905 (top-b0-so2, pipe-b0-so4) |
+| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so9, top-a0-so6) | same netlist |
+| Cells, routed | about 300,000 | 358,805 (checks-a0-5) | 355,254 (checks-b0-2) |
+| Power on the workload | none | pipe 82.7 mW, block 523.3 mW at TT (pipe-a0-so9, top-a0-so6) | pipe 81.9 mW (pipe-b0-so4); the top's run counts its own 27.0 mW alone, since no pipe run judged the GDS it merged (top-b0-so2) |
 | Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so4); top passes (top-b0-so2) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so5) | same RTL |
-| Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so5) | same RTL |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-4) | pass (checks-b0-2) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so6) | same RTL |
+| Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so5); passes (top-a0-so6) | same RTL |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-5) | pass (checks-b0-2) |
 | B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0) | |
 
 ## Status
 
-One level is signed off: the A0 pipe, whose whole run pipe-a0-so8 ends
-with SIGNOFF PASS (28 checks). The A0 top, and both B0 levels, are not
-signed off. Every open item has a row in `signoff/pending`.
+Both A0 levels are signed off: the A0 pipe's whole run pipe-a0-so9 (commit
+87cbd0c) ends with SIGNOFF PASS in 28 checks, and the A0 top's whole run
+top-a0-so6 (commit b95f5b6) ends with SIGNOFF PASS in 29 checks, on the
+layout that the pipe run judged. No file that either run reads differs
+between the two commits. The B0 levels are not signed off. Every open item
+has a row in `signoff/pending`.
 
-- A0 top, whole run top-a0-so5: 26 checks pass, and the DRC and LVS of run
-  top-a0-r15 pass on the same layout. Setup misses by 8.4 ps at 5 ends of
-  the request unit and hold by 2.5 ps at one. Clocks, slew, IR and the
-  levels check pass.
-- B0 pipe, whole run pipe-b0-so4: 28 checks pass, the frozen check among
-  them. Setup misses by 27.5 ps at 97 ends into the view SRAMs, which the
-  tree clocks 136 ps ahead of the pipe's registers; B0 keeps the frozen
-  logic in front of them.
-- B0 top, whole run top-b0-so2: 23 checks pass, the frozen check, LVS, DRC
-  and IR among them. Setup misses by 8.5 ps at 2 ends and by the pipes'
-  own 19.4 ps, the request word's port registers spread to 70.0 ps from
-  the mean, two pins are over the slew limit, and the levels check finds
-  no pipe run on the merged GDS.
+- A0 top, whole run top-a0-so6: setup +7.5 ps and hold +1.9 ps at the
+  worst corner, port registers within 30.0 ps of the mean (limit 34.5 ps),
+  clock-pin slew 45.1 ps at TT, IR 1.15% and 1.24%, DRC clean, LVS and
+  the levels check pass.
+- B0 pipe, whole run pipe-b0-so4 (commit 53a6396): 28 checks pass, the
+  frozen check among them. Setup misses by 27.5 ps at 97 ends into the view
+  SRAMs, which the tree clocks 136 ps ahead of the pipe's registers; B0
+  keeps the frozen logic in front of them.
+- B0 top: the last whole run is top-b0-so2 (commit 6287947), with 23
+  checks passing, the frozen check, LVS, DRC and IR among them. On the
+  layout of this session's ECO (commit 5aac2e8's flow, run top-b0-x4,
+  slack, electrical and clocks only) the top's own paths miss setup by
+  7.5 ps at one inter-pipe scan link, each pipe's period check misses by
+  the B0 pipe's own 19.4 ps, while hold, electrical and clocks pass: the
+  request word's port registers, 70.0 ps from the mean in run top-b0-so2,
+  are now within 20.0 ps of it at SS and 25.1 ps at FF.
 
 Closed in this session, each with its run record:
 
-- The A0 top's 104 M4 faults inside the pipes: the pipe's grid now removes
-  the clipped supply vias at the ends of SRAM bars (pipe-a0-so8,
-  top-a0-so4).
-- The B0 top's LVS short and 57,147 DRC markers: the GDS merge takes the
-  pipe's via cells under names of their own (top-b0-so2, top-a0-r15).
-- The A0 top's four pins over the slew limit and its scan inputs' hold
-  misses, and the B0 top's clock-pin slew and IR (top-a0-so5, top-b0-so2).
+- The A0 top's last setup and hold misses (runs/top-a0-so6.rst). The
+  top's ECO and its per-corner tables now take their parasitics from
+  OpenROAD's extractor with the cut resistances, which gives sign-off's
+  SPEF net for net, where the layout session's extraction read 15% more
+  wire capacitance (runs/eco-a0-x1.rst). A last ECO step swaps cells on
+  paths within 10 ps of setup to a faster threshold voltage where their
+  hold allows, and puts a swap back that leaves under 3 ps of hold.
+- Flat timing across the hierarchy, for every path inside the top and
+  every crossing between top and pipes: with both levels extracted as
+  sign-off extracts them, these pass at the slow and fast corners (run
+  checks-a0-5). The flat run still fails on the top's own ports (below).
 
-Improved and still open: the A0 top's setup, from -71.7 ps at 8 ends to
--8.4 ps at 5. The ECO moves the one-cycle ready decision to its header
-pins onto a clock near the mean arrival, and judges hold buffers from one
-timing session per corner (top-a0-so4, top-a0-so5). The same ECO took the
-B0 top from -106.1 ps at 384 ends to -8.5 ps at 2.
-
-Tried and not kept: a B0 pipe ECO that delays the view SRAMs' clock with a
-hold round made its setup and hold worse (trial pipe-b0-r4,
-`flow/trials/eco_sram_clock.tcl`).
+Tried and not kept: seven ways of clocking the B0 view SRAMs later, before
+routing on estimated wires and after it on sign-off's parasitics (runs
+pipe-b0-r5 to r11, runs/pipe-b0-r11.rst, `flow/trials/eco_sram_gate.tcl`).
+Each traded the write enables' setup miss at the slow corner for hold
+misses of 10 to 30 ps at the fast one on the SRAMs' short data cones, or
+missed its planned delay. The earlier trial pipe-b0-r4
+(`flow/trials/eco_sram_clock.tcl`) did the same.
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
-- `ktex_top:slack` and `ktex_top_b0:slack`: the last picoseconds at the
-  ready decision and the request word, within the difference between the
-  flow's extraction and sign-off's; B0 also carries the pipe's miss.
+- `ktex_top_b0:slack`: one inter-pipe scan link at -7.5 ps in func mode,
+  and the B0 pipe's miss in each pipe's period check.
 - `ktex_pipe_b0:slack`: the view SRAMs' inputs in the B0 pipe.
-- `ktex_top_b0:clocks`, `ktex_top_b0:electrical`, `ktex_top_b0:levels`.
-- `flat_timing`: the flat run reads the top's ports 30 to 50 ps worse than
-  sign-off does on the same layout, and the gap was not traced.
-- `clock_tree`: the top's upper tree buffers and the moved ready
-  registers over 60 ps at the slow corner.
+- `ktex_top_b0:levels`: no whole run of the B0 pipe on the GDS that the
+  B0 top merges.
+- `flat_timing`: the top's own ports, -65.4 ps at the res_data[72] output
+  and hold -26.0 ps on request inputs, which sign-off passes; the flat run
+  counts port budgets from the mean over all registers, the pipes' among
+  them, where sign-off counts them over the top's.
+- `clock_tree`: the top's upper tree buffers over 60 ps at the slow
+  corner, 37 pins, worst 83.8 ps.
 - `static_ir`: the A0 top alone at 1.718% against its 1.5% share; the B0
   stack at 4.770% at the north pipes' view SRAMs, likely from the clipped
   vias removed at their bars.
@@ -123,20 +134,20 @@ reset handshake that the RTL fix changed (run bench-3, section 5);
 `reset_both` with seed 23 fails on a stimulus fault of the bench, not of
 the RTL (run bench-3); the DRC deck of each whole run covers a fifth of
 the windows, as the sign-off command draws them; the release run of
-`make signoff` from a clean checkout has not been made, since no revision
-is closed.
+`make signoff` from a clean checkout has not been made, since B0 is not
+closed.
 
 ## Cells
 
 The routed cell count holds more than synthesis gives. The cells of each
 level by the step that put them in are listed below (make layout-figures,
-run checks-a0-4); taps, fill and decap cells are left out.
+run checks-a0-5); taps, fill and decap cells are left out.
 
 | Level | Synthesis | Port buffers | Clock tree | Hold buffers | Repair | Ties | All |
 |---|---|---|---|---|---|---|---|
 | `ktex_pipe` | 43,398 | 488 | 968 | 2,902 | 3,891 | 595 | 52,242 |
-| `ktex_top` | 30,681 | 850 | 1,445 | 5,765 | 6,532 | 0 | 45,273 |
-| Block (six pipes) | 291,069 | 3,778 | 7,253 | 23,177 | 29,878 | 3,570 | 358,725 |
+| `ktex_top` | 30,741 | 850 | 1,445 | 5,785 | 6,532 | 0 | 45,353 |
+| Block (six pipes) | 291,129 | 3,778 | 7,253 | 23,197 | 29,878 | 3,570 | 358,805 |
 
 ## Repository
 
