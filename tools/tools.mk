@@ -50,8 +50,11 @@ SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* \
 CTS_ARGS_ktex_top :=
 
 # B0 re-closes the frozen netlist: every step of its layouts loads
-# tools/hooks/keep_logic.tcl, so that no repair rebuilds logic or copies
-# clock gates, as its [frozen] table asks.
+# tools/hooks/keep_logic.tcl, so that no repair rebuilds logic, as its
+# [frozen] table asks. The B0 pipe also repairs its routed layout
+# (tools/hooks/pipe_routed_repair.tcl); the top does so in both revisions
+# through its own config. A0's pipe keeps the flow that signed it off.
+ROUTED_REPAIR_ktex_pipe := POST_DETAIL_ROUTE_TCL=$(TOOLS_ROOT)/tools/hooks/pipe_routed_repair.tcl
 
 comma           := ,
 empty           :=
@@ -76,7 +79,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_$(1))' \
-  $(if $(CTS_ARGS_$(1)),CTS_ARGS='$(CTS_ARGS_$(1))')$(if $(filter b0,$(2)), PLATFORM_TCL=$(TOOLS_ROOT)/tools/hooks/keep_logic.tcl) \
+  $(if $(CTS_ARGS_$(1)),CTS_ARGS='$(CTS_ARGS_$(1))')$(if $(filter b0,$(2)), PLATFORM_TCL=$(TOOLS_ROOT)/tools/hooks/keep_logic.tcl$(if $(ROUTED_REPAIR_$(1)), $(ROUTED_REPAIR_$(1)))) \
   $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS='-random_seed $(PLACE_SEED)') \
   $(3)
 

@@ -17,7 +17,14 @@ set_propagated_clock [all_clocks]
 repair_clock_tree -max_slew 50.0 -max_skew 30.0 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
-repair_routed_timing -rounds 6 -setup_margin 0 -hold_margin 5 \
+# B0 keeps the frozen netlist's logic, so there the setup rounds rebuild no
+# cone (-skip_remap), as tools/hooks/keep_logic.tcl does for every other
+# repair; A0 keeps the call that signed it off.
+set repair_args {}
+if {$::env(KTEX_REVISION) eq "B0"} {
+  set repair_args [list -repair_args [list -skip_remap]]
+}
+repair_routed_timing -rounds 6 -setup_margin 0 -hold_margin 5 {*}$repair_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 report_worst_slack -max
