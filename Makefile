@@ -34,10 +34,13 @@ TOP_VARIANT   := $(TOP)/$(VARIANT)
 # The routed layout gate reads a level's database without changing it, and
 # the top's ECO scripts are inputs of their own stage alone
 FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl \
-                   flow/common/open_extract.tcl,\
+                   flow/common/open_extract.tcl flow/common/eco_sram_clock_size.tcl,\
                    $(wildcard flow/common/*.tcl))
-PIPE_FLOW     := $(wildcard flow/ktex_pipe/*) flow/ktex_top/floorplan_sizes.tcl
-TOP_FLOW      := $(wildcard flow/ktex_top/*)
+# B0's layouts load the hook that keeps the frozen netlist's logic, so its
+# content is an input of each of their stages
+VARIANT_HOOKS := $(if $(filter b0,$(VARIANT)),tools/hooks/keep_logic.tcl tools/hooks/pipe_routed_repair.tcl)
+PIPE_FLOW     := $(wildcard flow/ktex_pipe/*) flow/ktex_top/floorplan_sizes.tcl $(VARIANT_HOOKS)
+TOP_FLOW      := $(wildcard flow/ktex_top/*) $(VARIANT_HOOKS)
 PIPE_VIEWS    := $(PIPE_VARIANT)/ktex_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VARIANT)/ktex_pipe_$(corner).lib) \
                  $(PIPE_VARIANT)/ktex_pipe_slow_clock.txt
 
@@ -82,7 +85,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-pipe equiv-pipe floorplan-pipe place-pipe views-pipe early-pipe
-.PHONY: cts-pipe route-pipe finish-pipe frozen-start-pipe
+.PHONY: cts-pipe route-pipe eco-pipe finish-pipe frozen-start-pipe
 
 synth-pipe:
 	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_SDC) tools/synth.tcl flow/ktex_pipe/config.mk,\
@@ -129,9 +132,28 @@ route-pipe: cts-pipe
 	  $(call orfs,ktex_pipe,$(VARIANT),do-route) > $(PIPE_VARIANT)/route/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),5_route))
 
-finish-pipe: route-pipe
-	$(call stage,$(PIPE_VARIANT)/finish,$(PIPE_VARIANT)/5_route.odb $(PIPE_FLOW),\
-	  $(call orfs,ktex_pipe,$(VARIANT),do-finish do-gds) > $(PIPE_VARIANT)/finish/flow.log 2>&1 && \
+# B0's pipe ends with an ECO on its routed database: the view SRAMs' clock
+# branch is sized by their inputs' setup and hold (eco_sram_clock_size.tcl).
+# A0's pipe goes from routing to the finish as it was signed off.
+eco-pipe: route-pipe
+	$(call stage,$(PIPE_VARIANT)/eco,$(PIPE_VARIANT)/5_route.odb $(PIPE_SDC) $(PIPE_FLOW) \
+	    flow/common/eco_sram_clock_size.tcl flow/common/open_extract.tcl,\
+	  cp $(PIPE_VARIANT)/5_route.odb $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.odb && \
+	  cp $(PIPE_VARIANT)/5_route.sdc $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.sdc && \
+	  $(call orfs,ktex_pipe,$(VARIANT),run) RUN_SCRIPT=$(abspath flow/common/eco_sram_clock_size.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco > $(PIPE_VARIANT)/eco/flow.log 2>&1 && \
+	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.odb $(PIPE_VARIANT)/5_eco.odb)
+	@grep -h "eco_sram_clock_size:\|worst slack" $(PIPE_VARIANT)/eco/flow.log
+
+PIPE_ROUTED_STEP_a0 := route-pipe
+PIPE_ROUTED_STEP_b0 := eco-pipe
+PIPE_ROUTED_a0      := 5_route.odb
+PIPE_ROUTED_b0      := 5_eco.odb
+PIPE_ROUTED_COPY_b0 := cp $(PIPE)/b0/5_eco.odb $(call orfs_results,ktex_pipe,b0)/5_route.odb &&$(space)
+
+finish-pipe: $(PIPE_ROUTED_STEP_$(VARIANT))
+	$(call stage,$(PIPE_VARIANT)/finish,$(PIPE_VARIANT)/$(PIPE_ROUTED_$(VARIANT)) $(PIPE_FLOW),\
+	  $(PIPE_ROUTED_COPY_$(VARIANT))$(call orfs,ktex_pipe,$(VARIANT),do-finish do-gds) > $(PIPE_VARIANT)/finish/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),6_final) && \
 	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.gds $(PIPE_VARIANT)/ && \
 	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/6_final.v $(PIPE_VARIANT)/ && \

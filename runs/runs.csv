@@ -144,3 +144,6 @@ top-a0-r19,A0 top ECO of commit 88bc2ac on sign-off's parasitics: 166 hold buffe
 top-a0-so6,whole sign-off of the A0 top at commit b95f5b6 on the layout of run top-a0-r19 and the pipe of pipe-a0-so9: SIGNOFF PASS with 29 checks (setup +7.5 ps and hold +1.9 ps),signoff,7.5,0.0,1.9,0,0,8959.8,
 checks-a0-5,own checks on the A0 layouts of top-a0-so6: flat timing passes inside the top and across every crossing but fails on the top's ports (-65.4 ps at res_data[72] and hold -26.0 ps on inputs); top clock tree 37 pins over 60 ps at SS; IR stack 1.172% and top alone 1.718%; scan shift and reset pass; SLVT 24.8%,check,-65.4,,-26.0,,,,
 top-b0-x4,sign-off slack electrical and clocks only on the B0 top that commit 5aac2e8 builds (ECO on sign-off's parasitics with the clock-gate and threshold-voltage steps; 342 cells swapped): setup -7.5 ps at one inter-pipe scan link and each pipe's period check -19.4 ps; hold +1.9 ps; electrical passes; clocks pass (port registers 20.0 ps at SS); the stale pending rows for electrical and clocks fail,signoff-only,-7.5,-7.5,1.9,,,,
+pipe-b0-x12,sign-off slack and frozen only on the B0 pipe rebuilt with the repair free to swap like pins (repair_timing -skip_remap in place of keep_logic): frozen passes; setup -27.9 ps at 125 ends and hold +0.7 ps; no gain,signoff-only,-27.9,-718.1,0.7,,,,
+pipe-b0-x13,sign-off slack only on the B0 pipe of x12 with the tree builder allowed to wait for late inputs: setup -27.9 ps at 125 ends as in x12; the tree builder sees the ports before the tree and so finds no late input; not kept,signoff-only,-27.9,-718.1,0.7,,,,
+pipe-b0-x14,sign-off slack and frozen only on the B0 pipe of x12 whose repair also closes the ends within reach and prices 1% of the period at 10% of area: frozen passes; setup -7.1 ps at 2 ends (the view SRAMs' write enables) and hold +2.5 ps,signoff-only,-7.1,-8.0,2.5,,,,
