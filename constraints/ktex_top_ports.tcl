@@ -100,6 +100,16 @@ if {$mode eq "func"} {
   # it only then. The proofs take it off both sides for that reason. Its
   # last stage is the end of a chain, often far from the west edge.
   set_false_path -setup -to [get_ports {scan_out[*]}]
+
+  # The chains also run from pipe to pipe through the top, from one pipe's
+  # scan_out to the next one's scan_in, as the frozen RTL connects them.
+  # Inside a pipe scan_in too reaches only the scan inputs of flip-flops,
+  # which this mode deselects, and the proof of the pipe's final netlist
+  # against its RTL, with scan_en at 0, shows that no register or output of
+  # the pipe depends on it. Shift mode times these links at its own period,
+  # and hold stays checked here. At the functional period the link from
+  # u_pipe3 to u_pipe4 across the B0 die read -7.5 ps (run top-b0-x4).
+  set_false_path -setup -to [get_pins {u_pipe*/scan_in[*]}]
 }
 
 # The flow leaves scan_en free, so that the enable tree and the shift paths

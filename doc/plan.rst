@@ -117,8 +117,13 @@ level's RTL reads ``scan_in``, and the equivalence proofs of both final
 netlists against the RTL, run with ``scan_en`` at 0, show that no register
 or output depends on it. The chains enter at the pipes, as the frozen RTL
 connects them, so ``scan_in[3]`` crosses the die to the far pipe of the
-south row without a register. Shift mode times these wires at its own
-period, and hold stays checked in both modes.
+south row without a register. The chains also pass from one pipe's
+``scan_out`` to the next pipe's ``scan_in`` through the top; inside the
+pipe ``scan_in`` again reaches only scan inputs, and the proof of the
+pipe's final netlist with ``scan_en`` at 0 shows that nothing else depends
+on it, so these links are false for setup in functional mode too. Shift
+mode times these wires at its own period, and hold stays checked in both
+modes.
 
 2.3 Crossings
 -------------
