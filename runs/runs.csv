@@ -147,3 +147,8 @@ top-b0-x4,sign-off slack electrical and clocks only on the B0 top that commit 5a
 pipe-b0-x12,sign-off slack and frozen only on the B0 pipe rebuilt with the repair free to swap like pins (repair_timing -skip_remap in place of keep_logic): frozen passes; setup -27.9 ps at 125 ends and hold +0.7 ps; no gain,signoff-only,-27.9,-718.1,0.7,,,,
 pipe-b0-x13,sign-off slack only on the B0 pipe of x12 with the tree builder allowed to wait for late inputs: setup -27.9 ps at 125 ends as in x12; the tree builder sees the ports before the tree and so finds no late input; not kept,signoff-only,-27.9,-718.1,0.7,,,,
 pipe-b0-x14,sign-off slack and frozen only on the B0 pipe of x12 whose repair also closes the ends within reach and prices 1% of the period at 10% of area: frozen passes; setup -7.1 ps at 2 ends (the view SRAMs' write enables) and hold +2.5 ps,signoff-only,-7.1,-8.0,2.5,,,,
+pipe-b0-x15,sign-off slack frozen electrical and clocks on the B0 pipe of x14 with a repair of its routed layout: setup -5.7 ps at 1 end (the high view SRAM's write enable) and hold +9.7 ps; frozen and electrical pass,signoff-only,-5.7,-5.7,9.7,,,,
+pipe-b0-x16,sign-off slack frozen electrical and clocks on the B0 pipe of x15 after the ECO that sizes the view SRAMs' clock branches (commit 57446da): setup +3.6 ps and hold +9.4 ps; frozen electrical and clocks pass; slack failed only on its stale pending row,signoff-only,3.6,0.0,9.4,,,,
+pipe-b0-so5,whole sign-off of the B0 pipe at commit 44cf9a4 (frozen logic with pin swaps and ends within reach; routed repair; ECO of the view SRAMs' clock branches): SIGNOFF PASS with 29 checks,signoff,3.6,0.0,9.4,0,0,8601.8,
+ir-b0-x1,own static IR check on the B0 pipe of pipe-b0-so5 and the B0 top of top-b0-x4: stack 4.789% on VDD; cause traced to the high view SRAM's VDD bars left one via each by the clipped-via removal; not mended,probe,,,,,,,
+top-b0-x5,sign-off slack and electrical only on the B0 top on the pipe of pipe-b0-so5: setup -147.4 ps at 5 ends after the ECO moved the ready decision for a 6.4 ps miss; hold -18.1 ps at word_ready; electrical passes; the scan link and the pipes' period checks pass,signoff-only,-147.4,-569.0,-18.1,,,,

@@ -22,19 +22,19 @@ ktex_pipe-b0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_pipe-b0,bench_pixels_per_kcycle,12000
 ktex_pipe-b0,bench_workload_end_ns,4001
 ktex_pipe-b0,bench_workload_start_ns,1379
-ktex_pipe-b0,cell_area_um2,8580.39
+ktex_pipe-b0,cell_area_um2,8601.81
 ktex_pipe-b0,core_area_um2,11852.5
 ktex_pipe-b0,die_area_um2,16905.3
 ktex_pipe-b0,excepted_endpoints,536
 ktex_pipe-b0,exceptions,8
-ktex_pipe-b0,hold_slack_ns,-0.000582
+ktex_pipe-b0,hold_slack_ns,0.0094
 ktex_pipe-b0,max_delays_ns,10.6896
 ktex_pipe-b0,period_ns,0.6896
-ktex_pipe-b0,power_mw,81.8596
-ktex_pipe-b0,setup_slack_ns,-0.027484
+ktex_pipe-b0,power_mw,82.4704
+ktex_pipe-b0,setup_slack_ns,0.003561
 ktex_pipe-b0,synth_cells,43470
 ktex_pipe-b0,timed_endpoints,46616
-ktex_pipe-b0,wire_length_um,344095
+ktex_pipe-b0,wire_length_um,338837
 ktex_top-a0,bench_hit_latency_cycles,17
 ktex_top-a0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-a0,bench_pixels_per_kcycle,12000
