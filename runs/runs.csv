@@ -152,3 +152,6 @@ pipe-b0-x16,sign-off slack frozen electrical and clocks on the B0 pipe of x15 af
 pipe-b0-so5,whole sign-off of the B0 pipe at commit 44cf9a4 (frozen logic with pin swaps and ends within reach; routed repair; ECO of the view SRAMs' clock branches): SIGNOFF PASS with 29 checks,signoff,3.6,0.0,9.4,0,0,8601.8,
 ir-b0-x1,own static IR check on the B0 pipe of pipe-b0-so5 and the B0 top of top-b0-x4: stack 4.789% on VDD; cause traced to the high view SRAM's VDD bars left one via each by the clipped-via removal; not mended,probe,,,,,,,
 top-b0-x5,sign-off slack and electrical only on the B0 top on the pipe of pipe-b0-so5: setup -147.4 ps at 5 ends after the ECO moved the ready decision for a 6.4 ps miss; hold -18.1 ps at word_ready; electrical passes; the scan link and the pipes' period checks pass,signoff-only,-147.4,-569.0,-18.1,,,,
+top-b0-x6,sign-off slack and electrical only on the B0 top whose ECO moves the ready decision only for misses over 20 ps: setup -12.9 ps at 2 ends (req_data[443] to req_ready and word_ready) and hold +8.8 ps; electrical passes,signoff-only,-12.9,-25.7,8.8,,,,
+top-b0-x7,sign-off slack only on the B0 top whose ECO sizes up the slow-edged buffer on the worst path into req_ready and word_ready: setup -12.5 ps at 2 ends from req_data[440]; hold +8.8 ps,signoff-only,-12.5,-25.0,8.8,,,,
+top-b0-x8,sign-off slack only on the B0 top whose ECO sizes up the slow-edged buffers on every path within 10 ps of the worst into req_ready and word_ready (two BUFx6f to BUFx12f): setup +5.8 ps and hold +8.8 ps; slack failed only on its stale pending row,signoff-only,5.8,0.0,8.8,,,,

@@ -4,11 +4,12 @@
 
 # Seven edits on the routed database, then the touched nets are routed
 # again, and last a change of threshold voltage on the routed cells:
-# - A request register that misses setup from an input port, at the end of
-#   a long wire, moves with the logic behind it to the port side of that
-#   wire (the one-cycle ready decision), onto a clock net near the mean
-#   arrival. Hold buffers that would drive the distance back are sized up,
-#   and a hold round follows.
+# - A request register that misses setup from an input port by over 20 ps,
+#   at the end of a long wire, moves with the logic behind it to the port
+#   side of that wire (the one-cycle ready decision), onto a clock net near
+#   the mean arrival. Hold buffers that would drive the distance back are
+#   sized up, and a hold round follows. One that misses by less stays, and
+#   the buffers with slow edges on its late paths are sized up.
 # - A partition's output port whose net breaks the slew limit gets a
 #   buffer beside the port.
 # - A scan input within 10 ps of hold gets a buffer at the pin.
@@ -301,6 +302,67 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# A register's clock pin onto the tree net near TARGET, within the clock
+# reach, whose registers come nearest the mean arrival, and of those the
+# one whose driver stands nearest
+proc clock_near_mean {name inst target} {
+  global block clock_reach mean_arrival arrival_window units
+  set clock_pin [$inst findITerm CLK]
+  set root    [clock_root [$clock_pin getNet]]
+  set nearest ""
+  set best    {1e12 1e12}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isSequential] || [dict exists $::pulled [$other getName]]
+        || [dict exists $::reclocked [$other getName]]} {
+      continue
+    }
+    set other_clock [$other findITerm CLK]
+    if {$other_clock eq "NULL" || [$other_clock getNet] eq "NULL"} {
+      continue
+    }
+    if {[distance [inst_centre $other] $target] > $clock_reach} {
+      continue
+    }
+    set arrival [get_property [get_pins [$other getName]/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set net [$other_clock getNet]
+    set reach 1e12
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set reach [distance [inst_centre [$iterm getInst]] $target]
+      }
+    }
+    set score [list [expr {max(abs($arrival - $mean_arrival), $arrival_window)}] $reach]
+    if {[lindex $score 0] > [lindex $best 0] || ([lindex $score 0] == [lindex $best 0] && $reach >= [lindex $best 1])} {
+      continue
+    }
+    if {[clock_root $net] ne $root} {
+      continue
+    }
+    set best    $score
+    set nearest $net
+    set gap     [expr {abs($arrival - $mean_arrival)}]
+  }
+  if {$nearest ne "" && $nearest ne [$clock_pin getNet]} {
+    dict set ::touched [[$clock_pin getNet] getName] 1
+    dict set ::touched [$nearest getName] 1
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+    puts [format "eco_hold_trim: %s clocked from %s, %.1f ps from the mean arrival, %.1f um from its driver" \
+        $name [$nearest getName] $gap [expr {double([lindex $best 1]) / $units}]]
+  }
+}
+
+# The move pays only for a large miss. In B0 a miss of 6.4 ps moved 19
+# gates, and the decision's other inputs then reached them over long wires
+# from an OR3 and an OA211, missing setup by 147 ps (run top-b0-x5); in A0
+# the miss was 80 ps. A register that misses by less stays where it is,
+# takes a clock net nearer the mean arrival if one is in reach, and has the
+# slow edges on its late paths sharpened (below).
+set pull_miss    -20.0
+set reclocked    {}
 set hop_limit    [expr {50.0 * $units}]
 set clock_reach  [expr {40.0 * $units}]
 set arrival_window 15.0
@@ -343,6 +405,13 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
     }
   }
   if {$longest < $hop_limit} {
+    continue
+  }
+  if {[get_property $data slack_max] >= $pull_miss} {
+    set inst [$block findInst $register]
+    dict set reclocked $register [inst_centre $inst]
+    puts [format "eco_hold_trim: %s misses setup by %.1f ps after a hop of %.1f um, takes a clock near the mean" \
+        $register [get_property $data slack_max] [expr {double($longest) / $units}]]
     continue
   }
   # A repeater just before the hop, with the moved gate as its only load,
@@ -396,6 +465,42 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
       $register [get_property $data slack_max] [expr {double($longest) / $units}]]
 }
 puts "eco_hold_trim: [dict size $pulled] cells of the ready decision move to its pins"
+
+# On the paths within 10 ps of the worst into a register that only takes a
+# new clock, a buffer whose edge is slower than 50 ps becomes a BUFx12f of
+# its threshold voltage. On the way from each header bit to req_ready a
+# BUFx6f drove about 30 fF with a 57 to 64 ps edge, and the buffer behind
+# it then took 55 ps (runs top-b0-x6 and x7).
+set sharpen_slew 50.0
+set sharpened {}
+dict for {register unused} $reclocked {
+  set data  [get_pins $register/D]
+  set paths [find_timing_paths -to $data -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+                 -unique_paths_to_endpoint -slack_max [expr {[get_property $data slack_max] + 10.0}]]
+  foreach point [concat {*}[lmap path $paths { get_property $path points }]] {
+    set pin [get_property $point pin]
+    if {[get_ports -quiet [get_full_name $pin]] ne "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set old  [get_property $cell ref_name]
+    if {![get_property $cell is_buffer] || [get_property $pin slew_max] <= $sharpen_slew
+        || ![regexp {^BUFx[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $old -> vt]} {
+      continue
+    }
+    set master [$db findMaster BUFx12f$vt]
+    if {$master eq "NULL" || [$master getWidth] <= [[[$block findInst $name] getMaster] getWidth]} {
+      continue
+    }
+    if {[dict exists $sharpened $name]} {
+      continue
+    }
+    dict set sharpened $name [$master getName]
+    puts [format "eco_hold_trim: %s (%s, %.1f ps edge) on the way to %s becomes %s" \
+        $name $old [get_property $pin slew_max] $register [$master getName]]
+  }
+}
 
 # A hold buffer that feeds a moved gate from further than the follow limit
 # would drive the whole distance back on its own. It goes where its hold
@@ -656,6 +761,7 @@ puts "eco_hold_trim: [dict size $rehung] clock gates of port registers take anot
 # A moved register is timed anew on its new clock, so it takes no buffer
 set skewed [lmap pin $skewed {
   if {[dict exists $pulled [get_full_name [get_cells -of_objects [get_pins $pin]]]]} continue
+  if {[dict exists $reclocked [get_full_name [get_cells -of_objects [get_pins $pin]]]]} continue
   set pin
 }]
 
@@ -714,7 +820,7 @@ puts "eco_hold_trim: [llength $scan_held] scan inputs get a hold buffer"
 # ============================================================================
 
 set edits [expr {[llength $trimmed] + [dict size $upsized] + [llength $skewed] \
-    + [dict size $pulled] + [dict size $port_buffered] + [llength $scan_held] + [dict size $rehung]}]
+    + [dict size $pulled] + [dict size $reclocked] + [dict size $sharpened] + [dict size $port_buffered] + [llength $scan_held] + [dict size $rehung]}]
 if {$edits} {
   global_route -start_incremental
   remove_fillers
@@ -749,50 +855,15 @@ if {$edits} {
     if {![[$inst getMaster] isSequential]} {
       continue
     }
-    set clock_pin [$inst findITerm CLK]
-    set root    [clock_root [$clock_pin getNet]]
-    set nearest ""
-    set best    {1e12 1e12}
-    foreach other [$block getInsts] {
-      if {$other eq $inst || ![[$other getMaster] isSequential] || [dict exists $pulled [$other getName]]} {
-        continue
-      }
-      set other_clock [$other findITerm CLK]
-      if {$other_clock eq "NULL" || [$other_clock getNet] eq "NULL"} {
-        continue
-      }
-      if {[distance [inst_centre $other] $target] > $clock_reach} {
-        continue
-      }
-      set arrival [get_property [get_pins [$other getName]/CLK] arrival_max_rise]
-      if {![string is double -strict $arrival]} {
-        continue
-      }
-      set net [$other_clock getNet]
-      set reach 1e12
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set reach [distance [inst_centre [$iterm getInst]] $target]
-        }
-      }
-      set score [list [expr {max(abs($arrival - $mean_arrival), $arrival_window)}] $reach]
-      if {[lindex $score 0] > [lindex $best 0] || ([lindex $score 0] == [lindex $best 0] && $reach >= [lindex $best 1])} {
-        continue
-      }
-      if {[clock_root $net] ne $root} {
-        continue
-      }
-      set best    $score
-      set nearest $net
-      set gap     [expr {abs($arrival - $mean_arrival)}]
-    }
-    if {$nearest ne "" && $nearest ne [$clock_pin getNet]} {
-      dict set touched [[$clock_pin getNet] getName] 1
-      dict set touched [$nearest getName] 1
-      $clock_pin disconnect
-      $clock_pin connect $nearest
-      puts [format "eco_hold_trim: %s clocked from %s, %.1f ps from the mean arrival, %.1f um from its driver" \
-          $name [$nearest getName] $gap [expr {double([lindex $best 1]) / $units}]]
+    clock_near_mean $name $inst $target
+  }
+
+  # A register that misses by little keeps its place and takes a clock net
+  # near the mean arrival
+  dict for {name target} $reclocked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      clock_near_mean $name $inst $target
     }
   }
 
@@ -868,6 +939,19 @@ if {$edits} {
     puts "eco_hold_trim: $name from $old to [$master getName]"
   }
 
+  dict for {name master_name} $sharpened {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $master_name]
+    $inst setDoNotTouch $held
+  }
+
   dict for {gate_name net_name} $rehung {
     set clock [[$block findInst $gate_name] findITerm CLK]
     dict set touched [[$clock getNet] getName] 1
@@ -882,7 +966,7 @@ if {$edits} {
   # its short paths from the header pins missed hold by up to 22.5 ps at
   # the slow corner. Every net of a cell that the repair adds, resizes or
   # moves is routed again.
-  if {[dict size $pulled]} {
+  if {[dict size $pulled] || [dict size $reclocked]} {
     set before {}
     foreach inst [$block getInsts] {
       dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
