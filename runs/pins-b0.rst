@@ -161,3 +161,13 @@ Repeated on the layouts of runs top-a0-r15 and top-b0-so2
 A0 top of run top-a0-r15 and the routed B0 top of run top-b0-so2. The pair
 passed with the same counts (1,380 pins per revision, no mismatch), and the
 failing copy failed on both planted faults.
+
+Repeated on the layouts of runs top-a0-so6 and top-b0-so4
+=========================================================
+
+``make compare-pins`` and ``make compare-pins-bad`` ran again on the routed
+A0 top, built anew at commit ec23101 and byte for byte the layout of run
+top-a0-so6, and the routed B0 top of run top-b0-so4. The pair passed with
+the same counts (1,380 pins per revision, no mismatch), and the failing
+copy failed on both planted faults (clk_core one M4 track up,
+res_data[100] and res_data[101] swapped).
