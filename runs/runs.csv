@@ -155,3 +155,10 @@ top-b0-x5,sign-off slack and electrical only on the B0 top on the pipe of pipe-b
 top-b0-x6,sign-off slack and electrical only on the B0 top whose ECO moves the ready decision only for misses over 20 ps: setup -12.9 ps at 2 ends (req_data[443] to req_ready and word_ready) and hold +8.8 ps; electrical passes,signoff-only,-12.9,-25.7,8.8,,,,
 top-b0-x7,sign-off slack only on the B0 top whose ECO sizes up the slow-edged buffer on the worst path into req_ready and word_ready: setup -12.5 ps at 2 ends from req_data[440]; hold +8.8 ps,signoff-only,-12.5,-25.0,8.8,,,,
 top-b0-x8,sign-off slack only on the B0 top whose ECO sizes up the slow-edged buffers on every path within 10 ps of the worst into req_ready and word_ready (two BUFx6f to BUFx12f): setup +5.8 ps and hold +8.8 ps; slack failed only on its stale pending row,signoff-only,5.8,0.0,8.8,,,,
+top-b0-so3,whole sign-off of the B0 top of run top-b0-x8's layout at commit 8872298: stopped by hand after 13 checks had passed (slack frozen equiv lvs electrical among them) since the pipe's own clock-tree check then failed on the same pipe (run checks-b0-3),signoff-stopped,5.8,0.0,8.8,,,,
+checks-b0-3,own checks on the B0 layouts of top-b0-x8 and pipe-b0-so5: flat timing -13.9 ps at the top's inputs only; pipe clock tree 61.6 ps at one SRAM clock buffer output at SS; top clock tree over 60 ps at every corner; IR stack 4.789%; scan shift and reset pass,check,-13.9,,12.5,,,,
+pipe-b0-so6,whole sign-off of the B0 pipe whose ECO also keeps the slew at the clock branch's outputs (commit 17b2181): stopped by hand after 18 checks had passed (slack frozen routing bench among them) when the B0 top on its views missed by 40.7 ps,signoff-stopped,,,,,,,
+top-b0-r9,B0 top built on the pipe of pipe-b0-so6: the ready decision missed by 40.7 ps before its ECO and the ECO's move of it read -192.0 ps; not judged by sign-off; the flow went back to the pipe of pipe-b0-so5 (commit ec23101),layout,-192.0,,-4.1,,,,
+pins-b0-4,make compare-pins and compare-pins-bad on the A0 top rebuilt at commit ec23101 (byte for byte the layout of top-a0-so6) and the B0 top of top-b0-so4: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
+pipe-b0-so7,whole sign-off of the B0 pipe at commit ec23101 (the pipe of pipe-b0-so5 built again; same figures): SIGNOFF PASS with 29 checks,signoff,3.6,0.0,9.4,0,0,8601.8,
+top-b0-so4,whole sign-off of the B0 top at commit ec23101 on the pipe of pipe-b0-so7: SIGNOFF FAIL with 28 passed (slack frozen drc lvs levels among them); clocks fail (port registers 47.6 ps at SS) and ir fails (1.765% on VDD by the notch with the pipes' power counted),signoff,5.8,0.0,8.8,0,0,9083.1,

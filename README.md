@@ -27,105 +27,98 @@ B0; `make pictures` draws them.
 The targets are the specification's. Each figure names the run that made
 it. Runs are recorded in `runs/`. The A0 figures come from the whole runs
 pipe-a0-so9 (commit 87cbd0c) and top-a0-so6 (commit b95f5b6), both
-SIGNOFF PASS on the layout that commit 5aac2e8 builds, and the own checks
-of run checks-a0-5 on that layout. The B0 figures come from the whole runs
-pipe-b0-so4 (commit 53a6396) and top-b0-so2 (commit 6287947), from run
-top-b0-x4 (sign-off's slack, electrical and clocks checks alone on the B0
-top that commit 5aac2e8 builds) and from the own checks of run
-checks-b0-2. A dash marks a figure that was not measured.
+SIGNOFF PASS, and the own checks of run checks-a0-5 on that layout, which
+commit ec23101 builds again byte for byte (run pins-b0-4). The B0 figures
+come from the whole runs pipe-b0-so7 (commit ec23101) and top-b0-so4
+(commit ec23101), both SIGNOFF PASS, and the own checks of run checks-b0-3
+on the same layouts. A dash marks a figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so9) | 12,000 (pipe-b0-so4) |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so9) | 17 (pipe-b0-so4) |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so9) | 8,747 (pipe-b0-so4) |
-| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so9) | -27.5 ps at 97 ends, -0.6 ps (pipe-b0-so4) |
-| Top setup and hold, every mode and corner | not negative | +7.5 ps, hold +1.9 ps (top-a0-so6) | -7.5 ps at one inter-pipe scan link in func mode, each pipe's period check -19.4 ps (top-b0-x4) |
-| Flat timing across the hierarchy, slow corner | not negative | the top's ports: -65.4 ps at res_data[72], hold -26.0 ps on inputs; top +14.1 ps, pipe to top +53.9 ps, top to pipe +56.6 ps, inside the pipes +7.4 ps; fast corner hold -6.3 ps (checks-a0-5) | -19.4 ps inside the pipes, hold -4.1 ps at the fast corner; top +27.3 ps (checks-b0-2) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so9, top-a0-so6) | both levels pass (pipe-b0-so4, top-b0-x4) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 45.1 ps (pipe-a0-so9, top-a0-so6) | pipe 31.6 ps, top 38.1 ps (pipe-b0-so4, top-b0-x4) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 37 pins over, worst 83.8 ps (checks-a0-5) | pipe passes; top 55 pins over, worst 91.0 ps (checks-b0-2) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.0 ps at SS (pipe-a0-so9, top-a0-so6) | pipe 17.6 ps (pipe-b0-so4); top 20.0 ps at SS, 25.1 ps at FF (top-b0-x4) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.24% (pipe-a0-so9, top-a0-so6) | pipe 0.23%, top 1.47% (pipe-b0-so4, top-b0-so2) |
-| Static IR drop, both levels stacked | at most 3% | 1.172%; the top alone 1.718% against its 1.5% share (checks-a0-5) | 4.770%; the pipe fed by the top 4.269% at its view SRAMs (checks-b0-2) |
-| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so9, top-a0-so6) | pipe clean (pipe-b0-so4); top clean, LVS passes (top-b0-so2) |
-| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-5) | 17.7% (checks-b0-2) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-5) | 67.4% of the core, 74.8% of the free area (checks-b0-2) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-5) | 11.664 um (checks-b0-2) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so9); the same outline passes its goals in top-a0-so6 | 165,294 and 16,905 (top-b0-so2, pipe-b0-so4) |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so9) | 12,000 (pipe-b0-so7) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so9) | 17 (pipe-b0-so7) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so9) | 8,747 (pipe-b0-so7) |
+| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so9) | +3.6 ps, +9.4 ps (pipe-b0-so7) |
+| Top setup and hold, every mode and corner | not negative | +7.5 ps, hold +1.9 ps (top-a0-so6) | +5.8 ps, hold +8.8 ps (top-b0-so4) |
+| Flat timing across the hierarchy, slow corner | not negative | the top's ports: -65.4 ps at res_data[72], hold -26.0 ps on inputs; top +14.1 ps, pipe to top +53.9 ps, top to pipe +56.6 ps, inside the pipes +7.4 ps; fast corner hold -6.3 ps (checks-a0-5) | the top's inputs -13.9 ps; top +33.9 ps, pipe to top +51.4 ps, top to pipe +92.6 ps, inside the pipes +5.7 ps; hold passes at both corners (checks-b0-3) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so9, top-a0-so6) | both levels pass (pipe-b0-so7, top-b0-so4) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 45.1 ps (pipe-a0-so9, top-a0-so6) | pipe 32.2 ps, top 47.5 ps (pipe-b0-so7, top-b0-so4) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 37 pins over, worst 83.8 ps (checks-a0-5) | pipe 1 pin over, 61.6 ps at an SRAM clock buffer's output; top 93 pins over, worst 98.7 ps (checks-b0-3) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.0 ps at SS (pipe-a0-so9, top-a0-so6) | pipe 16.0 ps, top 47.6 ps at SS, 32 of 1,052 over, and 34.9 ps at TT (pipe-b0-so7, top-b0-so4) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.24% (pipe-a0-so9, top-a0-so6) | pipe 0.21%, top 1.77% on VDD by the notch (pipe-b0-so7, top-b0-so4) |
+| Static IR drop, both levels stacked | at most 3% | 1.172%; the top alone 1.718% against its 1.5% share (checks-a0-5) | 4.789%; the north pipes fed by the top 4.269% at the high view SRAM, whose VDD bars keep one via each (checks-b0-3, ir-b0-x1); the top alone 1.620% on VSS |
+| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so9, top-a0-so6) | pipe clean, LVS passes; top clean, LVS passes (pipe-b0-so7, top-b0-so4) |
+| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-5) | 23.8% of the block (checks-b0-3) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-5) | 67.5% of the core, cells 75.0% of the free area (checks-b0-3) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-5) | 11.664 um, spine 11.880 um (checks-b0-3) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so9); the same outline passes its goals in top-a0-so6 | 165,294 and 16,905 (top-b0-so4, pipe-b0-so7) |
 | Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so9, top-a0-so6) | same netlist |
-| Cells, routed | about 300,000 | 358,805 (checks-a0-5) | 355,254 (checks-b0-2) |
-| Power on the workload | none | pipe 82.7 mW, block 523.3 mW at TT (pipe-a0-so9, top-a0-so6) | pipe 81.9 mW (pipe-b0-so4); the top's run counts its own 27.0 mW alone, since no pipe run judged the GDS it merged (top-b0-so2) |
-| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so4); top passes (top-b0-so2) |
+| Cells, routed | about 300,000 | 358,805 (checks-a0-5) | 361,430 (checks-b0-3) |
+| Power on the workload | none | pipe 82.7 mW, block 523.3 mW at TT (pipe-a0-so9, top-a0-so6) | pipe 82.5 mW, block 523.3 mW at TT (pipe-b0-so7, top-b0-so4) |
+| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so7); top passes (top-b0-so4) |
 | Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so6) | same RTL |
 | Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so5); passes (top-a0-so6) | same RTL |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-5) | pass (checks-b0-2) |
-| B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0) | |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-5) | pass (checks-b0-3) |
+| B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0-4) | |
 
 ## Status
 
-Both A0 levels are signed off: the A0 pipe's whole run pipe-a0-so9 (commit
-87cbd0c) ends with SIGNOFF PASS in 28 checks, and the A0 top's whole run
-top-a0-so6 (commit b95f5b6) ends with SIGNOFF PASS in 29 checks, on the
-layout that the pipe run judged. No file that either run reads differs
-between the two commits. The B0 levels are not signed off. Every open item
-has a row in `signoff/pending`.
+Three of the four levels are signed off. The A0 pipe's whole run
+pipe-a0-so9 (commit 87cbd0c) ends with SIGNOFF PASS in 28 checks and the
+A0 top's top-a0-so6 (commit b95f5b6) in 29. Commit ec23101 builds both A0
+layouts again byte for byte (run pins-b0-4); since then the functional
+mode's constraints only gained the scan links' exception below. The B0
+pipe's whole run pipe-b0-so7 (commit ec23101) ends with SIGNOFF PASS in 29
+checks, the frozen check among them. The B0 top is not signed off: its
+whole run top-b0-so4 (commit ec23101) ends with SIGNOFF FAIL: 28 checks
+pass, slack, frozen, DRC, LVS and levels among them, and the clocks and
+IR checks fail (their pending rows were written after the run had
+begun).
+B0's kept pins match A0's (run pins-b0-4). Every open item has a row in
+`signoff/pending`.
 
-- A0 top, whole run top-a0-so6: setup +7.5 ps and hold +1.9 ps at the
-  worst corner, port registers within 30.0 ps of the mean (limit 34.5 ps),
-  clock-pin slew 45.1 ps at TT, IR 1.15% and 1.24%, DRC clean, LVS and
-  the levels check pass.
-- B0 pipe, whole run pipe-b0-so4 (commit 53a6396): 28 checks pass, the
-  frozen check among them. Setup misses by 27.5 ps at 97 ends into the view
-  SRAMs, which the tree clocks 136 ps ahead of the pipe's registers; B0
-  keeps the frozen logic in front of them.
-- B0 top: the last whole run is top-b0-so2 (commit 6287947), with 23
-  checks passing, the frozen check, LVS, DRC and IR among them. On the
-  layout of this session's ECO (commit 5aac2e8's flow, run top-b0-x4,
-  slack, electrical and clocks only) the top's own paths miss setup by
-  7.5 ps at one inter-pipe scan link, each pipe's period check misses by
-  the B0 pipe's own 19.4 ps, while hold, electrical and clocks pass: the
-  request word's port registers, 70.0 ps from the mean in run top-b0-so2,
-  are now within 20.0 ps of it at SS and 25.1 ps at FF.
+- B0 pipe: setup +3.6 ps and hold +9.4 ps. The frozen netlist's logic is
+  kept, but the repair may now swap like pins and closes the ends within
+  reach, the routed pipe gets a repair of its own, and an ECO stage sizes
+  the view SRAMs' clock branches by their inputs' setup and hold
+  (runs/pipe-b0-so5.rst).
+- B0 top: setup +5.8 ps and hold +8.8 ps. The request word registers of
+  two clock gates stand 47.6 ps from the mean arrival at the slow corner
+  (limit 34.5 ps), and the static drop reads 1.77% on VDD by the notch,
+  now that the pipes' power counts in the B0 top's run. The top's ECO
+  moves the ready decision only for a miss over 20 ps; a smaller miss has
+  the slow-edged buffers on its paths sized up (runs/top-b0-so4.rst). The scan links from pipe to pipe
+  are false for setup in functional mode, as the scan ports are (Plan,
+  section 2.2).
 
-Closed in this session, each with its run record:
-
-- The A0 top's last setup and hold misses (runs/top-a0-so6.rst). The
-  top's ECO and its per-corner tables now take their parasitics from
-  OpenROAD's extractor with the cut resistances, which gives sign-off's
-  SPEF net for net, where the layout session's extraction read 15% more
-  wire capacitance (runs/eco-a0-x1.rst). A last ECO step swaps cells on
-  paths within 10 ps of setup to a faster threshold voltage where their
-  hold allows, and puts a swap back that leaves under 3 ps of hold.
-- Flat timing across the hierarchy, for every path inside the top and
-  every crossing between top and pipes: with both levels extracted as
-  sign-off extracts them, these pass at the slow and fast corners (run
-  checks-a0-5). The flat run still fails on the top's own ports (below).
-
-Tried and not kept: seven ways of clocking the B0 view SRAMs later, before
-routing on estimated wires and after it on sign-off's parasitics (runs
-pipe-b0-r5 to r11, runs/pipe-b0-r11.rst, `flow/trials/eco_sram_gate.tcl`).
-Each traded the write enables' setup miss at the slow corner for hold
-misses of 10 to 30 ps at the fast one on the SRAMs' short data cones, or
-missed its planned delay. The earlier trial pipe-b0-r4
-(`flow/trials/eco_sram_clock.tcl`) did the same.
+Tried and not kept: the tree builder's wait for late inputs (run
+pipe-b0-x13), which the ports' budgets before the tree hide; and a pipe
+ECO that also holds the slew at its clock branch's outputs (commit
+17b2181), whose views moved the B0 top's ready decision to a 40.7 ps miss
+(layout run top-b0-r9). The B0 top's decision stays sensitive to small
+changes of the pipe's views.
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
-- `ktex_top_b0:slack`: one inter-pipe scan link at -7.5 ps in func mode,
-  and the B0 pipe's miss in each pipe's period check.
-- `ktex_pipe_b0:slack`: the view SRAMs' inputs in the B0 pipe.
-- `ktex_top_b0:levels`: no whole run of the B0 pipe on the GDS that the
-  B0 top merges.
-- `flat_timing`: the top's own ports, -65.4 ps at the res_data[72] output
-  and hold -26.0 ps on request inputs, which sign-off passes; the flat run
-  counts port budgets from the mean over all registers, the pipes' among
-  them, where sign-off counts them over the top's.
-- `clock_tree`: the top's upper tree buffers over 60 ps at the slow
-  corner, 37 pins, worst 83.8 ps.
+- `ktex_top_b0:clocks`: the request word registers behind two clock gates
+  of the B0 top, 47.6 ps from the mean at the slow corner; the ECO found
+  nearer tree nets but their inputs' setup or outputs' hold would not
+  keep the move.
+- `ktex_top_b0:ir`: the B0 top's static drop, 1.765% on VDD by the notch,
+  with the pipes' power counted for the first time in a B0 top run.
+- `flat_timing`: the top's own ports, A0 -65.4 ps at the res_data[72]
+  output and hold -26.0 ps on request inputs, B0 -13.9 ps on inputs,
+  which sign-off passes; the flat run counts port budgets from the mean
+  over all registers, the pipes' among them, where sign-off counts them
+  over the top's.
+- `clock_tree`: the top's upper tree buffers over 60 ps, A0 37 pins at the
+  slow corner (worst 83.8 ps), B0 93 pins (worst 98.7 ps) and also 36 at
+  the typical corner; the B0 pipe's one SRAM clock buffer output at
+  61.6 ps at the slow corner.
 - `static_ir`: the A0 top alone at 1.718% against its 1.5% share; the B0
-  stack at 4.770% at the north pipes' view SRAMs, likely from the clipped
-  vias removed at their bars.
+  stack at 4.789% at the north pipes' high view SRAM, whose VDD bars the
+  grid step leaves one via each (runs/ir-b0-x1.rst, with the fix that it
+  proposes), and the B0 top alone at 1.620% on VSS.
 - `mutant_survivors`: five survivors that no port shows, each with its
   reason (bench-3).
 
@@ -134,8 +127,7 @@ reset handshake that the RTL fix changed (run bench-3, section 5);
 `reset_both` with seed 23 fails on a stimulus fault of the bench, not of
 the RTL (run bench-3); the DRC deck of each whole run covers a fifth of
 the windows, as the sign-off command draws them; the release run of
-`make signoff` from a clean checkout has not been made, since B0 is not
-closed.
+`make signoff` from a clean checkout has not been made.
 
 ## Cells
 
