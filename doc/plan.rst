@@ -322,7 +322,15 @@ unit's ready decision (``req_ready`` and ``word_ready`` with the last gates
 before them) next to the header pins, and clocks both registers from a
 tree net within 15 ps of the mean arrival: their inputs mix port paths,
 which count from the mean arrival, with paths from the credit registers.
-On their own branch they were clocked 94 ps before the mean. A pipe clock pin
+On their own branch they were clocked 94 ps before the mean. The move is
+made only for a miss of more than 20 ps. For a smaller miss the registers
+stay where they are, and each buffer with an edge slower than 50 ps on
+their late paths is sized up to a BUFx12f, since moving the decision for a
+few picoseconds left its other inputs on long wires in B0. In the B0 pipe
+a scripted ECO sizes the buffers between each view SRAM's clock gate and
+its clock pin by the SRAM inputs' setup and hold, because the tree clocks
+those SRAMs about 100 ps ahead of the registers from whose mean arrival
+the request ports' budget counts. A pipe clock pin
 that arrives more than 10 ps later than its aim is moved to an earlier tree
 net within 60 um. The insertion delay and skew of each level, at each
 corner and mode, are written by ``make clock-trees``. Those of the A0
