@@ -162,3 +162,5 @@ top-b0-r9,B0 top built on the pipe of pipe-b0-so6: the ready decision missed by 
 pins-b0-4,make compare-pins and compare-pins-bad on the A0 top rebuilt at commit ec23101 (byte for byte the layout of top-a0-so6) and the B0 top of top-b0-so4: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
 pipe-b0-so7,whole sign-off of the B0 pipe at commit ec23101 (the pipe of pipe-b0-so5 built again; same figures): SIGNOFF PASS with 29 checks,signoff,3.6,0.0,9.4,0,0,8601.8,
 top-b0-so4,whole sign-off of the B0 top at commit ec23101 on the pipe of pipe-b0-so7: SIGNOFF FAIL with 28 passed (slack frozen drc lvs levels among them); clocks fail (port registers 47.6 ps at SS) and ir fails (1.765% on VDD by the notch with the pipes' power counted),signoff,5.8,0.0,8.8,0,0,9083.1,
+top-a0-so7,whole sign-off of the A0 top at commit 9e23811 (layout byte for byte that of top-a0-so6; functional constraints with the scan links' exception): SIGNOFF PASS with 29 checks (setup +7.5 ps and hold +1.9 ps),signoff,7.5,0.0,1.9,0,0,,
+ci-11,CI entry point in a fresh clone of commit 9e23811 with an empty HOME: 30 of 30 steps passed in 2619 s beside the A0 top's whole run; the clone's pipe and A0 top layouts hash equal to the working build's,ci,,,,,,,

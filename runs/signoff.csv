@@ -43,15 +43,15 @@ ktex_top-a0,bench_workload_start_ns,1379
 ktex_top-a0,cell_area_um2,8959.79
 ktex_top-a0,core_area_um2,172970
 ktex_top-a0,die_area_um2,176035
-ktex_top-a0,excepted_endpoints,24
-ktex_top-a0,exceptions,8
+ktex_top-a0,excepted_endpoints,48
+ktex_top-a0,exceptions,9
 ktex_top-a0,hold_slack_ns,0.001935
 ktex_top-a0,max_delays_ns,10.6896
 ktex_top-a0,period_ns,0.6896
 ktex_top-a0,power_mw,523.269
 ktex_top-a0,setup_slack_ns,0.007541
 ktex_top-a0,synth_cells,30837
-ktex_top-a0,timed_endpoints,71091
+ktex_top-a0,timed_endpoints,71075
 ktex_top-a0,wire_length_um,882006
 ktex_top-b0,bench_hit_latency_cycles,17
 ktex_top-b0,bench_one_to_one_pixels_per_kcycle,8747

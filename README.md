@@ -28,10 +28,12 @@ The targets are the specification's. Each figure names the run that made
 it. Runs are recorded in `runs/`. The A0 figures come from the whole runs
 pipe-a0-so9 (commit 87cbd0c) and top-a0-so6 (commit b95f5b6), both
 SIGNOFF PASS, and the own checks of run checks-a0-5 on that layout, which
-commit ec23101 builds again byte for byte (run pins-b0-4). The B0 figures
-come from the whole runs pipe-b0-so7 (commit ec23101) and top-b0-so4
-(commit ec23101), both SIGNOFF PASS, and the own checks of run checks-b0-3
-on the same layouts. A dash marks a figure that was not measured.
+commit ec23101 builds again byte for byte (run pins-b0-4); the A0 top's
+whole run top-a0-so7 at commit 9e23811 passes with the same figures. The
+B0 figures come from the whole runs pipe-b0-so7 (SIGNOFF PASS) and
+top-b0-so4 (SIGNOFF FAIL on its clocks and IR checks), both at commit
+ec23101, and the own checks of run checks-b0-3 on the same layouts. A dash
+marks a figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
@@ -64,10 +66,12 @@ on the same layouts. A dash marks a figure that was not measured.
 ## Status
 
 Three of the four levels are signed off. The A0 pipe's whole run
-pipe-a0-so9 (commit 87cbd0c) ends with SIGNOFF PASS in 28 checks and the
-A0 top's top-a0-so6 (commit b95f5b6) in 29. Commit ec23101 builds both A0
-layouts again byte for byte (run pins-b0-4); since then the functional
-mode's constraints only gained the scan links' exception below. The B0
+pipe-a0-so9 (commit 87cbd0c) ends with SIGNOFF PASS in 28 checks, and no
+file that it reads has changed since. The A0 top's whole run top-a0-so7
+at commit 9e23811 ends with SIGNOFF PASS in 29 checks (setup +7.5 ps, hold
++1.9 ps), on the layout of run top-a0-so6 (commit b95f5b6), which commit
+ec23101 builds again byte for byte (run pins-b0-4), with the functional
+constraints' new exception for the scan links. The B0
 pipe's whole run pipe-b0-so7 (commit ec23101) ends with SIGNOFF PASS in 29
 checks, the frozen check among them. The B0 top is not signed off: its
 whole run top-b0-so4 (commit ec23101) ends with SIGNOFF FAIL: 28 checks
@@ -184,8 +188,9 @@ timing and the proof of the final netlist. B0's pipe goes the same way,
 and B0's top through placement, the floorplan check and
 `signoff run --early`. B0's top is routed, timed and proved only in
 `make signoff`, which moved out of CI to bring it from 95 minutes (run
-ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 38 minutes
-and passed 30 of 30 steps (run ci-10, commit 00e3bcc). The run ends with
+ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 44 minutes,
+beside a whole sign-off run, and passed 30 of 30 steps (run ci-11,
+commit 9e23811). The run ends with
 a line `N passed, N failed`. `.ci/run` first stops where the build folder
 has under 20 GB free, which a fresh build of every level needs.
 
