@@ -67,18 +67,17 @@ marks a figure that was not measured.
 
 Three of the four levels are signed off. The A0 pipe's whole run
 pipe-a0-so9 (commit 87cbd0c) ends with SIGNOFF PASS in 28 checks, and no
-file that it reads has changed since. The A0 top's whole run top-a0-so7
-at commit 9e23811 ends with SIGNOFF PASS in 29 checks (setup +7.5 ps, hold
+file that it reads has changed since. The A0 top's whole run top-a0-so7 at
+commit 9e23811 ends with SIGNOFF PASS in 29 checks (setup +7.5 ps, hold
 +1.9 ps), on the layout of run top-a0-so6 (commit b95f5b6), which commit
 ec23101 builds again byte for byte (run pins-b0-4), with the functional
-constraints' new exception for the scan links. The B0
-pipe's whole run pipe-b0-so7 (commit ec23101) ends with SIGNOFF PASS in 29
-checks, the frozen check among them. The B0 top is not signed off: its
-whole run top-b0-so4 (commit ec23101) ends with SIGNOFF FAIL: 28 checks
-pass, slack, frozen, DRC, LVS and levels among them, and the clocks and
-IR checks fail (their pending rows were written after the run had
-begun).
-B0's kept pins match A0's (run pins-b0-4). Every open item has a row in
+constraints' new exception for the scan links. The B0 pipe's whole run
+pipe-b0-so7 (commit ec23101) ends with SIGNOFF PASS in 29 checks, the
+frozen check among them. The B0 top is not signed off: its whole run
+top-b0-so4 (commit ec23101) ends with SIGNOFF FAIL: 28 checks pass, slack,
+frozen, DRC, LVS and levels among them, and the clocks and IR checks fail
+(their pending rows were written after the run had begun). B0's kept pins
+match A0's (run pins-b0-4). Every open item has a row in
 `signoff/pending`.
 
 - B0 pipe: setup +3.6 ps and hold +9.4 ps. The frozen netlist's logic is
@@ -90,10 +89,10 @@ B0's kept pins match A0's (run pins-b0-4). Every open item has a row in
   two clock gates stand 47.6 ps from the mean arrival at the slow corner
   (limit 34.5 ps), and the static drop reads 1.77% on VDD by the notch,
   now that the pipes' power counts in the B0 top's run. The top's ECO
-  moves the ready decision only for a miss over 20 ps; a smaller miss has
-  the slow-edged buffers on its paths sized up (runs/top-b0-so4.rst). The scan links from pipe to pipe
-  are false for setup in functional mode, as the scan ports are (Plan,
-  section 2.2).
+  moves the ready decision only for a miss over 20 ps; a smaller miss
+  has the slow-edged buffers on its paths sized up
+  (runs/top-b0-so4.rst). The scan links from pipe to pipe are false for
+  setup in functional mode, as the scan ports are (Plan, section 2.2).
 
 Tried and not kept: the tree builder's wait for late inputs (run
 pipe-b0-x13), which the ports' budgets before the tree hide; and a pipe
