@@ -758,6 +758,101 @@ dict for {gate_name members} $gates {
 }
 puts "eco_hold_trim: [dict size $rehung] clock gates of port registers take another tree net"
 
+# A late gate that no tree net may move is sized up instead. In run
+# top-b0-so4 the request word's gates u_request.clockgate$_22 and $_6 stood
+# 43 to 46 ps late: each ICGx1 drove 4.5 fF of wire to its buffer, with a
+# 72 ps edge and 50 ps of delay, and every tree net in reach moved its
+# registers 43 ps or more, past their inputs' setup slack of 36 ps. Such a
+# gate takes the smallest larger ICG of its threshold voltage that brings
+# its port registers within 20 ps of the mean, else the one that brings
+# them nearest, if that gains 10 ps and the timed result keeps the same
+# margins as a move to another tree net: 10 ps of setup at the registers'
+# inputs and the gate's enable, 5 ps of hold at their outputs, or the
+# slack that they had, where that was less.
+proc group_deviation {members mean} {
+  set deviations {}
+  foreach name $members {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend deviations [expr {$arrival - $mean}]
+    }
+  }
+  if {![llength $deviations]} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$deviations] / [llength $deviations]}]
+}
+
+set gate_sized {}
+dict for {gate_name members} $gates {
+  if {[dict exists $rehung $gate_name]} {
+    continue
+  }
+  set deviation [group_deviation $members $mean_arrival]
+  if {$deviation <= $gate_limit} {
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  set old  [[$gate getMaster] getName]
+  if {![regexp {^ICGx([0-9]+)_ASAP7_75t_([A-Z]+)$} $old -> size vt]} {
+    continue
+  }
+  set inputs  {}
+  set outputs {}
+  foreach register [gated_registers $gate] {
+    foreach pin [get_pins -quiet [list [$register getName]/D [$register getName]/SI]] {
+      lappend inputs $pin
+    }
+    foreach pin [get_pins -quiet [list [$register getName]/QN [$register getName]/Q]] {
+      lappend outputs $pin
+    }
+  }
+  set enable [get_pins -quiet $gate_name/ENA]
+  set floor_inputs  [expr {min(10.0, [pin_slack $inputs max])}]
+  set floor_enable  [expr {min(10.0, [pin_slack $enable max])}]
+  set floor_outputs [expr {min(5.0, [pin_slack $outputs min])}]
+  set held [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  set best ""
+  foreach larger {2 3 4 5} {
+    set master [$db findMaster ICGx${larger}_ASAP7_75t_$vt]
+    if {$larger <= $size || $master eq "NULL"} {
+      continue
+    }
+    $gate swapMaster $master
+    set now [group_deviation $members $mean_arrival]
+    set short {}
+    if {[pin_slack $inputs max] < $floor_inputs} {
+      lappend short inputs
+    }
+    if {[pin_slack $enable max] < $floor_enable} {
+      lappend short enable
+    }
+    if {[pin_slack $outputs min] < $floor_outputs} {
+      lappend short outputs
+    }
+    puts [format "eco_hold_trim: %s as %s: port registers %.1f ps from the mean%s" $gate_name \
+        [$master getName] $now [expr {[llength $short] ? ", short of [join $short ,]" : ""}]]
+    if {[llength $short] || $deviation - abs($now) < $gate_gain} {
+      continue
+    }
+    if {$best eq "" || abs($now) < [lindex $best 1]} {
+      set best [list [$master getName] [expr {abs($now)}]]
+    }
+    if {abs($now) <= $gate_limit} {
+      break
+    }
+  }
+  $gate swapMaster [$db findMaster $old]
+  $gate setDoNotTouch $held
+  if {$best ne ""} {
+    dict set gate_sized $gate_name [lindex $best 0]
+    puts [format "eco_hold_trim: %s from %s to %s, port registers %.1f ps from the mean before" \
+        $gate_name $old [lindex $best 0] $deviation]
+  }
+}
+puts "eco_hold_trim: [dict size $gate_sized] clock gates of port registers sized up"
+
 # A moved register is timed anew on its new clock, so it takes no buffer
 set skewed [lmap pin $skewed {
   if {[dict exists $pulled [get_full_name [get_cells -of_objects [get_pins $pin]]]]} continue
@@ -820,7 +915,7 @@ puts "eco_hold_trim: [llength $scan_held] scan inputs get a hold buffer"
 # ============================================================================
 
 set edits [expr {[llength $trimmed] + [dict size $upsized] + [llength $skewed] \
-    + [dict size $pulled] + [dict size $reclocked] + [dict size $sharpened] + [dict size $port_buffered] + [llength $scan_held] + [dict size $rehung]}]
+    + [dict size $pulled] + [dict size $reclocked] + [dict size $sharpened] + [dict size $port_buffered] + [llength $scan_held] + [dict size $rehung] + [dict size $gate_sized]}]
 if {$edits} {
   global_route -start_incremental
   remove_fillers
@@ -952,6 +1047,19 @@ if {$edits} {
     $inst setDoNotTouch $held
   }
 
+  dict for {gate_name master_name} $gate_sized {
+    set inst [$block findInst $gate_name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $master_name]
+    $inst setDoNotTouch $held
+  }
+
   dict for {gate_name net_name} $rehung {
     set clock [[$block findInst $gate_name] findITerm CLK]
     dict set touched [[$clock getNet] getName] 1
@@ -1002,7 +1110,7 @@ if {$edits} {
   }
   global_route -end_incremental
 }
-puts "eco_hold_trim: [llength $trimmed] hold buffers out, [llength $skewed] clock buffers in, [dict size $upsized] drivers sized up, [dict size $pulled] cells moved, [dict size $port_buffered] partition outputs buffered, [llength $scan_held] scan inputs buffered, [dict size $rehung] clock gates moved to another tree net"
+puts "eco_hold_trim: [llength $trimmed] hold buffers out, [llength $skewed] clock buffers in, [dict size $upsized] drivers sized up, [dict size $pulled] cells moved, [dict size $port_buffered] partition outputs buffered, [llength $scan_held] scan inputs buffered, [dict size $rehung] clock gates moved to another tree net, [dict size $gate_sized] sized up"
 
 # The router's report of the layout that leaves this stage
 set report [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
