@@ -274,28 +274,6 @@ if {[llength $resized]} {
 }
 puts "eco_sram_clock_size: [llength $resized] cells resized"
 
-# ============================================================================
-# The routed repair once more
-# ============================================================================
-
-# The routing stage's repair (the flow's POST_DETAIL_ROUTE_TCL) counts the
-# ends that it cannot reach as met where they stand, and the SRAMs' inputs
-# were such ends before their branches were sized. On the B0 pipe with the
-# view pair on the strap pitch, the sized branches left the high SRAM's
-# clock gate enable 10.5 ps short of setup at the slow corner and four of
-# the low SRAM's write data inputs from the request ports 2.4 ps short of
-# hold at the fast corner, at sign-off (run pipe-b0-s8a). The same repair
-# runs once more on the sized branches, where those ends are within reach.
-if {[llength $resized] && [info exists ::env(POST_DETAIL_ROUTE_TCL)] && $::env(POST_DETAIL_ROUTE_TCL) ne ""} {
-  source $::env(POST_DETAIL_ROUTE_TCL)
-  extract
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [llength [clock_branch $inst]]} {
-      puts "eco_sram_clock_size: [$inst getName] repaired: [describe [window $inst [clock_branch $inst]]]"
-    }
-  }
-}
-
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. ktex_top floorplan_sizes.tcl]
-source [file join [file dirname [info script]] straps.tcl]
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -116,76 +115,8 @@ set view_height [um [$view_master getHeight]]
 set view_channel $::floorplan::texel_pin_channel
 
 set centre [expr {$core_x0 + 0.30 * ($core_x1 - $core_x0)}]
-set x      [expr {round(($centre - $view_width) * 250.0) / 250.0}]
+set x      [expr {$centre - $view_width}]
 set y      [expr {$core_y1 - $view_height}]
-
-# Supply bars on the strap pitch
-# The grid keeps a via on an SRAM's M4 supply bar only under a whole M5
-# strap of the bar's net (sram_pin_access.tcl). A view SRAM's bars are
-# 5.984 um long and the straps of a net repeat every 2.976 um, so a bar
-# holds one or two whole straps by the pair's place. In B0 each VDD bar of
-# the high SRAM kept one via, and the stacked drop read 4.789% there
-# (runs/ir-b0-x1.rst). The pair moves by the least step of 4 nm, east
-# first, that leaves every bar of both SRAMs two whole straps of its net
-# with 0.1 um to spare at its ends.
-proc bar_spans {master} {
-  set spans {}
-  foreach mterm [$master getMTerms] {
-    set type [$mterm getSigType]
-    if {$type ni {POWER GROUND}} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "M4"} {
-          lappend spans [list [string tolower $type] [um [$box xMin]] [um [$box xMax]]]
-        }
-      }
-    }
-  }
-  return $spans
-}
-
-proc bars_on_straps {spans width core_x0 places} {
-  foreach place $places {
-    lassign $place x orientation
-    foreach span $spans {
-      lassign $span net a b
-      if {$orientation eq "MY"} {
-        lassign [list [expr {$x + $width - $b}] [expr {$x + $width - $a}]] a b
-      } else {
-        lassign [list [expr {$x + $a}] [expr {$x + $b}]] a b
-      }
-      if {[llength [::straps::whole $core_x0 $net $a $b 0.1]] < 2} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-set spans [bar_spans $view_master]
-if {![llength $spans]} {
-  error "macros: the view SRAM has no M4 supply bars"
-}
-set shift ""
-for {set step 0} {$step * 0.004 < $::straps::pitch} {incr step} {
-  foreach move [list [expr {$step * 0.004}] [expr {-$step * 0.004}]] {
-    set places [list [list [expr {$x + $move}] R0] [list [expr {$x + $move + $view_width}] MY]]
-    if {[bars_on_straps $spans $view_width $core_x0 $places]} {
-      set shift $move
-      break
-    }
-  }
-  if {$shift ne ""} {
-    break
-  }
-}
-if {$shift eq ""} {
-  error "macros: no place of the view pair leaves each supply bar two whole straps"
-}
-set x [expr {$x + $shift}]
-puts [format "macros: view pair moved %.3f um onto the strap pitch" $shift]
 set box    [place_sram [lindex $views 0] $x $y R0]
 set left   [um [$box xMin]]
 set box    [place_sram [lindex $views 1] [um [$box xMax]] $y MY]

@@ -15,8 +15,6 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-source [file join [file dirname [info script]] straps.tcl]
-
 # ----------------------------------------------------------------------------
 # Standard-cell grid
 # ----------------------------------------------------------------------------
@@ -29,8 +27,7 @@ source [file join [file dirname [info script]] straps.tcl]
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width $::straps::width -spacing $::straps::spacing \
-    -pitch $::straps::pitch -offset $::straps::offset
+add_pdn_stripe  -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

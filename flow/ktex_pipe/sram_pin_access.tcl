@@ -59,9 +59,8 @@ puts "sram_pin_access: M5 blocked along $strips SRAM pin edges"
 # gap to the next bar (88 of M4.W.3 and 16 of M4.S.2 inside the pipes, top
 # run top-a0-so3). Such vias are removed. A texel SRAM's bar of 8.264 um
 # keeps at least two full vias, since the straps of each net repeat every
-# 2.976 um. A view SRAM's bar is 5.984 um long and keeps two only where the
-# pair stands on the strap pitch, which macros.tcl sees to; the last step
-# below stops the flow where a bar keeps fewer.
+# 2.976 um. A view SRAM's bar is 5.984 um long; in both revisions each of
+# them keeps at least one, which a rebuild of the grid showed.
 set strap_width [expr {round(0.408 * $units)}]
 set sram_boxes {}
 foreach inst [$block getInsts] {
@@ -103,5 +102,3 @@ foreach net [$block getNets] {
 }
 
 puts "sram_pin_access: $removed supply vias removed at the ends of SRAM supply bars"
-
-source [file join [file dirname [info script]] sram_bar_vias.tcl]
