@@ -132,29 +132,6 @@ foreach layer [$tech getLayers] {
 puts "floorplan: notch closed from ($left, $bottom) on every routing layer"
 
 # ============================================================================
-# Top row under the notch
-# ============================================================================
-
-# East of the notch the core's top edge is the top row's VDD rail, 0.27 um
-# under the notch's edge, where the fill pins stand on M5 down to 0.384 um
-# inside the die. The grid ends each M5 strap at the last rail that it can
-# join, so that rail takes no via from M5 and is fed only along M1 and M2
-# from its ends. In run top-b0-so4 the fill pins' buffers in that row
-# dropped 12.4 mV (1.765%, limit 1.5%), against 1.5 mV one row lower. In
-# B0 no cell stands in that row; the row keeps its taps and fill. A0 keeps
-# its signed-off layout, whose drop there stays inside the limit (1.24% in
-# run top-a0-so6).
-if {$revision eq "B0"} {
-  set row_height [expr {round($::floorplan::row_height * $units)}]
-  set notch_left [expr {round([::floorplan::get $revision notch_x] * $units)}]
-  set notch_edge [expr {round([::floorplan::get $revision notch_y] * $units)}]
-  set blockage   [odb::dbBlockage_create $block $notch_left [expr {$notch_edge - 2 * $row_height}] \
-                      [[$block getDieArea] xMax] $notch_edge]
-  puts [format "floorplan: no cell in the top row under the notch, %.3f to %.3f um" \
-      [expr {($notch_edge - 2 * $row_height) / double($units)}] [expr {$notch_edge / double($units)}]]
-}
-
-# ============================================================================
 # Scan flops
 # ============================================================================
 

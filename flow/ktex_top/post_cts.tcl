@@ -10,4 +10,5 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(CLOCK_REPAIR_TCL)
 source [file join [file dirname [info script]] pipe_clock_taps.tcl]
+source [file join [file dirname [info script]] notch_row.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]
