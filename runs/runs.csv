@@ -164,3 +164,12 @@ pipe-b0-so7,whole sign-off of the B0 pipe at commit ec23101 (the pipe of pipe-b0
 top-b0-so4,whole sign-off of the B0 top at commit ec23101 on the pipe of pipe-b0-so7: SIGNOFF FAIL with 28 passed (slack frozen drc lvs levels among them); clocks fail (port registers 47.6 ps at SS) and ir fails (1.765% on VDD by the notch with the pipes' power counted),signoff,5.8,0.0,8.8,0,0,9083.1,
 top-a0-so7,whole sign-off of the A0 top at commit 9e23811 (layout byte for byte that of top-a0-so6; functional constraints with the scan links' exception): SIGNOFF PASS with 29 checks (setup +7.5 ps and hold +1.9 ps),signoff,7.5,0.0,1.9,0,0,,
 ci-11,CI entry point in a fresh clone of commit 9e23811 with an empty HOME: 30 of 30 steps passed in 2619 s beside the A0 top's whole run; the clone's pipe and A0 top layouts hash equal to the working build's,ci,,,,,,,
+pipe-b0-s8a,B0 pipe with the view pair 0.200 um east on the M5 strap pitch (commit 5b9cbc9): sign-off slack only; setup -10.5 ps at the high view SRAM's clock gate enable and hold -2.4 ps at four write data inputs at FF,signoff-only,-10.5,,-2.4,,,,
+pipe-b0-s8b,the same with the routing stage's repair run once more after the ECO's sizing (commit 622c0df): sign-off slack only; setup +1.4 ps and hold +4.6 ps,signoff-only,1.4,0.0,4.6,,,,
+pipe-b0-so8,whole sign-off of the moved B0 pipe at commit 9767c2a: SIGNOFF PASS with 29 checks (setup +1.4 ps and hold +4.6 ps),signoff,1.4,0.0,4.6,0,0,8656.2,
+ir-b0-x2,make ir on the moved B0 pipe and the B0 top of top-b0-r10: stack 2.893% (limit 3%) against 4.789%; fails on the shares (pipe fed by the top 2.358% and top alone 1.537% VDD and 1.582% VSS),check,,,,,,,
+top-b0-r10,B0 top on the moved pipe with the notch row blocked at the floorplan (commit 9767c2a): global routes overflowed 55804 times; setup -65.5 ps at 373 ends after routing and -480.8 ps after the ECO; not judged by sign-off,layout,-480.8,,-2.6,,,,
+top-b0-r11,B0 top on the pipe of pipe-b0-so7 with the notch row blocked at the floorplan (commit 170a326): 50 ends short after the tree's repair (worst -80.1 ps); stopped by hand in routing,layout-stopped,-80.1,,,,,,
+pipe-b0-so9,whole sign-off of the B0 pipe restored to the layout of pipe-b0-so7 (commit 170a326): SIGNOFF PASS with 29 checks (setup +3.6 ps and hold +9.4 ps),signoff,3.6,0.0,9.4,0,0,8601.8,
+top-b0-r12,B0 top on the pipe of pipe-b0-so7 with the notch row kept free after the tree (commit 5477c3a): placement as in top-b0-so4 (setup -24.6 ps and 37492 cells); routed setup -7.3 ps; after the ECO -4.0 ps with no gate of port registers over 20 ps from the mean,layout,-4.0,,10.0,,,,
+top-b0-s8c,sign-off slack clocks and ir of the B0 top of top-b0-r12: setup -3.8 ps at req_ready from req_data[440] (2 ends); clocks and ir pass (VDD 0.939% and VSS 1.416%) so their pending rows go,signoff-only,-3.8,,10.1,,,,

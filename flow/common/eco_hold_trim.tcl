@@ -467,11 +467,13 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
 puts "eco_hold_trim: [dict size $pulled] cells of the ready decision move to its pins"
 
 # On the paths within 10 ps of the worst into a register that only takes a
-# new clock, a buffer whose edge is slower than 50 ps becomes a BUFx12f of
+# new clock, a buffer whose edge is slower than 40 ps becomes a BUFx12f of
 # its threshold voltage. On the way from each header bit to req_ready a
 # BUFx6f drove about 30 fF with a 57 to 64 ps edge, and the buffer behind
-# it then took 55 ps (runs top-b0-x6 and x7).
-set sharpen_slew 50.0
+# it then took 55 ps (runs top-b0-x6 and x7). With a bound of 50 ps, the
+# same BUFx6f (rebuffer789) drove 22 fF with a 46.5 ps edge and stayed,
+# and req_ready missed setup by 3.8 ps at sign-off (run top-b0-s8c).
+set sharpen_slew 40.0
 set sharpened {}
 dict for {register unused} $reclocked {
   set data  [get_pins $register/D]
