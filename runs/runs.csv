@@ -173,3 +173,7 @@ top-b0-r11,B0 top on the pipe of pipe-b0-so7 with the notch row blocked at the f
 pipe-b0-so9,whole sign-off of the B0 pipe restored to the layout of pipe-b0-so7 (commit 170a326): SIGNOFF PASS with 29 checks (setup +3.6 ps and hold +9.4 ps),signoff,3.6,0.0,9.4,0,0,8601.8,
 top-b0-r12,B0 top on the pipe of pipe-b0-so7 with the notch row kept free after the tree (commit 5477c3a): placement as in top-b0-so4 (setup -24.6 ps and 37492 cells); routed setup -7.3 ps; after the ECO -4.0 ps with no gate of port registers over 20 ps from the mean,layout,-4.0,,10.0,,,,
 top-b0-s8c,sign-off slack clocks and ir of the B0 top of top-b0-r12: setup -3.8 ps at req_ready from req_data[440] (2 ends); clocks and ir pass (VDD 0.939% and VSS 1.416%) so their pending rows go,signoff-only,-3.8,,10.1,,,,
+top-b0-x9,B0 top of top-b0-r12 with buffers over 40 ps on the ready decision's late paths sized up: rebuffer789 became a BUFx12f and the path lost 5.3 ps; sign-off slack only (run top-b0-s8d) setup -8.9 ps,signoff-only,-8.9,,10.0,,,,
+top-b0-x10,the same with the bound back at 50 ps and a reach of 80 um for the ready decision's clock: no tree net within reach came nearer the mean; ECO setup -4.0 ps as in top-b0-r12; not judged by sign-off,layout,-4.0,,10.0,,,,
+top-b0-r13,the ready decision's registers keep their clock net and take the clock buffer where they qualified for it: word_ready only; req_ready's outputs kept 62.9 ps and its inputs' hold 14.9 ps at the ECO; ECO setup -4.2 ps; not judged by sign-off,layout,-4.2,,10.0,,,,
+top-b0-r14,the same where the outputs keep 40 ps (req_ready and word_ready each take a clock buffer; the hold round mends hold): ECO setup +10.2 ps and hold +10.0 ps; sign-off slack only (run top-b0-s8e) setup +11.8 ps and hold +10.1 ps,signoff-only,11.8,0.0,10.1,,,,

@@ -171,6 +171,7 @@ puts "eco_hold_trim: [dict size $chains] chains miss setup behind hold buffers, 
 # can give, whose own outputs keep 80 ps and whose hold keeps 25 ps, gets a
 # clock buffer at its clock pin.
 set skewed {}
+set skew_if_kept {}
 foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
   set register [get_full_name [get_cells -of_objects $pin]]
   if {![string match u_request.* $register] || [string match {u_request.word\[*} $register]} {
@@ -189,7 +190,12 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
   foreach output [get_pins -quiet [list $register/QN $register/Q]] {
     set worst_out [expr {min($worst_out, [get_property $output slack_max])}]
   }
+  if {$worst_out >= 40.0} {
+    lappend skew_if_kept [get_full_name $pin]
+  }
   if {$worst_out < 80.0 || $worst_hold < 25.0} {
+    puts [format "eco_hold_trim: %s misses setup by %.1f ps, no clock buffer: outputs keep %.1f ps, hold %.1f ps" \
+        $register $worst_in $worst_out $worst_hold]
     continue
   }
   lappend skewed [get_full_name $pin]
@@ -352,7 +358,9 @@ proc clock_near_mean {name inst target} {
     $clock_pin connect $nearest
     puts [format "eco_hold_trim: %s clocked from %s, %.1f ps from the mean arrival, %.1f um from its driver" \
         $name [$nearest getName] $gap [expr {double([lindex $best 1]) / $units}]]
+    return 1
   }
+  return 0
 }
 
 # The move pays only for a large miss. In B0 a miss of 6.4 ps moved 19
@@ -467,13 +475,13 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
 puts "eco_hold_trim: [dict size $pulled] cells of the ready decision move to its pins"
 
 # On the paths within 10 ps of the worst into a register that only takes a
-# new clock, a buffer whose edge is slower than 40 ps becomes a BUFx12f of
+# new clock, a buffer whose edge is slower than 50 ps becomes a BUFx12f of
 # its threshold voltage. On the way from each header bit to req_ready a
 # BUFx6f drove about 30 fF with a 57 to 64 ps edge, and the buffer behind
-# it then took 55 ps (runs top-b0-x6 and x7). With a bound of 50 ps, the
-# same BUFx6f (rebuffer789) drove 22 fF with a 46.5 ps edge and stayed,
-# and req_ready missed setup by 3.8 ps at sign-off (run top-b0-s8c).
-set sharpen_slew 40.0
+# it then took 55 ps (runs top-b0-x6 and x7). A bound of 40 ps sized up
+# the same BUFx6f at a 46.5 ps edge (rebuffer789, 22 fF), and the larger
+# input load and new place cost the path 5.3 ps (runs top-b0-s8c and s8d).
+set sharpen_slew 50.0
 set sharpened {}
 dict for {register unused} $reclocked {
   set data  [get_pins $register/D]
@@ -957,10 +965,22 @@ if {$edits} {
 
   # A register that misses by little keeps its place and takes a clock net
   # near the mean arrival
+  # A register that finds no tree net nearer the mean keeps its clock net
+  # and takes the clock buffer after all where its outputs keep 40 ps, twice
+  # the buffer's delay; its hold is mended by the hold round below. In B0
+  # every tree net within reach of req_ready and word_ready clocked its
+  # registers about 70 ps before the mean, and both kept their clock
+  # without a buffer and missed setup by 3.8 ps at sign-off (run
+  # top-b0-s8c); req_ready's outputs kept 62.9 ps and its inputs' hold
+  # 14.9 ps at this stage (run top-b0-r13).
   dict for {name target} $reclocked {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      clock_near_mean $name $inst $target
+    if {$inst ne "NULL" && ![clock_near_mean $name $inst $target]} {
+      set pin [get_full_name [get_pins $name/CLK]]
+      if {[lsearch -exact $skew_if_kept $pin] >= 0} {
+        lappend skewed $pin
+        puts "eco_hold_trim: $name keeps its clock net and takes a clock buffer"
+      }
     }
   }
 
