@@ -258,6 +258,19 @@ so that no rail meets its obstructions. The notch carries routing
 obstructions on every layer, so that neither signals nor supply straps
 enter it.
 
+Under the notch the core's top edge is the VDD rail of the spine's top
+row. The grid ends each M5 strap at the last rail that it can join, 0.52
+um lower, since the fill pins stand on M5 down to 0.384 um inside the die,
+so that rail is fed only along M1 and M2 from its ends. In the B0 top of
+run top-b0-so4 the fill pins' buffers in that row dropped 12.4 mV (1.765%
+of the supply). B0 therefore keeps cells out of that row east of the
+notch's west-facing edge, with blockages between the row's taps and end
+caps, made after the clock tree so that the placement and the tree stay
+as they were (made at the floorplan, the blockage changed the placement
+and the global routes overflowed 55,804 times, run top-b0-r10). Run
+top-b0-so5 reads 0.939% on VDD. A0 keeps its signed-off layout, whose
+drop stays inside the limit (1.24%, run top-a0-so6).
+
 5.9 Power grid
 --------------
 
@@ -465,6 +478,11 @@ net's straps repeat every 2.976 um along a bar of 8.264 um, and each view
 SRAM's bar of 5.984 um keeps at least one. The top's run top-a0-so4 finds
 no M4 fault. In B0 the drop of the pipe fed by the top rose from 2.381% to
 4.269% at the view SRAMs, which lost 28 of the vias (run checks-b0-2).
+Placing the view pair 0.200 um east, where every bar lies under two whole
+straps of its net, brought the stack to 2.893% (run ir-b0-x2), and the
+moved pipe passed its whole sign-off (run pipe-b0-so8). It was withdrawn
+together with a blockage at the top's floorplan that had made the top
+fail, before the two were told apart, and remains the proposed cure.
 
 5.10 Floorplan check
 --------------------

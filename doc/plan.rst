@@ -326,7 +326,14 @@ On their own branch they were clocked 94 ps before the mean. The move is
 made only for a miss of more than 20 ps. For a smaller miss the registers
 stay where they are, and each buffer with an edge slower than 50 ps on
 their late paths is sized up to a BUFx12f, since moving the decision for a
-few picoseconds left its other inputs on long wires in B0. In the B0 pipe
+few picoseconds left its other inputs on long wires in B0. Where no tree
+net within reach comes nearer the mean, as for both registers in the B0
+top of run top-b0-r12, each takes a clock buffer at its clock pin if its
+outputs keep 40 ps, twice the buffer's delay, and the hold round after the
+move mends its inputs' hold (run top-b0-r14). A clock gate of port
+registers that clocks them over 20 ps late, and that no tree net within
+80 um may move, is sized up to the smallest larger ICG that brings them
+within 20 ps with the same margins. In the B0 pipe
 a scripted ECO sizes the buffers between each view SRAM's clock gate and
 its clock pin by the SRAM inputs' setup and hold, because the tree clocks
 those SRAMs about 100 ps ahead of the registers from whose mean arrival

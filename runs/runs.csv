@@ -177,3 +177,6 @@ top-b0-x9,B0 top of top-b0-r12 with buffers over 40 ps on the ready decision's l
 top-b0-x10,the same with the bound back at 50 ps and a reach of 80 um for the ready decision's clock: no tree net within reach came nearer the mean; ECO setup -4.0 ps as in top-b0-r12; not judged by sign-off,layout,-4.0,,10.0,,,,
 top-b0-r13,the ready decision's registers keep their clock net and take the clock buffer where they qualified for it: word_ready only; req_ready's outputs kept 62.9 ps and its inputs' hold 14.9 ps at the ECO; ECO setup -4.2 ps; not judged by sign-off,layout,-4.2,,10.0,,,,
 top-b0-r14,the same where the outputs keep 40 ps (req_ready and word_ready each take a clock buffer; the hold round mends hold): ECO setup +10.2 ps and hold +10.0 ps; sign-off slack only (run top-b0-s8e) setup +11.8 ps and hold +10.1 ps,signoff-only,11.8,0.0,10.1,,,,
+top-b0-so5,whole sign-off of the B0 top of top-b0-r14 (commit 156e2d8): stopped by hand after 26 checks; slack passed (+11.8 ps) but clocks failed (word_ready 35.9 ps after the mean; its RVT clock buffer added 30.4 ps) and electrical failed (load_slew8794 at 328.1 ps),signoff-stopped,11.8,0.0,10.1,,,,
+top-b0-r15,the ready decision's clock buffers are SLVT and drivers are sized up 20 ps inside the slew limit: sign-off slack clocks and electrical (run top-b0-s8f) pass slack (+11.7 ps) and clocks and fail electrical at load_slew8794 (328.1 ps) whose output the step did not read,signoff-only,11.7,0.0,10.1,,,,
+top-b0-r16,drivers whose own output reads within 20 ps of the slew limit are sized up too (load_slew8794 to BUFx3): sign-off slack and electrical (run top-b0-s8g) pass with setup +11.6 ps and hold +10.0 ps; A0 rebuilds byte for byte,signoff-only,11.6,0.0,10.0,,,,

@@ -225,20 +225,31 @@ proc larger_master {name} {
   return ""
 }
 
+# Drivers are sized up where an input or their own output reads within
+# 20 ps of the limit. load_slew8794 drove its net with a 328.1 ps edge at
+# its output at sign-off, which this step, reading input pins at the limit
+# alone, had left (runs top-b0-so5, stopped, and top-b0-s8f).
+set upsize_slew [expr {$slew_limit - 20.0}]
 set upsized {}
 foreach pin [get_pins -quiet -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} {
+  set direction [get_property $pin direction]
+  if {$direction ni {input output}} {
     continue
   }
   set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $slew_limit} {
+  if {![string is double -strict $slew] || $slew <= $upsize_slew} {
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    continue
+  if {$direction eq "output"} {
+    set drivers [list $pin]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+  foreach driver $drivers {
     set inst [get_cells -of_objects $driver]
     set name [get_full_name $inst]
     if {[string match */* $name] || [dict exists $upsized $name] || [[[$block findInst $name] getMaster] isBlock]} {
@@ -972,13 +983,18 @@ if {$edits} {
   # registers about 70 ps before the mean, and both kept their clock
   # without a buffer and missed setup by 3.8 ps at sign-off (run
   # top-b0-s8c); req_ready's outputs kept 62.9 ps and its inputs' hold
-  # 14.9 ps at this stage (run top-b0-r13).
+  # 14.9 ps at this stage (run top-b0-r13). Both are port registers near
+  # the mean, which must stay within 34.5 ps of it: the SLVT buffer is
+  # used, since the RVT one added 30.4 ps and put word_ready 35.9 ps after
+  # the mean at the slow corner (run top-b0-so5, stopped).
+  set skew_cells {}
   dict for {name target} $reclocked {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && ![clock_near_mean $name $inst $target]} {
       set pin [get_full_name [get_pins $name/CLK]]
       if {[lsearch -exact $skew_if_kept $pin] >= 0} {
         lappend skewed $pin
+        dict set skew_cells $pin BUFx2_ASAP7_75t_SL
         puts "eco_hold_trim: $name keeps its clock net and takes a clock buffer"
       }
     }
@@ -1031,7 +1047,8 @@ if {$edits} {
     touch $pin
     set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
     lassign [[$inst findITerm [get_property [get_pins $pin] lib_pin_name]] getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+    set cell [expr {[dict exists $skew_cells $pin] ? [dict get $skew_cells $pin] : "BUFx2_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name eco_skew_$count -net_name eco_skew_$count
     incr count

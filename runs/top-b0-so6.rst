@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. top-b0-so6.rst : the B0 top's clocks and IR checks closed
+.. ===========================================================================
+
+===============================================================
+Run top-b0-so6: the B0 top on the pipe of run pipe-b0-so9
+===============================================================
+
+1. Causes
+=========
+
+Run top-b0-so4 (commit ec23101) failed two checks of the B0 top:
+
+- IR, 1.765% on VDD (limit 1.5%), 12.4 mV at the fill pins' buffers in
+  the top row under the notch. East of the notch the core's top edge is
+  that row's VDD rail. The grid ends each M5 strap at the last rail that
+  it can join (164.453 um against the rail at 164.970 um), since the fill
+  pins stand on M5 above it, so the rail took no via from M5 and was fed
+  only along M1 and M2 from its ends. One row lower the drop was 1.5 mV.
+- Clocks, port registers 47.6 ps from the mean at the slow corner (limit
+  34.5 ps): the request word's gates clockgate$_22 and $_6, each an ICGx1
+  driving 4.5 fF of wire to its buffer with a 72 ps edge, and every tree
+  net in reach would have moved the registers past their inputs' 36 ps
+  of setup slack.
+
+2. Steps
+========
+
+=========================================== =============================== ==========
+Run and change                              Result                          Kept
+=========================================== =============================== ==========
+top-b0-r10: notch row blocked at the        global routes overflowed 55,804 no
+floorplan, on the moved pipe of             times; setup -65.5 ps at 373
+pipe-b0-so8 (runs/ir-b0-x2.rst)             ends after routing
+top-b0-r11: the same blockage on the pipe   50 ends short after the tree's  no
+of pipe-b0-so7                              repair; stopped in routing
+top-b0-r12: the blockage made after the     placement as in so4; routing    yes
+tree, between the row's taps and end caps   -7.3 ps; ECO -4.0 ps; sign-off
+(commit 5477c3a)                            slack -3.8 ps at req_ready,
+                                            clocks and IR pass (s8c)
+top-b0-x9: the ready decision's buffers     rebuffer789 sized up, the path  no
+over 40 ps sized up                         lost 5.3 ps; -8.9 ps (s8d)
+top-b0-x10: a reach of 80 um for the        no tree net nearer the mean     no
+decision's new clock                        within 80 um either
+top-b0-r13: the clock buffer for a          word_ready alone qualified      no
+decision register that keeps its net        (req_ready's outputs 62.9 ps)
+top-b0-r14: the same where the outputs      ECO +10.2 ps; sign-off slack    in part
+keep 40 ps; the hold round mends hold       +11.8 ps, hold +10.1 ps (s8e)
+(commit 156e2d8)
+top-b0-so5, whole run of r14, stopped by    clocks: word_ready 35.9 ps      no
+hand after 26 checks                        after the mean (the RVT buffer
+                                            added 30.4 ps); electrical:
+                                            load_slew8794 at 328.1 ps
+top-b0-r15: the SLVT buffer for the         see below                       yes
+ready decision's clocks; drivers sized up
+20 ps inside the slew limit
+=========================================== =============================== ==========
+
+The gate sizing of the port registers' clock gates (commit 9767c2a) found
+no gate over 20 ps from the mean in run top-b0-r12, whose routed tree
+differs from that of run top-b0-so4 after the repair that follows the
+tree: the clocks check passes here without it. The rule stays in the ECO
+for a late gate; it was exercised only in run top-b0-r10, where every
+size it tried fell short of the registers' input setup.
+
+.. code-block:: none
+
+   make finish-top frozen-start-top VARIANT=b0
+   signoff run signoff/ktex_top_b0.toml -j 6 -D variant=b0 -D build=build --record --out build/signoff/ktex_top-b0
+
+.. code-block:: text
+
+   notch_row: 155 cells leave the top row under the notch, 164.700 to 165.240 um, in 13 gaps between 12 fixed cells
+   eco_hold_trim: u_request.req_ready$_DFF_P_ keeps its clock net and takes a clock buffer
+   eco_hold_trim: u_request.word_ready$_DFF_P_ keeps its clock net and takes a clock buffer
+
+3. Result
+=========
+
+RESULT_PLACEHOLDER
+
+4. Not checked
+==============
+
+The own checks of run checks-b0-4 ran on this layout: flat timing fails
+at the top's inputs (-6.9 ps), the top's clock tree has 122 pins over
+60 ps at the slow corner, and the stack's drop reads 4.789%.
