@@ -171,3 +171,13 @@ top-a0-so6, and the routed B0 top of run top-b0-so4. The pair passed with
 the same counts (1,380 pins per revision, no mismatch), and the failing
 copy failed on both planted faults (clk_core one M4 track up,
 res_data[100] and res_data[101] swapped).
+
+Repeated on the layouts of runs top-a0-so7 and top-b0-so6 (run pins-b0-5)
+=========================================================================
+
+``make compare-pins`` and ``make compare-pins-bad`` ran again at commit
+b074b9b on the routed A0 top, which that commit builds byte for byte as
+run top-a0-so7 judged it, and the routed B0 top of run top-b0-so6. The pair
+passed with the same counts (1,380 pins per revision, no mismatch), and the
+failing copy failed on both planted faults (clk_core one M4 track up,
+res_data[100] and res_data[101] swapped).

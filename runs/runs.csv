@@ -180,3 +180,8 @@ top-b0-r14,the same where the outputs keep 40 ps (req_ready and word_ready each 
 top-b0-so5,whole sign-off of the B0 top of top-b0-r14 (commit 156e2d8): stopped by hand after 26 checks; slack passed (+11.8 ps) but clocks failed (word_ready 35.9 ps after the mean; its RVT clock buffer added 30.4 ps) and electrical failed (load_slew8794 at 328.1 ps),signoff-stopped,11.8,0.0,10.1,,,,
 top-b0-r15,the ready decision's clock buffers are SLVT and drivers are sized up 20 ps inside the slew limit: sign-off slack clocks and electrical (run top-b0-s8f) pass slack (+11.7 ps) and clocks and fail electrical at load_slew8794 (328.1 ps) whose output the step did not read,signoff-only,11.7,0.0,10.1,,,,
 top-b0-r16,drivers whose own output reads within 20 ps of the slew limit are sized up too (load_slew8794 to BUFx3): sign-off slack and electrical (run top-b0-s8g) pass with setup +11.6 ps and hold +10.0 ps; A0 rebuilds byte for byte,signoff-only,11.6,0.0,10.0,,,,
+checks-b0-4,own checks on the B0 layouts of top-b0-r14 and pipe-b0-so9 (commit 156e2d8): flat timing -6.9 ps at the top's inputs only; top clock tree 122 pins over 60 ps at SS; IR stack 4.789%; scan shift and reset pass,check,-6.9,,18.1,,,,
+checks-b0-5,own checks on the B0 layouts of top-b0-so6 and pipe-b0-so9 (commit b074b9b): flat timing -6.9 ps at the top's inputs only; top clock tree 122 pins over 60 ps at SS and 25 at TT and 20 at FF; IR stack 4.789% and the top alone 1.574% on VSS; scan shift and reset pass; SLVT 23.7%,check,-6.9,,18.1,,,,
+pins-b0-5,make compare-pins and compare-pins-bad at commit b074b9b on the A0 top (byte for byte that of top-a0-so7) and the B0 top of top-b0-so6: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
+top-b0-so6,whole sign-off of the B0 top at commit b074b9b (layout of top-b0-r16) on the pipe of pipe-b0-so9: SIGNOFF PASS with 30 checks (setup +11.6 ps and hold +10.0 ps; port registers 26.6 ps; drop 0.939% VDD and 1.416% VSS),signoff,11.6,0.0,10.0,0,0,8928.0,
+ci-12,CI entry point in a fresh clone of commit b074b9b with an empty HOME: 30 of 30 steps passed in 2915 s beside the B0 top's whole run; the clone's A0 pipe and top and B0 pipe layouts hash equal to the working build's,ci,,,,,,,

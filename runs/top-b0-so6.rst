@@ -77,11 +77,42 @@ size it tried fell short of the registers' input setup.
 3. Result
 =========
 
-RESULT_PLACEHOLDER
+Run top-b0-so6 at commit b074b9b, on the top of run top-b0-r16 (check
+lines from the run's log, the indented item lines from its report):
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 47 s
+   PASS  electrical   13 of 13 items passed, 522 s
+   PASS  slack        36 of 36 items passed, 525 s
+   PASS  ir           2 of 2 items passed, 998 s
+     drop/VDD 0.93929 % (at most 1.5), 6.57 mV at u_pipe3 (486.132, 87.48)
+     drop/VSS 1.4161 % (at most 1.5), 9.91 mV at hold13672 (5.049, 164.7)
+   PASS  clocks       16 of 16 items passed, 1221 s
+     port_skew/func/SS/clk_core 0.0266 ns (at most 0.03448), u_gather.res_data[581]$_DFFE_PP_/CLK at 0.5157, mean 0.4891; 0 of 1052 port registers over
+     slew/func/TT 52.076 ps (at most 60), u_gather.res_data[459]$_DFFE_PP_/CLK; 0 of 16026 pins over
+   PASS  drc          3 of 3 items passed, 3710 s
+   SIGNOFF PASS ktex_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=========================== ================ ================
+Figure                      top-b0-so4       top-b0-so6
+=========================== ================ ================
+Setup, worst                +5.8 ps          +11.6 ps
+Hold, worst                 +8.8 ps          +10.0 ps
+Port registers, SS          47.6 ps (fail)   26.6 ps
+Static drop                 1.765% VDD       0.939% VDD,
+                            (fail)           1.416% VSS
+Clock slew at registers, TT 47.5 ps          52.1 ps
+Power on the workload, TT   523.3 mW         522.2 mW
+=========================== ================ ================
+
+The VSS drop of 1.416% at the spine's west end leaves 0.08% to the
+limit; it was not worked on.
 
 4. Not checked
 ==============
 
-The own checks of run checks-b0-4 ran on this layout: flat timing fails
+The own checks of run checks-b0-5 ran on this layout: flat timing fails
 at the top's inputs (-6.9 ps), the top's clock tree has 122 pins over
-60 ps at the slow corner, and the stack's drop reads 4.789%.
+60 ps at the slow corner, and the stack's drop reads 4.789%; scan shift
+and four-state reset pass.

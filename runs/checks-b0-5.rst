@@ -1,15 +1,17 @@
 .. ===========================================================================
-.. checks-b0-4.rst : the own checks on the B0 layouts of run top-b0-so5
+.. checks-b0-5.rst : the own checks on the B0 layouts of run top-b0-so6
 .. ===========================================================================
 
 =================================================================
-Run checks-b0-4: own checks on the B0 layouts of runs top-b0-so5
+Run checks-b0-5: own checks on the B0 layouts of runs top-b0-so6
 and pipe-b0-so9
 =================================================================
 
-The checks ran at commit 156e2d8 on the B0 pipe that run pipe-b0-so9
+The checks ran at commit b074b9b on the B0 pipe that run pipe-b0-so9
 judged (the pipe of pipe-b0-so7, restored) and on the B0 top of run
-top-b0-r14, which run top-b0-so5 judges.
+top-b0-r16, which run top-b0-so6 judges. The same checks on the top of run
+top-b0-r14 (run checks-b0-4, commit 156e2d8) gave the same figures but 26
+clock pins over 60 ps at the typical corner and 1.575% on VSS.
 
 .. code-block:: none
 
@@ -24,12 +26,12 @@ Flat timing, slow, func          -13.9 ps at the top's inputs; -6.9 ps at the to
                                  +51.4 ps, inside the pipes    +65.9 ps, inside the pipes
                                  +5.7 ps                       +5.7 ps; hold +18.1 ps
 Flat timing, fast, and shift     pass                          pass
-Clock trees, top                 93 pins over 60 ps at SS,     122 pins at SS, 26 at TT, 20
+Clock trees, top                 93 pins over 60 ps at SS,     122 pins at SS, 25 at TT, 20
                                  36 at TT, 28 at FF, worst     at FF, worst 115.9 ps at
                                  98.7 ps                       clkbuf_3_1__f_clk_fabric/A
 Clock trees, pipe                1 pin at SS, 61.6 ps          the same pipe, the same pin
 Static IR, stack                 4.789% on VDD                 4.789% on VDD (the same pipe)
-Static IR, top alone             1.620% on VSS                 VDD 1.297%, VSS 1.575% at
+Static IR, top alone             1.620% on VSS                 VDD 1.297%, VSS 1.574% at
                                                                clkbuf_leaf_46_clk_core
 Scan shift                       8 of 8 chains pass            8 of 8 chains pass
 Four-state reset                 pass                          pass, 4 of 4 outputs
@@ -46,7 +48,7 @@ Channels                         11.664 um, spine 11.880 um    the same
      over      115.9  clk_fabric  buffer      clkbuf_3_1__f_clk_fabric/A
      FAIL  122 clock pins over 60 ps
    stack u_pipe5 VDD: 4.789% over 3.00%
-   top VSS: 1.575% over 1.50%
+   top VSS: 1.574% over 1.50%
    scan shift: 8 of 8 chains pass
 
 What changed and what was not traced

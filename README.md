@@ -20,7 +20,7 @@ the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
 clock nets (`ktex_top_a0_clock.png`), the placed cells of the spine's west
 end (`ktex_top_a0_spine.png`), one routed pipe and the same pictures of
-B0; `make pictures` draws them.
+B0 (of run top-b0-so6); `make pictures` draws them.
 
 ## Targets and results
 
@@ -28,100 +28,103 @@ The targets are the specification's. Each figure names the run that made
 it. Runs are recorded in `runs/`. The A0 figures come from the whole runs
 pipe-a0-so9 (commit 87cbd0c) and top-a0-so6 (commit b95f5b6), both
 SIGNOFF PASS, and the own checks of run checks-a0-5 on that layout, which
-commit ec23101 builds again byte for byte (run pins-b0-4); the A0 top's
-whole run top-a0-so7 at commit 9e23811 passes with the same figures. The
-B0 figures come from the whole runs pipe-b0-so7 (SIGNOFF PASS) and
-top-b0-so4 (SIGNOFF FAIL on its clocks and IR checks), both at commit
-ec23101, and the own checks of run checks-b0-3 on the same layouts. A dash
-marks a figure that was not measured.
+commits ec23101 and b074b9b build again byte for byte; the A0 top's whole
+run top-a0-so7 at commit 9e23811 passes with the same figures. The
+B0 figures come from the whole runs pipe-b0-so9 (commit 170a326) and
+top-b0-so6 (commit b074b9b), both SIGNOFF PASS, and the own checks of run
+checks-b0-5 on the same layouts (commit b074b9b, which builds the B0 pipe
+of pipe-b0-so9 unchanged). A dash marks a figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so9) | 12,000 (pipe-b0-so7) |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so9) | 17 (pipe-b0-so7) |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so9) | 8,747 (pipe-b0-so7) |
-| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so9) | +3.6 ps, +9.4 ps (pipe-b0-so7) |
-| Top setup and hold, every mode and corner | not negative | +7.5 ps, hold +1.9 ps (top-a0-so6) | +5.8 ps, hold +8.8 ps (top-b0-so4) |
-| Flat timing across the hierarchy, slow corner | not negative | the top's ports: -65.4 ps at res_data[72], hold -26.0 ps on inputs; top +14.1 ps, pipe to top +53.9 ps, top to pipe +56.6 ps, inside the pipes +7.4 ps; fast corner hold -6.3 ps (checks-a0-5) | the top's inputs -13.9 ps; top +33.9 ps, pipe to top +51.4 ps, top to pipe +92.6 ps, inside the pipes +5.7 ps; hold passes at both corners (checks-b0-3) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so9, top-a0-so6) | both levels pass (pipe-b0-so7, top-b0-so4) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 45.1 ps (pipe-a0-so9, top-a0-so6) | pipe 32.2 ps, top 47.5 ps (pipe-b0-so7, top-b0-so4) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 37 pins over, worst 83.8 ps (checks-a0-5) | pipe 1 pin over, 61.6 ps at an SRAM clock buffer's output; top 93 pins over, worst 98.7 ps (checks-b0-3) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.0 ps at SS (pipe-a0-so9, top-a0-so6) | pipe 16.0 ps, top 47.6 ps at SS, 32 of 1,052 over, and 34.9 ps at TT (pipe-b0-so7, top-b0-so4) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.24% (pipe-a0-so9, top-a0-so6) | pipe 0.21%, top 1.77% on VDD by the notch (pipe-b0-so7, top-b0-so4) |
-| Static IR drop, both levels stacked | at most 3% | 1.172%; the top alone 1.718% against its 1.5% share (checks-a0-5) | 4.789%; the north pipes fed by the top 4.269% at the high view SRAM, whose VDD bars keep one via each (checks-b0-3, ir-b0-x1); the top alone 1.620% on VSS |
-| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so9, top-a0-so6) | pipe clean, LVS passes; top clean, LVS passes (pipe-b0-so7, top-b0-so4) |
-| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-5) | 23.8% of the block (checks-b0-3) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-5) | 67.5% of the core, cells 75.0% of the free area (checks-b0-3) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-5) | 11.664 um, spine 11.880 um (checks-b0-3) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so9); the same outline passes its goals in top-a0-so6 | 165,294 and 16,905 (top-b0-so4, pipe-b0-so7) |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so9) | 12,000 (pipe-b0-so9) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so9) | 17 (pipe-b0-so9) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so9) | 8,747 (pipe-b0-so9) |
+| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so9) | +3.6 ps, +9.4 ps (pipe-b0-so9) |
+| Top setup and hold, every mode and corner | not negative | +7.5 ps, hold +1.9 ps (top-a0-so6) | +11.6 ps, hold +10.0 ps (top-b0-so6) |
+| Flat timing across the hierarchy, slow corner | not negative | the top's ports: -65.4 ps at res_data[72], hold -26.0 ps on inputs; top +14.1 ps, pipe to top +53.9 ps, top to pipe +56.6 ps, inside the pipes +7.4 ps; fast corner hold -6.3 ps (checks-a0-5) | the top's inputs -6.9 ps; top +39.8 ps, pipe to top +65.8 ps, top to pipe +74.5 ps, inside the pipes +5.7 ps; hold passes at both corners (checks-b0-5) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so9, top-a0-so6) | both levels pass (pipe-b0-so9, top-b0-so6) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 45.1 ps (pipe-a0-so9, top-a0-so6) | pipe 32.2 ps, top 52.1 ps (pipe-b0-so9, top-b0-so6) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 37 pins over, worst 83.8 ps (checks-a0-5) | pipe 1 pin over, 61.6 ps at an SRAM clock buffer's output; top 122 pins over, worst 115.9 ps (checks-b0-5) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.0 ps at SS (pipe-a0-so9, top-a0-so6) | pipe 16.0 ps, top 26.6 ps at SS (pipe-b0-so9, top-b0-so6) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.24% (pipe-a0-so9, top-a0-so6) | pipe 0.21%, top 1.42% on VSS and 0.94% on VDD (pipe-b0-so9, top-b0-so6) |
+| Static IR drop, both levels stacked | at most 3% | 1.172%; the top alone 1.718% against its 1.5% share (checks-a0-5) | 4.789%; the north pipes fed by the top 4.269% at the high view SRAM, whose VDD bars keep one via each (checks-b0-5, ir-b0-x1); the top alone 1.574% on VSS; 2.893% with the view pair on the strap pitch, withdrawn (ir-b0-x2) |
+| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so9, top-a0-so6) | pipe clean, LVS passes; top clean, LVS passes (pipe-b0-so9, top-b0-so6) |
+| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-5) | 23.7% of the block (checks-b0-5) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-5) | 67.5% of the core, cells 75.0% of the free area (checks-b0-5) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-5) | 11.664 um, spine 11.880 um (checks-b0-5) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so9); the same outline passes its goals in top-a0-so6 | 165,294 and 16,905 (top-b0-so6, pipe-b0-so9) |
 | Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so9, top-a0-so6) | same netlist |
-| Cells, routed | about 300,000 | 358,805 (checks-a0-5) | 361,430 (checks-b0-3) |
-| Power on the workload | none | pipe 82.7 mW, block 523.3 mW at TT (pipe-a0-so9, top-a0-so6) | pipe 82.5 mW, block 523.3 mW at TT (pipe-b0-so7, top-b0-so4) |
-| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so7); top passes (top-b0-so4) |
+| Cells, routed | about 300,000 | 358,805 (checks-a0-5) | 362,109 (checks-b0-5) |
+| Power on the workload | none | pipe 82.7 mW, block 523.3 mW at TT (pipe-a0-so9, top-a0-so6) | pipe 82.5 mW, block 522.2 mW at TT (pipe-b0-so9, top-b0-so6) |
+| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so9); top passes (top-b0-so6) |
 | Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so6) | same RTL |
 | Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so5); passes (top-a0-so6) | same RTL |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-5) | pass (checks-b0-3) |
-| B0 pins against A0 | same place or order | 1,380 of 1,380 (pins-b0-4) | |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-5) | pass (checks-b0-5) |
+| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-5) |
 
 ## Status
 
-Three of the four levels are signed off. The A0 pipe's whole run
-pipe-a0-so9 (commit 87cbd0c) ends with SIGNOFF PASS in 28 checks, and no
-file that it reads has changed since. The A0 top's whole run top-a0-so7 at
-commit 9e23811 ends with SIGNOFF PASS in 29 checks (setup +7.5 ps, hold
-+1.9 ps), on the layout of run top-a0-so6 (commit b95f5b6), which commit
-ec23101 builds again byte for byte (run pins-b0-4), with the functional
-constraints' new exception for the scan links. The B0 pipe's whole run
-pipe-b0-so7 (commit ec23101) ends with SIGNOFF PASS in 29 checks, the
-frozen check among them. The B0 top is not signed off: its whole run
-top-b0-so4 (commit ec23101) ends with SIGNOFF FAIL: 28 checks pass, slack,
-frozen, DRC, LVS and levels among them, and the clocks and IR checks fail
-(their pending rows were written after the run had begun). B0's kept pins
-match A0's (run pins-b0-4). Every open item has a row in
-`signoff/pending`.
+All four levels have ended a whole sign-off run with SIGNOFF PASS; the
+four runs are not all of one commit, and no release run has been made.
 
-- B0 pipe: setup +3.6 ps and hold +9.4 ps. The frozen netlist's logic is
-  kept, but the repair may now swap like pins and closes the ends within
-  reach, the routed pipe gets a repair of its own, and an ECO stage sizes
-  the view SRAMs' clock branches by their inputs' setup and hold
-  (runs/pipe-b0-so5.rst).
-- B0 top: setup +5.8 ps and hold +8.8 ps. The request word registers of
-  two clock gates stand 47.6 ps from the mean arrival at the slow corner
-  (limit 34.5 ps), and the static drop reads 1.77% on VDD by the notch,
-  now that the pipes' power counts in the B0 top's run. The top's ECO
-  moves the ready decision only for a miss over 20 ps; a smaller miss
-  has the slow-edged buffers on its paths sized up
-  (runs/top-b0-so4.rst). The scan links from pipe to pipe are false for
-  setup in functional mode, as the scan ports are (Plan, section 2.2).
+- A0 pipe: pipe-a0-so9 (commit 87cbd0c), 28 checks. A0 top: top-a0-so7
+  (commit 9e23811), 29 checks, setup +7.5 ps, hold +1.9 ps, on the layout
+  of run top-a0-so6. Commit b074b9b builds both A0 layouts again byte for
+  byte (hashes of the routed DEF, netlist and ECO database compared with
+  those of commit ec23101), although the pipe's grid scripts and the top's
+  ECO and tree hooks changed in between.
+- B0 pipe: pipe-b0-so9 (commit 170a326), 29 checks, setup +3.6 ps, hold
+  +9.4 ps, the frozen check among them; the layout of run pipe-b0-so7,
+  built again from the backup of commit ec23101's build after the view
+  pair's move was withdrawn (runs/ir-b0-x2.rst).
+- B0 top: top-b0-so6 (commit b074b9b), 30 checks, setup +11.6 ps,
+  hold +10.0 ps, the frozen check among them (runs/top-b0-so6.rst).
+  Run top-b0-so4 had failed on the drop by the notch and on the port
+  registers' skew. The top row under the notch, whose VDD rail the grid's
+  M5 straps cannot reach, now holds no cell; the blockage is made after
+  the tree, since made at the floorplan it changed the placement and
+  overflowed the global routes. The port registers passed without the
+  new clock gate sizing, on a tree that routed differently. The ready
+  decision's two registers, which no tree net nearer the mean was in reach
+  of, each take an SLVT clock buffer, and the ECO now also sizes drivers
+  whose own output nears the slew limit.
+- B0's kept pins match A0's (run pins-b0-5). The scan links from pipe to
+  pipe are false for setup in functional mode, as the scan ports are
+  (Plan, section 2.2).
 
 Tried and not kept: the tree builder's wait for late inputs (run
-pipe-b0-x13), which the ports' budgets before the tree hide; and a pipe
-ECO that also holds the slew at its clock branch's outputs (commit
-17b2181), whose views moved the B0 top's ready decision to a 40.7 ps miss
-(layout run top-b0-r9). The B0 top's decision stays sensitive to small
-changes of the pipe's views.
+pipe-b0-x13); a pipe ECO that also holds the slew at its clock branch's
+outputs (commit 17b2181, layout run top-b0-r9); the view SRAM pair on the
+strap pitch (commits 5b9cbc9 and 622c0df), which brought the B0 stack to
+2.893% and passed the pipe's whole run (pipe-b0-so8), but was withdrawn
+together with the floorplan's blockage before the two were told apart
+(runs/ir-b0-x2.rst); the notch row blocked at the floorplan (runs
+top-b0-r10 and r11); the ready decision's slow buffer sized up (run
+top-b0-s8d, -5.3 ps).
+
+Weaknesses found by runs: the B0 top's closure turns on small changes
+(a blockage of one row moved the global routes' overflow from 14,662 to
+55,804, and the ready decision's slack moves by tens of picoseconds with
+the pipe's views); A0's top row under the notch has the same unfed VDD
+rail, inside its limit at 1.24%.
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
-- `ktex_top_b0:clocks`: the request word registers behind two clock gates
-  of the B0 top, 47.6 ps from the mean at the slow corner; the ECO found
-  nearer tree nets but their inputs' setup or outputs' hold would not
-  keep the move.
-- `ktex_top_b0:ir`: the B0 top's static drop, 1.765% on VDD by the notch,
-  with the pipes' power counted for the first time in a B0 top run.
 - `flat_timing`: the top's own ports, A0 -65.4 ps at the res_data[72]
-  output and hold -26.0 ps on request inputs, B0 -13.9 ps on inputs,
-  which sign-off passes; the flat run counts port budgets from the mean
-  over all registers, the pipes' among them, where sign-off counts them
-  over the top's.
+  output and hold -26.0 ps on request inputs, B0 -6.9 ps on inputs, which
+  sign-off passes; the flat run counts port budgets from the mean over all
+  registers, the pipes' among them, where sign-off counts them over the
+  top's.
 - `clock_tree`: the top's upper tree buffers over 60 ps, A0 37 pins at the
-  slow corner (worst 83.8 ps), B0 93 pins (worst 98.7 ps) and also 36 at
+  slow corner (worst 83.8 ps), B0 122 pins (worst 115.9 ps) and also 25 at
   the typical corner; the B0 pipe's one SRAM clock buffer output at
   61.6 ps at the slow corner.
 - `static_ir`: the A0 top alone at 1.718% against its 1.5% share; the B0
   stack at 4.789% at the north pipes' high view SRAM, whose VDD bars the
-  grid step leaves one via each (runs/ir-b0-x1.rst, with the fix that it
-  proposes), and the B0 top alone at 1.620% on VSS.
+  grid step leaves one via each (runs/ir-b0-x1.rst, and ir-b0-x2.rst for
+  the move that cured it and was withdrawn), and the B0 top alone at
+  1.574% on VSS.
 - `mutant_survivors`: five survivors that no port shows, each with its
   reason (bench-3).
 
@@ -130,7 +133,8 @@ reset handshake that the RTL fix changed (run bench-3, section 5);
 `reset_both` with seed 23 fails on a stimulus fault of the bench, not of
 the RTL (run bench-3); the DRC deck of each whole run covers a fifth of
 the windows, as the sign-off command draws them; the release run of
-`make signoff` from a clean checkout has not been made.
+`make signoff` from a clean checkout, and `signoff run --release`, have
+not been made; the hand-off views were not built in this session.
 
 ## Cells
 
@@ -187,9 +191,9 @@ timing and the proof of the final netlist. B0's pipe goes the same way,
 and B0's top through placement, the floorplan check and
 `signoff run --early`. B0's top is routed, timed and proved only in
 `make signoff`, which moved out of CI to bring it from 95 minutes (run
-ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 44 minutes,
-beside a whole sign-off run, and passed 30 of 30 steps (run ci-11,
-commit 9e23811). The run ends with
+ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 49 minutes,
+beside a whole sign-off run, and passed 30 of 30 steps (run ci-12,
+commit b074b9b). The run ends with
 a line `N passed, N failed`. `.ci/run` first stops where the build folder
 has under 20 GB free, which a fresh build of every level needs.
 
