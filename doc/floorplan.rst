@@ -480,9 +480,10 @@ no M4 fault. In B0 the drop of the pipe fed by the top rose from 2.381% to
 4.269% at the view SRAMs, which lost 28 of the vias (run checks-b0-2).
 Placing the view pair 0.200 um east, where every bar lies under two whole
 straps of its net, brought the stack to 2.893% (run ir-b0-x2), and the
-moved pipe passed its whole sign-off (run pipe-b0-so8). It was withdrawn
-together with a blockage at the top's floorplan that had made the top
-fail, before the two were told apart, and remains the proposed cure.
+moved pipe passed its whole sign-off (run pipe-b0-so8), but the B0 top
+built on it overflowed its global routes 54,572 times, against 14,662,
+and missed setup at 17 ends (run top-b0-x11), so it was withdrawn; why
+that pipe crowds the top was not traced.
 
 5.10 Floorplan check
 --------------------

@@ -81,22 +81,32 @@ a limit, and its ECO could not recover it (-480.8 ps). Commit 170a326
 returned the pipe's grid and ECO to commit ec23101, taking the new views
 for the cause.
 
-That was not shown. Run top-b0-r10 also carried the new blockage of the
-top row under the notch, made at the floorplan, and its global routes
-overflowed 55,804 times before their repair passes, against 14,662 in run
-top-b0-r12. Run top-b0-r11 built the top with that blockage on the pipe
-of pipe-b0-so7: the repair after its tree left 50 ends short (worst
+Run top-b0-r10 also carried the new blockage of the top row under the
+notch, made at the floorplan, so it could not tell the two causes apart.
+Run top-b0-r11 built the top with that blockage on the pipe of
+pipe-b0-so7: the repair after its tree left 50 ends short (worst
 -80.1 ps) where run top-b0-r12, the same pipe without the floorplan's
-blockage, left 4, and it was stopped during routing. With the blockage
-made after the tree (commit 5477c3a, run top-b0-r12) the top on the old
-pipe placed as in run top-b0-so4 (setup -24.6 ps and 37,492 cells there
-and here) and routed with setup -7.3 ps. The effect of the moved pipe's views on the top was therefore not
-measured apart from the floorplan's blockage. The bar check left the flow
-with the move, since on the old place it stops the B0 grid.
+blockage, left 4; it was stopped during routing. The blockage then moved
+to after the tree (commit 5477c3a), and the top closed on the old pipe
+(run top-b0-so6).
+
+Run top-b0-x11 (commit a33b26d with the pipe files of commit 622c0df in
+the working tree, not committed) then built the moved pipe again, which
+came out with the ECO figures of pipe-b0-so8, and the B0 top on it with
+the blockage after the tree. Its global routes overflowed 54,572 times
+before their repair passes, against 14,662 on the old pipe, and 17 ends
+missed setup at global routing (worst -63.2 ps), against 1 on the old
+pipe; it was stopped there. So the moved pipe costs the top its closure, apart
+from the floorplan's blockage, which costs it too. The
+bar check left the flow with the move, since on the old place it stops
+the B0 grid. The build folders went back to the layouts of run
+top-b0-so6 afterwards, from a copy, and every stage read its inputs as
+unchanged.
 
 5. Not done
 ===========
 
 No layout of the B0 top on the moved pipe was judged by sign-off. The
 drop of the moved pipe under a B0 top that closes timing was not
-measured.
+measured. Why the moved pipe's views crowd the top's global routes was
+not traced.

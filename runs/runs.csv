@@ -185,3 +185,5 @@ checks-b0-5,own checks on the B0 layouts of top-b0-so6 and pipe-b0-so9 (commit b
 pins-b0-5,make compare-pins and compare-pins-bad at commit b074b9b on the A0 top (byte for byte that of top-a0-so7) and the B0 top of top-b0-so6: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
 top-b0-so6,whole sign-off of the B0 top at commit b074b9b (layout of top-b0-r16) on the pipe of pipe-b0-so9: SIGNOFF PASS with 30 checks (setup +11.6 ps and hold +10.0 ps; port registers 26.6 ps; drop 0.939% VDD and 1.416% VSS),signoff,11.6,0.0,10.0,0,0,8928.0,
 ci-12,CI entry point in a fresh clone of commit b074b9b with an empty HOME: 30 of 30 steps passed in 2915 s beside the B0 top's whole run; the clone's A0 pipe and top and B0 pipe layouts hash equal to the working build's,ci,,,,,,,
+top-b0-x11,B0 top with the notch row kept free after the tree on the moved pipe (pipe files of commit 622c0df in the working tree of commit a33b26d; the pipe rebuilt with the figures of pipe-b0-so8): global routes overflowed 54572 times against 14662 and 17 ends missed setup at global routing (worst -63.2 ps); stopped there; the build went back to the layouts of top-b0-so6,layout-stopped,-63.2,,,54572,,,
+pipe-a0-so10,whole sign-off of the A0 pipe at commit b074b9b (layout byte for byte that of pipe-a0-so9): SIGNOFF PASS with 28 checks (setup +3.5 ps and hold +7.7 ps),signoff,3.5,0.0,7.7,0,0,8584.4,

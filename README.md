@@ -65,10 +65,14 @@ of pipe-b0-so9 unchanged). A dash marks a figure that was not measured.
 
 ## Status
 
-All four levels have ended a whole sign-off run with SIGNOFF PASS; the
-four runs are not all of one commit, and no release run has been made.
+All four levels have ended a whole sign-off run with SIGNOFF PASS. Three
+of the runs are of commit b074b9b or of a commit that builds the same
+layout (A0 pipe, B0 pipe, B0 top); the A0 top's is of commit 9e23811,
+whose layout commit b074b9b builds byte for byte. No release run has been
+made.
 
-- A0 pipe: pipe-a0-so9 (commit 87cbd0c), 28 checks. A0 top: top-a0-so7
+- A0 pipe: pipe-a0-so10 (commit b074b9b), 28 checks, setup +3.5 ps, hold
+  +7.7 ps, the figures of pipe-a0-so9 (commit 87cbd0c). A0 top: top-a0-so7
   (commit 9e23811), 29 checks, setup +7.5 ps, hold +1.9 ps, on the layout
   of run top-a0-so6. Commit b074b9b builds both A0 layouts again byte for
   byte (hashes of the routed DEF, netlist and ECO database compared with
@@ -97,9 +101,9 @@ Tried and not kept: the tree builder's wait for late inputs (run
 pipe-b0-x13); a pipe ECO that also holds the slew at its clock branch's
 outputs (commit 17b2181, layout run top-b0-r9); the view SRAM pair on the
 strap pitch (commits 5b9cbc9 and 622c0df), which brought the B0 stack to
-2.893% and passed the pipe's whole run (pipe-b0-so8), but was withdrawn
-together with the floorplan's blockage before the two were told apart
-(runs/ir-b0-x2.rst); the notch row blocked at the floorplan (runs
+2.893% and passed the pipe's whole run (pipe-b0-so8), but on which the
+B0 top's global routes overflowed 54,572 times and 17 ends missed setup
+by up to 63.2 ps (runs/ir-b0-x2.rst, top-b0-x11); the notch row blocked at the floorplan (runs
 top-b0-r10 and r11); the ready decision's slow buffer sized up (run
 top-b0-s8d, -5.3 ps).
 
@@ -123,8 +127,8 @@ Open, each listed in `signoff/pending` with its figure and reason:
 - `static_ir`: the A0 top alone at 1.718% against its 1.5% share; the B0
   stack at 4.789% at the north pipes' high view SRAM, whose VDD bars the
   grid step leaves one via each (runs/ir-b0-x1.rst, and ir-b0-x2.rst for
-  the move that cured it and was withdrawn), and the B0 top alone at
-  1.574% on VSS.
+  the move that cured it and on which the top did not close), and the B0
+  top alone at 1.574% on VSS.
 - `mutant_survivors`: five survivors that no port shows, each with its
   reason (bench-3).
 
