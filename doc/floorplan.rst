@@ -267,7 +267,7 @@ of the supply). B0 therefore keeps cells out of that row east of the
 notch's west-facing edge, with blockages between the row's taps and end
 caps, made after the clock tree so that the placement and the tree stay
 as they were (made at the floorplan, the blockage changed the placement
-and the global routes overflowed 55,804 times, run top-b0-r10). Run
+and the repair after the tree left 50 ends short, run top-b0-r11). Run
 top-b0-so6 reads 0.939% on VDD. A0 keeps its signed-off layout, whose
 drop stays inside the limit (1.24%, run top-a0-so6).
 

@@ -12,9 +12,9 @@
 # B0 places no cell in that row. Sourced after the clock tree is built,
 # ahead of the repair and its legalization, which move the row's cells
 # down: made at the floorplan, the blockage changed the placement, and the
-# tree then came out 150 ps skewed, with the request unit's gated branches
-# up to 72 ps late (runs top-b0-r10 and r11). The blockage is made in the
-# gaps between the row's taps and end caps, which stay. A0 keeps its
+# repair after the tree left 50 ends short by up to 80.1 ps, against 4 on
+# the unchanged placement (runs top-b0-r11 and r12). The blockage is made
+# in the gaps between the row's taps and end caps, which stay. A0 keeps its
 # signed-off layout, whose drop there stays inside the limit (1.24% in run
 # top-a0-so6).
 source [file join [file dirname [info script]] floorplan_sizes.tcl]

@@ -87,8 +87,8 @@ made.
   Run top-b0-so4 had failed on the drop by the notch and on the port
   registers' skew. The top row under the notch, whose VDD rail the grid's
   M5 straps cannot reach, now holds no cell; the blockage is made after
-  the tree, since made at the floorplan it changed the placement and
-  overflowed the global routes. The port registers passed without the
+  the tree, since made at the floorplan it changed the placement and left
+  50 ends short after the tree (run top-b0-r11). The port registers passed without the
   new clock gate sizing, on a tree that routed differently. The ready
   decision's two registers, which no tree net nearer the mean was in reach
   of, each take an SLVT clock buffer, and the ECO now also sizes drivers
@@ -103,15 +103,17 @@ outputs (commit 17b2181, layout run top-b0-r9); the view SRAM pair on the
 strap pitch (commits 5b9cbc9 and 622c0df), which brought the B0 stack to
 2.893% and passed the pipe's whole run (pipe-b0-so8), but on which the
 B0 top's global routes overflowed 54,572 times and 17 ends missed setup
-by up to 63.2 ps (runs/ir-b0-x2.rst, top-b0-x11); the notch row blocked at the floorplan (runs
-top-b0-r10 and r11); the ready decision's slow buffer sized up (run
-top-b0-s8d, -5.3 ps).
+by up to 63.2 ps (runs/ir-b0-x2.rst, top-b0-x11); the notch row blocked
+at the floorplan (runs top-b0-r10 and r11); the ready decision's slow
+buffer sized up (run top-b0-s8d, -5.3 ps).
 
-Weaknesses found by runs: the B0 top's closure turns on small changes
-(a blockage of one row moved the global routes' overflow from 14,662 to
-55,804, and the ready decision's slack moves by tens of picoseconds with
-the pipe's views); A0's top row under the notch has the same unfed VDD
-rail, inside its limit at 1.24%.
+Weaknesses found by runs: the B0 top's closure turns on small changes. A
+move of the pipe's view pair by 0.2 um raised the top's global-route
+overflow from 14,662 to 54,572 (run top-b0-x11), a blockage of one row
+made at the floorplan left 50 ends short after the tree (run top-b0-r11),
+and the ready decision's slack moves by tens of picoseconds with the
+pipe's views. A0's top row under the notch has the same unfed VDD rail,
+inside its limit at 1.24%.
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
