@@ -310,10 +310,15 @@ eco-top: route-top
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb $(TOP_VARIANT)/5_eco.odb)
 	@grep -h "eco_hold_trim:\|worst slack" $(TOP_VARIANT)/eco/flow.log
 
+# The finish starts from the ECO's database, put back in the flow's results:
+# where the ECO stage is skipped as unchanged while routing has run again,
+# the results hold the routed database from before the ECO, which both tops
+# then finished from at commit 4310e92.
 # The top's GDS takes the routed pipe's GDS in for each partition, from a
 # copy whose via cells carry the pipe's name, so that none meets the top's
 finish-top: eco-top
 	$(call stage,$(TOP_VARIANT)/finish,$(TOP_VARIANT)/5_eco.odb $(PIPE_VARIANT)/6_final.gds scripts/gds_prefix.py $(TOP_FLOW),\
+	  cp $(TOP_VARIANT)/5_eco.odb $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb && \
 	  $(PYTHON) scripts/gds_prefix.py $(PIPE_VARIANT)/6_final.gds $(TOP_VARIANT)/ktex_pipe_merge.gds --top ktex_pipe \
 	    > $(TOP_VARIANT)/finish/gds_prefix.log 2>&1 && \
 	  $(call orfs,ktex_top,$(VARIANT),do-finish do-gds) > $(TOP_VARIANT)/finish/flow.log 2>&1 && \

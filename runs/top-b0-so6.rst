@@ -116,3 +116,17 @@ The own checks of run checks-b0-5 ran on this layout: flat timing fails
 at the top's inputs (-6.9 ps), the top's clock tree has 122 pins over
 60 ps at the slow corner, and the stack's drop reads 4.789%; scan shift
 and four-state reset pass.
+
+5. Built again at the final commit
+==================================
+
+Commit 4310e92 changed a comment in the top's notch_row.tcl, so both tops
+were built again from the floorplan. Routing came out byte for byte as
+before, so the ECO stage was skipped as unchanged, but the finish then
+started from the routed database that routing had just left in the flow's
+results, not from the ECO's, and both 6_final.def files differed from the
+signed-off ones (fill, decap and 204 cells fewer in B0). The finish stage
+now copies the ECO's database into the results first, as the pipe's
+finish already did. Built so, the A0 top's routed DEF and netlist hash
+equal to those of run top-a0-so7's layout, and the B0 top's to those of
+run top-b0-so6; the B0 GDS differs only in its 327 date records.
