@@ -65,19 +65,22 @@ of pipe-b0-so9 unchanged). A dash marks a figure that was not measured.
 
 ## Status
 
-All four levels have ended a whole sign-off run with SIGNOFF PASS. Three
-of the runs are of commit b074b9b or of a commit that builds the same
-layout (A0 pipe, B0 pipe, B0 top); the A0 top's is of commit 9e23811,
-whose layout commit b074b9b builds byte for byte. No release run has been
-made.
+All four levels have ended a whole sign-off run with SIGNOFF PASS, and
+commit 0853672 builds each of the four judged layouts byte for byte. The
+runs are of commit b074b9b (A0 pipe, B0 top), 170a326 (B0 pipe) and
+9e23811 (A0 top). No release run has been made.
 
 - A0 pipe: pipe-a0-so10 (commit b074b9b), 28 checks, setup +3.5 ps, hold
   +7.7 ps, the figures of pipe-a0-so9 (commit 87cbd0c). A0 top: top-a0-so7
   (commit 9e23811), 29 checks, setup +7.5 ps, hold +1.9 ps, on the layout
-  of run top-a0-so6. Commit b074b9b builds both A0 layouts again byte for
-  byte (hashes of the routed DEF, netlist and ECO database compared with
-  those of commit ec23101), although the pipe's grid scripts and the top's
-  ECO and tree hooks changed in between.
+  of run top-a0-so6. Commits b074b9b and 0853672 build both A0 layouts
+  again byte for byte (hashes of the routed DEF, netlist and ECO database
+  compared with those of commit ec23101), although the pipe's grid scripts
+  and the top's ECO and tree hooks changed in between. Commit 0853672 also
+  builds the B0 top of run top-b0-so6 byte for byte (its GDS differs in
+  date records only), after a fix of the top's finish, which had started
+  from the routed database before the ECO where the ECO stage was skipped
+  as unchanged (runs/top-b0-so6.rst, section 5).
 - B0 pipe: pipe-b0-so9 (commit 170a326), 29 checks, setup +3.6 ps, hold
   +9.4 ps, the frozen check among them; the layout of run pipe-b0-so7,
   built again from the backup of commit ec23101's build after the view
