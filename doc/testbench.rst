@@ -33,15 +33,17 @@ File                       Content
 
 Each run is selected by plusargs. The sign-off flow appends
 ``+period_ns`` last, and the bench uses it as the period of ``clk_core``.
-The period of ``clk_fabric`` is fixed at 1.0 ns, and its first edge is
-offset by 0.25 ns. The timescale is 1 ns / 1 ps.
+The ``misses`` run ends with ``clk_core`` at 2.1 ns, which the clock
+generator takes up at its next half cycle. The period of
+``clk_fabric`` is fixed at 1.0 ns, and its first edge is offset by
+0.25 ns. The timescale is 1 ns / 1 ps.
 
 ================= ============ ================================================
 Plusarg           Default      Meaning
 ================= ============ ================================================
 ``+test=NAME``    ``workload`` Run to perform, from section 6
 ``+seed=N``       1            Seed of the four random sources
-``+period_ns=P``  0.6896       Period of ``clk_core`` in ns
+``+period_ns=P``  0.6896       Period of ``clk_core`` in ns, up to the end of ``misses``
 ``+domain=D``     ``both``     ``core``, ``fabric`` or ``both``, for ``reset_crossing`` only
 ================= ============ ================================================
 
@@ -77,6 +79,12 @@ line. A fabric reset empties it, as it does the real slice. On request it
 offers a beat with no miss outstanding, holds back the first beat of the
 line at the head of its queue together with every line behind it, or
 delays beat 1 of every line, or of one line in four, by 20 fabric cycles.
+
+A line may also be rewritten in memory with no invalidating packet. The
+model then keeps the old content, which a resident line must go on giving,
+while the L2 slice serves the new content, which only a second request for
+the line would bring in. Once no line store can hold the old content, the
+model takes up the new.
 
 3.3 Shader core
 ---------------
@@ -166,6 +174,8 @@ Full rate           A conflict-free stream over resident lines is taken at 990  
                     requests or more per 1,000 core cycles
 Idle slot           A miss on a slot whose count is zero is requested while an         ``slots``
                     older fill is held
+Exact misses        The miss requests that a request makes are exactly its absent      ``slots``
+                    lines, once from each pipe that reads them
 =================== ================================================================== ==================
 
 5. Stimulus
@@ -223,8 +233,13 @@ design review that each one covers.
      - Random traffic on eight views of four contexts with L2 latencies of 1
        to 200 cycles, idle beats, ``miss_ready`` and ``fill_valid``
        back-pressure, request gaps and withdrawals, and a slow shader core. Offers
-       a fill beat with no miss outstanding.
-     - DR-1
+       a fill beat with no miss outstanding. Ends with the core clock at
+       2.1 ns, above twice the fabric period: random traffic with beats back
+       to back, then each pipe in turn missing alone while the L2 slice
+       holds its fills, so that two fills of one pipe end within a core
+       cycle, then two fabric resets in traffic. The line store's crossing
+       assertions must hold.
+     - DR-1, DR-18
    * - ``conflicts``
      - Puts pixel 1 of every token at each offset of up to 8 texels in
        either direction from pixel 0, for every phase of pixel 0 in an
@@ -275,7 +290,13 @@ design review that each one covers.
        hit in another slot, and an image base for context 1 directly behind
        a sample of context 1 that waits on a busy slot. Ends with beat 1 of
        every line 20 cycles late, then of one line in four in random
-       traffic.
+       traffic. Last, after a reset of both domains, tokens whose two
+       pixels need two lines with the same two low slot bits, first in
+       chroma alone, then, after another reset, in luma alone. The second
+       pixel's line is resident and has been rewritten in memory with no
+       invalidation. Each pipe must request the two lines of its first
+       pixel alone, 12 miss requests in all, and the second pixel must give
+       the old content.
      - DR-1, DR-2, DR-4, DR-16
    * - ``stereo``
      - Two 1920 x 1080 views side by side in a 3840-wide frame of one
@@ -444,6 +465,17 @@ with seeds 1 to 3, and the ``workload``, ``misses`` and ``reset_both`` runs
 also from four random start states of ``ktex_top``. The changed bench has
 not been run in the four-state simulator yet. The known-value test of the
 model passes in Verilator.
+
+The ``slots`` run ends with tokens that take two passes over a resident
+line, and the ``misses`` run ends with the core clock at 2.1 ns. On the RTL
+of commit 8e4e788 both ends fail in Verilator and in the four-state
+simulator. There every pipe requests the resident line again for the second
+pass, so each case makes 18 miss requests where 12 are due and the second
+pixels return the rewritten content, and the line store's assertion on the
+count copy fails in every pipe while every result and miss request is
+right. Verilator prints each failed assertion and still ends the run with
+``BENCH PASS`` and a zero exit status, so ``make test`` reads the failure
+from the log. Both runs pass on the present RTL in Verilator with seed 1.
 
 10. Mutants and coverage
 ========================

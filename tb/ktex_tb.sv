@@ -20,6 +20,9 @@ module ktex_tb;
   localparam int  RECENT_FILLS  = 16;
   localparam int  OFFSET_SPAN   = 17;
 
+  // Above twice the fabric period
+  localparam real SLOW_CORE_PERIOD = 2.1;
+
   localparam int  PATTERN_SPREAD     = 0;
   localparam int  PATTERN_NEAR       = 1;
   localparam int  PATTERN_OFFSETS    = 2;
@@ -184,6 +187,7 @@ module ktex_tb;
   int           beat_one_percent   = 100;
   realtime      line_done_time [line_key_t];
   bit           misses_forbidden   = 1'b0;
+  int           rewrites [line_key_t];
 
   // Resets
   int core_reset_age      = 0;
@@ -488,6 +492,27 @@ module ktex_tb;
     fabric_epoch++;
   endtask
 
+  // Lines rewritten in memory with no invalidating packet. The L2 slice
+  // serves their new content, while the model keeps the old content, which
+  // a resident line goes on giving.
+  function automatic int rewrite_count(line_key_t key);
+    return rewrites.exists(key) ? rewrites[key] : 0;
+  endfunction
+
+  task automatic rewrite_line(line_key_t key);
+    rewrites[key] = rewrite_count(key) + 1;
+  endtask
+
+  // New content into the model
+  task automatic apply_rewrites();
+    foreach (rewrites[key]) begin
+      repeat (rewrites[key]) begin
+        refill(key[47], key[46:0], key[46:0]);
+      end
+    end
+    rewrites.delete();
+  endtask
+
   task automatic present_fill();
     l2_entry_t head;
 
@@ -518,7 +543,7 @@ module ktex_tb;
       if (!l2_pending[0].started) begin
         head                  = l2_pending[0];
         head.started          = 1'b1;
-        head.generation_count = 32'(generation(head.key[47], head.key[46:0]));
+        head.generation_count = 32'(generation(head.key[47], head.key[46:0]) + rewrite_count(head.key));
         l2_pending[0]         = head;
       end
       head       = l2_pending[0];
@@ -2011,6 +2036,215 @@ module ktex_tb;
   endtask
 
   // ==========================================================================
+  // Test: two passes over a resident line
+  // ==========================================================================
+
+  // View 0 of context 0 at u 0, pixels 1 and 3 at v bottom
+  function automatic quad_t column_quad(logic [15:0] top, logic [15:0] bottom);
+    logic [15:0] u [4];
+    logic [15:0] v [4];
+
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      u[pixel] = 16'd0;
+      v[pixel] = (pixel % 2 == 0) ? top : bottom;
+    end
+    return make_quad(0, 0, random_below(stimulus_random, 256), u, v, 7'(next_random(stimulus_random)));
+  endfunction
+
+  function automatic request_t column_request(logic [15:0] top, logic [15:0] bottom);
+    return make_request(column_quad(top, bottom), column_quad(top, bottom), column_quad(top, bottom));
+  endfunction
+
+  // Planes that take two passes, and any bank conflict
+  function automatic logic [1:0] split_planes(request_t request, int pipe, output bit conflict);
+    place_list_t places;
+    logic [1:0]  split;
+
+    split    = '0;
+    conflict = 1'b0;
+    for (int plane = LUMA; plane <= CHROMA; plane++) begin
+      places = token_places(request, pipe, plane);
+      foreach (places[first]) begin
+        foreach (places[second]) begin
+          if ((places[first].tile_x != places[second].tile_x || places[first].tile_y != places[second].tile_y) &&
+              places[first].slot[1:0] == places[second].slot[1:0]) begin
+            split[plane] = 1'b1;
+          end
+          if (places[first].bank == places[second].bank &&
+              (places[first].slot != places[second].slot || places[first].row_half != places[second].row_half)) begin
+            conflict = 1'b1;
+          end
+        end
+      end
+    end
+    return split;
+  endfunction
+
+  function automatic bit same_lines(line_list_t first, line_list_t second);
+    if (first.size() != second.size()) begin
+      return 1'b0;
+    end
+    foreach (first[index]) begin
+      if (first[index] != second[index]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Rewrite visible in texel (x, y) of context 0
+  function automatic bit rewrite_shows(int plane, int x, int y);
+    line_key_t   key;
+    logic [12:0] column;
+    logic [12:0] row;
+    logic [1:0]  lane;
+    logic [31:0] old_texel;
+    logic [31:0] new_texel;
+
+    column    = 13'(x);
+    row       = 13'(y);
+    key       = texel_key(0, plane, x, y);
+    lane      = (plane == LUMA) ? column[2:1] : {1'b0, column[1]};
+    old_texel = texel(key[47], key[46:0], {row[1:0], column[0]}, lane, generation(key[47], key[46:0]));
+    new_texel = texel(key[47], key[46:0], {row[1:0], column[0]}, lane,
+                      generation(key[47], key[46:0]) + rewrite_count(key));
+    return (old_texel[15:6] != new_texel[15:6]) || (plane == CHROMA && old_texel[31:22] != new_texel[31:22]);
+  endfunction
+
+  // Misses from log entry first on: each line once a pipe
+  task automatic check_misses(string what, int first, line_list_t lines);
+    int    counts [line_key_t];
+    int    total;
+    bit    exact;
+    string detail;
+
+    total = miss_log.size() - first;
+    for (int index = first; index < miss_log.size(); index++) begin
+      counts[miss_log[index]] = counts.exists(miss_log[index]) ? counts[miss_log[index]] + 1 : 1;
+    end
+    exact = (total == PIPES * lines.size());
+    foreach (lines[index]) begin
+      exact &= counts.exists(lines[index]) && counts[lines[index]] == PIPES;
+    end
+    if (exact) begin
+      return;
+    end
+
+    detail = "";
+    foreach (counts[key]) begin
+      detail = {detail, $sformatf("\n    %s %0d times", key_text(key), counts[key])};
+      if (!contains(lines, key)) begin
+        detail = {detail, ", not expected"};
+      end
+    end
+    fail($sformatf("%s made %0d miss requests, expected %0d:%s", what, total, PIPES * lines.size(), detail));
+  endtask
+
+  // View 0 of context 0 has a slot hash of zero, so the slot of tile
+  // (tx, ty) is {ty[2:1], tx[2:1], ty[0], tx[0]}. At u 0 both columns of a
+  // footprint clamp to column 0. At v 0 both rows clamp to row 0, in tile
+  // (0, 0) and slot 0 of both planes. At v 65535 both rows clamp to the
+  // last row of the view:
+  //
+  //   Height  Luma row  Tile    Slot  Chroma row  Tile    Slot
+  //   24      23        (0, 5)  34    11          (0, 2)  16
+  //   12      11        (0, 2)  16    5           (0, 1)  2
+  //
+  // Slot 16 shares its two low bits with slot 0 and slots 34 and 2 do not,
+  // so a token with a pixel at each v takes two passes in chroma alone at
+  // height 24 and in luma alone at height 12. The last rows are odd and row
+  // 0 even, so its texels lie in banks 0 and 2 with no bank conflict.
+  //
+  // R1 brings in the last rows' lines. That line of the split plane is then
+  // rewritten in memory alone, and every later read of it must give the old
+  // content. R2 puts its first pixels at v 0 and its second at v 65535, and
+  // must miss on the lines of tile (0, 0) alone.
+  task automatic two_pass_case(int plane);
+    view_t      entry;
+    int         last_row [2];
+    line_list_t top_lines;
+    line_list_t bottom_lines;
+    line_list_t mixed_lines;
+    line_list_t no_lines;
+    request_t   bottom;
+    request_t   mixed;
+    logic [1:0] split;
+    bit         conflict;
+    string      name;
+    int         first;
+
+    name             = (plane == LUMA) ? "luma" : "chroma";
+    entry            = scene_view(0);
+    last_row[LUMA]   = int'(entry.height) - 1;
+    last_row[CHROMA] = int'(entry.height) / 2 - 1;
+    for (int line_plane = LUMA; line_plane <= CHROMA; line_plane++) begin
+      top_lines.push_back(texel_key(0, line_plane, 0, 0));
+      bottom_lines.push_back(texel_key(0, line_plane, 0, last_row[line_plane]));
+    end
+    mixed_lines.push_back(top_lines[LUMA]);
+    mixed_lines.push_back(bottom_lines[LUMA]);
+    mixed_lines.push_back(top_lines[CHROMA]);
+    mixed_lines.push_back(bottom_lines[CHROMA]);
+
+    // Footprints as intended
+    bottom = column_request(16'hffff, 16'hffff);
+    mixed  = column_request(16'h0000, 16'hffff);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      split = split_planes(mixed, pipe, conflict);
+      if (!same_lines(token_lines(bottom, pipe), bottom_lines) ||
+          !same_lines(token_lines(mixed, pipe), mixed_lines)) begin
+        fail($sformatf("bench error: the %s case's tokens of pipe %0d read other tiles", name, pipe));
+      end
+      if (split != 2'(1 << plane) || conflict) begin
+        fail($sformatf("bench error: R2 of the %s case splits planes %b in pipe %0d, bank conflict %b", name, split,
+                       pipe, conflict));
+      end
+    end
+
+    // R1
+    first = miss_log.size();
+    send(bottom);
+    quiesce();
+    check_misses({name, " case, R1"}, first, bottom_lines);
+
+    // Resident line rewritten in memory alone
+    rewrite_line(bottom_lines[plane]);
+    if (!rewrite_shows(plane, 0, last_row[plane])) begin
+      fail($sformatf("bench error: the rewrite leaves the codes of %s texel (0, %0d) as they were", name,
+                     last_row[plane]));
+    end
+    first = miss_log.size();
+    send(column_request(16'hffff, 16'hffff));
+    quiesce();
+    check_misses({name, " case, R1 again after the rewrite"}, first, no_lines);
+
+    // R2
+    first = miss_log.size();
+    send(mixed);
+    quiesce();
+    check_misses({name, " case, R2"}, first, top_lines);
+  endtask
+
+  // The slots run ends with this test, so it starts from a reset of both
+  // domains, which leaves the line stores cold.
+  task automatic test_two_pass();
+    configure(base_packet(0, make_base(47'h5000, 47'hd000, 6)));
+    configure(matrix_packet(0, identity_matrix()));
+    set_view(0, 0, make_view(0, 0, 16, 24, 0, 0), 1'b0);
+    set_memory(8, 16, 100, 0);
+    reset_domains(1'b1, 1'b1, reset_low_ns(), 1'b0);
+    quiesce();
+    two_pass_case(CHROMA);
+
+    // Cold line stores for the luma case
+    reset_domains(1'b1, 1'b1, reset_low_ns(), 1'b0);
+    apply_rewrites();
+    set_view(0, 0, make_view(0, 0, 16, 12, 0, 0), 1'b0);
+    quiesce();
+    two_pass_case(LUMA);
+  endtask
+
+  // ==========================================================================
   // Test: stereo frame-packed views
   // ==========================================================================
 
@@ -2402,6 +2636,63 @@ module ktex_tb;
   endtask
 
   // ==========================================================================
+  // Test: core clock slower than half the fabric clock
+  // ==========================================================================
+
+  // Random request with every other pipe's pixels at (0, 0)
+  function automatic request_t one_pipe_request(int pipe);
+    request_t request;
+
+    request = random_request();
+    for (int quad = 0; quad < 3; quad++) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        if (quad != pipe / 2 || pixel / 2 != pipe % 2) begin
+          request[148*quad + 32*pixel +: 32] = '0;
+        end
+      end
+    end
+    return request;
+  endfunction
+
+  // The two clocks may run in any ratio. With the core period above twice
+  // the fabric period and the L2 slice's beats back to back, two fills of
+  // one pipe can end within one core cycle.
+  // The misses run ends with this test. The clock generator reads the
+  // period again at every half cycle, so the new period holds from there.
+  task automatic test_slow_core();
+    core_period         = SLOW_CORE_PERIOD;
+    gap_percent         = 0;
+    withdraw_percent    = 0;
+    shader_read_percent = 100;
+    set_memory(4, 16, 100, 0);
+    set_patterns(1, 2, 1, 1, 6);
+    send_random(200);
+    quiesce();
+
+    // One pipe alone, held fills released back to back
+    set_patterns(1, 0, 0, 0, 0);
+    for (int round = 0; round < 3 * PIPES; round++) begin
+      l2_holding = 1'b1;
+      for (int index = 0; index < 10; index++) begin
+        send(one_pipe_request(round % PIPES));
+      end
+      core_cycles(200);
+      l2_holding = 1'b0;
+      drain();
+    end
+    quiesce();
+
+    // Fabric resets with fills in flight
+    set_patterns(1, 2, 1, 1, 6);
+    for (int round = 0; round < 2; round++) begin
+      send_random(100);
+      core_cycles(random_range(stimulus_random, 50, 200));
+      reset_domains(1'b0, 1'b1, reset_low_ns(), 1'b0);
+    end
+    quiesce();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2429,11 +2720,17 @@ module ktex_tb;
 
     case (test_name)
       "workload":       test_workload();
-      "misses":         test_misses();
+      "misses":         begin
+                          test_misses();
+                          test_slow_core();
+                        end
       "conflicts":      test_conflicts();
       "config":         test_config();
       "invalidate":     test_invalidate();
-      "slots":          test_slots();
+      "slots":          begin
+                          test_slots();
+                          test_two_pass();
+                        end
       "stereo":         test_stereo();
       "credits":        test_credits();
       "reset_core":     test_reset_core();
