@@ -91,6 +91,8 @@ module ktex_tag_stage
   logic [1:0][3:0][P-1:0]               s1_shared;
   logic [1:0][3:0][3:0]                 s1_slot_index;
   logic [1:0][3:0][3:0]                 s1_upper_index;
+  logic [1:0][3:0]                      s1_upper_valid;
+  logic [1:0][3:0][GROUPS-1:0]          s1_upper_same;
   logic [1:0][3:0][9:0]                 s1_line_x;
   logic [1:0][3:0][10:0]                s1_line_y;
 
@@ -207,6 +209,8 @@ module ktex_tag_stage
   logic [1:0][3:0]              t_want;
   logic [1:0][3:0]              t_tag_valid;
   logic [1:0][3:0][GROUPS-1:0]  t_tag_same;
+  logic [1:0][3:0]              t_upper_valid;
+  logic [1:0][3:0][GROUPS-1:0]  t_upper_same;
   logic [1:0][3:0]              t_choice;
   logic [1:0][3:0][P-1:0]       t_used;
   logic [1:0][3:0][P-1:0]       t_shared;
@@ -316,11 +320,19 @@ module ktex_tag_stage
     always_comb begin
       for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
         logic [GROUPS * GROUP_BITS-1:0] difference;
+        logic [GROUPS * GROUP_BITS-1:0] upper_difference;
 
         difference = (GROUPS * GROUP_BITS)'(look_tag[tag_bank][t_choice[plane][tag_bank]] ^ look_line[tag_bank]);
         for (int group = 0; group < GROUPS; group++) begin
           t_tag_same[plane][tag_bank][group] = !(|difference[GROUP_BITS * group +: GROUP_BITS]);
         end
+
+        // The upper pixel's own line, for a second pass in another slot
+        upper_difference = (GROUPS * GROUP_BITS)'(look_tag[tag_bank][P-1] ^ line_tag[tag_bank][P-1]);
+        for (int group = 0; group < GROUPS; group++) begin
+          t_upper_same[plane][tag_bank][group] = !(|upper_difference[GROUP_BITS * group +: GROUP_BITS]);
+        end
+        t_upper_valid[plane][tag_bank] = look_valid[tag_bank][P-1] && !forward_stale;
 
         t_want[plane][tag_bank] = 1'b0;
         for (int pixel = 0; pixel < P; pixel++) begin
@@ -383,11 +395,13 @@ module ktex_tag_stage
   // ==========================================================================
 
   // The second pass takes the upper lane. Where the first pass had a line in the same
-  // tag bank, the slot now holds that line. A shared line hits there and any other
-  // misses.
+  // tag bank and slot, the slot now holds that line, so a shared line hits there and
+  // any other misses. An upper line in another slot of that bank keeps the result of
+  // its own lookup, since the first pass changed no other slot.
   logic [1:0][3:0] upper_used;
   logic [1:0][3:0] lower_used;
   logic [1:0][3:0] upper_shared;
+  logic [1:0][3:0] upper_apart;
 
   always_comb begin
     for (int plane = 0; plane < 2; plane++) begin
@@ -395,6 +409,8 @@ module ktex_tag_stage
         upper_used[plane][tag_bank]   = s1_used[plane][tag_bank][P-1];
         lower_used[plane][tag_bank]   = s1_used[plane][tag_bank][0];
         upper_shared[plane][tag_bank] = s1_shared[plane][tag_bank][P-1];
+        upper_apart[plane][tag_bank]  = lower_used[plane][tag_bank] && upper_used[plane][tag_bank] &&
+                                        (s1_upper_index[plane][tag_bank] != s1_slot_index[plane][tag_bank]);
       end
     end
   end
@@ -437,10 +453,12 @@ module ktex_tag_stage
       s1_slot_index <= s1_upper_index;
       s1_line_x     <= upper_line_x;
       s1_line_y     <= upper_line_y;
-      s1_tag_valid  <= (s1_tag_valid & ~lower_used) | (upper_shared & lower_used);
+      s1_tag_valid  <= (s1_tag_valid & ~lower_used) | (upper_shared & lower_used) | (s1_upper_valid & upper_apart);
       for (int plane = 0; plane < 2; plane++) begin
         for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
-          if (lower_used[plane][tag_bank]) begin
+          if (upper_apart[plane][tag_bank]) begin
+            s1_tag_same[plane][tag_bank] <= s1_upper_same[plane][tag_bank];
+          end else if (lower_used[plane][tag_bank]) begin
             s1_tag_same[plane][tag_bank] <= '1;
           end
         end
@@ -456,6 +474,8 @@ module ktex_tag_stage
       s1_line_y     <= t_line_y;
       s1_word       <= lookup_word;
       s1_word_used  <= lookup_word_used;
+      s1_upper_valid <= t_upper_valid;
+      s1_upper_same  <= t_upper_same;
       for (int plane = 0; plane < 2; plane++) begin
         for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
           s1_upper_index[plane][tag_bank] <= t_index[plane][tag_bank][P-1];
