@@ -424,11 +424,19 @@ module ktex_line_store
   // Crossing assertions
   // ==========================================================================
 
-  // Every Gray value that crosses moves at most one step per cycle of its own
-  // clock, and clears to zero only once the other domain has acknowledged.
-  // While its domain is in reset, or shows its reset status, without that
-  // acknowledge, it stands still. Simulation gives every synchronizer bit the
-  // same delay, so only these checks catch a value that jumps with a reset.
+  // The write pointer and the completed count move at most one step per cycle
+  // of their own clock, and clear to zero only once the other domain has
+  // acknowledged. While its domain is in reset, or shows its reset status,
+  // without that acknowledge, each Gray value stands still. Simulation gives
+  // every synchronizer bit the same delay, so only these checks catch a value
+  // that jumps with a reset.
+
+  // The count copy follows the synchronized completed count, which moves two
+  // steps in a core cycle where two fills complete within it. The fabric side
+  // reads the copy only when it loads its restart point, after the core's
+  // acknowledge, so the copy must stand still from the arrival of the fabric
+  // status while the acknowledge is high, and may clear to zero only once the
+  // fabric side has acknowledged a core reset.
 
   // A random start state may run a few cycles before the reset reaches the
   // line store, so each check looks eight cycles past the start of its
@@ -441,16 +449,18 @@ module ktex_line_store
   logic       core_frozen_last;
   logic       fabric_ack_last;
   logic       core_ack_last;
+  logic       fabric_status_last;
   logic [5:0] completed_gray_last;
   logic       fabric_frozen_last;
   logic       core_status_last;
 
   always_ff @(posedge clk_core) begin
-    write_gray_last   <= write_gray;
-    restart_gray_last <= restart_gray;
-    core_frozen_last  <= (!rst_core_n || core_status) && !fabric_ack_seen;
-    fabric_ack_last   <= fabric_ack_seen;
-    core_ack_last     <= core_ack;
+    write_gray_last    <= write_gray;
+    restart_gray_last  <= restart_gray;
+    core_frozen_last   <= (!rst_core_n || core_status) && !fabric_ack_seen;
+    fabric_ack_last    <= fabric_ack_seen;
+    core_ack_last      <= core_ack;
+    fabric_status_last <= fabric_status_seen;
   end
 
   always_ff @(posedge clk_fabric) begin
@@ -470,7 +480,7 @@ module ktex_line_store
 
   a_restart_step : assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
-    1'b1 ##SETTLE_CYCLES ($onehot0(restart_gray ^ restart_gray_last) ||
+    1'b1 ##SETTLE_CYCLES (~fabric_status_last || (restart_gray === restart_gray_last) ||
                           ((restart_gray == '0) && fabric_ack_last)));
 
   a_restart_frozen : assert property (
