@@ -97,3 +97,17 @@ layout_figures = \
   FIGURES_CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) \
   FIGURES_PLANNED=$$(tclsh $(TOOLS_ROOT)/flow/ktex_top/floorplan_sizes.tcl $(4) pipe_utilization) \
   $(call check_tool,layout_figures.tcl,$(3)/$(1).log)
+
+# ----------------------------------------------------------------------------
+# Scan enable timing
+# ----------------------------------------------------------------------------
+
+STA                 := $(shell command -v sta)
+
+# $(call scan_timing,LEVEL,NETLIST,VIEWS,MODE,SDC,FOLDER,LOG): one mode's
+# session in OpenSTA alone, without layout data, since it asks only which
+# ends are timed
+scan_timing = \
+  SCAN_LEVEL=$(1) SCAN_NETLIST=$(2) SCAN_LIBS="$(CHECK_LIBS_slow) $(3)" SCAN_MODE=$(4) \
+  SCAN_SDC=$(TOOLS_ROOT)/$(5) SCAN_REPORTS=$(6) \
+  $(STA) -no_init -no_splash -exit $(TOOLS_ROOT)/scripts/scan_timing.tcl > $(7) 2>&1
