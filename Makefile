@@ -26,6 +26,11 @@ SHARED_SDC    = constraints/ktex_clocks.tcl constraints/ktex_derates.tcl
 PIPE_SDC      = $(SHARED_SDC) constraints/ktex_pipe_ports.tcl $(wildcard constraints/ktex_pipe_*.sdc)
 TOP_SDC       = $(SHARED_SDC) constraints/ktex_top_ports.tcl $(wildcard constraints/ktex_top_*.sdc)
 
+# Synthesis and layout read the flow mode alone, and the views their own
+# mode, so the sign-off modes' files are inputs of no layout stage
+PIPE_FLOW_SDC = $(SHARED_SDC) constraints/ktex_pipe_ports.tcl constraints/ktex_pipe_flow.sdc
+TOP_FLOW_SDC  = $(SHARED_SDC) constraints/ktex_top_ports.tcl constraints/ktex_top_flow.sdc
+
 PIPE          := $(BUILD)/ktex_pipe
 TOP           := $(BUILD)/ktex_top
 PIPE_VARIANT  := $(PIPE)/$(VARIANT)
@@ -88,7 +93,7 @@ endef
 .PHONY: cts-pipe route-pipe eco-pipe finish-pipe frozen-start-pipe
 
 synth-pipe:
-	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_SDC) tools/synth.tcl flow/ktex_pipe/config.mk,\
+	$(call stage,$(PIPE)/synth,$(PIPE_RTL) $(PIPE_FLOW_SDC) tools/synth.tcl flow/ktex_pipe/config.mk,\
 	  rm -rf $(PIPE)/synth/stages $(PIPE)/synth/hints && \
 	  $(call synthesize,ktex_pipe,$(PIPE_RTL),constraints/ktex_pipe_flow.sdc,$(PIPE)/synth))
 	@$(call synth_summary,$(PIPE)/synth)
@@ -99,7 +104,7 @@ equiv-pipe: synth-pipe
 	@$(call equivalence_summary,$(PIPE)/equiv)
 
 floorplan-pipe: synth-pipe
-	$(call stage,$(PIPE_VARIANT)/floorplan,$(PIPE)/synth/ktex_pipe.v $(PIPE_SDC) $(PIPE_FLOW) $(FLOW_COMMON),\
+	$(call stage,$(PIPE_VARIANT)/floorplan,$(PIPE)/synth/ktex_pipe.v $(PIPE_FLOW_SDC) $(PIPE_FLOW) $(FLOW_COMMON),\
 	  $(call floorplan_stage,ktex_pipe,$(VARIANT),$(PIPE)/synth/ktex_pipe.v,constraints/ktex_pipe_flow.sdc,$(PIPE_VARIANT)/floorplan))
 
 place-pipe: floorplan-pipe
@@ -123,7 +128,7 @@ early-pipe: place-pipe
 	$(call signoff_early,$(call signoff_config,ktex_pipe,$(VARIANT)),$(VARIANT),$(PIPE_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_pipe-$(VARIANT).early)
 
 cts-pipe: place-pipe
-	$(call stage,$(PIPE_VARIANT)/cts,$(PIPE_VARIANT)/3_place.odb $(PIPE_FLOW) $(FLOW_COMMON) $(PIPE_SDC),\
+	$(call stage,$(PIPE_VARIANT)/cts,$(PIPE_VARIANT)/3_place.odb $(PIPE_FLOW) $(FLOW_COMMON) $(PIPE_FLOW_SDC),\
 	  $(call orfs,ktex_pipe,$(VARIANT),do-cts) > $(PIPE_VARIANT)/cts/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),4_cts))
 
@@ -136,7 +141,7 @@ route-pipe: cts-pipe
 # branch is sized by their inputs' setup and hold (eco_sram_clock_size.tcl).
 # A0's pipe goes from routing to the finish as it was signed off.
 eco-pipe: route-pipe
-	$(call stage,$(PIPE_VARIANT)/eco,$(PIPE_VARIANT)/5_route.odb $(PIPE_SDC) $(PIPE_FLOW) \
+	$(call stage,$(PIPE_VARIANT)/eco,$(PIPE_VARIANT)/5_route.odb $(PIPE_FLOW_SDC) $(PIPE_FLOW) \
 	    flow/common/eco_sram_clock_size.tcl flow/common/open_extract.tcl,\
 	  cp $(PIPE_VARIANT)/5_route.odb $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.odb && \
 	  cp $(PIPE_VARIANT)/5_route.sdc $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.sdc && \
@@ -165,7 +170,7 @@ finish-pipe: $(PIPE_ROUTED_STEP_$(VARIANT))
 
 # The top places and routes on the routed pipe's abstract and timing views
 views-pipe: finish-pipe
-	$(call stage,$(PIPE_VARIANT)/views,$(PIPE_VARIANT)/6_final.odb $(PIPE_SDC) flow/common/write_views.tcl,\
+	$(call stage,$(PIPE_VARIANT)/views,$(PIPE_VARIANT)/6_final.odb $(PIPE_FLOW_SDC) constraints/ktex_pipe_views.sdc flow/common/write_views.tcl,\
 	  $(call write_views,ktex_pipe,$(VARIANT),constraints/ktex_pipe_views.sdc,slow typ fast,6_final))
 
 # ----------------------------------------------------------------------------
@@ -227,7 +232,7 @@ slack-top: finish-top
 .PHONY: cts-top route-top eco-top finish-top frozen-start-top
 
 synth-top:
-	$(call stage,$(TOP)/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,\
+	$(call stage,$(TOP)/synth,$(TOP_RTL) $(TOP_FLOW_SDC) tools/synth.tcl,\
 	  rm -rf $(TOP)/synth/stages $(TOP)/synth/hints && \
 	  $(call synthesize,ktex_top,$(TOP_RTL),constraints/ktex_top_flow.sdc,$(TOP)/synth,ktex_pipe))
 	@$(call synth_summary,$(TOP)/synth)
@@ -239,7 +244,7 @@ equiv-top: synth-top
 
 # The top places on the pipe's own abstract and slow timing view
 floorplan-top: synth-top views-pipe
-	$(call stage,$(TOP_VARIANT)/floorplan,$(TOP)/synth/ktex_top.v $(PIPE_VIEWS) $(TOP_SDC) $(TOP_FLOW) $(FLOW_COMMON),\
+	$(call stage,$(TOP_VARIANT)/floorplan,$(TOP)/synth/ktex_top.v $(PIPE_VIEWS) $(TOP_FLOW_SDC) $(TOP_FLOW) $(FLOW_COMMON),\
 	  $(call floorplan_stage,ktex_top,$(VARIANT),$(TOP)/synth/ktex_top.v,constraints/ktex_top_flow.sdc,$(TOP_VARIANT)/floorplan) && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/pins.tsv $(TOP_VARIANT)/pins.tsv)
 
@@ -280,7 +285,7 @@ early-top: place-top
 	$(call signoff_early,$(call signoff_config,ktex_top,$(VARIANT)),$(VARIANT),$(TOP_VARIANT)/3_place.def,$(BUILD)/signoff/ktex_top-$(VARIANT).early)
 
 cts-top: place-top
-	$(call stage,$(TOP_VARIANT)/cts,$(TOP_VARIANT)/3_place.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON) $(TOP_SDC),\
+	$(call stage,$(TOP_VARIANT)/cts,$(TOP_VARIANT)/3_place.odb $(PIPE_VIEWS) $(TOP_FLOW) $(FLOW_COMMON) $(TOP_FLOW_SDC),\
 	  $(call orfs,ktex_top,$(VARIANT),do-cts) > $(TOP_VARIANT)/cts/flow.log 2>&1 && \
 	  $(call save_stage,ktex_top,$(VARIANT),4_cts))
 
@@ -295,7 +300,7 @@ route-top: cts-top
 # time, and the finish stage takes its result.
 eco-top: route-top
 	$(call stage,$(TOP_VARIANT)/eco,$(TOP_VARIANT)/5_route.odb flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl \
-	    flow/common/open_extract.tcl $(TOP_SDC),\
+	    flow/common/open_extract.tcl $(TOP_FLOW_SDC),\
 	  cp $(TOP_VARIANT)/5_route.odb $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb && \
 	  cp $(TOP_VARIANT)/5_route.sdc $(call orfs_results,ktex_top,$(VARIANT))/5_route.sdc && \
 	  $(foreach corner,slow fast,\
@@ -483,6 +488,42 @@ flat-timing: parasitics
 	  tail -n 1 $(CHECKS)/flat/$(corner)_$(mode)/summary.txt || echo "flat_timing: FAIL, no summary, log in $(CHECKS)/flat/$(corner)_$(mode).log";)) \
 	test $$failed -eq 0
 
+# scan_en timed for setup and hold at every end that it reaches, in one of
+# each level's sign-off modes, on the final netlists. The flow mode's
+# session lists those ends. The top reads the pipe's slow view, whose arcs
+# carry scan_en into each pipe.
+SCAN_TIMING   := $(CHECKS)/scan_timing
+signoff_modes  = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  print(" ".join(m["name"] + "=" + m["sdc"][0] for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+
+.PHONY: scan-timing
+
+scan-timing: finish-top views-pipe
+	@rm -rf $(SCAN_TIMING) && mkdir -p $(SCAN_TIMING)
+	@failed=0; \
+	for level in ktex_pipe ktex_top; do \
+	  if [ $$level = ktex_pipe ]; then \
+	    netlist=$(PIPE_VARIANT)/6_final.v; views=; modes="$(call signoff_modes,signoff/ktex_pipe_common.toml)"; \
+	  else \
+	    netlist=$(TOP_VARIANT)/6_final.v; views=$(PIPE_VARIANT)/ktex_pipe_slow.lib; modes="$(call signoff_modes,signoff/ktex_top_common.toml)"; \
+	  fi; \
+	  timed=; \
+	  for entry in flow=constraints/$${level}_flow.sdc $$modes; do \
+	    mode=$${entry%%=*}; sdc=$${entry#*=}; log=$(SCAN_TIMING)/$${level}_$$mode.log; \
+	    $(call scan_timing,$$level,$$netlist,$$views,$$mode,$$sdc,$(SCAN_TIMING)/$$level,$$log); \
+	    line=$$(grep -h "^scan_timing: $$level $$mode " $$log); \
+	    if [ -z "$$line" ]; then \
+	      echo "scan_timing: $$level $$mode FAIL, no result, log in $$log"; failed=1; continue; \
+	    fi; \
+	    echo "$$line"; \
+	    case "$$line" in *FAIL*) failed=1;; *" timed, "*) timed="$$timed $$mode";; esac; \
+	  done; \
+	  if [ -z "$$timed" ]; then \
+	    echo "scan-timing: FAIL, no sign-off mode of $$level times scan_en"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
 # Latency, skew and the slew at every pin of each clock tree, at each
 # corner and mode, against the specification's 60 ps
 clock-trees: parasitics
@@ -510,7 +551,7 @@ layout-figures:
 # The top's own abstract and timing views, one corner to each session, for
 # the chip's integration
 views-top: finish-top
-	$(call stage,$(TOP_VARIANT)/views,$(TOP_VARIANT)/6_final.odb $(TOP_SDC) flow/common/write_views.tcl,\
+	$(call stage,$(TOP_VARIANT)/views,$(TOP_VARIANT)/6_final.odb $(TOP_FLOW_SDC) constraints/ktex_top_views.sdc flow/common/write_views.tcl,\
 	  $(call write_views,ktex_top,$(VARIANT),constraints/ktex_top_views.sdc,slow typ fast,6_final))
 
 # One folder for each revision: each level's GDS, LEF, Liberty at each

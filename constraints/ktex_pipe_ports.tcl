@@ -33,8 +33,8 @@ if {$mode eq "func"} {
   # and leaves only scan_en free.
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode holds both test inputs high.
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_mode stands still through a whole test session, so shift mode holds
+  # it high. scan_en is timed below at the shift budget.
   set_case_analysis 1 [get_ports scan_mode]
 }
 
@@ -97,16 +97,20 @@ set_input_delay  {*}$fabric -min 0.0                 $fabric_scan_in
 set_output_delay {*}$fabric -max $fabric_scan_budget $fabric_scan_out
 set_output_delay {*}$fabric -min 0.0                 $fabric_scan_out
 
-# The flow leaves scan_en free, so that the enable tree and the shift paths
-# get their own repair. It reaches registers of both clocks.
-if {$mode eq "flow"} {
+# Scan enable
+# Shift mode times scan_en, and the flow leaves it free so that the enable
+# tree and the shift paths get their own repair. It reaches registers of both
+# clocks, and takes the scan budget from each.
+if {$mode in {flow shift}} {
   set_input_delay {*}$core   -max $core_scan_budget              [get_ports scan_en]
   set_input_delay {*}$core   -min 0.0                            [get_ports scan_en]
   set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]
+}
 
-  # scan_en changes only between shift cycles, so its paths need the shift
-  # budget of 70% of 10 ns, not the functional period. The bound takes
-  # precedence over the crossings' bounds above.
+# scan_en changes only between shift cycles, so in the flow its paths need
+# the shift budget of 70% of 10 ns, not the functional period. The bound
+# takes precedence over the crossings' bounds above.
+if {$mode eq "flow"} {
   set_max_delay [expr {0.70 * $shift_period}] -from [get_ports scan_en]
 }

@@ -13,3 +13,12 @@ source [file join [file dirname [info script]] ktex_pipe_ports.tcl]
 # at the slow corner. The views take 40 ps, so that the latency and arcs of
 # the model match the pipe inside the top rather than an ideal edge.
 set_input_transition 40.0 [get_ports {clk_core clk_fabric}]
+
+# Scan enable arcs
+# The views keep scan_en's arcs, so that the top's shift mode times it into
+# each pipe. The top's functional mode holds it low at its own port.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core   -max $core_scan_budget              [get_ports scan_en]
+set_input_delay {*}$core   -min 0.0                            [get_ports scan_en]
+set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]

@@ -13,8 +13,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode holds both test inputs high.
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_mode selects the reset bypass for a whole test session and stands
+  # still through it, so shift mode holds it high. scan_en is timed below at
+  # the shift budget.
   set_case_analysis 1 [get_ports scan_mode]
 }
 
@@ -112,6 +113,23 @@ if {$mode eq "func"} {
   set_false_path -setup -to [get_pins {u_pipe*/scan_in[*]}]
 }
 
+# Scan enable in shift
+# scan_en reaches registers and clock gates of both clocks, and the pipes'
+# views carry its arcs, so it takes the scan budget from each clock. Each
+# clock's registers are timed against that clock's delay, so paths from the
+# other clock's delay are bounded to one period and have no hold check.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core   -max $core_scan_budget              [get_ports scan_en]
+  set_input_delay {*}$core   -min 0.0                            [get_ports scan_en]
+  set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]
+
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+}
+
 # The flow leaves scan_en free, so that the enable tree and the shift paths
 # get their own repair. It reaches registers of both clocks.
 if {$mode eq "flow"} {
@@ -122,8 +140,8 @@ if {$mode eq "flow"} {
   set_input_delay {*}$fabric -min 0.0                 -add_delay $test_inputs
 
   # Any path between the clocks, such as scan_en's from the delay on the
-  # other clock, is bounded as the pipe bounds its crossings. The sign-off
-  # modes hold scan_en still and need no such bound.
+  # other clock, is bounded as the pipe bounds its crossings, and as shift
+  # mode bounds them above.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
