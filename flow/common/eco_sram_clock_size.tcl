@@ -89,7 +89,11 @@ proc clock_branch {inst} {
 }
 
 # Masters of the same kind (buffer, or inverter), any size and threshold
-# voltage that the flow may use
+# voltage that the flow may use, no wider than the cell they replace. Such a
+# cell keeps its place, so the routed wires that the choice is timed on
+# stay. A BUFx24 in place of a BUFx6f was moved by legalization, and its
+# new wires put the SRAM's clock 16 ps later than planned, which left its
+# inputs' hold 7.2 ps short at the fast corner (run pipe-b0-s9b).
 proc barred {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
@@ -99,7 +103,8 @@ proc barred {name} {
   return 0
 }
 proc alternatives {master} {
-  set name [$master getName]
+  set name  [$master getName]
+  set width [$master getWidth]
   if {[string match BUF* $name]} {
     set kind {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$}
   } else {
@@ -109,7 +114,7 @@ proc alternatives {master} {
   foreach lib [$::db getLibs] {
     foreach candidate [$lib getMasters] {
       set other [$candidate getName]
-      if {$other ne $name && [regexp $kind $other] && ![barred $other]} {
+      if {$other ne $name && [regexp $kind $other] && ![barred $other] && [$candidate getWidth] <= $width} {
         lappend found $candidate
       }
     }
