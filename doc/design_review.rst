@@ -150,7 +150,8 @@ The findings and their coverage are listed below.
      - Reserving a result entry for each accepted request makes the queue
        depth set the throughput. Eight entries give about 5 pixels per
        clock.
-     - The queues have 18 entries, the hit latency plus one.
+     - The queues have 20 entries: the hit latency plus one, and two that
+       let one pipe run two cycles behind the others.
      - Throughput figure of ``+test=workload``
    * - DR-14
      - Low

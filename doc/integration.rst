@@ -19,6 +19,7 @@ section 5.
 =========
 
 The block has two clocks with no phase or frequency relation between them.
+The two clocks may run in any ratio, each at or below its rated frequency.
 Their sources are listed below.
 
 ============== =========== ===================== ===============================
@@ -105,6 +106,9 @@ beats follow the rules below.
   ``miss_ready`` takes it, unless the fabric domain is reset.
 * A beat that arrives with no miss outstanding is accepted and dropped.
 
+Each pipe has at most 16 lines requested and not yet filled, so at most 96
+misses are outstanding.
+
 6. Scan
 =======
 
@@ -149,8 +153,17 @@ The modes are listed below. Chains shift on the rising edge of their clock.
 Mode      ``scan_en`` ``scan_mode`` ``clk_core``   ``clk_fabric``
 ========= =========== ============= ============== ==============
 func      0           0             0.6896 ns      1.0 ns
-shift     1           1             10 ns          10 ns
+shift     Timed       1             10 ns          10 ns
 ========= =========== ============= ============== ==============
+
+In shift mode ``scan_en`` is a timed input of both clocks, for setup and
+hold, with an external delay of 0 to 30% of the 10 ns period from the mean
+clock arrival, as the scan chain ports have. It reaches every flip-flop's
+scan enable and every clock gate's test enable, through the top level into
+each pipe. ``scan_mode`` is held at 1 by case analysis in shift mode,
+because it changes only between test sessions. The tester must switch
+``scan_en`` between shift cycles within that budget, and set ``scan_mode``
+before a test session starts.
 
 7. Pins
 =======

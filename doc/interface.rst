@@ -114,8 +114,10 @@ Bits          Field   Meaning
 [191:0]       payload As below
 ============= ======= =====================================================
 
-A packet with op 3 is accepted and has no effect. Configuration packets
-return no result and use no result credit.
+Bits not listed are ignored, and so are the view field of ops 1 to 3 and
+the payload bits that an op does not use. A packet with op 3 is accepted
+and has no effect. Configuration packets return no result and use no result
+credit.
 
 The payload of a view entry (op 0) describes the view's region of the
 frame and its chroma siting. Positions and sizes are in luma samples.
@@ -195,13 +197,16 @@ The quad tag of slot q is returned in ``res_data[576+8q+7:576+8q]``.
 
 The block holds a count of result credits, which is ``RESULT_CREDITS``
 after a core reset. A result word is sent (``res_valid`` high for one
-cycle) only while the count is above zero, and sending it takes one
-credit. Each cycle in which ``res_credit`` is high returns one credit.
-The count never exceeds ``RESULT_CREDITS``, and a credit returned while
-the count is at ``RESULT_CREDITS`` is dropped. A finished result waits inside the
-block, in an entry that was reserved when its request was accepted, until
-a credit is available. ``res_credit`` is ignored while the core domain is
-in reset. ``res_valid`` may be high in consecutive cycles.
+cycle) only while the count is above zero, and sending it takes one credit.
+Each cycle in which ``res_credit`` is high returns one credit. A returned
+credit counts from the edge after the one at which ``res_credit`` is
+sampled high. The count never exceeds ``RESULT_CREDITS``, and a credit
+returned while the count is at ``RESULT_CREDITS`` is dropped. A finished
+result waits inside the block, in an entry that was reserved when its
+request was accepted, until a credit is available. ``res_credit`` is
+ignored while the core domain is in reset. ``res_valid`` may be high in
+consecutive cycles. At most 20 accepted sample requests are without a sent
+result.
 
 5. Fill and miss
 ================
@@ -395,10 +400,15 @@ result with ``res_valid`` high. It is at most 18, and 17 at P = 2.
 ---------------
 
 Each reset input is synchronized in its own domain. The clocks run during
-reset. While the core domain is in reset, ``req_ready`` and ``res_valid``
-are low and ``res_credit`` is ignored. While the fabric domain is in reset,
+reset. A domain is in reset from the fourth edge of its clock after its pin
+falls, at the latest. A transfer at an earlier edge is lost with the reset.
+While the core domain is in reset, ``req_ready`` and ``res_valid`` are low
+and ``res_credit`` is ignored. While the fabric domain is in reset,
 ``fill_ready`` and ``miss_valid`` are low. ``req_ready`` rises only once
-every pipe is out of reset.
+every pipe is out of reset. After a reset of the core domain, alone or with
+the fabric domain, ``req_ready`` rises within 16 cycles of the slower clock
+after the last reset pin rises. A fabric reset alone does not lower it. The
+Kickapoo-TEX plan, section 2.5, derives this bound.
 
 8.2 One domain alone
 --------------------
@@ -413,12 +423,17 @@ acts on a pointer or count of the other that changes because of the reset.
 
 A line that is requested again after a fabric reset keeps the line address
 of its first request, whatever image base was written since. A fill counts
-toward the core only once its beat 1 is written. A domain's acknowledge of
-the other domain's reset keeps working while its own domain is in reset, so
-that both resets together also complete. The L2 slice returns no beat for a
-miss that was transferred before a fabric reset. Once both domains have
-been in reset together, no miss request is made before the next sample
-request is accepted.
+toward the core only once its beat 1 is written. A line whose beat 1 is
+transferred at the first edge of ``clk_fabric`` after ``rst_fabric_n``
+falls, or less than one ``clk_core`` period before the fall, may be
+requested again. A line transferred earlier is not requested again, and one
+transferred later is. While the core period is at most twice the fabric
+period, as at the rated clocks, no line transferred before the fall is
+requested again. A domain's acknowledge of the other domain's reset keeps
+working while its own domain is in reset, so that both resets together also
+complete. The L2 slice returns no beat for a miss that was transferred
+before a fabric reset. Once both domains have been in reset together, no
+miss request is made before the next sample request is accepted.
 
 8.3 Minimum length
 ------------------

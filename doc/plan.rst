@@ -87,9 +87,20 @@ The block is timed in two modes. Full scan and clock gating are in both.
 Mode     ``clk_core``   ``clk_fabric`` ``scan_en`` ``scan_mode`` Use
 ======== ============== ============== =========== ============= =============
 func     0.6896 ns      1.0 ns         0           0             Operation
-shift    10 ns          10 ns          1           1             Scan load and
+shift    10 ns          10 ns          Timed       1             Scan load and
                                                                  unload
 ======== ============== ============== =========== ============= =============
+
+Shift mode times ``scan_en`` as an input of both clocks, for setup and
+hold, at the scan budget of section 2.2. It reaches the scan enable of
+every flip-flop and the test enable of every clock gate, so a slow or
+early enable would fail the tester's patterns. Its paths from the delay
+on one clock to the registers of the other are bounded to one period and
+have no hold check, because each domain's registers are timed against
+their own clock's delay. The pipes' timing views carry the arcs of
+``scan_en``, so the top level times it into each pipe. ``scan_mode``
+stays 1 by case analysis in shift mode, because it changes only between
+test sessions and never during a pattern.
 
 2.2 Port budgets
 ----------------
@@ -107,6 +118,10 @@ Ports          Clock        External delay    Inside the block
 ``miss_*``     fabric       500 ps            470 ps
 ``scan_*``     shift        30% of 10 ns      about 6.7 ns
 ============== ============ ================= ===================
+
+The scan budget covers ``scan_en`` as well as the chain ports. At the top
+level the path from the port to a pipe's registers is timed whole, through
+the pipe's view, against the 10 ns period.
 
 The scan ports carry data only in shift mode. In functional mode
 ``scan_out`` is false for setup at the top level, since it has no defined
@@ -224,24 +239,51 @@ No. Step                                                Clock     Edges
 3   Clearing edge, which raises the status and freezes  Fabric    1
     the fill count and read pointer
 4   Status through a core-side synchronizer             Core      3
-5   Core side registers its acknowledge                 Core      1
+5   Core side raises its acknowledge, four edges after  Core      4
+    the status arrives
 6   Acknowledge through a fabric-side synchronizer      Fabric    3
 7   Fabric side clears its fill count and read pointer  Fabric    1
 8   Cleared values through the core-side                Core      3
     synchronizers
 === =================================================== ========= ========
 
-A fabric reset needs 10 fabric edges and 7 core edges. The interface
+A fabric reset needs 10 fabric edges and 10 core edges. The interface
 specification, section 8.3, asks for at least 32 cycles of each clock, which
-is 32 periods of the slower clock. Each sequence has 17 steps of one period
-each and fits in 32 periods of the slower clock, whichever clock that is.
+is 32 periods of the slower clock. The core sequence has 17 steps and the
+fabric sequence 20, each of one period, so both fit in 32 periods of the
+slower clock, whichever clock that is.
 
 At the nominal clocks the core sequence takes 10 x 0.6896 + 7 x 1.0 =
-13.9 ns and the fabric sequence 10 x 1.0 + 7 x 0.6896 = 14.8 ns, against
-32 ns of reset. The margin of 17 ns leaves room for a deeper reset tree in
-either level. The release travels through the same synchronizer and
+13.9 ns and the fabric sequence 10 x 1.0 + 10 x 0.6896 = 16.9 ns, against
+32 ns of reset. The margin of at least 15 ns leaves room for a deeper reset
+tree in either level. The release travels through the same synchronizer and
 registers as the assertion, so steps 1 and 2 delay the reset window in the
 pipes without shortening it. The count is thus conservative by five edges.
+
+The release of a reset that includes the core domain is counted in the same
+way, from the rise of the last reset pin to ``req_ready``. The steps are
+listed below.
+
+=== =================================================== ========= ========
+No. Step                                                Clock     Edges
+=== =================================================== ========= ========
+1   Pin through the top-level synchronizer              Core      3
+2   Top-level register and pipe reset register          Core      2
+3   Core side leaves its cleared state, and its status  Core      1
+    falls
+4   Status through a fabric-side synchronizer           Fabric    3
+5   Fabric side drops its acknowledge                   Fabric    1
+6   Acknowledge through a core-side synchronizer        Core      3
+7   Core side runs and raises ``preq_running``          Core      1
+8   Pipe running register of the request distributor    Core      1
+9   ``req_ready`` register                              Core      1
+=== =================================================== ========= ========
+
+The release takes 12 core edges and 4 fabric edges, at most 16 periods of
+the slower clock, which the interface specification, section 8.1, states
+as its bound. Where the fabric pin rises last, the core side has not
+waited for it, so the bound counted from the core pin holds. A fabric
+reset alone leaves ``preq_running`` high.
 
 2.6 Reset behaviour
 -------------------
@@ -419,7 +461,10 @@ edge.
 The depth rule is that each queue has at least as many entries as the hit
 latency in cycles plus one. An entry is then always free for a conflict-free
 stream of one request per cycle, with one entry to spare for a cycle in
-which the gather waits for a credit. The queues have 18 entries at P = 2.
+which the gather waits for a credit. The queues have 20 entries at P = 2.
+Eighteen serve a conflict-free stream, whose freed entry reaches
+``req_ready`` two cycles after its result is sent, and two more let one
+pipe run two cycles behind the others.
 With fewer entries the throughput falls to about D / 18 requests per cycle
 for D entries. Eight entries would give about 5 pixels per cycle.
 
@@ -547,16 +592,18 @@ Bank conflicts are defined in the interface specification, section 6.3.
 Each plane has four banks, and the bank of a texel is 2 y[0] + x[0]. A
 conflict holds the pipe for one cycle. A clamped footprint only repeats a texel
 within one word and is no conflict. At P = 1 there are none. The pixels of
-a token that need two lines in one slot go through in two passes.
+a token that need two different lines with the same two low slot bits, in
+one plane, go through in two passes.
 
 The throughput of 12,000 pixels per 1,000 cycles at P = 2 is measured on a
 conflict-free workload, as the same section defines it. The workload fills
 the lines that it reads before it is measured, and then issues one request
-per cycle whose pixel pairs have no bank conflict and need no two lines in
-one slot. It runs with a return FIFO of 18 entries and the credit return
-delay of the shader core. The rate at 1:1 sampling is reported beside it.
-There a pair one texel apart conflicts when x0 mod 8 is 6 or 7, which is a
-quarter of the tokens and gives about 9.6 pixels per cycle.
+per cycle whose pixel pairs have no bank conflict and need no two different
+lines with the same two low slot bits in one plane. It runs with a return
+FIFO of 18 entries and the credit return delay of the shader core. The rate
+at 1:1 sampling is reported beside it. There a pair one texel apart
+conflicts when x0 mod 8 is 6 or 7, which is a quarter of the tokens and
+gives about 9.6 pixels per cycle.
 
 5. Floorplan
 ============
@@ -620,7 +667,7 @@ Unit                                       Cells
 ========================================== =============
 Input register and packet decoder          2,000
 Request distributor and pipe credits       3,000
-Result queues, 6 by 18 entries of 96 bits  15,000
+Result queues, 6 by 20 entries of 96 bits  15,000
 Spine return registers                     2,000
 Gather, tag queue and result register      3,000
 Miss arbiter and order queue               1,500
