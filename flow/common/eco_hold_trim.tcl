@@ -24,6 +24,8 @@
 # - A driver whose load pins break the slew limit is sized up in its family.
 # - A clock gate whose port registers sit far from the mean arrival takes
 #   its clock from a nearer tree net.
+# A few ends that the routed result leaves short of hold take a buffer at
+# the pin, and only those nets are routed again.
 set margin     [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
 set slew_limit 320.0
 
@@ -1277,5 +1279,83 @@ set vt_kept [dict filter $vt_swapped value ?*]
 puts "eco_hold_trim: [dict size $vt_kept] cells on the last misses take a faster threshold voltage, [expr {[dict size $vt_swapped] - [dict size $vt_kept]}] went back for hold"
 report_worst_slack -max
 report_worst_slack -min
+
+# ============================================================================
+# Hold buffers on the routed edits
+# ============================================================================
+
+# The edits above are timed before they are routed. In B0 the routed result
+# then missed hold by 8.2 ps at two of the gather's registers beside a
+# pipe's result outputs, where the tree clocks them late, with setup at
+# +12.1 ps over the block (run top-b0-s9e). A repair of every end that this
+# session of two corners reads short of hold changed 1,340 cells there and
+# lost 50 ps of setup (run top-b0-s9d). Each end that misses hold here and
+# keeps 40 ps of setup takes one buffer at its pin, at most 20 of them,
+# and only those cells move and their nets are routed again.
+set hold_setup_floor 40.0
+set hold_buffered {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin  [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[get_ports -quiet $name] ne ""} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup] || $setup < $hold_setup_floor} {
+    puts [format "eco_hold_trim: %s misses hold by %.1f ps, no buffer: setup %s ps" $name [get_property $path slack] $setup]
+    continue
+  }
+  lappend hold_buffered $name
+}
+if {[llength $hold_buffered] > 20} {
+  puts "eco_hold_trim: [llength $hold_buffered] routed ends miss hold, over 20, none buffered"
+  set hold_buffered {}
+}
+if {[llength $hold_buffered]} {
+  global_route -start_incremental
+  remove_fillers
+  set touched {}
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set count 0
+  foreach name $hold_buffered {
+    touch $name
+    set inst  [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_$count
+    puts "eco_hold_trim: $name takes hold buffer eco_hold_$count"
+    incr count
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -droute_end_iter 64
+  extract
+  report_worst_slack -max
+  report_worst_slack -min
+}
+puts "eco_hold_trim: [llength $hold_buffered] routed ends take a hold buffer"
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc $::env(RESULTS_DIR)/5_route.sdc
