@@ -651,7 +651,7 @@ SIGNOFF_BUILD    := finish-pipe views-pipe finish-top
 SIGNOFF_STEPS    := signoff-pipe signoff-top \
                     check-routed-pipe check-routed-top equiv-final-pipe equiv-final-top \
                     scan-shift-pipe scan-shift-top reset-pipe reset-top \
-                    flat-timing clock-trees layout-figures ir
+                    scan-timing flat-timing clock-trees layout-figures ir
 
 # Steps across both variants, once both are built
 SIGNOFF_ONCE     := $(if $(filter a0,$(SIGNOFF_VARIANTS)),$(if $(filter b0,$(SIGNOFF_VARIANTS)),compare-pins compare-pins-bad))
@@ -742,6 +742,7 @@ CI_FUNCTION   := bench-top mutants-top coverage-top bench-pipe
 CI_LAYOUT     := synth-pipe synth-top equiv-pipe equiv-top \
                  place-pipe/a0 early-pipe/a0 check-routed-pipe/a0 slack-pipe/a0 equiv-final-pipe/a0 views-pipe/a0 \
                  place-top/a0 check-top/a0 early-top/a0 check-top-moved check-routed-top/a0 slack-top/a0 equiv-final-top/a0 \
+                 scan-timing/a0 \
                  place-pipe/b0 early-pipe/b0 check-routed-pipe/b0 slack-pipe/b0 equiv-final-pipe/b0 views-pipe/b0 \
                  place-top/b0 check-top/b0 early-top/b0
 CI_LOGS       := $(BUILD)/ci
@@ -790,7 +791,7 @@ help:
 	@echo "make check-top-moved | bench-top | mutants-top | bench-pipe | test | model"
 	@echo "make check-routed-pipe | check-routed-top | equiv-final-pipe | equiv-final-top [VARIANT=a0|b0]"
 	@echo "make scan-shift-pipe | scan-shift-top | reset-pipe | reset-top  [VARIANT=a0|b0]"
-	@echo "make flat-timing | clock-trees | layout-figures | ir            [VARIANT=a0|b0]"
+	@echo "make scan-timing | flat-timing | clock-trees | layout-figures | ir [VARIANT=a0|b0]"
 	@echo "make signoff-pipe | signoff-top                                 [VARIANT=a0|b0]"
 	@echo "make compare-pins | compare-pins-bad | pictures | views-top | handoff [VARIANT=a0|b0]"
 	@echo "make signoff                                                    [SIGNOFF_VARIANTS=a0]"
