@@ -434,7 +434,9 @@ keeps the generated code small enough to build in about a minute.
 The results below were taken on the frozen RTL. The twelve runs passed in
 the sign-off bench check, which builds the bench with its own flags and
 runs it with four jobs on a shared machine. The run times in the table
-come from one such check and add up to 22 s.
+come from one such check and add up to 22 s. They were taken before the
+``slots`` and ``misses`` runs gained their last parts, and were not taken
+again. All twelve runs pass the sign-off bench check of run pipe-a0-so11.
 
 ================== ============ =============================================
 Run                Run time     Result

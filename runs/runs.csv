@@ -187,3 +187,21 @@ top-b0-so6,whole sign-off of the B0 top at commit b074b9b (layout of top-b0-r16)
 ci-12,CI entry point in a fresh clone of commit b074b9b with an empty HOME: 30 of 30 steps passed in 2915 s beside the B0 top's whole run; the clone's A0 pipe and top and B0 pipe layouts hash equal to the working build's,ci,,,,,,,
 top-b0-x11,B0 top with the notch row kept free after the tree on the moved pipe (pipe files of commit 622c0df in the working tree of commit a33b26d; the pipe rebuilt with the figures of pipe-b0-so8): global routes overflowed 54572 times against 14662 and 17 ends missed setup at global routing (worst -63.2 ps); stopped there; the build went back to the layouts of top-b0-so6,layout-stopped,-63.2,,,54572,,,
 pipe-a0-so10,whole sign-off of the A0 pipe at commit b074b9b (layout byte for byte that of pipe-a0-so9): SIGNOFF PASS with 28 checks (setup +3.5 ps and hold +7.7 ps),signoff,3.5,0.0,7.7,0,0,8584.4,
+bench-4,the bench's new ends of the slots and misses runs and the scan enable timing check on commit 8e4e788 and on the repair: slots fails with 4 errors (18 miss requests where 12 are due) and misses with 40 a_restart_step failures before; both pass after; scan_en untimed in both modes before and timed at all 39 ends of the synthesized pipe in shift mode after,check,,,,,,,
+pipe-a0-s9a,A0 pipe on the repaired RTL with the flow of commit 8e4e788 (setup margin 10 ps): place setup +12.6 ps; the views give clk_core a minimum period of 693.6 ps,layout,12.6,0.0,8.0,,,8218.8,47852
+pipe-b0-s9a,B0 pipe on the repaired RTL (setup margin 10 ps): ECO setup +2.0 ps and hold +8.8 ps by the flow; the views give clk_core a minimum period of 690.8 ps,layout,2.0,,8.8,,,8220.1,48054
+top-a0-s9a,A0 top on pipe-a0-s9a: sign-off slack only setup -12.4 ps at word_ready (2 ends) and the period check -4.0 ps at all six pipe clock pins,signoff-only,-12.4,,7.2,,,8100.2,37701
+top-b0-s9a,B0 top on pipe-b0-s9a: global routes overflowed 16141 times with setup -76.4 ps; ECO -8.0 ps by the flow; the router left 47 faults after the ECO and extraction found 48 nets short; not judged,layout-failed,-8.0,,7.2,16141,47,8085.8,37202
+pipe-a0-s9b,A0 pipe at a setup margin of 20 ps (commit 96c924d): the views give 689.1 ps; sign-off slack in the whole run pipe-a0-so11,layout,13.1,0.0,9.8,,,8213.4,47667
+pipe-a0-so11,whole sign-off of the A0 pipe of pipe-a0-s9b (commit 96c924d): SIGNOFF PASS with 28 checks (setup +5.6 ps and hold +5.4 ps; scan_en timed in shift),signoff,5.6,0.0,5.4,0,0,8776.2,53762
+top-a0-s9b,A0 top on pipe-a0-s9b: sign-off slack only setup -9.7 ps at 33 ends (spine to u_pipe3 and u_pipe2 and request inputs) and hold +6.2 ps,signoff-only,-9.7,-161.6,6.2,,,8074.6,37470
+pipe-b0-s9b,B0 pipe at a setup margin of 20 ps: its ECO chose a BUFx24 that legalization moved; sign-off slack only setup +0.7 ps and hold -7.2 ps at FF at the high view SRAM (7 ends),signoff-only,0.7,,-7.2,,,,
+pipe-b0-s9c,B0 pipe with the ECO's cells no wider than those they replace (commit 6a9ff88): sign-off slack only setup +1.2 ps and hold +4.4 ps; views 689.3 ps,signoff-only,1.2,0.0,4.4,,,,
+top-a0-s9c,A0 top with pipe clock pins moved to later tree nets at the ECO: no pin moved (u_pipe3's outputs keep 3.4 ps); layout as top-a0-s9b,layout,-9.7,,,,,,
+top-b0-s9c,B0 top on pipe-b0-s9c with pipe clock pins moved at the ECO (u_pipe5 by 17.6 ps): sign-off slack only setup +8.1 ps and hold -12.7 ps at SS (u_pipe4 to the gather) and -6.1 ps at FF (u_pipe5's inputs),signoff-only,8.1,,-12.7,,0,,
+top-a0-s9d,the same with a repair of every routed end short of hold at the ECO: the ECO's routing kept 536 faults; withdrawn,layout-failed,-9.7,,,,536,,
+top-b0-s9d,the same on B0: 1340 cells changed and ECO setup -50.8 ps; withdrawn,layout,-50.8,,2.9,,0,,
+top-b0-s9e,B0 top with the ECO of commit 6a9ff88: sign-off slack only setup +12.1 ps and hold -8.1 ps at SS at two gather registers beside u_pipe4,signoff-only,12.1,,-8.1,,0,,
+top-a0-s9f,A0 top with one hold buffer at each routed end short of hold (commit 623c677; 7 buffers at word inputs): sign-off slack only setup -9.7 ps at 33 ends and hold +9.4 ps; listed open,signoff-only,-9.7,-161.6,9.4,,0,,
+top-b0-s9f,B0 top with the same (2 buffers): sign-off slack only setup +12.1 ps and hold +0.5 ps,signoff-only,12.1,0.0,0.5,,0,,
+pipe-b0-so10,whole sign-off of the B0 pipe of pipe-b0-s9c (commit 6a9ff88): SIGNOFF PASS with 29 checks (setup +1.2 ps and hold +4.4 ps; frozen passes),signoff,1.2,0.0,4.4,0,0,8835.4,54576
