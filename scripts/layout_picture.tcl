@@ -56,17 +56,18 @@ switch -- $view {
         lappend pipes [$inst getBBox]
       }
     }
-    set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+    # The rows by their partitions' lower edges, since B0's die is not
+    # split at its middle
+    set lowest  [tcl::mathfunc::min {*}[lmap box $pipes { $box yMin }]]
+    set highest [tcl::mathfunc::max {*}[lmap box $pipes { $box yMin }]]
     set south [expr {[$die yMin] / $units}]
     set north [expr {[$die yMax] / $units}]
     foreach box $pipes {
-      set y0 [expr {[$box yMin] / $units}]
-      set y1 [expr {[$box yMax] / $units}]
-      if {$y0 < $middle && $y1 > $south} {
-        set south $y1
+      if {[$box yMin] == $lowest} {
+        set south [expr {max($south, [$box yMax] / $units)}]
       }
-      if {$y0 >= $middle && $y0 < $north} {
-        set north $y0
+      if {[$box yMin] == $highest} {
+        set north [expr {min($north, [$box yMin] / $units)}]
       }
     }
     set margin 4.0
