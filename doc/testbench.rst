@@ -296,7 +296,9 @@ design review that each one covers.
        pixel's line is resident and has been rewritten in memory with no
        invalidation. Each pipe must request the two lines of its first
        pixel alone, 12 miss requests in all, and the second pixel must give
-       the old content.
+       the old content. The same follows in every tag bank with the two
+       pixels' slots apart in slot bit 2 or 3, each way round, on a view
+       whose corners lie in the two tiles.
      - DR-1, DR-2, DR-4, DR-16
    * - ``stereo``
      - Two 1920 x 1080 views side by side in a 3840-wide frame of one

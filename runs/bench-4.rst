@@ -95,7 +95,19 @@ The ends of the synthesized pipe are the test enables of its clock gates.
 The runs on the final netlists of both levels, where the scan flip-flops
 are in, stand in runs/layouts-s9.rst.
 
-4. Not run
-==========
+4. A surviving mutant
+=====================
 
-The mutant check was not run on the changed bench in this record.
+The mutant checks of the whole runs pipe-a0-so11 and pipe-b0-so10 drew
+mutant 0 in the new logic: bit 5 of ``s1_slot_index`` (luma, tag bank 1,
+slot index bit 1) stuck at 0 in the compare of ``upper_apart``. It
+survived, since every two-pass case of the ``slots`` run had its pixels in
+tag bank 0 and pixel 0 in the lower slot. The run now also sends, in every
+tag bank, two pixels whose slots part in slot bit 2 or 3, each way round,
+on a view whose corners lie in the two tiles, so that each footprint
+clamps to one texel.
+
+On a copy of the RTL with that mutant, the ``slots`` run (Verilator, seed 1)
+fails with 2 errors: ``bank 1, slot bit 3, reversed, R2 made 18 miss
+requests, expected 12``, and the result of that request. On the RTL it
+passes. The sign-off mutant check was not run again on the changed bench.

@@ -2227,6 +2227,96 @@ module ktex_tb;
 
   // The slots run ends with this test, so it starts from a reset of both
   // domains, which leaves the line stores cold.
+  // Two passes in every tag bank, with the two pixels' slots apart in one
+  // bit of the upper slot index, each way round. A view whose corners lie
+  // in the two tiles clamps each pixel's footprint to one texel, pixel 0 at
+  // one corner and pixel 1 at the other. Tiles tx and tx + 2 or
+  // tx + 4 share the two low slot bits and part in slot bit 2 or 3 (tx[1]
+  // or tx[2]), in both planes, since a luma and a chroma tile span the same
+  // eight luma columns. Row 12 lies in luma tile 3 and chroma tile 1, row 0
+  // in tile 0 of both, which sets the bank's y bit. Pixel 1 sits in luma
+  // column 3 and chroma column 1 of its tile, and pixel 0 in column 0 of
+  // both, so no bank of either plane gets two texels.
+  // Every slot with pixels 0 and 2 at one corner of the view and pixels 1
+  // and 3 at another, each the top-left corner (0) or the bottom-right one
+  function automatic request_t corner_request(bit even, bit odd);
+    quad_t       slots [3];
+    logic [15:0] u [4];
+    logic [15:0] v [4];
+
+    for (int quad = 0; quad < 3; quad++) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        u[pixel] = ((pixel % 2 == 0) ? even : odd) ? 16'hffff : 16'h0000;
+        v[pixel] = u[pixel];
+      end
+      slots[quad] = make_quad(0, 0, random_below(stimulus_random, 256), u, v, 7'(next_random(stimulus_random)));
+    end
+    return make_request(slots[0], slots[1], slots[2]);
+  endfunction
+
+  task automatic two_pass_corner_case(int tag_bank, int upper_bit, bit reversed);
+    int         tile_a;
+    int         tile_b;
+    int         origin_y;
+    request_t   bottom;
+    request_t   mixed;
+    request_t   top;
+    line_list_t bottom_lines;
+    line_list_t top_lines;
+    line_list_t fresh_lines;
+    logic [1:0] split;
+    bit         conflict;
+    string      name;
+    int         first;
+
+    tile_a   = tag_bank % 2;
+    tile_b   = tile_a + (2 << upper_bit);
+    origin_y = 12 * (tag_bank / 2);
+    name     = $sformatf("bank %0d, slot bit %0d%s", tag_bank, upper_bit + 2, reversed ? ", reversed" : "");
+    set_view(0, 0, make_view(8 * tile_a, origin_y, 8 * (tile_b - tile_a) + 4, 1, 0, 0), 1'b0);
+    wait_sent();
+
+    bottom = corner_request(!reversed, !reversed);
+    mixed  = corner_request(reversed, !reversed);
+    top    = corner_request(reversed, reversed);
+
+    // Footprints as intended
+    bottom_lines = token_lines(bottom, 0);
+    top_lines    = token_lines(top, 0);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      split = split_planes(mixed, pipe, conflict);
+      if (split != 2'b11 || conflict) begin
+        fail($sformatf("bench error: R2 of %s splits planes %b in pipe %0d, bank conflict %b", name, split, pipe,
+                       conflict));
+      end
+    end
+    foreach (top_lines[index]) begin
+      if (!contains(bottom_lines, top_lines[index])) begin
+        fresh_lines.push_back(top_lines[index]);
+      end
+    end
+
+    // R1, then its lines rewritten in memory alone
+    first = miss_log.size();
+    send(bottom);
+    quiesce();
+    check_misses({name, ", R1"}, first, bottom_lines);
+    foreach (bottom_lines[index]) begin
+      rewrite_line(bottom_lines[index]);
+    end
+
+    // R2 misses on pixel 0's lines alone
+    first = miss_log.size();
+    send(mixed);
+    quiesce();
+    check_misses({name, ", R2"}, first, fresh_lines);
+
+    // Cold line stores for the next case
+    reset_domains(1'b1, 1'b1, reset_low_ns(), 1'b0);
+    apply_rewrites();
+    quiesce();
+  endtask
+
   task automatic test_two_pass();
     configure(base_packet(0, make_base(47'h5000, 47'hd000, 6)));
     configure(matrix_packet(0, identity_matrix()));
@@ -2242,6 +2332,17 @@ module ktex_tb;
     set_view(0, 0, make_view(0, 0, 16, 12, 0, 0), 1'b0);
     quiesce();
     two_pass_case(LUMA);
+
+    // Every tag bank, slot bits 2 and 3
+    reset_domains(1'b1, 1'b1, reset_low_ns(), 1'b0);
+    apply_rewrites();
+    quiesce();
+    for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
+      for (int upper_bit = 0; upper_bit < 2; upper_bit++) begin
+        two_pass_corner_case(tag_bank, upper_bit, 1'b0);
+        two_pass_corner_case(tag_bank, upper_bit, 1'b1);
+      end
+    end
   endtask
 
   // ==========================================================================
