@@ -124,8 +124,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric -min 0.0                 -add_delay [get_ports scan_en]
 
+  # A path from one clock's delay to the other clock's registers is bounded
+  # to one period, as the pipe bounds its crossings.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+  # Such a path has no fixed edge pair for a hold check, since each domain
+  # is timed against its own clock's delay.
   set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
   set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 }
