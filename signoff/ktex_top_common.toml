@@ -70,6 +70,14 @@ from   = ["rst_core_n", "rst_fabric_n"]
 modes  = ["func"]
 reason = "reset pins, asynchronous to both clocks, each into the two-flop synchronizer of its own domain"
 
+# Shift mode leaves scan_en free, so the synchronizers' first stages take
+# the reset pins through their data inputs there too
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["shift"]
+reason = "reset pins into the first stage of each domain's two-flop synchronizer, as in functional mode; scan_mode holds the synchronizers' outputs inactive in shift mode, so the pins reach no register beyond them"
+
 # Functional mode takes scan_in as false for setup, so it reads as
 # asynchronous there
 [[crossing]]
