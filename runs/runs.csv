@@ -205,3 +205,7 @@ top-b0-s9e,B0 top with the ECO of commit 6a9ff88: sign-off slack only setup +12.
 top-a0-s9f,A0 top with one hold buffer at each routed end short of hold (commit 623c677; 7 buffers at word inputs): sign-off slack only setup -9.7 ps at 33 ends and hold +9.4 ps; listed open,signoff-only,-9.7,-161.6,9.4,,0,,
 top-b0-s9f,B0 top with the same (2 buffers): sign-off slack only setup +12.1 ps and hold +0.5 ps,signoff-only,12.1,0.0,0.5,,0,,
 pipe-b0-so10,whole sign-off of the B0 pipe of pipe-b0-s9c (commit 6a9ff88): SIGNOFF PASS with 29 checks (setup +1.2 ps and hold +4.4 ps; frozen passes),signoff,1.2,0.0,4.4,0,0,8835.4,54576
+checks-a0-6,own checks on the A0 layouts of top-a0-s9f and pipe-a0-so11 (flow of commit 623c677): scan-timing passes (all ends of scan_en timed in shift); flat timing -7.2 ps top to pipe and hold -7.3 ps at the top's inputs; top clock tree 59 pins over 60 ps at SS; stack IR 2.257% with the pipe's share 2.247% and the top's 1.644%; SLVT 28.7%; scan shift and reset pass,check,-7.2,,-7.3,,,,377496
+checks-b0-6,own checks on the B0 layouts of top-b0-s9f and pipe-b0-so10: scan-timing passes; flat timing -1.8 ps and hold -3.4 ps at the top's ports; top clock tree 28 pins over at SS and the pipe 2; the pipe's SLVT share 36.0%; stack IR 4.799%; scan shift and reset pass,check,-1.8,,-3.4,,,,
+pins-b0-6,make compare-pins and compare-pins-bad on the tops of top-a0-s9f and top-b0-s9f: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
+top-b0-so7,whole sign-off of the B0 top of top-b0-s9f at commit 00e0d7f on the pipe of pipe-b0-so10: SIGNOFF FAIL with 27 checks passed (setup +12.1 ps and hold +0.5 ps; frozen passes); crossings failed on the reset pins in shift mode (listed by commit d0a56a1) and exceptions on four bounds without a reason (commit 5c75955); --only runs of both pass on the same layout; clocks fails on port register skew 53.8 ps at SS (47 of 1052),signoff,12.1,0.0,0.5,0,0,8951.6,43605

@@ -14,148 +14,149 @@ along the south edge.
 
 ![Top level A0, routed](doc/pictures/ktex_top_a0_routed.png)
 
-The picture shows the routed A0 top of run top-a0-so6: four pipes in the
+The picture shows the routed A0 top of run top-a0-s9f: four pipes in the
 south row, two mirrored pipes in the north row, the spine between them and
 the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
 clock nets (`ktex_top_a0_clock.png`), the placed cells of the spine's west
 end (`ktex_top_a0_spine.png`), one routed pipe and the same pictures of
-B0 (of run top-b0-so6); `make pictures` draws them.
+B0 (of run top-b0-s9f); `make pictures` draws them.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it. Runs are recorded in `runs/`. The A0 figures come from the whole runs
-pipe-a0-so9 (commit 87cbd0c) and top-a0-so6 (commit b95f5b6), both
-SIGNOFF PASS, and the own checks of run checks-a0-5 on that layout, which
-commits ec23101 and b074b9b build again byte for byte; the A0 top's whole
-run top-a0-so7 at commit 9e23811 passes with the same figures. The
-B0 figures come from the whole runs pipe-b0-so9 (commit 170a326) and
-top-b0-so6 (commit b074b9b), both SIGNOFF PASS, and the own checks of run
-checks-b0-5 on the same layouts (commit b074b9b, which builds the B0 pipe
-of pipe-b0-so9 unchanged). A dash marks a figure that was not measured.
+it, and runs are recorded in `runs/`. All figures are of the layouts that
+this session built on the RTL of commit b3c3125, with the flow of commit
+623c677 (runs/layouts-s9.rst): the whole sign-off runs pipe-a0-so11,
+pipe-b0-so10, top-b0-so7 and top-a0-so8, and the project's own checks of
+runs checks-a0-6 and checks-b0-6 on the same layouts. Commit 5c75955
+changed only comments of the constraints after that. A dash marks a
+figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so9) | 12,000 (pipe-b0-so9) |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so9) | 17 (pipe-b0-so9) |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so9) | 8,747 (pipe-b0-so9) |
-| Pipe setup and hold, every mode and corner | not negative | +3.5 ps, +7.7 ps (pipe-a0-so9) | +3.6 ps, +9.4 ps (pipe-b0-so9) |
-| Top setup and hold, every mode and corner | not negative | +7.5 ps, hold +1.9 ps (top-a0-so6) | +11.6 ps, hold +10.0 ps (top-b0-so6) |
-| Flat timing across the hierarchy, slow corner | not negative | the top's ports: -65.4 ps at res_data[72], hold -26.0 ps on inputs; top +14.1 ps, pipe to top +53.9 ps, top to pipe +56.6 ps, inside the pipes +7.4 ps; fast corner hold -6.3 ps (checks-a0-5) | the top's inputs -6.9 ps; top +39.8 ps, pipe to top +65.8 ps, top to pipe +74.5 ps, inside the pipes +5.7 ps; hold passes at both corners (checks-b0-5) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so9, top-a0-so6) | both levels pass (pipe-b0-so9, top-b0-so6) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 31.8 ps, top 45.1 ps (pipe-a0-so9, top-a0-so6) | pipe 32.2 ps, top 52.1 ps (pipe-b0-so9, top-b0-so6) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 37 pins over, worst 83.8 ps (checks-a0-5) | pipe 1 pin over, 61.6 ps at an SRAM clock buffer's output; top 122 pins over, worst 115.9 ps (checks-b0-5) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 16.2 ps, top 30.0 ps at SS (pipe-a0-so9, top-a0-so6) | pipe 16.0 ps, top 26.6 ps at SS (pipe-b0-so9, top-b0-so6) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.24% (pipe-a0-so9, top-a0-so6) | pipe 0.21%, top 1.42% on VSS and 0.94% on VDD (pipe-b0-so9, top-b0-so6) |
-| Static IR drop, both levels stacked | at most 3% | 1.172%; the top alone 1.718% against its 1.5% share (checks-a0-5) | 4.789%; the north pipes fed by the top 4.269% at the high view SRAM, whose VDD bars keep one via each (checks-b0-5, ir-b0-x1); the top alone 1.574% on VSS; 2.893% with the view pair on the strap pitch, withdrawn (ir-b0-x2) |
-| DRC and LVS | no rule beyond a stock block's | pipe clean; top clean, LVS passes (pipe-a0-so9, top-a0-so6) | pipe clean, LVS passes; top clean, LVS passes (pipe-b0-so9, top-b0-so6) |
-| SLVT share of cells | at most 35% | 24.8% of the block (checks-a0-5) | 23.7% of the block (checks-b0-5) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 62.7% of the core, cells 66.1% of the free area (checks-a0-5) | 67.5% of the core, cells 75.0% of the free area (checks-b0-5) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-5) | 11.664 um, spine 11.880 um (checks-b0-5) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so5, pipe-a0-so9); the same outline passes its goals in top-a0-so6 | 165,294 and 16,905 (top-b0-so6, pipe-b0-so9) |
-| Cells, synthesis | about 300,000 | 6 x 43,470 + 30,837 = 291,657 (pipe-a0-so9, top-a0-so6) | same netlist |
-| Cells, routed | about 300,000 | 358,805 (checks-a0-5) | 362,109 (checks-b0-5) |
-| Power on the workload | none | pipe 82.7 mW, block 523.3 mW at TT (pipe-a0-so9, top-a0-so6) | pipe 82.5 mW, block 522.2 mW at TT (pipe-b0-so9, top-b0-so6) |
-| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so9); top passes (top-b0-so6) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20, top 28 of 30 and 19 of 20 (bench-3); passes (top-a0-so6) | same RTL |
-| Coverage | 90% of lines and branches | 99.9%, 99.1% (top-a0-so5); passes (top-a0-so6) | same RTL |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-5) | pass (checks-b0-5) |
-| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-5) |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so11) | 12,000 (pipe-b0-so10) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so11) | 17 (pipe-b0-so10) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so11) | 8,747 (pipe-b0-so10) |
+| Pipe setup and hold, every mode and corner | not negative | +5.6 ps, +5.4 ps (pipe-a0-so11) | +1.2 ps, +4.4 ps (pipe-b0-so10) |
+| Top setup and hold, every mode and corner | not negative | setup -9.7 ps at 33 ends, hold +9.4 ps (top-a0-s9f) | +12.1 ps, +0.5 ps (top-b0-s9f) |
+| Scan enable timed in shift mode, setup and hold | every end | pipe 11,554 ends, top 16,858 ends (checks-a0-6); scan_en's worst setup 3.47 ns into u_pipe3 (top-a0-s9f) | the same counts (checks-b0-6); 2.45 ns into u_pipe4 (top-b0-s9f) |
+| Flat timing across the hierarchy | not negative | top to pipe -7.2 ps at the slow corner, the top's inputs' hold -7.3 ps at the fast corner; inside the pipes +5.2 ps (checks-a0-6) | the top's inputs' hold -3.4 ps, pipe to top hold -2.2 ps and the top's outputs -1.8 ps at the slow corner; the fast corner passes (checks-b0-6) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | pipe passes (pipe-a0-so11) | both levels pass (pipe-b0-so10, top-b0-so7) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 33.7 ps (pipe-a0-so11) | pipe 34.3 ps, top 46.1 ps (pipe-b0-so10, top-b0-so7) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 59 pins over, worst 95.7 ps (checks-a0-6) | pipe 2 pins over, 63.2 ps at an SRAM clock inverter; top 28 over, worst 84.3 ps (checks-b0-6) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 29.2 ps (pipe-a0-so11) | pipe 18.5 ps (pipe-b0-so10); top 53.8 ps at the slow corner, 47 of 1,052 registers over (top-b0-so7) |
+| Static IR drop per level | at most 1.5% | pipe 0.25% (pipe-a0-so11) | pipe 0.21%, top 1.36% (pipe-b0-so10, top-b0-so7) |
+| Static IR drop, both levels stacked | at most 3% | 2.257%; the pipe's share 2.247% and the top's 1.644% on VDD (checks-a0-6) | 4.799% at the north pipes' high view SRAM; the pipe's share 4.269%, the top's 1.858% (checks-b0-6) |
+| DRC and LVS | no rule beyond a stock block's | pipe clean, LVS passes (pipe-a0-so11) | pipe and top clean, LVS passes (pipe-b0-so10, top-b0-so7) |
+| SLVT share of cells | at most 35% | 28.7% of the block, pipe 30.5%, top 18.2% (checks-a0-6) | pipe 36.0% (checks-b0-6) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 63.8% of the core, cells 67.6% of the free area (checks-a0-6) | 68.9% of the core, cells 77.0% of the free area (checks-b0-6) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-6) | - (the check stopped at the pipe's SLVT share) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | pipe 18,159 (pipe-a0-so11) | 165,294 and 16,905 (top-b0-so7, pipe-b0-so10) |
+| Cells, synthesis | about 300,000 | pipe 44,339 (pipe-a0-so11) | 295,155 for the block, top 30,837 (top-b0-so7) |
+| Cells, routed | about 300,000 | 377,496 (checks-a0-6) | pipe 54,576 (checks-b0-6) |
+| Power on the workload | none | pipe 82.7 mW at TT (pipe-a0-so11) | pipe 83.0 mW, block 526.3 mW at TT (pipe-b0-so10, top-b0-so7) |
+| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so10, top-b0-so7) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 29 of 30 and 18 of 20 (pipe-a0-so11); top 28 of 30 and 19 of 20 (top-b0-so7) | same RTL |
+| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so11); top 99.9%, 99.1% (top-b0-so7) | same RTL |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-6) | pass (checks-b0-6) |
+| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-6) |
 
 ## Status
 
-All four levels have ended a whole sign-off run with SIGNOFF PASS, and
-commit 0853672 builds each of the four judged layouts byte for byte. The
-runs are of commit b074b9b (A0 pipe, B0 top), 170a326 (B0 pipe) and
-9e23811 (A0 top). No release run has been made.
+Not signed off. Of the four levels, the A0 and B0 pipes end their whole
+sign-off runs with SIGNOFF PASS (pipe-a0-so11 at commit 96c924d, 28
+checks; pipe-b0-so10 at commit 7955e2d, 29 checks). The B0 top's whole run
+top-b0-so7 (commit 00e0d7f) passes 27 checks, timing among them (setup
++12.1 ps, hold +0.5 ps), and fails three: crossings, since shift mode now
+shows the reset pins' crossing into the synchronizers, which had no entry
+for that mode; exceptions, on four bounds without a comment right above
+them; and clocks, on the port registers' skew. Commits 5c75955 and
+d0a56a1 mend the first two without a change to any layout, and
+`signoff run --only crossings` and `--only exceptions` then pass on the
+same B0 layout; the skew stays open. The A0 top misses setup by 9.7 ps.
+No release run has been made.
 
-- A0 pipe: pipe-a0-so10 (commit b074b9b), 28 checks, setup +3.5 ps, hold
-  +7.7 ps, the figures of pipe-a0-so9 (commit 87cbd0c). A0 top: top-a0-so7
-  (commit 9e23811), 29 checks, setup +7.5 ps, hold +1.9 ps, on the layout
-  of run top-a0-so6. Commits b074b9b and 0853672 build both A0 layouts
-  again byte for byte (hashes of the routed DEF, netlist and ECO database
-  compared with those of commit ec23101), although the pipe's grid scripts
-  and the top's ECO and tree hooks changed in between. Commit 0853672 also
-  builds the B0 top of run top-b0-so6 byte for byte (its GDS differs in
-  date records only), after a fix of the top's finish, which had started
-  from the routed database before the ECO where the ECO stage was skipped
-  as unchanged (runs/top-b0-so6.rst, section 5).
-- B0 pipe: pipe-b0-so9 (commit 170a326), 29 checks, setup +3.6 ps, hold
-  +9.4 ps, the frozen check among them; the layout of run pipe-b0-so7,
-  built again from the backup of commit ec23101's build after the view
-  pair's move was withdrawn (runs/ir-b0-x2.rst).
-- B0 top: top-b0-so6 (commit b074b9b), 30 checks, setup +11.6 ps,
-  hold +10.0 ps, the frozen check among them (runs/top-b0-so6.rst).
-  Run top-b0-so4 had failed on the drop by the notch and on the port
-  registers' skew. The top row under the notch, whose VDD rail the grid's
-  M5 straps cannot reach, now holds no cell; the blockage is made after
-  the tree, since made at the floorplan it changed the placement and left
-  50 ends short after the tree (run top-b0-r11). The port registers passed without the
-  new clock gate sizing, on a tree that routed differently. The ready
-  decision's two registers, which no tree net nearer the mean was in reach
-  of, each take an SLVT clock buffer, and the ECO now also sizes drivers
-  whose own output nears the slew limit.
-- B0's kept pins match A0's (run pins-b0-5). The scan links from pipe to
-  pipe are false for setup in functional mode, as the scan ports are
-  (Plan, section 2.2).
+This session mended three defects in one change, and laid out every level
+of both revisions again from synthesis:
 
-Tried and not kept: the tree builder's wait for late inputs (run
-pipe-b0-x13); a pipe ECO that also holds the slew at its clock branch's
-outputs (commit 17b2181, layout run top-b0-r9); the view SRAM pair on the
-strap pitch (commits 5b9cbc9 and 622c0df), which brought the B0 stack to
-2.893% and passed the pipe's whole run (pipe-b0-so8), but on which the
-B0 top's global routes overflowed 54,572 times and 17 ends missed setup
-by up to 63.2 ps (runs/ir-b0-x2.rst, top-b0-x11); the notch row blocked
-at the floorplan (runs top-b0-r10 and r11); the ready decision's slow
-buffer sized up (run top-b0-s8d, -5.3 ps).
+- The tag stage's second pass keeps the upper pixel's own lookup where its
+  slot differs from pixel 0's, so a resident line is no longer requested
+  again (commit 8e03fe3).
+- The line store's assertion on the count copy holds the copy still while
+  the fabric side may load it, and no longer fires at a core period above
+  twice the fabric period (commit b3c3125).
+- Shift mode times `scan_en` for setup and hold at the scan budget, with
+  the pipes' views carrying its arcs into the top; `scan_mode` stays at 1
+  by case analysis (commit 8b35020). `make scan-timing` shows that every
+  end that `scan_en` reaches is timed in shift mode at both levels and
+  revisions, and none was before.
 
-Weaknesses found by runs: the B0 top's closure turns on small changes. A
-move of the pipe's view pair by 0.2 um raised the top's global-route
-overflow from 14,662 to 54,572 (run top-b0-x11), a blockage of one row
-made at the floorplan left 50 ends short after the tree (run top-b0-r11),
-and the ready decision's slack moves by tens of picoseconds with the
-pipe's views. A0's top row under the notch has the same unfed VDD rail,
-inside its limit at 1.24%.
+Each has a test of the project's own that fails on commit 8e4e788 and
+passes after the change (runs/bench-4.rst): the end of the `slots` run
+(18 miss requests where 12 are due), the end of the `misses` run at a
+2.1 ns core clock (40 assertion failures), and `make scan-timing`
+(no end of `scan_en` timed). Both levels' final netlists are proved equal
+to the RTL in both revisions (checks-a0-6, checks-b0-6), and `make test`
+passes 29 of 29.
+
+The new layouts needed three changes to the flow:
+
+- The pipe flow repairs to a setup margin of 20 ps, since the views'
+  minimum period had come out 4.0 ps over the core period (commit
+  96c924d).
+- The B0 pipe's ECO takes only cells no wider than those they replace,
+  whose routed figures then match the plan (commit 6a9ff88).
+- The top's ECO puts a buffer at each of up to 20 ends that its routed
+  edits leave short of hold (commit 623c677).
+
+Tried and not kept: a move of each pipe's clock pins to a later tree net
+at the ECO, which could not help u_pipe3 and cost u_pipe5's inputs their
+hold in B0; a repair of every routed end short of hold, which lost 50 ps
+of setup in B0 and left 536 router faults in A0 (runs/layouts-s9.rst).
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
-- `flat_timing`: the top's own ports, A0 -65.4 ps at the res_data[72]
-  output and hold -26.0 ps on request inputs, B0 -6.9 ps on inputs, which
-  sign-off passes; the flat run counts port budgets from the mean over all
-  registers, the pipes' among them, where sign-off counts them over the
-  top's.
-- `clock_tree`: the top's upper tree buffers over 60 ps, A0 37 pins at the
-  slow corner (worst 83.8 ps), B0 122 pins (worst 115.9 ps) and also 25 at
-  the typical corner; the B0 pipe's one SRAM clock buffer output at
-  61.6 ps at the slow corner.
-- `static_ir`: the A0 top alone at 1.718% against its 1.5% share; the B0
-  stack at 4.789% at the north pipes' high view SRAM, whose VDD bars the
-  grid step leaves one via each (runs/ir-b0-x1.rst, and ir-b0-x2.rst for
-  the move that cured it and on which the top did not close), and the B0
-  top alone at 1.574% on VSS.
-- `mutant_survivors`: five survivors that no port shows, each with its
-  reason (bench-3).
+- `ktex_top:slack`: the A0 top misses setup by 9.7 ps at 33 ends, on the
+  spine's request paths into u_pipe3 and u_pipe2 and on request inputs
+  behind hold buffers. The routed top's mean clock arrival reads 636 ps
+  where the tree aimed the pipes' clock pins for 592 ps, so the pipes'
+  registers stand up to 60 ps early, and u_pipe3's own outputs keep
+  3.4 ps of setup, so no clock move mends it.
+- `ktex_top_b0:clocks`: the B0 top's request word registers behind the
+  clock gates u_request.clockgate$_14 and $_3 stand up to 53.8 ps after
+  the mean arrival at the slow corner (limit 34.5 ps); every tree net in
+  reach and every larger gate would move them past their inputs' setup.
+- `flat_timing`, `clock_tree` and `static_ir`: the figures in the table
+  above. The A0 stack now fails the per-level shares (the pipe at 2.247%
+  by its east edge), and B0's stack stays at 4.8% at the north pipes'
+  high view SRAM.
+- `slvt_share`: the B0 pipe at 36.0% SLVT cells.
+- `mutant_survivors`: the survivors of run bench-3, each with its reason;
+  the whole runs of this session left pipe mutants 0, 96 and 104 alive,
+  and the `slots` run now kills mutant 0 (runs/bench-4.rst).
 
-Also open, outside the pending list: the Murphi model does not cover the
-reset handshake that the RTL fix changed (run bench-3, section 5);
-`reset_both` with seed 23 fails on a stimulus fault of the bench, not of
-the RTL (run bench-3); the DRC deck of each whole run covers a fifth of
-the windows, as the sign-off command draws them; the release run of
-`make signoff` from a clean checkout, and `signoff run --release`, have
-not been made; the hand-off views were not built in this session.
+Also open, outside the pending list: the sign-off mutant check has not
+been run on the bench that kills mutant 0; the Murphi model does not cover
+the reset handshake (run bench-3, section 5); `reset_both` fails with seed
+23, and with seeds 2 to 4 at several core periods, on a stimulus fault of
+the bench ("sample request names a view not written since the core
+reset"), not of the RTL; the DRC deck of each whole run covers a fifth of
+the windows, as the sign-off command draws them; the release run of `make
+signoff` from a clean checkout and `signoff run --release` have not been
+made; the hand-off views were not built in this session.
 
 ## Cells
 
 The routed cell count holds more than synthesis gives. The cells of each
-level by the step that put them in are listed below (make layout-figures,
-run checks-a0-5); taps, fill and decap cells are left out.
+A0 level by the step that put them in are listed below (make
+layout-figures, run checks-a0-6); taps, fill and decap cells are left out.
 
 | Level | Synthesis | Port buffers | Clock tree | Hold buffers | Repair | Ties | All |
 |---|---|---|---|---|---|---|---|
-| `ktex_pipe` | 43,398 | 488 | 968 | 2,902 | 3,891 | 595 | 52,242 |
-| `ktex_top` | 30,741 | 850 | 1,445 | 5,785 | 6,532 | 0 | 45,353 |
-| Block (six pipes) | 291,129 | 3,778 | 7,253 | 23,197 | 29,878 | 3,570 | 358,805 |
+| `ktex_pipe` | 44,051 | 489 | 991 | 3,066 | 4,570 | 595 | 53,762 |
+| `ktex_top` | 30,440 | 934 | 1,436 | 10,781 | 11,333 | 0 | 54,924 |
+| Block (six pipes) | 294,746 | 3,868 | 7,382 | 29,177 | 38,753 | 3,570 | 377,496 |
 
 ## Repository
 
@@ -202,7 +203,8 @@ and B0's top through placement, the floorplan check and
 `make signoff`, which moved out of CI to bring it from 95 minutes (run
 ci-7) to 38 minutes (run ci-8); the last fresh-clone run took 49 minutes,
 beside a whole sign-off run, and passed 30 of 30 steps (run ci-12,
-commit b074b9b). The run ends with
+commit b074b9b). The layout lane now also runs `make scan-timing` on the
+A0 layouts, 31 steps in all. The run ends with
 a line `N passed, N failed`. `.ci/run` first stops where the build folder
 has under 20 GB free, which a fresh build of every level needs.
 
