@@ -140,9 +140,9 @@ Chains       Clock      Contents
                         top-level fabric registers
 ============ ========== ===================================================
 
-In A0 the core chains hold 13,381 or 13,382 flip-flops and the fabric
-chains 800 and 799, each pipe first and the top's registers last (run
-checks-a0). SDFH flip-flops have only an inverted output, so a bit leaves
+In A0 the core chains hold 13,421 or 13,422 flip-flops and the fabric
+chains 800 and 799, each pipe first and the top's registers last, 82,128 in
+all (run checks-a0-6). SDFH flip-flops have only an inverted output, so a bit leaves
 a chain inverted when the chain holds an odd number of links that invert.
 The shift check, ``make scan-shift-top``, traces each chain in the
 netlist and accounts for this.
