@@ -29,9 +29,11 @@ it, and runs are recorded in `runs/`. All figures are of the layouts that
 this session built on the RTL of commit b3c3125, with the flow of commit
 623c677 (runs/layouts-s9.rst): the whole sign-off runs pipe-a0-so11,
 pipe-b0-so10, top-b0-so7 and top-a0-so8, and the project's own checks of
-runs checks-a0-6 and checks-b0-6 on the same layouts. Commit 5c75955
-changed only comments of the constraints after that. A dash marks a
-figure that was not measured.
+runs checks-a0-6 and checks-b0-6 on the same layouts. A build of every
+level of both revisions from nothing at commit 5c75955, which changed only
+comments of the constraints, gives the same routed DEF, netlist, ECO
+database and pipe views byte for byte, and GDS that differ only in date
+records (run rebuild-s9). A dash marks a figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
