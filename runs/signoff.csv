@@ -40,19 +40,19 @@ ktex_top-a0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-a0,bench_pixels_per_kcycle,12000
 ktex_top-a0,bench_workload_end_ns,4001
 ktex_top-a0,bench_workload_start_ns,1379
-ktex_top-a0,cell_area_um2,8959.79
+ktex_top-a0,cell_area_um2,9664.57
 ktex_top-a0,core_area_um2,172970
 ktex_top-a0,die_area_um2,176035
-ktex_top-a0,excepted_endpoints,48
-ktex_top-a0,exceptions,9
-ktex_top-a0,hold_slack_ns,0.001935
+ktex_top-a0,excepted_endpoints,33776
+ktex_top-a0,exceptions,12
+ktex_top-a0,hold_slack_ns,0.009437
 ktex_top-a0,max_delays_ns,10.6896
 ktex_top-a0,period_ns,0.6896
-ktex_top-a0,power_mw,523.269
-ktex_top-a0,setup_slack_ns,0.007541
+ktex_top-a0,power_mw,525.704
+ktex_top-a0,setup_slack_ns,-0.009718
 ktex_top-a0,synth_cells,30837
-ktex_top-a0,timed_endpoints,71075
-ktex_top-a0,wire_length_um,882006
+ktex_top-a0,timed_endpoints,87933
+ktex_top-a0,wire_length_um,894764
 ktex_top-b0,bench_hit_latency_cycles,17
 ktex_top-b0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-b0,bench_pixels_per_kcycle,12000

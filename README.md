@@ -41,26 +41,26 @@ records (run rebuild-s9). A dash marks a figure that was not measured.
 | Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so11) | 17 (pipe-b0-so10) |
 | Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so11) | 8,747 (pipe-b0-so10) |
 | Pipe setup and hold, every mode and corner | not negative | +5.6 ps, +5.4 ps (pipe-a0-so11) | +1.2 ps, +4.4 ps (pipe-b0-so10) |
-| Top setup and hold, every mode and corner | not negative | setup -9.7 ps at 33 ends, hold +9.4 ps (top-a0-s9f) | +12.1 ps, +0.5 ps (top-b0-s9f) |
+| Top setup and hold, every mode and corner | not negative | setup -9.7 ps at 33 ends, hold +9.4 ps (top-a0-so8) | +12.1 ps, +0.5 ps (top-b0-so7) |
 | Scan enable timed in shift mode, setup and hold | every end | pipe 11,554 ends, top 16,858 ends (checks-a0-6); scan_en's worst setup 3.47 ns into u_pipe3 (top-a0-s9f) | the same counts (checks-b0-6); 2.45 ns into u_pipe4 (top-b0-s9f) |
 | Flat timing across the hierarchy | not negative | top to pipe -7.2 ps at the slow corner, the top's inputs' hold -7.3 ps at the fast corner; inside the pipes +5.2 ps (checks-a0-6) | the top's inputs' hold -3.4 ps, pipe to top hold -2.2 ps and the top's outputs -1.8 ps at the slow corner; the fast corner passes (checks-b0-6) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | pipe passes (pipe-a0-so11) | both levels pass (pipe-b0-so10, top-b0-so7) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 33.7 ps (pipe-a0-so11) | pipe 34.3 ps, top 46.1 ps (pipe-b0-so10, top-b0-so7) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so11, top-a0-so8) | both levels pass (pipe-b0-so10, top-b0-so7) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 33.7 ps, top 45.8 ps (pipe-a0-so11, top-a0-so8) | pipe 34.3 ps, top 46.1 ps (pipe-b0-so10, top-b0-so7) |
 | Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 59 pins over, worst 95.7 ps (checks-a0-6) | pipe 2 pins over, 63.2 ps at an SRAM clock inverter; top 28 over, worst 84.3 ps (checks-b0-6) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 29.2 ps (pipe-a0-so11) | pipe 18.5 ps (pipe-b0-so10); top 53.8 ps at the slow corner, 47 of 1,052 registers over (top-b0-so7) |
-| Static IR drop per level | at most 1.5% | pipe 0.25% (pipe-a0-so11) | pipe 0.21%, top 1.36% (pipe-b0-so10, top-b0-so7) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 29.2 ps (pipe-a0-so11); top 68.0 ps at the slow corner, 16 of 1,052 registers over (top-a0-so8) | pipe 18.5 ps (pipe-b0-so10); top 53.8 ps at the slow corner, 47 of 1,052 registers over (top-b0-so7) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.22% (pipe-a0-so11, top-a0-so8) | pipe 0.21%, top 1.36% (pipe-b0-so10, top-b0-so7) |
 | Static IR drop, both levels stacked | at most 3% | 2.257%; the pipe's share 2.247% and the top's 1.644% on VDD (checks-a0-6) | 4.799% at the north pipes' high view SRAM; the pipe's share 4.269%, the top's 1.858% (checks-b0-6) |
-| DRC and LVS | no rule beyond a stock block's | pipe clean, LVS passes (pipe-a0-so11) | pipe and top clean, LVS passes (pipe-b0-so10, top-b0-so7) |
+| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so11, top-a0-so8) | pipe and top clean, LVS passes (pipe-b0-so10, top-b0-so7) |
 | SLVT share of cells | at most 35% | 28.7% of the block, pipe 30.5%, top 18.2% (checks-a0-6) | pipe 36.0% (checks-b0-6) |
 | Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 63.8% of the core, cells 67.6% of the free area (checks-a0-6) | 68.9% of the core, cells 77.0% of the free area (checks-b0-6) |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-6) | - (the check stopped at the pipe's SLVT share) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | pipe 18,159 (pipe-a0-so11) | 165,294 and 16,905 (top-b0-so7, pipe-b0-so10) |
-| Cells, synthesis | about 300,000 | pipe 44,339 (pipe-a0-so11) | 295,155 for the block, top 30,837 (top-b0-so7) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so8, pipe-a0-so11) | 165,294 and 16,905 (top-b0-so7, pipe-b0-so10) |
+| Cells, synthesis | about 300,000 | 295,155 for the block, top 30,837 (top-a0-so8) | same netlist (top-b0-so7) |
 | Cells, routed | about 300,000 | 377,496 (checks-a0-6) | pipe 54,576 (checks-b0-6) |
-| Power on the workload | none | pipe 82.7 mW at TT (pipe-a0-so11) | pipe 83.0 mW, block 526.3 mW at TT (pipe-b0-so10, top-b0-so7) |
+| Power on the workload | none | pipe 82.7 mW, block 525.7 mW at TT (pipe-a0-so11, top-a0-so8) | pipe 83.0 mW, block 526.3 mW at TT (pipe-b0-so10, top-b0-so7) |
 | Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so10, top-b0-so7) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 29 of 30 and 18 of 20 (pipe-a0-so11); top 28 of 30 and 19 of 20 (top-b0-so7) | same RTL |
-| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so11); top 99.9%, 99.1% (top-b0-so7) | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 29 of 30 and 18 of 20 (pipe-a0-so11); top 28 of 30 and 19 of 20 (top-a0-so8) | the same draws (pipe-b0-so10, top-b0-so7) |
+| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so11); top 99.9%, 99.1% (top-a0-so8) | the same (pipe-b0-so10, top-b0-so7) |
 | Scan shift and four-state reset | every chain, every output | pass (checks-a0-6) | pass (checks-b0-6) |
 | B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-6) |
 
@@ -76,8 +76,12 @@ for that mode; exceptions, on four bounds without a comment right above
 them; and clocks, on the port registers' skew. Commits 5c75955 and
 d0a56a1 mend the first two without a change to any layout, and
 `signoff run --only crossings` and `--only exceptions` then pass on the
-same B0 layout; the skew stays open. The A0 top misses setup by 9.7 ps.
-No release run has been made.
+same B0 layout; the skew stays open. The A0 top's whole run top-a0-so8
+(on the files of commit d0a56a1) passes 27 checks and ends SIGNOFF FAIL
+on the same skew (68.0 ps), with its setup miss of 9.7 ps open in the
+pending list; the skew of both tops has been listed open since. A second
+whole run of the B0 top, top-b0-so8, was started at commit 016ad7b. No
+release run has been made.
 
 This session mended three defects in one change, and laid out every level
 of both revisions again from synthesis:
@@ -125,10 +129,11 @@ Open, each listed in `signoff/pending` with its figure and reason:
   where the tree aimed the pipes' clock pins for 592 ps, so the pipes'
   registers stand up to 60 ps early, and u_pipe3's own outputs keep
   3.4 ps of setup, so no clock move mends it.
-- `ktex_top_b0:clocks`: the B0 top's request word registers behind the
-  clock gates u_request.clockgate$_14 and $_3 stand up to 53.8 ps after
-  the mean arrival at the slow corner (limit 34.5 ps); every tree net in
-  reach and every larger gate would move them past their inputs' setup.
+- `ktex_top_b0:clocks` and `ktex_top:clocks`: the tops' request word
+  registers behind some of their clock gates (in B0 u_request.clockgate$_14
+  and $_3) stand up to 53.8 ps (B0) and 68.0 ps (A0) after the mean
+  arrival at the slow corner (limit 34.5 ps); every tree net in reach and
+  every larger gate would move them past their inputs' setup.
 - `flat_timing`, `clock_tree` and `static_ir`: the figures in the table
   above. The A0 stack now fails the per-level shares (the pipe at 2.247%
   by its east edge), and B0's stack stays at 4.8% at the north pipes'
