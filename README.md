@@ -140,8 +140,9 @@ Open, each listed in `signoff/pending` with its figure and reason:
   high view SRAM.
 - `slvt_share`: the B0 pipe at 36.0% SLVT cells.
 - `mutant_survivors`: the survivors of run bench-3, each with its reason;
-  the whole runs of this session left pipe mutants 0, 96 and 104 alive,
-  and the `slots` run now kills mutant 0 (runs/bench-4.rst).
+  the whole runs of this session left the same ones alive, and also pipe
+  mutant 0 in the new compare, which the `slots` run now kills
+  (runs/bench-4.rst).
 
 Also open, outside the pending list: the sign-off mutant check has not
 been run on the bench that kills mutant 0; the Murphi model does not cover
