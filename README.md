@@ -25,8 +25,8 @@ B0 (of run top-b0-s9f); `make pictures` draws them.
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it, and runs are recorded in `runs/`. All figures are of the layouts that
-this session built on the RTL of commit b3c3125, with the flow of commit
+it, and runs are recorded in `runs/`. All figures are of the layouts built
+on the RTL of commit b3c3125, with the flow of commit
 623c677 (runs/layouts-s9.rst): the whole sign-off runs pipe-a0-so11,
 pipe-b0-so10, top-b0-so7 and top-a0-so8, and the project's own checks of
 runs checks-a0-6 and checks-b0-6 on the same layouts. A build of every
@@ -83,8 +83,8 @@ pending list; the skew of both tops has been listed open since. A second
 whole run of the B0 top, top-b0-so8, was started at commit 016ad7b. No
 release run has been made.
 
-This session mended three defects in one change, and laid out every level
-of both revisions again from synthesis:
+Three defects were mended in one change, and every level of both
+revisions was laid out again from synthesis:
 
 - The tag stage's second pass keeps the upper pixel's own lookup where its
   slot differs from pixel 0's, so a resident line is no longer requested
@@ -140,7 +140,7 @@ Open, each listed in `signoff/pending` with its figure and reason:
   high view SRAM.
 - `slvt_share`: the B0 pipe at 36.0% SLVT cells.
 - `mutant_survivors`: the survivors of run bench-3, each with its reason;
-  the whole runs of this session left the same ones alive, and also pipe
+  the latest whole runs left the same ones alive, and also pipe
   mutant 0 in the new compare, which the `slots` run now kills
   (runs/bench-4.rst).
 
@@ -152,7 +152,7 @@ the bench ("sample request names a view not written since the core
 reset"), not of the RTL; the DRC deck of each whole run covers a fifth of
 the windows, as the sign-off command draws them; the release run of `make
 signoff` from a clean checkout and `signoff run --release` have not been
-made; the hand-off views were not built in this session.
+made; the hand-off views of these layouts were not built.
 
 ## Cells
 
