@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. checks-s9.rst : the project's own checks on the layouts of session s9
+.. checks-s9.rst : the project's own checks on the s9 layouts
 .. ===========================================================================
 
 ==================================================
