@@ -110,4 +110,7 @@ clamps to one texel.
 On a copy of the RTL with that mutant, the ``slots`` run (Verilator, seed 1)
 fails with 2 errors: ``bank 1, slot bit 3, reversed, R2 made 18 miss
 requests, expected 12``, and the result of that request. On the RTL it
-passes. The sign-off mutant check was not run again on the changed bench.
+passes. The sign-off mutant check of the pipe on the changed bench (run
+bench-5, ``signoff run signoff/ktex_pipe.toml --only mutants``) catches
+30 of 30 and 18 of 20 in control, mutant 0 by ``test=slots``; mutants 96
+and 104 survive, as in run bench-3.

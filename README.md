@@ -59,7 +59,7 @@ records (run rebuild-s9). A dash marks a figure that was not measured.
 | Cells, routed | about 300,000 | 377,496 (checks-a0-6) | pipe 54,576 (checks-b0-6) |
 | Power on the workload | none | pipe 82.7 mW, block 525.7 mW at TT (pipe-a0-so11, top-a0-so8) | pipe 83.0 mW, block 526.3 mW at TT (pipe-b0-so10, top-b0-so7) |
 | Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so10, top-b0-so7) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 29 of 30 and 18 of 20 (pipe-a0-so11); top 28 of 30 and 19 of 20 (top-a0-so8) | the same draws (pipe-b0-so10, top-b0-so7) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 29 of 30 and 18 of 20 (pipe-a0-so11), 30 of 30 and 18 of 20 on the bench that followed (bench-5); top 28 of 30 and 19 of 20 (top-a0-so8) | the same draws (pipe-b0-so10, top-b0-so7) |
 | Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so11); top 99.9%, 99.1% (top-a0-so8) | the same (pipe-b0-so10, top-b0-so7) |
 | Scan shift and four-state reset | every chain, every output | pass (checks-a0-6) | pass (checks-b0-6) |
 | B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-6) |
@@ -141,11 +141,11 @@ Open, each listed in `signoff/pending` with its figure and reason:
 - `slvt_share`: the B0 pipe at 36.0% SLVT cells.
 - `mutant_survivors`: the survivors of run bench-3, each with its reason;
   the latest whole runs left the same ones alive, and also pipe
-  mutant 0 in the new compare, which the `slots` run now kills
-  (runs/bench-4.rst).
+  mutant 0 in the new compare, which the `slots` run now kills: the
+  pipe's mutant check on that bench catches 30 of 30 (run bench-5).
 
-Also open, outside the pending list: the sign-off mutant check has not
-been run on the bench that kills mutant 0; the Murphi model does not cover
+Also open, outside the pending list: the top's mutant check has not been
+run on the bench that kills mutant 0; the Murphi model does not cover
 the reset handshake (run bench-3, section 5); `reset_both` fails with seed
 23, and with seeds 2 to 4 at several core periods, on a stimulus fault of
 the bench ("sample request names a view not written since the core
