@@ -212,3 +212,4 @@ top-b0-so7,whole sign-off of the B0 top of top-b0-s9f at commit 00e0d7f on the p
 rebuild-s9,make finish-top views-pipe (and B0's frozen starts) of both revisions from nothing in build/rebuild_s9 at commit 5c75955: the routed DEF and netlist of every level and the top's ECO database hash equal to those that the whole runs judged; the pipe's LEF and Liberty views too; the GDS files differ only in their date records,check,,,,,,,
 top-a0-so8,whole sign-off of the A0 top of top-a0-s9f on the files of commit d0a56a1 on the pipe of pipe-a0-so11: SIGNOFF FAIL with 27 checks passed; slack open (setup -9.7 ps at 33 ends and hold +9.4 ps); clocks failed on port register skew 68.0 ps at SS and 43.6 ps at TT (16 of 1052); listed open since (commit 016ad7b),signoff,-9.7,-161.6,9.4,0,0,,54924
 bench-5,sign-off mutant check of the pipe (A0 configuration) on the bench of commit 0fcb6b2: 30 of 30 caught and 18 of 20 in control; mutant 0 caught by test=slots; 96 and 104 survive,check,,,,,,,
+top-b0-so8,whole sign-off of the B0 top of top-b0-s9f again at commit 016ad7b: SIGNOFF OPEN with 29 checks passed (crossings and exceptions among them); clocks open on the port register skew listed in signoff/pending,signoff,12.1,0.0,0.5,0,0,8951.6,43605

@@ -80,8 +80,9 @@ same B0 layout; the skew stays open. The A0 top's whole run top-a0-so8
 (on the files of commit d0a56a1) passes 27 checks and ends SIGNOFF FAIL
 on the same skew (68.0 ps), with its setup miss of 9.7 ps open in the
 pending list; the skew of both tops has been listed open since. A second
-whole run of the B0 top, top-b0-so8, was started at commit 016ad7b. No
-release run has been made.
+whole run of the B0 top, top-b0-so8 at commit 016ad7b, ends SIGNOFF OPEN:
+29 checks pass, crossings and exceptions among them, and clocks is open.
+No release run has been made.
 
 Three defects were mended in one change, and every level of both
 revisions was laid out again from synthesis:
