@@ -399,9 +399,13 @@ result with ``res_valid`` high. It is at most 18, and 17 at P = 2.
 8.1 Each domain
 ---------------
 
-Each reset input is synchronized in its own domain. The clocks run during
-reset. A domain is in reset from the fourth edge of its clock after its pin
-falls, at the latest. A transfer at an earlier edge is lost with the reset.
+Each reset input is synchronized in its own domain. Edges after a pin
+falls are counted from the edge at which its synchronizer takes the fall,
+which is the second edge after the fall where the fall comes too close to
+the first. The clocks run during reset. A domain is in reset from the
+fourth edge of its clock after its pin falls, at the latest. A transfer at
+an earlier edge is lost with the reset, apart from the fill beats of
+section 8.2.
 While the core domain is in reset, ``req_ready`` and ``res_valid`` are low
 and ``res_credit`` is ignored. While the fabric domain is in reset,
 ``fill_ready`` and ``miss_valid`` are low. ``req_ready`` rises only once

@@ -125,8 +125,8 @@ can name the same line when the pitch is smaller than the view, and each
 adds its own allowance. Each miss request takes one allowance from its
 line, and a miss on a line with none left is a false miss. A fabric reset
 gives one more allowance to every line that the L2 slice held and to
-every line whose fill ended in the last 16 fabric cycles, since the block
-asks for those again. The sweep runs clear all allowances between steps,
+every line whose fill ended in the last 16 fabric cycles, which covers the
+window of interface section 8.2 at the clocks of the runs. The sweep runs clear all allowances between steps,
 once every port has been quiet for 40 fabric cycles. Where both domains
 are in reset at once, the ``reset_both`` run clears every allowance, and
 a miss request before the next accepted sample request is a stray miss.
