@@ -92,7 +92,6 @@ module ktex_tag_stage
   logic [1:0][3:0][3:0]                 s1_slot_index;
   logic [1:0][3:0][3:0]                 s1_upper_index;
   logic [1:0][3:0]                      s1_upper_valid;
-  logic [1:0][3:0][GROUPS-1:0]          s1_upper_same;
   logic [1:0][3:0][9:0]                 s1_line_x;
   logic [1:0][3:0][10:0]                s1_line_y;
 
@@ -210,7 +209,7 @@ module ktex_tag_stage
   logic [1:0][3:0]              t_tag_valid;
   logic [1:0][3:0][GROUPS-1:0]  t_tag_same;
   logic [1:0][3:0]              t_upper_valid;
-  logic [1:0][3:0][GROUPS-1:0]  t_upper_same;
+  logic [1:0][3:0][GROUPS-1:0]  upper_same;
   logic [1:0][3:0]              t_choice;
   logic [1:0][3:0][P-1:0]       t_used;
   logic [1:0][3:0][P-1:0]       t_shared;
@@ -320,18 +319,13 @@ module ktex_tag_stage
     always_comb begin
       for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
         logic [GROUPS * GROUP_BITS-1:0] difference;
-        logic [GROUPS * GROUP_BITS-1:0] upper_difference;
 
         difference = (GROUPS * GROUP_BITS)'(look_tag[tag_bank][t_choice[plane][tag_bank]] ^ look_line[tag_bank]);
         for (int group = 0; group < GROUPS; group++) begin
           t_tag_same[plane][tag_bank][group] = !(|difference[GROUP_BITS * group +: GROUP_BITS]);
         end
 
-        // The upper pixel's own line, for a second pass in another slot
-        upper_difference = (GROUPS * GROUP_BITS)'(look_tag[tag_bank][P-1] ^ line_tag[tag_bank][P-1]);
-        for (int group = 0; group < GROUPS; group++) begin
-          t_upper_same[plane][tag_bank][group] = !(|upper_difference[GROUP_BITS * group +: GROUP_BITS]);
-        end
+        // The upper pixel's own slot, for a second pass in another slot
         t_upper_valid[plane][tag_bank] = look_valid[tag_bank][P-1] && !forward_stale;
 
         t_want[plane][tag_bank] = 1'b0;
@@ -371,6 +365,33 @@ module ktex_tag_stage
 
       assign upper_line_x[plane][tag_bank] = (tile_xa[0] == TILE_PARITY_X) ? tile_xa : tile_xb;
       assign upper_line_y[plane][tag_bank] = 11'((tile_ya[0] == TILE_PARITY_Y) ? tile_ya : tile_yb);
+    end
+
+    // The tag that the upper pixel's own slot held at the lookup. It is first used at
+    // the second pass, so it is kept and compared in the decision stage, against the
+    // line formed there from the upper lane, off the lookup path.
+    logic [3:0][TAG_WIDTH-1:0] s1_upper_tag;
+
+    always_ff @(posedge clk_core) begin
+      if (!(busy || stay || next_pass)) begin
+        for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
+          s1_upper_tag[tag_bank] <= look_tag[tag_bank][P-1];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
+        logic [TAG_WIDTH-1:0]           upper_tag;
+        logic [GROUPS * GROUP_BITS-1:0] difference;
+
+        upper_tag  = {s1_context, upper_line_x[plane][tag_bank][9:2],
+                      upper_line_y[plane][tag_bank][TY_WIDTH-1:1]};
+        difference = (GROUPS * GROUP_BITS)'(s1_upper_tag[tag_bank] ^ upper_tag);
+        for (int group = 0; group < GROUPS; group++) begin
+          upper_same[plane][tag_bank][group] = !(|difference[GROUP_BITS * group +: GROUP_BITS]);
+        end
+      end
     end
   end
 
@@ -457,7 +478,7 @@ module ktex_tag_stage
       for (int plane = 0; plane < 2; plane++) begin
         for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
           if (upper_apart[plane][tag_bank]) begin
-            s1_tag_same[plane][tag_bank] <= s1_upper_same[plane][tag_bank];
+            s1_tag_same[plane][tag_bank] <= upper_same[plane][tag_bank];
           end else if (lower_used[plane][tag_bank]) begin
             s1_tag_same[plane][tag_bank] <= '1;
           end
@@ -475,7 +496,6 @@ module ktex_tag_stage
       s1_word       <= lookup_word;
       s1_word_used  <= lookup_word_used;
       s1_upper_valid <= t_upper_valid;
-      s1_upper_same  <= t_upper_same;
       for (int plane = 0; plane < 2; plane++) begin
         for (int tag_bank = 0; tag_bank < 4; tag_bank++) begin
           s1_upper_index[plane][tag_bank] <= t_index[plane][tag_bank][P-1];

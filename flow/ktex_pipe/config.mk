@@ -79,12 +79,9 @@ export CTS_SDC_FILE                  = $(SDC_FILE)
 export HOLD_SLACK_MARGIN             = 10
 
 # Inside the top the pipe's clock pins see an edge of 40 to 50 ps, where the
-# pipe's own run drives them ideally, and the views' minimum period comes
-# from the layout's own extraction, which reads the tag compare about 10 ps
-# slower than sign-off does. With a margin of 10 ps each pipe's period
-# check in the top's run missed by 4.0 ps in A0 and 1.2 ps in B0 (runs
-# top-a0-s9a and pipe-b0-s9a).
-export SETUP_SLACK_MARGIN            = 20
+# pipe's own run drives them ideally. With no margin, each pipe's period
+# check in the top's run missed by 1.7 ps (run top-a0-r4).
+export SETUP_SLACK_MARGIN            = 10
 
 # The pipe's result and miss outputs run on into the top's long wires. With
 # BUFx2 at these ports, 68 pins of the top broke the 320 ps slew limit at
