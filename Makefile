@@ -39,7 +39,7 @@ TOP_VARIANT   := $(TOP)/$(VARIANT)
 # The routed layout gate reads a level's database without changing it, and
 # the top's ECO scripts are inputs of their own stage alone
 FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl \
-                   flow/common/open_extract.tcl flow/common/eco_sram_clock_size.tcl,\
+                   flow/common/open_extract.tcl flow/common/eco_sram_clock_size.tcl flow/common/eco_vt_swap.tcl,\
                    $(wildcard flow/common/*.tcl))
 # B0's layouts load the hook that keeps the frozen netlist's logic, so its
 # content is an input of each of their stages
@@ -137,18 +137,24 @@ route-pipe: cts-pipe
 	  $(call orfs,ktex_pipe,$(VARIANT),do-route) > $(PIPE_VARIANT)/route/flow.log 2>&1 && \
 	  $(call save_stage,ktex_pipe,$(VARIANT),5_route))
 
-# B0's pipe ends with an ECO on its routed database: the view SRAMs' clock
-# branch is sized by their inputs' setup and hold (eco_sram_clock_size.tcl).
-# A0's pipe goes from routing to the finish as it was signed off.
+# B0's pipe ends with two ECOs on its routed database: the view SRAMs' clock
+# branch is sized by their inputs' setup and hold (eco_sram_clock_size.tcl),
+# then SLVT cells with setup to spare take LVT until at most a third of the
+# cells are SLVT (eco_vt_swap.tcl). A0's pipe goes from routing to the
+# finish as it was signed off.
+PIPE_SLVT_AIM := 0.33
+
 eco-pipe: route-pipe
 	$(call stage,$(PIPE_VARIANT)/eco,$(PIPE_VARIANT)/5_route.odb $(PIPE_FLOW_SDC) $(PIPE_FLOW) \
-	    flow/common/eco_sram_clock_size.tcl flow/common/open_extract.tcl,\
+	    flow/common/eco_sram_clock_size.tcl flow/common/open_extract.tcl flow/common/eco_vt_swap.tcl,\
 	  cp $(PIPE_VARIANT)/5_route.odb $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.odb && \
 	  cp $(PIPE_VARIANT)/5_route.sdc $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.sdc && \
 	  $(call orfs,ktex_pipe,$(VARIANT),run) RUN_SCRIPT=$(abspath flow/common/eco_sram_clock_size.tcl) \
 	    RUN_LOG_NAME_STEM=5_4_eco > $(PIPE_VARIANT)/eco/flow.log 2>&1 && \
+	  $(call orfs,ktex_pipe,$(VARIANT),run) RUN_SCRIPT=$(abspath flow/common/eco_vt_swap.tcl) \
+	    VT_SLVT_AIM=$(PIPE_SLVT_AIM) RUN_LOG_NAME_STEM=5_5_vt_swap >> $(PIPE_VARIANT)/eco/flow.log 2>&1 && \
 	  cp $(call orfs_results,ktex_pipe,$(VARIANT))/5_route.odb $(PIPE_VARIANT)/5_eco.odb)
-	@grep -h "eco_sram_clock_size:\|worst slack" $(PIPE_VARIANT)/eco/flow.log
+	@grep -h "eco_sram_clock_size:\|eco_vt_swap:\|worst slack" $(PIPE_VARIANT)/eco/flow.log
 
 PIPE_ROUTED_STEP_a0 := route-pipe
 PIPE_ROUTED_STEP_b0 := eco-pipe
