@@ -52,18 +52,7 @@ set_timing_derate -late 1.10 -cell_delay
 
 # Clock gates of the kit on sets of 16 bits or more. Smaller sets keep their
 # hold multiplexers, since many small gated branches cost skew in the tree.
-# The top's request words and result registers keep their multiplexers
-# too. They are its port registers on gated clocks, which the specification
-# holds within 5% of the period of the mean clock arrival: behind their
-# gates the routed tree clocked them up to 68 ps after the mean (run
-# top-a0-so8), where the ungated port registers of clk_fabric stood within
-# 5 ps of it. Without a gate they stay on the balanced tree.
-set gate_except [dict create ktex_top {u_request/word u_gather/res_data}]
-set gating [list -cells ICGx1_ASAP7_75t_R -min_bits 16]
-if {[dict exists $gate_except $top]} {
-  lappend gating -except [dict get $gate_except $top]
-}
-set_clock_gating {*}$gating
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # The inner stages and the hints guide the equivalence checker and leave the
 # netlist as it is.
