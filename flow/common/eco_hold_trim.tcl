@@ -36,6 +36,23 @@ read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+
+# The database keeps a bracket in a name escaped, where the timer's names
+# have it bare: an instance or net is found by either spelling
+proc db_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\[ \\[ \] \\]} $name]]
+  }
+  return $inst
+}
+proc db_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {\[ \\[ \] \\]} $name]]
+  }
+  return $net
+}
 set db    [ord::get_db]
 set units [$block getDefUnits]
 set spef  [file join $::env(RESULTS_DIR) eco_hold_trim.spef]
@@ -254,7 +271,7 @@ foreach pin [get_pins -quiet -hierarchical *] {
   foreach driver $drivers {
     set inst [get_cells -of_objects $driver]
     set name [get_full_name $inst]
-    if {[string match */* $name] || [dict exists $upsized $name] || [[[$block findInst $name] getMaster] isBlock]} {
+    if {[string match */* $name] || [dict exists $upsized $name] || [[[db_inst $name] getMaster] isBlock]} {
       continue
     }
     dict set upsized $name [get_property $inst ref_name]
@@ -410,7 +427,7 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
     if {[get_ports -quiet [get_full_name $point_pin]] ne ""} {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $point_pin]]]
+    set inst [db_inst [get_full_name [get_cells -of_objects $point_pin]]]
     if {[lindex $chain end] ne $inst} {
       lappend chain $inst
     }
@@ -429,7 +446,7 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
     continue
   }
   if {[get_property $data slack_max] >= $pull_miss} {
-    set inst [$block findInst $register]
+    set inst [db_inst $register]
     dict set reclocked $register [inst_centre $inst]
     puts [format "eco_hold_trim: %s misses setup by %.1f ps after a hop of %.1f um, takes a clock near the mean" \
         $register [get_property $data slack_max] [expr {double($longest) / $units}]]
@@ -513,7 +530,7 @@ dict for {register unused} $reclocked {
       continue
     }
     set master [$db findMaster BUFx12f$vt]
-    if {$master eq "NULL" || [$master getWidth] <= [[[$block findInst $name] getMaster] getWidth]} {
+    if {$master eq "NULL" || [$master getWidth] <= [[[db_inst $name] getMaster] getWidth]} {
       continue
     }
     if {[dict exists $sharpened $name]} {
@@ -533,7 +550,7 @@ dict for {register unused} $reclocked {
 set far_hold    0
 set far_drivers {}
 dict for {name target} $pulled {
-  set inst [$block findInst $name]
+  set inst [db_inst $name]
   if {[[$inst getMaster] isSequential]} {
     continue
   }
@@ -585,6 +602,7 @@ foreach pin [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_tr
 }
 set mean_arrival [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
 puts [format "eco_hold_trim: mean clock arrival %.1f ps at %d registers" $mean_arrival [llength $arrivals]]
+
 
 # ============================================================================
 # Clock gates of the port registers
@@ -683,11 +701,11 @@ foreach inst [$block getInsts] {
 set rehung {}
 set gates {}
 dict for {name unused} $port_registers {
-  set inst [$block findInst $name]
+  set inst [db_inst $name]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
     continue
   }
-  set gate [$block findInst [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]]
+  set gate [db_inst [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]]
   if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
     dict lappend gates [$gate getName] $name
   }
@@ -707,7 +725,7 @@ dict for {gate_name members} $gates {
   if {abs($deviation) <= $gate_limit} {
     continue
   }
-  set gate     [$block findInst $gate_name]
+  set gate     [db_inst $gate_name]
   set clock    [$gate findITerm CLK]
   set current  [get_property [get_pins $gate_name/CLK] arrival_max_rise]
   set root     [clock_root [$clock getNet]]
@@ -815,7 +833,7 @@ dict for {gate_name members} $gates {
   if {$deviation <= $gate_limit} {
     continue
   }
-  set gate [$block findInst $gate_name]
+  set gate [db_inst $gate_name]
   set old  [[$gate getMaster] getName]
   if {![regexp {^ICGx([0-9]+)_ASAP7_75t_([A-Z]+)$} $old -> size vt]} {
     continue
@@ -904,7 +922,7 @@ foreach pin [get_pins -quiet -hierarchical *] {
     continue
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [db_inst [get_full_name [get_cells -of_objects $driver]]]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       dict set port_buffered [get_full_name $net] [get_full_name $driver]
     }
@@ -955,7 +973,7 @@ if {$edits} {
   # register on a clock net near the mean arrival
   set repeaters {}
   dict for {name target} $pulled {
-    set inst [$block findInst $name]
+    set inst [db_inst $name]
     if {$inst eq "NULL"} {
       continue
     }
@@ -991,7 +1009,7 @@ if {$edits} {
   # the mean at the slow corner (run top-b0-so5, stopped).
   set skew_cells {}
   dict for {name target} $reclocked {
-    set inst [$block findInst $name]
+    set inst [db_inst $name]
     if {$inst ne "NULL" && ![clock_near_mean $name $inst $target]} {
       set pin [get_full_name [get_pins $name/CLK]]
       if {[lsearch -exact $skew_if_kept $pin] >= 0} {
@@ -1003,7 +1021,7 @@ if {$edits} {
   }
 
   dict for {name unused} $far_drivers {
-    set inst [$block findInst $name]
+    set inst [db_inst $name]
     set old  [[$inst getMaster] getName]
     set master [$db findMaster [regsub {x[0-9]+f?_} $old x6f_]]
     if {$master eq "NULL" || $master eq [$inst getMaster]} {
@@ -1024,7 +1042,7 @@ if {$edits} {
   set count 0
   foreach pin $scan_held {
     touch $pin
-    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    set inst [db_inst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
     lassign [[$inst findITerm SI] getAvgXY] found x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
@@ -1036,7 +1054,7 @@ if {$edits} {
   dict for {net_name driver} $port_buffered {
     touch $driver
     set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-    set partition [$block findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]]
+    set partition [db_inst [get_full_name [get_cells -of_objects [get_pins $driver]]]]
     lassign [[$partition findITerm [get_property [get_pins $driver] lib_pin_name]] getAvgXY] found x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
@@ -1047,7 +1065,7 @@ if {$edits} {
   set count 0
   foreach pin $skewed {
     touch $pin
-    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    set inst [db_inst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
     lassign [[$inst findITerm [get_property [get_pins $pin] lib_pin_name]] getAvgXY] found x y
     set cell [expr {[dict exists $skew_cells $pin] ? [dict get $skew_cells $pin] : "BUFx2_ASAP7_75t_R"}]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
@@ -1057,7 +1075,7 @@ if {$edits} {
   }
 
   dict for {name old} $upsized {
-    set inst [$block findInst $name]
+    set inst [db_inst $name]
     set master [larger_master $old]
     if {$master eq ""} {
       puts "eco_hold_trim: $name ($old) has no larger cell, kept"
@@ -1076,7 +1094,12 @@ if {$edits} {
   }
 
   dict for {name master_name} $sharpened {
-    set inst [$block findInst $name]
+    set inst [db_inst $name]
+    # A repeater that the move of the ready decision took out needs no size
+    if {$inst eq "NULL"} {
+      puts "eco_hold_trim: $name was taken out with the repeaters, not sized"
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
         dict set touched [[$iterm getNet] getName] 1
@@ -1089,7 +1112,7 @@ if {$edits} {
   }
 
   dict for {gate_name master_name} $gate_sized {
-    set inst [$block findInst $gate_name]
+    set inst [db_inst $gate_name]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         dict set touched [[$iterm getNet] getName] 1
@@ -1102,11 +1125,11 @@ if {$edits} {
   }
 
   dict for {gate_name net_name} $rehung {
-    set clock [[$block findInst $gate_name] findITerm CLK]
+    set clock [[db_inst $gate_name] findITerm CLK]
     dict set touched [[$clock getNet] getName] 1
     dict set touched $net_name 1
     $clock disconnect
-    $clock connect [$block findNet $net_name]
+    $clock connect [db_net $net_name]
   }
 
   detailed_placement
@@ -1144,7 +1167,7 @@ if {$edits} {
   global_connect
 
   foreach name [dict keys $touched] {
-    set net [$block findNet $name]
+    set net [db_net $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -1204,7 +1227,7 @@ for {set round 0} {$round < 3} {incr round} {
       if {[get_property $pin direction] ne "output" && $pin ne $last} {
         continue
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [dict exists $vt_swapped [$inst getName]]} {
         continue
       }
@@ -1322,7 +1345,7 @@ if {[llength $hold_buffered]} {
   set count 0
   foreach name $hold_buffered {
     touch $name
-    set inst  [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    set inst  [db_inst [get_full_name [get_cells -of_objects [get_pins $name]]]]
     set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
@@ -1345,7 +1368,7 @@ if {[llength $hold_buffered]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   foreach name [dict keys $touched] {
-    set net [$block findNet $name]
+    set net [db_net $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

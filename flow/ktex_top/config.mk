@@ -140,6 +140,9 @@ export POST_GLOBAL_ROUTE_TCL =  $(KTEX_ROOT)/flow/common/grt_repair.tcl
 # 45 to 80 ps short (run top-a0-r2)
 export POST_DETAIL_ROUTE_TCL =  $(KTEX_ROOT)/tools/hooks/routed_repair.tcl
 
+# The routed repair first sources port_gate_taps.tcl from here
+export TOP_FLOW_DIR          =  $(TOP_FLOW)
+
 # ============================================================================
 # Finishing
 # ============================================================================

@@ -1,0 +1,254 @@
+# ============================================================================
+# port_gate_taps.tcl : clock gates of port registers on the routed tree
+# ============================================================================
+
+# Sourced on the routed top, after the tree is evened out on extracted
+# wires and before the routed timing repair. The specification holds every
+# register on a port path within 5% of the period (34.5 ps) of the mean
+# clock arrival. The request words and result registers sit behind clock
+# gates, and their arrivals move once the tree is routed: in run
+# top-a0-so8 a gate whose registers the tree had put 22 ps after the mean
+# on the placement's estimates clocked them 82 ps after it once routed,
+# and the ECO could no longer move it, since the repair had since added hold
+# buffers for the late clock on their inputs. Here, before that repair, each
+# clock gate whose port registers stand further than the aim from the mean
+# takes its clock from the tree net nearby whose arrival brings their mean
+# nearest the mean arrival, timed on extracted wires. The changed nets are
+# routed again, and the repair that follows times the new clocks.
+# A gate moves where one of its port registers stands more than the aim
+# from the mean and a tree net within reach does at least the gain better;
+# a tree net takes at most per_tap gates.
+namespace eval port_gate_taps {
+  variable aim     20.0
+  variable gain    5.0
+  variable reach   40.0
+  variable per_tap 3
+  variable clock   clk_core
+}
+
+proc port_gate_taps::arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $value] ? $value : ""}]
+}
+
+proc port_gate_taps::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_gate_taps::distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Registers that a data port reaches through logic alone, or that reach one
+proc port_gate_taps::port_registers {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {$net eq "NULL" || [string match clk* $name] || [string match scan* $name] || [string match rst* $name]} {
+      continue
+    }
+    set into  [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list $net]
+    set seen  [dict create]
+    while {[llength $front]} {
+      set next {}
+      foreach current $front {
+        if {[dict exists $seen [$current getName]]} {
+          continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+          if {$into ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst   [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            dict set found [$inst getName] $inst
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {($into ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $found
+}
+
+# The clock gate above a register, through buffers and inverters, or ""
+proc port_gate_taps::gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+      return ""
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc port_gate_taps::run {} {
+  variable aim
+  variable gain
+  variable reach
+  variable per_tap
+  variable clock
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+
+  # The extraction reaches the timer only through a SPEF file
+  set spef [file join $::env(RESULTS_DIR) port_gate_taps.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+
+  # Mean arrival at the top's own registers
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    if {[[get_property [get_property $pin instance] liberty_cell] name] eq "ktex_pipe"} {
+      continue
+    }
+    set value [arrival $pin]
+    if {$value ne ""} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "port_gate_taps: no register of $clock has a clock arrival"
+  }
+  set mean [expr {$total / $count}]
+
+  # Port registers grouped by their clock gate
+  set groups [dict create]
+  dict for {name inst} [port_registers $block] {
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      continue
+    }
+    set value [arrival [get_pins -of_objects [get_cells [get_name $inst]] -filter "is_clock"]]
+    if {$value ne ""} {
+      dict lappend groups [$gate getName] [expr {$value - $mean}]
+    }
+  }
+
+  # Tree nets of the clock and their arrival at the driver
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*_$clock [$inst getName]] && ![string match clkbuf_*_${clock}_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [get_name $inst]/[[$iterm getMTerm] getName]]
+        if {[arrival $pin] ne ""} {
+          lappend taps [list $pin [$iterm getNet] [centre $inst]]
+        }
+      }
+    }
+  }
+
+  set touched {}
+  set taken   [dict create]
+  dict for {gate_name deviations} $groups {
+    set worst 0.0
+    set sum   0.0
+    foreach deviation $deviations {
+      set sum [expr {$sum + $deviation}]
+      if {abs($deviation) > abs($worst)} {
+        set worst $deviation
+      }
+    }
+    set shift [expr {$sum / [llength $deviations]}]
+    if {abs($worst) <= $aim} {
+      continue
+    }
+    set gate  [$block findInst $gate_name]
+    set iterm [$gate findITerm CLK]
+    set now   [arrival [get_pins [get_name $gate]/CLK]]
+    if {$now eq ""} {
+      continue
+    }
+    # The tap whose arrival moves the group's mean nearest the mean arrival,
+    # read again after each move, since the gates it takes load it
+    set best ""
+    set best_gap [expr {abs($shift)}]
+    foreach tap $taps {
+      lassign $tap pin net place
+      if {$net eq [$iterm getNet] || [distance $place [centre $gate]] > $reach * $units
+          || ([dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $per_tap)} {
+        continue
+      }
+      set value [arrival $pin]
+      set gap [expr {abs($shift + $value - $now)}]
+      if {$gap < $best_gap} {
+        set best     [list $value $net]
+        set best_gap $gap
+      }
+    }
+    if {$best eq "" || abs($shift) - $best_gap < $gain} {
+      puts [format "port_gate_taps: %s keeps its clock: %d port registers %.1f ps from the mean on average, worst %.1f ps; no tree net within %.0f um does %.0f ps better" \
+          [get_name $gate] [llength $deviations] $shift $worst $reach $gain]
+      continue
+    }
+    lassign $best value net
+    dict incr taken [$net getName]
+    lappend touched [$iterm getNet] $net
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "port_gate_taps: %s from %.1f ps to %s at %.1f ps: %d port registers %.1f ps from the mean on average, worst %.1f ps, planned %.1f ps" \
+        [get_name $gate] $now [$net getName] $value [llength $deviations] $shift $worst [expr {$shift + $value - $now}]]
+  }
+
+  if {![llength $touched]} {
+    puts "port_gate_taps: no clock gate moved"
+    return
+  }
+  global_route -start_incremental
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64
+  puts "port_gate_taps: [expr {[llength $touched] / 2}] clock gates moved"
+}
+
+# The database's name, whose brackets the timer's patterns read escaped
+proc port_gate_taps::get_name {inst} {
+  return [$inst getName]
+}
+
+port_gate_taps::run
