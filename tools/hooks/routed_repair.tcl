@@ -17,10 +17,6 @@ set_propagated_clock [all_clocks]
 repair_clock_tree -max_slew 50.0 -max_skew 30.0 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
-# The port registers' clock gates on the routed tree, before the repair adds
-# hold buffers for where their clocks stand (flow/ktex_top/port_gate_taps.tcl)
-source $::env(TOP_FLOW_DIR)/port_gate_taps.tcl
-
 # B0 keeps the frozen netlist's logic, so there the setup rounds rebuild no
 # cone (-skip_remap), as tools/hooks/keep_logic.tcl does for every other
 # repair; A0 keeps the call that signed it off.
