@@ -1,25 +1,31 @@
 # ============================================================================
-# port_gate_taps.tcl : clock gates of port registers on the routed tree
+# port_gate_taps.tcl : clock gates of port registers on the global routes
 # ============================================================================
 
-# Sourced on the routed top, after the tree is evened out on extracted
-# wires and before the routed timing repair. The specification holds every
-# register on a port path within 5% of the period (34.5 ps) of the mean
-# clock arrival. The request words and result registers sit behind clock
-# gates, and their arrivals move once the tree is routed: in run
-# top-a0-so8 a gate whose registers the tree had put 22 ps after the mean
-# on the placement's estimates clocked them 82 ps after it once routed,
-# and the ECO could no longer move it, since the repair had since added hold
-# buffers for the late clock on their inputs. Here, before that repair, each
-# clock gate whose port registers stand further than the aim from the mean
-# takes its clock from the tree net nearby whose arrival brings their mean
-# nearest the mean arrival, timed on extracted wires. The changed nets are
-# routed again, and the repair that follows times the new clocks.
+# Sourced by the repair on the global routes (grt_repair.tcl), inside its
+# incremental routing and ahead of its repair, with the global routes'
+# parasitics. The specification holds every register on a port path within
+# 5% of the period (34.5 ps) of the mean clock arrival. The request words
+# and result registers sit behind clock gates, and their arrivals move once
+# the tree is routed: in run top-a0-so8 a gate whose registers the tree had
+# put 22 ps after the mean on the placement's estimates clocked them 82 ps
+# after it once routed, and the ECO could no longer move it, since the
+# repairs had since added hold buffers for the late clock on their inputs.
+# Here, before those repairs, each clock gate whose port registers stand
+# further than the aim from the mean takes its clock from the tree net
+# nearby whose arrival brings their mean nearest the mean arrival. The
+# incremental routing that the caller ends routes the changed nets, and the
+# repair that follows times the new clocks. A run on the routed top, with
+# its own incremental routing, rerouted 5,725 nets and left the A0 top
+# 127 ps short of setup (run top-a0-s10c), so it stays on the global routes.
+#
 # A gate moves where one of its port registers stands more than the aim
-# from the mean and a tree net within reach does at least the gain better;
-# a tree net takes at most per_tap gates.
+# from the mean and a tree net within reach does at least the gain better
+# and brings the registers' mean within land of it; a tree net takes at
+# most per_tap gates.
 namespace eval port_gate_taps {
   variable aim     20.0
+  variable land    25.0
   variable gain    5.0
   variable reach   40.0
   variable per_tap 3
@@ -117,20 +123,13 @@ proc port_gate_taps::gate_of {inst} {
 
 proc port_gate_taps::run {} {
   variable aim
+  variable land
   variable gain
   variable reach
   variable per_tap
   variable clock
   set block [ord::get_db_block]
   set units [$block getDefUnits]
-
-  # The extraction reaches the timer only through a SPEF file
-  set spef [file join $::env(RESULTS_DIR) port_gate_taps.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
-  }
 
   # Mean arrival at the top's own registers
   set total 0.0
@@ -212,14 +211,14 @@ proc port_gate_taps::run {} {
       }
       set value [arrival $pin]
       set gap [expr {abs($shift + $value - $now)}]
-      if {$gap < $best_gap} {
+      if {$gap < $best_gap && $gap <= $land} {
         set best     [list $value $net]
         set best_gap $gap
       }
     }
     if {$best eq "" || abs($shift) - $best_gap < $gain} {
-      puts [format "port_gate_taps: %s keeps its clock: %d port registers %.1f ps from the mean on average, worst %.1f ps; no tree net within %.0f um does %.0f ps better" \
-          [get_name $gate] [llength $deviations] $shift $worst $reach $gain]
+      puts [format "port_gate_taps: %s keeps its clock: %d port registers %.1f ps from the mean on average, worst %.1f ps; no tree net within %.0f um does %.0f ps better and lands within %.0f ps" \
+          [get_name $gate] [llength $deviations] $shift $worst $reach $gain $land]
       continue
     }
     lassign $best value net
@@ -231,18 +230,6 @@ proc port_gate_taps::run {} {
         [get_name $gate] $now [$net getName] $value [llength $deviations] $shift $worst [expr {$shift + $value - $now}]]
   }
 
-  if {![llength $touched]} {
-    puts "port_gate_taps: no clock gate moved"
-    return
-  }
-  global_route -start_incremental
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -droute_end_iter 64
   puts "port_gate_taps: [expr {[llength $touched] / 2}] clock gates moved"
 }
 
