@@ -11,23 +11,26 @@
 # put 22 ps after the mean on the placement's estimates clocked them 82 ps
 # after it once routed, and the ECO could no longer move it, since the
 # repairs had since added hold buffers for the late clock on their inputs.
-# Here, before those repairs, each clock gate whose port registers stand
-# further than the aim from the mean takes its clock from the tree net
-# nearby whose arrival brings their mean nearest the mean arrival. The
-# incremental routing that the caller ends routes the changed nets, and the
-# repair that follows times the new clocks. A run on the routed top, with
-# its own incremental routing, rerouted 5,725 nets and left the A0 top
-# 127 ps short of setup (run top-a0-s10c), so it stays on the global routes.
+# Here, before those repairs, each late clock gate of port registers first
+# takes the larger gate of the kit that brings their mean nearest the mean
+# arrival, and a gate whose registers still stand beyond the aim takes its
+# clock from a tree net close by. The incremental routing that the caller
+# ends routes the changed nets, and the repair that follows times the new
+# clocks. In its first form the step ran on the routed top with a routing
+# of its own, which 5,725 nets then took, and the A0 top ended 131 ps short
+# of setup (run top-a0-s10c); the routed repair alone was not run on that
+# layout for comparison.
 #
-# A gate moves where one of its port registers stands more than the aim
-# from the mean and a tree net within reach does at least the gain better
-# and brings the registers' mean within land of it; a tree net takes at
-# most per_tap gates.
+# A gate is sized where one of its port registers stands more than the aim
+# after the mean and a size does at least the gain better. It moves where
+# one stands more than the aim from the mean and a tree net within reach
+# does at least the gain better and brings the registers' mean within land
+# of it; a tree net takes at most per_tap gates.
 namespace eval port_gate_taps {
   variable aim     20.0
   variable land    25.0
   variable gain    5.0
-  variable reach   40.0
+  variable reach   15.0
   variable per_tap 3
   variable clock   clk_core
 }
@@ -156,9 +159,10 @@ proc port_gate_taps::run {} {
     if {$gate eq ""} {
       continue
     }
-    set value [arrival [get_pins -of_objects [get_cells [get_name $inst]] -filter "is_clock"]]
+    set pin   [get_pins -of_objects [get_cells [get_name $inst]] -filter "is_clock"]
+    set value [arrival $pin]
     if {$value ne ""} {
-      dict lappend groups [$gate getName] [expr {$value - $mean}]
+      dict lappend groups [$gate getName] [list $pin [expr {$value - $mean}]]
     }
   }
 
@@ -178,18 +182,55 @@ proc port_gate_taps::run {} {
     }
   }
 
-  set touched {}
-  set taken   [dict create]
-  dict for {gate_name deviations} $groups {
-    set worst 0.0
-    set sum   0.0
-    foreach deviation $deviations {
-      set sum [expr {$sum + $deviation}]
-      if {abs($deviation) > abs($worst)} {
-        set worst $deviation
+  # A late gate first takes the larger gate of the kit whose port
+  # registers' mean then stands nearest the mean arrival, each size timed
+  # in place; the repair's placement that follows makes room for it. This
+  # adds no wire. With moves alone, up to 40 um, 17 gates moved in the B0
+  # top, whose global routes then failed on congestion in the spine (run
+  # top-b0-s10d); whether the moves caused that was not separated. The ECO
+  # found 17 ps by a larger gate on the routed A0 top (run top-a0-s10c),
+  # where input setup no longer allowed it.
+  set sized 0
+  dict for {gate_name members} $groups {
+    lassign [spread $members $mean] shift worst
+    if {abs($worst) <= $aim || $shift <= 0} {
+      continue
+    }
+    set gate     [$block findInst $gate_name]
+    set original [$gate getMaster]
+    set suffix   [string range [$original getName] [string first _ASAP7 [$original getName]] end]
+    set best     $original
+    set best_gap [expr {abs($shift)}]
+    foreach size {1 2 3 4 5} {
+      set master [[ord::get_db] findMaster ICGx${size}${suffix}]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $gate swapMaster $master
+      set gap [expr {abs([lindex [spread $members $mean] 0])}]
+      if {$gap < $best_gap} {
+        set best     $master
+        set best_gap $gap
       }
     }
-    set shift [expr {$sum / [llength $deviations]}]
+    $gate swapMaster $original
+    if {$best ne $original && abs($shift) - $best_gap >= $gain} {
+      $gate swapMaster $best
+      incr sized
+      puts [format "port_gate_taps: %s from %s to %s: port registers' mean %.1f ps from the mean arrival, planned %.1f ps" \
+          [get_name $gate] [$original getName] [$best getName] $shift $best_gap]
+    }
+  }
+  puts "port_gate_taps: $sized clock gates sized up"
+
+  # Then a gate whose registers still stand beyond the aim takes its clock
+  # from a tree net close by, whose arrival brings their mean nearest the
+  # mean arrival, read again after each move, since the gates it takes
+  # load it
+  set moved 0
+  set taken [dict create]
+  dict for {gate_name members} $groups {
+    lassign [spread $members $mean] shift worst
     if {abs($worst) <= $aim} {
       continue
     }
@@ -199,8 +240,6 @@ proc port_gate_taps::run {} {
     if {$now eq ""} {
       continue
     }
-    # The tap whose arrival moves the group's mean nearest the mean arrival,
-    # read again after each move, since the gates it takes load it
     set best ""
     set best_gap [expr {abs($shift)}]
     foreach tap $taps {
@@ -218,19 +257,32 @@ proc port_gate_taps::run {} {
     }
     if {$best eq "" || abs($shift) - $best_gap < $gain} {
       puts [format "port_gate_taps: %s keeps its clock: %d port registers %.1f ps from the mean on average, worst %.1f ps; no tree net within %.0f um does %.0f ps better and lands within %.0f ps" \
-          [get_name $gate] [llength $deviations] $shift $worst $reach $gain $land]
+          [get_name $gate] [llength $members] $shift $worst $reach $gain $land]
       continue
     }
     lassign $best value net
     dict incr taken [$net getName]
-    lappend touched [$iterm getNet] $net
     $iterm disconnect
     $iterm connect $net
+    incr moved
     puts [format "port_gate_taps: %s from %.1f ps to %s at %.1f ps: %d port registers %.1f ps from the mean on average, worst %.1f ps, planned %.1f ps" \
-        [get_name $gate] $now [$net getName] $value [llength $deviations] $shift $worst [expr {$shift + $value - $now}]]
+        [get_name $gate] $now [$net getName] $value [llength $members] $shift $worst [expr {$shift + $value - $now}]]
   }
+  puts "port_gate_taps: $moved clock gates moved"
+}
 
-  puts "port_gate_taps: [expr {[llength $touched] / 2}] clock gates moved"
+# Mean and worst distance of a group's registers from the mean arrival
+proc port_gate_taps::spread {members mean} {
+  set sum   0.0
+  set worst 0.0
+  foreach member $members {
+    set deviation [expr {[arrival [lindex $member 0]] - $mean}]
+    set sum [expr {$sum + $deviation}]
+    if {abs($deviation) > abs($worst)} {
+      set worst $deviation
+    }
+  }
+  return [list [expr {$sum / [llength $members]}] $worst]
 }
 
 # The database's name, whose brackets the timer's patterns read escaped
