@@ -8,12 +8,6 @@
 # the global routes' parasitics, before the incremental route.
 global_route -start_incremental
 estimate_parasitics -global_routing
-
-# At the top, the port registers' clock gates move first (port_gate_taps.tcl)
-if {[info exists ::env(TOP_FLOW_DIR)]} {
-  source [file join $::env(TOP_FLOW_DIR) port_gate_taps.tcl]
-  estimate_parasitics -global_routing
-}
 repair_timing_helper
 detailed_placement
 global_route -end_incremental \

@@ -135,10 +135,6 @@ export HOLD_SLACK_MARGIN     =  10
 export SKIP_INCREMENTAL_REPAIR =  1
 export POST_GLOBAL_ROUTE_TCL =  $(KTEX_ROOT)/flow/common/grt_repair.tcl
 
-# That repair first moves the port registers' clock gates
-# (port_gate_taps.tcl), which it finds here
-export TOP_FLOW_DIR          =  $(TOP_FLOW)
-
 # The top's hold into and out of the pipes and along its scan chains is
 # closed on the routed layout, where the global routes' repair left it
 # 45 to 80 ps short (run top-a0-r2)

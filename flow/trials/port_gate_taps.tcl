@@ -2,9 +2,14 @@
 # port_gate_taps.tcl : clock gates of port registers on the global routes
 # ============================================================================
 
-# Sourced by the repair on the global routes (grt_repair.tcl), inside its
-# incremental routing and ahead of its repair, with the global routes'
-# parasitics. The specification holds every register on a port path within
+# Not in the flow. At commit 270d6d8 the repair on the global routes
+# (grt_repair.tcl) sourced it inside its incremental routing and ahead of
+# its repair, with the global routes' parasitics. There the A0 top's global
+# routes missed setup by 31.7 ps, against 4.1 ps with moves alone, and the
+# routed top by 133 ps; the B0 top's global routes failed on congestion in
+# the spine, with and without the sizes (runs top-a0-s10e, top-b0-s10d and
+# top-b0-s10e). The flow went back to the tree as built.
+# The specification holds every register on a port path within
 # 5% of the period (34.5 ps) of the mean clock arrival. The request words
 # and result registers sit behind clock gates, and their arrivals move once
 # the tree is routed: in run top-a0-so8 a gate whose registers the tree had
