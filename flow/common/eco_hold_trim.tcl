@@ -396,10 +396,13 @@ proc clock_near_mean {name inst target} {
 # The move pays only for a large miss. In B0 a miss of 6.4 ps moved 19
 # gates, and the decision's other inputs then reached them over long wires
 # from an OR3 and an OA211, missing setup by 147 ps (run top-b0-x5); in A0
-# the miss was 80 ps. A register that misses by less stays where it is,
-# takes a clock net nearer the mean arrival if one is in reach, and has the
-# slow edges on its late paths sharpened (below).
-set pull_miss    -20.0
+# the miss was 80 ps. In A0, misses of 22.1 and 20.2 ps at tokens_left[1]
+# and word_emits moved 16 and 10 gates, and left word_ready 208 ps and
+# 151 ps short (runs top-a0-s10b and top-a0-s10f). A register that misses
+# by less than 40 ps stays where it is, takes a clock net nearer the mean
+# arrival if one is in reach, and has the slow edges on its late paths
+# sharpened (below).
+set pull_miss    -40.0
 set reclocked    {}
 set hop_limit    [expr {50.0 * $units}]
 set clock_reach  [expr {40.0 * $units}]
@@ -1313,25 +1316,37 @@ report_worst_slack -min
 # +12.1 ps over the block (run top-b0-s9e). A repair of every end that this
 # session of two corners reads short of hold changed 1,340 cells there and
 # lost 50 ps of setup (run top-b0-s9d). Each end that misses hold here and
-# keeps 40 ps of setup takes one buffer at its pin, at most 20 of them,
-# and only those cells move and their nets are routed again.
+# keeps enough setup takes one cell at its pin, and only those cells move
+# and their nets are routed again: a BUFx2 where it misses by up to 10 ps
+# and keeps 40 ps of setup, else the kit's hold buffer HB1xp67 (about 44 ps
+# at the slow corner) where it keeps 60 ps. At most 20 ends take one: on
+# the B0 top 77 of them among the request inputs left the router with
+# 2,523 shorts (run top-b0-s10g).
 set hold_setup_floor 40.0
+set hold_slow_floor  60.0
+set hold_small_miss  -10.0
+set hold_most        20
 set hold_buffered {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+set hold_cells    {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
   set pin  [get_property $path endpoint]
   set name [get_full_name $pin]
   if {[get_ports -quiet $name] ne ""} {
     continue
   }
   set setup [get_property $pin slack_max]
-  if {![string is double -strict $setup] || $setup < $hold_setup_floor} {
-    puts [format "eco_hold_trim: %s misses hold by %.1f ps, no buffer: setup %s ps" $name [get_property $path slack] $setup]
+  set miss  [get_property $path slack]
+  set cell  [expr {$miss >= $hold_small_miss ? "BUFx2_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+  set floor [expr {$miss >= $hold_small_miss ? $hold_setup_floor : $hold_slow_floor}]
+  if {![string is double -strict $setup] || $setup < $floor} {
+    puts [format "eco_hold_trim: %s misses hold by %.1f ps, no buffer: setup %s ps" $name $miss $setup]
     continue
   }
   lappend hold_buffered $name
+  dict set hold_cells $name $cell
 }
-if {[llength $hold_buffered] > 20} {
-  puts "eco_hold_trim: [llength $hold_buffered] routed ends miss hold, over 20, none buffered"
+if {[llength $hold_buffered] > $hold_most} {
+  puts "eco_hold_trim: [llength $hold_buffered] routed ends miss hold, over $hold_most, none buffered"
   set hold_buffered {}
 }
 if {[llength $hold_buffered]} {
@@ -1348,10 +1363,10 @@ if {[llength $hold_buffered]} {
     set inst  [db_inst [get_full_name [get_cells -of_objects [get_pins $name]]]]
     set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell [dict get $hold_cells $name] -load_pins [get_pins $name] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name eco_hold_$count -net_name eco_hold_$count
-    puts "eco_hold_trim: $name takes hold buffer eco_hold_$count"
+    puts "eco_hold_trim: $name takes hold buffer eco_hold_$count ([dict get $hold_cells $name])"
     incr count
   }
   set held {}
