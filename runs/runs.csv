@@ -213,3 +213,24 @@ rebuild-s9,make finish-top views-pipe (and B0's frozen starts) of both revisions
 top-a0-so8,whole sign-off of the A0 top of top-a0-s9f on the files of commit d0a56a1 on the pipe of pipe-a0-so11: SIGNOFF FAIL with 27 checks passed; slack open (setup -9.7 ps at 33 ends and hold +9.4 ps); clocks failed on port register skew 68.0 ps at SS and 43.6 ps at TT (16 of 1052); listed open since (commit 016ad7b),signoff,-9.7,-161.6,9.4,0,0,,54924
 bench-5,sign-off mutant check of the pipe (A0 configuration) on the bench of commit 0fcb6b2: 30 of 30 caught and 18 of 20 in control; mutant 0 caught by test=slots; 96 and 104 survive,check,,,,,,,
 top-b0-so8,whole sign-off of the B0 top of top-b0-s9f again at commit 016ad7b: SIGNOFF OPEN with 29 checks passed (crossings and exceptions among them); clocks open on the port register skew listed in signoff/pending,signoff,12.1,0.0,0.5,0,0,8951.6,43605
+pipe-a0-s10a,A0 pipe with the upper pixel's compare in the decision stage (commit 3634df5) and a setup margin of 10 ps: views' minimum period 681.2 ps; 29.4% SLVT,finish,,,,,0,,53753
+pipe-b0-s10a,B0 pipe of the same RTL: views' minimum period 684.2 ps; 35.9% SLVT (19799 of 55088),finish,1.8,,1.8,,0,,55088
+pipe-b0-s10b,B0 pipe with the ECO's threshold-voltage step (commit a2dce41): 1620 cells to LVT; 33.0% SLVT; layout session's setup and hold unchanged at 1.8 ps,finish,1.8,,1.8,,0,,55088
+pipe-a0-so12,whole sign-off of the A0 pipe of pipe-a0-s10a at commit a2dce41: SIGNOFF PASS with 28 checks (setup +13.6 ps and hold +1.3 ps; port register skew 20.3 ps; mutants 30 of 30 and 18 of 20),signoff,13.6,0.0,1.3,0,0,,
+pipe-b0-so11,whole sign-off of the B0 pipe of pipe-b0-s10b at commit a2dce41: SIGNOFF PASS with 29 checks (setup +0.2 ps and hold +4.2 ps; frozen passes; port register skew 26.2 ps),signoff,0.2,0.0,4.2,0,0,,
+top-a0-s10a,A0 top without clock gates on the request words and result registers (commit fbc77aa): the ECO stopped on a bracketed register name,eco,,,,,,,
+top-a0-s10b,the same with the ECO mended (commit 6aa79b5): routed setup -28.6 ps before the ECO at sign-off's extraction and -28.8 ps after it in the layout session; withdrawn,eco,-28.8,,3.8,,,,
+top-b0-s10a,B0 top without those gates: 40708 overflows on the global routes after their repair and setup -327 ps there; stopped,route,-327.1,,-20.4,40708,,,
+top-a0-s10c,A0 top with the gates back and the port registers' gates moved on the routed tree (4 gates): routed setup -131 ps in the layout session; stopped,route,-131.2,,4.4,,,,
+top-a0-s10d,A0 top with the gate moves on the global routes (12 gates; commit 0954fac): setup -4.1 ps there; -78.6 ps after detailed routing and -262 ps after the routed repair (layout session); stopped,route,-262.1,,5.1,,,,
+top-b0-s10d,B0 top with the same (17 gates): the global routes failed on congestion in the spine (GRT-0232),route,,,,16160,,,
+top-a0-s10e,A0 top with the gates sized first and moves within 15 um (commit 270d6d8; 4 sized and 7 moved): setup -31.7 ps on the global routes and -133 ps routed (layout session); stopped,route,-132.9,,0.9,,,,
+top-b0-s10e,B0 top with the same (3 sized and 6 moved): the global routes failed on congestion as in top-b0-s10d,route,,,,14553,,,
+top-a0-s10f,A0 top with the flow of commit a2dce41 and the ECO's fixes of commit 6aa79b5 on pipe-a0-s10a: routed -83.2 ps in the layout session; the ECO's move of the ready decision for a 20.2 ps miss at word_emits left sign-off setup -151.4 ps at word_ready (5 ends) and hold -2.1 ps at the fast corner (6 ends),signoff-only,-151.4,-561.5,-2.1,,,,
+top-b0-s10f,B0 top with the same on pipe-b0-s10b: routed -73.5 ps in the layout session; the ECO left 94 ends short of hold and buffered none (most 20): sign-off setup -32.7 ps at req_ready (15 ends) and hold -33.3 ps at the fast corner (99 ends at request inputs),signoff-only,-32.7,-180.7,-33.3,,,,
+top-a0-s10g,A0 top of top-a0-s10f with the ready decision moved only for misses over 40 ps (commit 0a081aa): the ECO ends at setup -5.2 ps and hold +0.4 ps in the layout session; 10 routed ends take a hold cell,eco,-5.2,,0.4,,,,
+top-b0-s10g,B0 top of top-b0-s10f with up to 150 routed ends taking a hold cell: 77 cells among the request inputs and 2523 shorts after the router; the finish stopped on them (RCX-0577),eco,-584.0,,-25.9,,2523,,
+top-b0-s10h,B0 top of top-b0-s10f laid out again at commit 0a081aa (the ECO buffers at most 20 routed ends): sign-off slack run top-b0-s10g-slack reads setup -32.7 ps at 15 ends and hold -33.3 ps at 99 request inputs at the fast corner,signoff-only,-32.7,-180.7,-33.3,,0,,47148
+checks-a0-7,own checks on the A0 layouts of top-a0-s10g and pipe-a0-s10a (commit 0a081aa): scan-timing passes; flat timing inputs' setup -10.9 ps and hold -10.3 ps; top clock tree 116 pins over 60 ps at SS; stack IR 1.355% with the pipe's share 1.186% and the top's 1.577%; SLVT pipe 29.4% top 7.8% block 26.7%; scan shift and reset pass; proofs pass,check,-10.9,,-10.3,,,,368673
+checks-b0-7,own checks on the B0 layouts of top-b0-s10h and pipe-b0-s10b: scan-timing passes; flat timing outputs -66.7 ps and hold -47.5 ps; top clock tree 79 pins over at SS; stack IR 4.802%; SLVT pipe 33.0% top 12.0% block 30.4%; channels 11.664 um; scan shift and reset pass; proofs pass,check,-66.7,,-47.5,,,,377676
+pins-b0-7,make compare-pins and compare-pins-bad on the tops of top-a0-s10g and top-b0-s10h: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
