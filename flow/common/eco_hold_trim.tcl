@@ -4,7 +4,7 @@
 
 # Seven edits on the routed database, then the touched nets are routed
 # again, and last a change of threshold voltage on the routed cells:
-# - A request register that misses setup from an input port by over 20 ps,
+# - A request register that misses setup from an input port by over 40 ps,
 #   at the end of a long wire, moves with the logic behind it to the port
 #   side of that wire (the one-cycle ready decision), onto a clock net near
 #   the mean arrival. Hold buffers that would drive the distance back are
