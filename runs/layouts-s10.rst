@@ -124,3 +124,24 @@ top-b0-s10h   commit 0a081aa: as top-b0-s10f; sign-off slack only run
 Where the sessions' figures and sign-off's part: the A0 ECO's session read
 hold +0.4 ps where sign-off reads -2.6 ps at the same request inputs, and
 setup -5.2 ps where sign-off reads -0.6 ps.
+
+4. Whole runs
+=============
+
+============= ============================================================
+Run           Result
+============= ============================================================
+pipe-a0-so12  SIGNOFF PASS, 28 checks (section 1)
+pipe-b0-so11  SIGNOFF PASS, 29 checks (section 1)
+top-a0-so9    A0 top of top-a0-s10g at commit 0a081aa: SIGNOFF OPEN, 27
+              checks passed; slack open (setup -0.6 ps at one end, hold
+              -2.6 ps at six request inputs at the fast corner); clocks
+              open (port register skew 35.7 ps at the slow corner against
+              34.5 ps, 9 of 1,052 registers, u_request.word[5]); mutants
+              28 of 30 and 19 of 20; DRC, LVS, IR (1.33%), power (524.5 mW
+              for the block) and every other check pass; 79 minutes
+============= ============================================================
+
+The B0 top of top-b0-s10h had no whole run: its sign-off slack run already
+fails hold by 33.3 ps at 99 request inputs, and a whole run of about 80
+minutes did not fit before this work had to land.

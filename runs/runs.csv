@@ -234,3 +234,6 @@ top-b0-s10h,B0 top of top-b0-s10f laid out again at commit 0a081aa (the ECO buff
 checks-a0-7,own checks on the A0 layouts of top-a0-s10g and pipe-a0-s10a (commit 0a081aa): scan-timing passes; flat timing inputs' setup -10.9 ps and hold -10.3 ps; top clock tree 116 pins over 60 ps at SS; stack IR 1.355% with the pipe's share 1.186% and the top's 1.577%; SLVT pipe 29.4% top 7.8% block 26.7%; scan shift and reset pass; proofs pass,check,-10.9,,-10.3,,,,368673
 checks-b0-7,own checks on the B0 layouts of top-b0-s10h and pipe-b0-s10b: scan-timing passes; flat timing outputs -66.7 ps and hold -47.5 ps; top clock tree 79 pins over at SS; stack IR 4.802%; SLVT pipe 33.0% top 12.0% block 30.4%; channels 11.664 um; scan shift and reset pass; proofs pass,check,-66.7,,-47.5,,,,377676
 pins-b0-7,make compare-pins and compare-pins-bad on the tops of top-a0-s10g and top-b0-s10h: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,
+top-a0-s10g-slack,sign-off slack only on the A0 top of top-a0-s10g (commit 0a081aa): setup -0.6 ps at one end (req_data[443] to req_ready) and hold -2.6 ps at six request inputs at the fast corner,signoff-only,-0.6,-0.6,-2.6,,,,
+top-b0-s10g-slack,sign-off slack only on the B0 top of top-b0-s10h: setup -32.7 ps at 15 ends and hold -33.3 ps at 99 request inputs at the fast corner,signoff-only,-32.7,-180.7,-33.3,,,,
+top-a0-so9,whole sign-off of the A0 top of top-a0-s10g at commit 0a081aa on the pipe of pipe-a0-s10a: SIGNOFF OPEN with 27 checks passed; slack open (setup -0.6 ps at one end and hold -2.6 ps at six request inputs) and clocks open (port register skew 35.7 ps at SS; 9 of 1052); mutants 28 of 30 and 19 of 20,signoff,-0.6,-0.6,-2.6,0,0,9030.1,46155

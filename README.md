@@ -14,144 +14,138 @@ along the south edge.
 
 ![Top level A0, routed](doc/pictures/ktex_top_a0_routed.png)
 
-The picture shows the routed A0 top of run top-a0-s9f: four pipes in the
+The picture shows the routed A0 top of run top-a0-s10g: four pipes in the
 south row, two mirrored pipes in the north row, the spine between them and
 the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
 clock nets (`ktex_top_a0_clock.png`), the placed cells of the spine's west
 end (`ktex_top_a0_spine.png`), one routed pipe and the same pictures of
-B0 (of run top-b0-s9f); `make pictures` draws them.
+B0 (of run top-b0-s10h); `make pictures` draws them.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
 it, and runs are recorded in `runs/`. All figures are of the layouts built
-on the RTL of commit b3c3125, with the flow of commit
-623c677 (runs/layouts-s9.rst): the whole sign-off runs pipe-a0-so11,
-pipe-b0-so10, top-b0-so7 and top-a0-so8, and the project's own checks of
-runs checks-a0-6 and checks-b0-6 on the same layouts. A build of every
-level of both revisions from nothing at commit 5c75955, which changed only
-comments of the constraints, gives the same routed DEF, netlist, ECO
-database and pipe views byte for byte, and GDS that differ only in date
-records (run rebuild-s9). A dash marks a figure that was not measured.
+at commit 0a081aa (runs/layouts-s10.rst): the pipes of runs pipe-a0-s10a
+and pipe-b0-s10b, the tops of runs top-a0-s10g and top-b0-s10h. They come
+from the whole sign-off runs pipe-a0-so12, pipe-b0-so11 and top-a0-so9,
+from the sign-off slack run top-b0-s10g-slack on the B0 top, and from the
+project's own checks of runs checks-a0-7 and checks-b0-7 on the same
+layouts. The B0 top had no whole run on these layouts. A dash marks a
+figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so11) | 12,000 (pipe-b0-so10) |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so11) | 17 (pipe-b0-so10) |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so11) | 8,747 (pipe-b0-so10) |
-| Pipe setup and hold, every mode and corner | not negative | +5.6 ps, +5.4 ps (pipe-a0-so11) | +1.2 ps, +4.4 ps (pipe-b0-so10) |
-| Top setup and hold, every mode and corner | not negative | setup -9.7 ps at 33 ends, hold +9.4 ps (top-a0-so8) | +12.1 ps, +0.5 ps (top-b0-so7) |
-| Scan enable timed in shift mode, setup and hold | every end | pipe 11,554 ends, top 16,858 ends (checks-a0-6); scan_en's worst setup 3.47 ns into u_pipe3 (top-a0-s9f) | the same counts (checks-b0-6); 2.45 ns into u_pipe4 (top-b0-s9f) |
-| Flat timing across the hierarchy | not negative | top to pipe -7.2 ps at the slow corner, the top's inputs' hold -7.3 ps at the fast corner; inside the pipes +5.2 ps (checks-a0-6) | the top's inputs' hold -3.4 ps, pipe to top hold -2.2 ps and the top's outputs -1.8 ps at the slow corner; the fast corner passes (checks-b0-6) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so11, top-a0-so8) | both levels pass (pipe-b0-so10, top-b0-so7) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 33.7 ps, top 45.8 ps (pipe-a0-so11, top-a0-so8) | pipe 34.3 ps, top 46.1 ps (pipe-b0-so10, top-b0-so7) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 59 pins over, worst 95.7 ps (checks-a0-6) | pipe 2 pins over, 63.2 ps at an SRAM clock inverter; top 28 over, worst 84.3 ps (checks-b0-6) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 29.2 ps (pipe-a0-so11); top 68.0 ps at the slow corner, 16 of 1,052 registers over (top-a0-so8) | pipe 18.5 ps (pipe-b0-so10); top 53.8 ps at the slow corner, 47 of 1,052 registers over (top-b0-so7) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.22% (pipe-a0-so11, top-a0-so8) | pipe 0.21%, top 1.36% (pipe-b0-so10, top-b0-so7) |
-| Static IR drop, both levels stacked | at most 3% | 2.257%; the pipe's share 2.247% and the top's 1.644% on VDD (checks-a0-6) | 4.799% at the north pipes' high view SRAM; the pipe's share 4.269%, the top's 1.858% (checks-b0-6) |
-| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so11, top-a0-so8) | pipe and top clean, LVS passes (pipe-b0-so10, top-b0-so7) |
-| SLVT share of cells | at most 35% | 28.7% of the block, pipe 30.5%, top 18.2% (checks-a0-6) | pipe 36.0% (checks-b0-6) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 63.8% of the core, cells 67.6% of the free area (checks-a0-6) | 68.9% of the core, cells 77.0% of the free area (checks-b0-6) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-6) | - (the check stopped at the pipe's SLVT share) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 and 18,159 (top-a0-so8, pipe-a0-so11) | 165,294 and 16,905 (top-b0-so7, pipe-b0-so10) |
-| Cells, synthesis | about 300,000 | 295,155 for the block, top 30,837 (top-a0-so8) | same netlist (top-b0-so7) |
-| Cells, routed | about 300,000 | 377,496 (checks-a0-6) | pipe 54,576 (checks-b0-6) |
-| Power on the workload | none | pipe 82.7 mW, block 525.7 mW at TT (pipe-a0-so11, top-a0-so8) | pipe 83.0 mW, block 526.3 mW at TT (pipe-b0-so10, top-b0-so7) |
-| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so10, top-b0-so7) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 29 of 30 and 18 of 20 (pipe-a0-so11), 30 of 30 and 18 of 20 on the bench that followed (bench-5); top 28 of 30 and 19 of 20 (top-a0-so8) | the same draws (pipe-b0-so10, top-b0-so7) |
-| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so11); top 99.9%, 99.1% (top-a0-so8) | the same (pipe-b0-so10, top-b0-so7) |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-6) | pass (checks-b0-6) |
-| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-6) |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so12) | 12,000 (pipe-b0-so11) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so12) | 17 (pipe-b0-so11) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so12) | 8,747 (pipe-b0-so11) |
+| Pipe setup and hold, every mode and corner | not negative | +13.6 ps, +1.3 ps (pipe-a0-so12) | +0.2 ps, +4.2 ps (pipe-b0-so11) |
+| Top setup and hold, every mode and corner | not negative | setup -0.6 ps at one end (req_data[443] to req_ready) at the slow corner, hold -2.6 ps at six request inputs at the fast corner (top-a0-so9) | setup -32.7 ps at 15 ends (req_ready), hold -33.3 ps at 99 request inputs at the fast corner (top-b0-s10g-slack) |
+| Scan enable timed in shift mode, setup and hold | every end | pipe 11,686 ends, top 16,858 ends (checks-a0-7) | the same counts (checks-b0-7) |
+| Flat timing across the hierarchy | not negative | inputs' setup -10.9 ps at the slow corner and hold -10.3 ps at the fast one; top to pipe +65.5 ps, pipe to top +19.5 ps, inside the pipes +14.3 ps (checks-a0-7) | outputs' setup -66.7 ps, top to pipe -30.2 ps, inputs' hold -36.6 ps at the slow corner and -47.5 ps at the fast one (checks-b0-7) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so12, top-a0-so9) | pipe passes (pipe-b0-so11); top not run |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.0 ps, top 55.3 ps (pipe-a0-so12, top-a0-so9) | pipe 34.3 ps (pipe-b0-so11); top not run |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 116 pins over, worst 92.2 ps at clkbuf_5_0_0_clk_core/A (checks-a0-7) | pipe passes; top 79 pins over, worst 94.8 ps at clkbuf_leaf_124_clk_core/A (checks-b0-7) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 20.3 ps (pipe-a0-so12); top 35.7 ps at the slow corner, 9 of 1,052 registers over (top-a0-so9) | pipe 26.2 ps (pipe-b0-so11); top not run by sign-off, up to 62 ps in the ECO's session |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.33% (pipe-a0-so12, top-a0-so9) | pipe 0.21% (pipe-b0-so11); top not run |
+| Static IR drop, both levels stacked | at most 3% | 1.355% on VSS at u_pipe4; the pipe's share 1.186%, the top's 1.577% on VDD (checks-a0-7) | 4.802% on VDD at the north pipes' high view SRAM; the pipe's share 4.269% and the top's 1.933% on VSS (checks-b0-7) |
+| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so12, top-a0-so9) | pipe clean, LVS passes (pipe-b0-so11); top not run |
+| SLVT share of cells | at most 35% | pipe 29.4%, top 7.8%, block 26.7% (checks-a0-7) | pipe 33.0%, top 12.0%, block 30.4% (checks-b0-7) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 64.0% of the core, cells 68.0% of the free area (checks-a0-7) | 69.4% of the core, cells 77.7% of the free area (checks-b0-7) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-7) | 11.664 um, spine 11.880 um (checks-b0-7) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 (top-a0-so9), 18,159 (pipe-a0-so12) | 16,905 (pipe-b0-so11); top not run |
+| Cells, synthesis | about 300,000 | 297,069 for the block: top 30,837 (top-a0-so9), pipe 44,372 (pipe-a0-so12) | same netlist |
+| Cells, routed | about 300,000 | 368,673 (checks-a0-7) | 377,676 (checks-b0-7) |
+| Power on the workload | none | pipe 82.9 mW at TT (pipe-a0-so12), block 524.5 mW (top-a0-so9) | pipe 83.3 mW (pipe-b0-so11) |
+| Frozen netlist kept | B0 only | - | pipe passes (pipe-b0-so11); top not run |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20 (pipe-a0-so12); top 28 of 30 and 19 of 20 (top-a0-so9) | pipe the same (pipe-b0-so11) |
+| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so12); top 99.9%, 99.1% (top-a0-so9) | pipe the same (pipe-b0-so11) |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-7) | pass (checks-b0-7) |
+| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-7) |
 
 ## Status
 
-Not signed off. Of the four levels, the A0 and B0 pipes end their whole
-sign-off runs with SIGNOFF PASS (pipe-a0-so11 at commit 96c924d, 28
-checks; pipe-b0-so10 at commit 7955e2d, 29 checks). The B0 top's whole run
-top-b0-so7 (commit 00e0d7f) passes 27 checks, timing among them (setup
-+12.1 ps, hold +0.5 ps), and fails three: crossings, since shift mode now
-shows the reset pins' crossing into the synchronizers, which had no entry
-for that mode; exceptions, on four bounds without a comment right above
-them; and clocks, on the port registers' skew. Commits 5c75955 and
-d0a56a1 mend the first two without a change to any layout, and
-`signoff run --only crossings` and `--only exceptions` then pass on the
-same B0 layout; the skew stays open. The A0 top's whole run top-a0-so8
-(on the files of commit d0a56a1) passes 27 checks and ends SIGNOFF FAIL
-on the same skew (68.0 ps), with its setup miss of 9.7 ps open in the
-pending list; the skew of both tops has been listed open since. A second
-whole run of the B0 top, top-b0-so8 at commit 016ad7b, ends SIGNOFF OPEN:
-29 checks pass, crossings and exceptions among them, and clocks is open.
-No release run has been made.
+Not signed off. Both pipes end their whole sign-off runs with SIGNOFF PASS
+(pipe-a0-so12, 28 checks; pipe-b0-so11, 29 checks, at commit a2dce41,
+whose layouts commit 0a081aa builds unchanged). Neither top is signed off:
+the A0 top's whole run top-a0-so9 (commit 0a081aa) ends SIGNOFF OPEN, with
+27 checks passed and two open in the pending list: slack (setup -0.6 ps at
+one end, hold -2.6 ps at six request inputs at the fast corner) and clocks
+(port register skew 35.7 ps against 34.5 ps, 9 of 1,052 registers). The B0
+top misses hold by 33.3 ps at 99 request inputs and setup by 32.7 ps at 15
+ends in the sign-off slack run top-b0-s10g-slack; it had no whole run on
+these layouts. No release run has been made.
 
-Three defects were mended in one change, and every level of both
-revisions was laid out again from synthesis:
+The three earlier repairs (commits 8e03fe3, b3c3125 and 8b35020: the
+second pass of the tag stage, the count-copy assertion and shift mode's
+timing of `scan_en`) stand, and their tests pass. The upper pixel's own tag
+compare now sits outside the lookup cycle, and the levels were laid out
+again:
 
-- The tag stage's second pass keeps the upper pixel's own lookup where its
-  slot differs from pixel 0's, so a resident line is no longer requested
-  again (commit 8e03fe3).
-- The line store's assertion on the count copy holds the copy still while
-  the fabric side may load it, and no longer fires at a core period above
-  twice the fabric period (commit b3c3125).
-- Shift mode times `scan_en` for setup and hold at the scan budget, with
-  the pipes' views carrying its arcs into the top; `scan_mode` stays at 1
-  by case analysis (commit 8b35020). `make scan-timing` shows that every
-  end that `scan_en` reaches is timed in shift mode at both levels and
-  revisions, and none was before.
+- The decision stage keeps the tag that the upper pixel's own slot held at
+  the lookup and compares it there with the line that it forms from the
+  upper lane (commit 3634df5). The same-slot case still misses, and
+  another slot keeps the result of its own lookup. `make test` passes 29
+  of 29, and both levels' final netlists are proved equal to the RTL in
+  both revisions (checks-a0-7, checks-b0-7).
+- The pipe flow is back at a setup margin of 10 ps; the views give
+  `clk_core` a minimum period of 681.2 ps (A0) and 684.2 ps (B0) for the
+  689.6 ps period.
+- The B0 pipe's ECO takes SLVT cells with at least 101.5 ps of setup slack
+  to LVT until a third of its cells are SLVT (commit a2dce41): 1,620 cells,
+  from 35.9% to 33.0%. Every level and both blocks are now within the
+  35% limit, and each is measured.
+- The top's ECO finds register names with brackets, and moves the ready
+  decision only for a miss over 40 ps (commits 6aa79b5 and 0a081aa).
 
-Each has a test of the project's own that fails on commit 8e4e788 and
-passes after the change (runs/bench-4.rst): the end of the `slots` run
-(18 miss requests where 12 are due), the end of the `misses` run at a
-2.1 ns core clock (40 assertion failures), and `make scan-timing`
-(no end of `scan_en` timed). Both levels' final netlists are proved equal
-to the RTL in both revisions (checks-a0-6, checks-b0-6), and `make test`
-passes 29 of 29.
+The tops were laid out again on the new pipes and did not come back to
+the figures of the layouts at commit 8e4e788. Tried and withdrawn
+(runs/layouts-s10.rst):
 
-The new layouts needed three changes to the flow:
+- The request words and result registers without clock gates (commit
+  fbc77aa): the A0 top missed setup by 28.8 ps after its ECO, and the B0
+  top's global routes overflowed 40,708 times.
+- The gates of port registers moved to other tree nets and sized up, on
+  the routed tree and on the global routes (commits 4724b21 to 270d6d8):
+  the A0 top's routed setup fell to -131 to -262 ps in the layout
+  session, and the B0 top's global routes failed on congestion in the
+  spine. The step stays outside the flow in
+  `flow/trials/port_gate_taps.tcl`; it ran in the flow at commit 270d6d8.
+- Up to 150 routed ends short of hold taking a hold cell at the top's ECO:
+  77 cells among the B0 top's request inputs left 2,523 shorts.
 
-- The pipe flow repairs to a setup margin of 20 ps, since the views'
-  minimum period had come out 4.0 ps over the core period (commit
-  96c924d).
-- The B0 pipe's ECO takes only cells no wider than those they replace,
-  whose routed figures then match the plan (commit 6a9ff88).
-- The top's ECO puts a buffer at each of up to 20 ends that its routed
-  edits leave short of hold (commit 623c677).
-
-Tried and not kept: a move of each pipe's clock pins to a later tree net
-at the ECO, which could not help u_pipe3 and cost u_pipe5's inputs their
-hold in B0; a repair of every routed end short of hold, which lost 50 ps
-of setup in B0 and left 536 router faults in A0 (runs/layouts-s9.rst).
+Against the layouts at commit 8e4e788, figures now worse: the A0 top's
+setup (-0.6 ps against +7.5 ps), hold (-2.6 ps) and port register skew
+(35.7 ps against 30.0 ps); the B0 top's slack, hold at 99 request inputs;
+flat timing in both revisions (A0 inputs' hold -10.3 ps against -6.3 ps,
+B0 misses where it passed); the tops' clock trees (A0 116 pins over 60 ps,
+worst 92.2 ps, against 37 and 83.8 ps; B0 79 pins); the B0 stack at 4.802%
+against 4.789%, and the B0 top's share 1.933% on VSS against 1.297% on
+VDD. Now better or met: the SLVT share at every level, the A0 stack
+(1.355%) with the pipe within its share (1.186%), and the B0 channels
+measured at 11.664 um.
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
-- `ktex_top:slack`: the A0 top misses setup by 9.7 ps at 33 ends, on the
-  spine's request paths into u_pipe3 and u_pipe2 and on request inputs
-  behind hold buffers. The routed top's mean clock arrival reads 636 ps
-  where the tree aimed the pipes' clock pins for 592 ps, so the pipes'
-  registers stand up to 60 ps early, and u_pipe3's own outputs keep
-  3.4 ps of setup, so no clock move mends it.
-- `ktex_top_b0:clocks` and `ktex_top:clocks`: the tops' request word
-  registers behind some of their clock gates (in B0 u_request.clockgate$_14
-  and $_3) stand up to 53.8 ps (B0) and 68.0 ps (A0) after the mean
-  arrival at the slow corner (limit 34.5 ps); every tree net in reach and
-  every larger gate would move them past their inputs' setup.
+- `ktex_top:slack` and `ktex_top_b0:slack`: the figures above.
+- `ktex_top:clocks` and `ktex_top_b0:clocks`: the request word registers
+  behind their clock gates stand after the mean arrival by more than the
+  specification's 34.5 ps; the ECO refuses the moves that would cost
+  their inputs' or outputs' setup.
 - `flat_timing`, `clock_tree` and `static_ir`: the figures in the table
-  above. The A0 stack now fails the per-level shares (the pipe at 2.247%
-  by its east edge), and B0's stack stays at 4.8% at the north pipes'
-  high view SRAM.
-- `slvt_share`: the B0 pipe at 36.0% SLVT cells.
-- `mutant_survivors`: the survivors of run bench-3, each with its reason;
-  the latest whole runs left the same ones alive, and also pipe
-  mutant 0 in the new compare, which the `slots` run now kills: the
-  pipe's mutant check on that bench catches 30 of 30 (run bench-5).
+  above.
+- `mutant_survivors`: the survivors named there; the pipe's whole runs of
+  these layouts caught 30 of 30 and 18 of 20 and left pipe mutants 96 and
+  104 alive, and the A0 top's, on the bench whose `slots` run kills pipe
+  mutant 0, caught 28 of 30 and 19 of 20 and left top mutants 21, 24 and
+  109 alive.
 
-Also open, outside the pending list: the top's mutant check has not been
-run on the bench that kills mutant 0; the Murphi model does not cover
-the reset handshake (run bench-3, section 5); `reset_both` fails with seed
-23, and with seeds 2 to 4 at several core periods, on a stimulus fault of
-the bench ("sample request names a view not written since the core
-reset"), not of the RTL; the DRC deck of each whole run covers a fifth of
-the windows, as the sign-off command draws them; the release run of `make
+Also open, outside the pending list: the Murphi model does not cover the
+reset handshake (run bench-3, section 5); `reset_both` fails with seed 23,
+and with seeds 2 to 4 at several core periods, on a stimulus fault of the
+bench ("sample request names a view not written since the core reset"),
+not of the RTL; the DRC deck of each whole run covers a fifth of the
+windows, as the sign-off command draws them; the release run of `make
 signoff` from a clean checkout and `signoff run --release` have not been
 made; the hand-off views of these layouts were not built.
 
@@ -159,13 +153,13 @@ made; the hand-off views of these layouts were not built.
 
 The routed cell count holds more than synthesis gives. The cells of each
 A0 level by the step that put them in are listed below (make
-layout-figures, run checks-a0-6); taps, fill and decap cells are left out.
+layout-figures, run checks-a0-7); taps, fill and decap cells are left out.
 
 | Level | Synthesis | Port buffers | Clock tree | Hold buffers | Repair | Ties | All |
 |---|---|---|---|---|---|---|---|
-| `ktex_pipe` | 44,051 | 489 | 991 | 3,066 | 4,570 | 595 | 53,762 |
-| `ktex_top` | 30,440 | 934 | 1,436 | 10,781 | 11,333 | 0 | 54,924 |
-| Block (six pipes) | 294,746 | 3,868 | 7,382 | 29,177 | 38,753 | 3,570 | 377,496 |
+| `ktex_pipe` | 44,376 | 466 | 948 | 2,834 | 4,534 | 595 | 53,753 |
+| `ktex_top` | 30,509 | 943 | 1,208 | 7,077 | 6,418 | 0 | 46,155 |
+| Block (six pipes) | 296,765 | 3,739 | 6,896 | 24,081 | 33,622 | 3,570 | 368,673 |
 
 ## Repository
 
