@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Seven edits on the routed database, then the touched nets are routed
-# again, and last a change of threshold voltage on the routed cells:
+# again, and last two changes of threshold voltage on the routed cells, the
+# first on late clock gates of port registers and their branches, the
+# second on the last setup misses:
 # - A request register that misses setup from an input port by over 40 ps,
 #   at the end of a long wire, moves with the logic behind it to the port
 #   side of that wire (the one-cycle ready decision), onto a clock net near
@@ -23,7 +25,7 @@
 #   to spare gets a clock buffer at its clock pin, where its hold allows.
 # - A driver whose load pins break the slew limit is sized up in its family.
 # - A clock gate whose port registers sit far from the mean arrival takes
-#   its clock from a nearer tree net.
+#   its clock from a nearer tree net within 30 um.
 # A few ends that the routed result leaves short of hold take a buffer at
 # the pin, and only those nets are routed again.
 set margin     [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
@@ -622,11 +624,16 @@ puts [format "eco_hold_trim: mean clock arrival %.1f ps at %d registers" $mean_a
 # inputs and outputs and the gate's enable keep, with 10 ps of setup, or
 # 5 ps of hold where the gate moves earlier and 15 ps where it moves later:
 # with 5 ps, sign-off read hold -3.4 ps at the fast corner at word[127],
-# whose gate had moved 13 ps later (run top-a0-x5). Within 40 um, and with the nearest net alone tried, no
-# gate of the B0 top moved (run top-b0-x3).
+# whose gate had moved 13 ps later (run top-a0-x5). The move is timed
+# before the new wire to the gate exists, so the tree net must stand within
+# 30 um. With a reach of 80 um, six request word gates of the B0 top took a
+# leaf net 66 to 79 um away, timed at 13 to 14 ps earlier; routed, their
+# registers stood 85 ps after sign-off's mean at the slow corner, and their
+# request inputs missed hold by 33 ps at the fast one (runs top-b0-s10h and
+# top-b0-s10g-slack).
 set gate_limit  20.0
 set gate_gain   10.0
-set gate_reach  [expr {80.0 * $units}]
+set gate_reach  [expr {30.0 * $units}]
 
 proc pin_slack {pins kind} {
   set worst 1e9
@@ -1192,6 +1199,146 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ============================================================================
+# Threshold voltage of late gated branches
+# ============================================================================
+
+# Where a clock gate's port registers still stand more than 25 ps after
+# the mean arrival on the routed layout, the gate and the buffers and
+# inverters between it and its registers may take the SLVT cell of the
+# same name. The flavours share outline and pins, so no wire changes, and
+# the routed parasitics time the result. In run top-a0-so9 the A0 top's registers
+# behind u_request.clockgate$_1 stood 35.7 ps after the mean at sign-off,
+# against 34.5 ps: its gate drove 32 um of wire to an LVT BUFx4 with a
+# 74 ps edge, and an RVT gate and LVT buffer are the slowest of the branch.
+# Of the subsets of those cells, the one that brings the registers nearest
+# the mean is kept, where it brings them at least 3 ps nearer while their
+# inputs keep 5 ps of setup, their outputs 8 ps of hold and the gate's
+# enable 5 ps of setup, or the slack they had, where that was less. Every
+# cell of the branch at once moved most request word gates 20 to 35 ps
+# earlier, past their inputs' setup (run top-b0-s11a).
+set late_gate_limit  25.0
+set late_gate_gain   3.0
+set arrivals {}
+foreach pin [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+set routed_mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+puts [format "eco_hold_trim: mean clock arrival %.1f ps at %d routed registers" $routed_mean [llength $arrivals]]
+
+# The gate and the buffers and inverters that it drives towards its
+# registers
+proc branch_cells {gate} {
+  set found [list $gate]
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name] || [string match INV* $name]} {
+        lappend found $inst
+        set output [$inst findITerm Y]
+        if {$output ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set late_swapped 0
+dict for {gate_name members} $gates {
+  set deviation [group_deviation $members $routed_mean]
+  if {$deviation <= $late_gate_limit} {
+    continue
+  }
+  set gate [db_inst $gate_name]
+  if {$gate eq "NULL"} {
+    continue
+  }
+  set inputs  {}
+  set outputs {}
+  foreach register [gated_registers $gate] {
+    foreach pin [get_pins -quiet [list [$register getName]/D [$register getName]/SI]] {
+      lappend inputs $pin
+    }
+    foreach pin [get_pins -quiet [list [$register getName]/QN [$register getName]/Q]] {
+      lappend outputs $pin
+    }
+  }
+  set enable [get_pins -quiet $gate_name/ENA]
+  set floor_inputs  [expr {min(5.0, [pin_slack $inputs max])}]
+  set floor_enable  [expr {min(5.0, [pin_slack $enable max])}]
+  set floor_outputs [expr {min(8.0, [pin_slack $outputs min])}]
+  set cells {}
+  foreach inst [branch_cells $gate] {
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} {
+      continue
+    }
+    set faster [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$faster ne "NULL" && [llength $cells] < 6} {
+      lappend cells [list $inst $master $faster [$inst isDoNotTouch]]
+    }
+  }
+  # Every subset of the branch's cells is timed, and the one that brings
+  # the registers nearest the mean within the floors is kept: all of them
+  # together can move the registers past their inputs' setup.
+  set best ""
+  set tried 0
+  for {set subset 1} {$subset < (1 << [llength $cells])} {incr subset} {
+    for {set k 0} {$k < [llength $cells]} {incr k} {
+      lassign [lindex $cells $k] inst master faster held
+      $inst setDoNotTouch 0
+      $inst swapMaster [expr {$subset & (1 << $k) ? $faster : $master}]
+    }
+    incr tried
+    set now [group_deviation $members $routed_mean]
+    if {[pin_slack $inputs max] < $floor_inputs || [pin_slack $enable max] < $floor_enable \
+          || [pin_slack $outputs min] < $floor_outputs || $deviation - abs($now) < $late_gate_gain} {
+      continue
+    }
+    if {$best eq "" || abs($now) < abs([lindex $best 1])} {
+      set best [list $subset $now]
+    }
+  }
+  set chosen [expr {$best eq "" ? 0 : [lindex $best 0]}]
+  set names {}
+  for {set k 0} {$k < [llength $cells]} {incr k} {
+    lassign [lindex $cells $k] inst master faster held
+    if {$chosen & (1 << $k)} {
+      $inst swapMaster $faster
+      lappend names [$inst getName]
+    } else {
+      $inst swapMaster $master
+    }
+    $inst setDoNotTouch $held
+  }
+  if {$best eq ""} {
+    puts [format "eco_hold_trim: %s: port registers %.1f ps from the mean, no SLVT subset of %d branch cells keeps the floors" \
+        $gate_name $deviation [llength $cells]]
+    continue
+  }
+  puts [format "eco_hold_trim: %s: port registers %.1f ps from the mean, %.1f ps with SLVT at %s" \
+      $gate_name $deviation [lindex $best 1] [join $names ", "]]
+  incr late_swapped
+}
+puts "eco_hold_trim: $late_swapped late gated branches take SLVT"
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
 # Threshold voltage on the last misses
 # ============================================================================
 
@@ -1321,14 +1468,17 @@ report_worst_slack -min
 # and keeps 40 ps of setup, else the kit's hold buffer HB1xp67 (about 44 ps
 # at the slow corner) where it keeps 60 ps. At most 20 ends take one: on
 # the B0 top 77 of them among the request inputs left the router with
-# 2,523 shorts (run top-b0-s10g).
+# 2,523 shorts (run top-b0-s10g). An end counts as short of hold below
+# 3 ps here: this session read +0.4 ps at six request inputs of the A0 top
+# where sign-off read -2.6 ps (runs top-a0-s10g and top-a0-so9).
+set hold_end_margin  3.0
 set hold_setup_floor 40.0
 set hold_slow_floor  60.0
 set hold_small_miss  -10.0
 set hold_most        20
 set hold_buffered {}
 set hold_cells    {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_end_margin] {
   set pin  [get_property $path endpoint]
   set name [get_full_name $pin]
   if {[get_ports -quiet $name] ne ""} {
