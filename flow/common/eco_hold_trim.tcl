@@ -189,8 +189,10 @@ puts "eco_hold_trim: [dict size $chains] chains miss setup behind hold buffers, 
 # top-a0-r7). The input registers of the request word are left out, since
 # they must stay within 34.5 ps of the mean arrival. A register there that
 # misses setup by less than the buffer
-# can give, whose own outputs keep 80 ps and whose hold keeps 25 ps, gets a
-# clock buffer at its clock pin.
+# can give, whose own outputs keep 80 ps and whose hold keeps 20 ps, gets a
+# clock buffer at its clock pin; the hold round below mends its hold. With
+# a floor of 25 ps, req_ready of the B0 top (hold 20.5 ps) kept its clock
+# and missed setup by 30.8 ps at sign-off (run top-b0-s11b-slack).
 set skewed {}
 set skew_if_kept {}
 foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
@@ -214,7 +216,7 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
   if {$worst_out >= 40.0} {
     lappend skew_if_kept [get_full_name $pin]
   }
-  if {$worst_out < 80.0 || $worst_hold < 25.0} {
+  if {$worst_out < 80.0 || $worst_hold < 20.0} {
     puts [format "eco_hold_trim: %s misses setup by %.1f ps, no clock buffer: outputs keep %.1f ps, hold %.1f ps" \
         $register $worst_in $worst_out $worst_hold]
     continue
@@ -544,6 +546,42 @@ dict for {register unused} $reclocked {
     dict set sharpened $name [$master getName]
     puts [format "eco_hold_trim: %s (%s, %.1f ps edge) on the way to %s becomes %s" \
         $name $old [get_property $pin slew_max] $register [$master getName]]
+  }
+}
+
+# The same holds for a partition's data input that misses setup from the
+# top. In the B0 top a register of the request unit reached u_pipe3 over a
+# BUFx6f and then a BUFx3 that drove 22 fF of wire with a 71 ps edge into
+# the pipe, and missed setup by 20 ps (run top-b0-s11b-slack).
+foreach pin [get_pins -quiet u_pipe*/* -filter "direction == input"] {
+  set port [get_property $pin lib_pin_name]
+  set slack [get_property $pin slack_max]
+  if {[string match clk* $port] || [string match scan* $port]
+      || ![string is double -strict $slack] || $slack >= 0.0} {
+    continue
+  }
+  set paths [find_timing_paths -to $pin -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+                 -unique_paths_to_endpoint -slack_max [expr {$slack + 10.0}]]
+  foreach point [concat {*}[lmap path $paths { get_property $path points }]] {
+    set driver [get_property $point pin]
+    if {[get_ports -quiet [get_full_name $driver]] ne "" || [get_property $driver direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set old  [get_property $cell ref_name]
+    if {![get_property $cell is_buffer] || [get_property $driver slew_max] <= $sharpen_slew
+        || ![regexp {^BUFx[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $old -> vt]} {
+      continue
+    }
+    set master [$db findMaster BUFx12f$vt]
+    if {$master eq "NULL" || [$master getWidth] <= [[[db_inst $name] getMaster] getWidth]
+        || [dict exists $sharpened $name]} {
+      continue
+    }
+    dict set sharpened $name [$master getName]
+    puts [format "eco_hold_trim: %s (%s, %.1f ps edge) on the way to %s becomes %s" \
+        $name $old [get_property $driver slew_max] [get_full_name $pin] [$master getName]]
   }
 }
 
@@ -911,6 +949,52 @@ set skewed [lmap pin $skewed {
   set pin
 }]
 
+# A clock-buffered register that misses setup here by more than 30 ps,
+# about what its buffer gives, also has the slow edges on its late paths
+# sharpened: on the paths within 10 ps of its worst, a buffer whose edge is
+# slower than 40 ps becomes a BUFx12f of its threshold voltage. In B0 the
+# clock buffer at req_ready is the most that the port register skew
+# allows (32.9 ps after sign-off's mean, against 34.5 ps), and the decision
+# from the header bits still missed setup by 2.5 ps at sign-off behind a
+# BUFx4f with a 47 ps edge (run top-b0-s11e-slack). Sizing its gates of
+# drive strength 1 and that buffer one step up instead cost 31 ps (run
+# top-b0-s11d-slack). Every clock-buffered register of the A0 top misses by
+# less than 30 ps.
+foreach clock_pin $skewed {
+  set register [get_full_name [get_cells -of_objects [get_pins $clock_pin]]]
+  set data [get_pins -quiet $register/D]
+  if {$data eq ""} {
+    continue
+  }
+  set slack [get_property $data slack_max]
+  if {![string is double -strict $slack] || $slack >= -30.0} {
+    continue
+  }
+  set paths [find_timing_paths -to $data -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+                 -unique_paths_to_endpoint -slack_max [expr {$slack + 10.0}]]
+  foreach point [concat {*}[lmap path $paths { get_property $path points }]] {
+    set pin [get_property $point pin]
+    if {[get_ports -quiet [get_full_name $pin]] ne "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set old  [get_property $cell ref_name]
+    if {![get_property $cell is_buffer] || [get_property $pin slew_max] <= 40.0
+        || ![regexp {^BUFx[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $old -> vt]
+        || [dict exists $sharpened $name] || [dict exists $upsized $name] || [dict exists $pulled $name]} {
+      continue
+    }
+    set master [$db findMaster BUFx12f$vt]
+    if {$master eq "NULL" || [$master getWidth] <= [[[db_inst $name] getMaster] getWidth]} {
+      continue
+    }
+    dict set sharpened $name [$master getName]
+    puts [format "eco_hold_trim: %s (%s, %.1f ps edge) on the way to clock-buffered %s becomes %s" \
+        $name $old [get_property $pin slew_max] $register [$master getName]]
+  }
+}
+
 # ============================================================================
 # Partition outputs on slow edges
 # ============================================================================
@@ -1215,7 +1299,13 @@ report_worst_slack -min
 # inputs keep 5 ps of setup, their outputs 8 ps of hold and the gate's
 # enable 5 ps of setup, or the slack they had, where that was less. Every
 # cell of the branch at once moved most request word gates 20 to 35 ps
-# earlier, past their inputs' setup (run top-b0-s11a).
+# earlier, past their inputs' setup (run top-b0-s11a). The inputs carry
+# hold buffers placed for the late clock: where a subset leaves a data
+# input under the setup floor, the buffers nearest the pin go until it
+# reaches the floor, while its hold at each corner keeps 8 ps; a subset
+# that cannot reach it so is not taken. In run top-b0-s11c six request word
+# gates of the B0 top stayed 36 to 62 ps late, their inputs 13 to 16 ps
+# from setup behind four BUFx4 hold buffers each.
 set late_gate_limit  25.0
 set late_gate_gain   3.0
 set arrivals {}
@@ -1257,7 +1347,84 @@ proc branch_cells {gate} {
   return $found
 }
 
+# A register's data input chain of hold buffers, from its pin back towards
+# the driver: each a buffer named hold* with a single load
+proc hold_chain {pin} {
+  set chain {}
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![string match hold* $name] || ![get_property $cell is_buffer]
+        || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+      break
+    }
+    lappend chain $name
+    set net [get_nets -quiet -of_objects [get_pins $name/A]]
+  }
+  return $chain
+}
+
+# The hold slack at a pin at one corner
+proc corner_hold {pin corner} {
+  set paths [find_timing_paths -path_delay min -to $pin -corner $corner]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The hold buffers, nearest the pin first, that a late gate's earlier clock
+# lets go from its registers' data inputs that fall under the setup floor,
+# or "none" where a register cannot reach the floor with each corner's
+# hold kept at the floor. A buffer's delay at each corner comes from the
+# tables of the sessions with one corner each.
+proc late_trims {registers floor hold_floor} {
+  set trims {}
+  foreach register $registers {
+    set pin   [get_pins -quiet [$register getName]/D]
+    if {$pin eq ""} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup >= $floor} {
+      continue
+    }
+    set hold_slow [corner_hold $pin slow]
+    set hold_fast [corner_hold $pin fast]
+    set gained 0.0
+    foreach name [hold_chain $pin] {
+      if {$setup + $gained >= $floor} {
+        break
+      }
+      lassign $::corner_tables slow fast
+      if {![dict exists $slow $name] || ![dict exists $fast $name]} {
+        break
+      }
+      set slow_delay [lindex [dict get $slow $name] 2]
+      set fast_delay [lindex [dict get $fast $name] 2]
+      if {$hold_slow - $slow_delay < $hold_floor || $hold_fast - $fast_delay < $hold_floor} {
+        break
+      }
+      set hold_slow [expr {$hold_slow - $slow_delay}]
+      set hold_fast [expr {$hold_fast - $fast_delay}]
+      set gained    [expr {$gained + $slow_delay}]
+      lappend trims $name
+    }
+    if {$setup + $gained < $floor} {
+      return none
+    }
+  }
+  return $trims
+}
+
 set late_swapped 0
+set late_trimmed {}
+set late_hold_floor 8.0
 dict for {gate_name members} $gates {
   set deviation [group_deviation $members $routed_mean]
   if {$deviation <= $late_gate_limit} {
@@ -1305,12 +1472,26 @@ dict for {gate_name members} $gates {
     }
     incr tried
     set now [group_deviation $members $routed_mean]
-    if {[pin_slack $inputs max] < $floor_inputs || [pin_slack $enable max] < $floor_enable \
-          || [pin_slack $outputs min] < $floor_outputs || $deviation - abs($now) < $late_gate_gain} {
+    if {[pin_slack $enable max] < $floor_enable || [pin_slack $outputs min] < $floor_outputs
+          || $deviation - abs($now) < $late_gate_gain} {
       continue
     }
-    if {$best eq "" || abs($now) < abs([lindex $best 1])} {
-      set best [list $subset $now]
+    set trims {}
+    if {[pin_slack $inputs max] < $floor_inputs} {
+      set trims [late_trims [gated_registers $gate] $floor_inputs $late_hold_floor]
+      if {$trims eq "none"} {
+        continue
+      }
+    }
+    # A subset that keeps every hold buffer and brings the registers within
+    # the limit is preferred to any that takes buffers out
+    set rank [expr {[llength $trims] && $best ne "" && ![llength [lindex $best 2]] && abs([lindex $best 1]) <= $late_gate_limit}]
+    if {$rank} {
+      continue
+    }
+    set clean [expr {![llength $trims] && abs($now) <= $late_gate_limit}]
+    if {$best eq "" || $clean && [llength [lindex $best 2]] || abs($now) < abs([lindex $best 1])} {
+      set best [list $subset $now $trims]
     }
   }
   set chosen [expr {$best eq "" ? 0 : [lindex $best 0]}]
@@ -1330,11 +1511,39 @@ dict for {gate_name members} $gates {
         $gate_name $deviation [llength $cells]]
     continue
   }
-  puts [format "eco_hold_trim: %s: port registers %.1f ps from the mean, %.1f ps with SLVT at %s" \
-      $gate_name $deviation [lindex $best 1] [join $names ", "]]
+  lappend late_trimmed {*}[lindex $best 2]
+  puts [format "eco_hold_trim: %s: port registers %.1f ps from the mean, %.1f ps with SLVT at %s%s" \
+      $gate_name $deviation [lindex $best 1] [join $names ", "] \
+      [expr {[llength [lindex $best 2]] ? ", [llength [lindex $best 2]] hold buffers out" : ""}]]
   incr late_swapped
 }
-puts "eco_hold_trim: $late_swapped late gated branches take SLVT"
+puts "eco_hold_trim: $late_swapped late gated branches take SLVT, [llength $late_trimmed] hold buffers out"
+
+# The hold buffers go now, and their nets are routed again, so that the
+# steps below time the routed result: the hold round's choice of ends, made
+# before this routing, left the B0 top 0.9 ps of hold in this session
+# (run top-b0-s11d)
+if {[llength $late_trimmed]} {
+  global_route -start_incremental
+  remove_fillers
+  set touched {}
+  foreach name $late_trimmed {
+    touch $name/A
+    touch $name/Y
+  }
+  remove_buffers {*}$late_trimmed
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  foreach name [dict keys $touched] {
+    set net [db_net $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -droute_end_iter 64
+  extract
+}
 report_worst_slack -max
 report_worst_slack -min
 
