@@ -237,3 +237,19 @@ pins-b0-7,make compare-pins and compare-pins-bad on the tops of top-a0-s10g and 
 top-a0-s10g-slack,sign-off slack only on the A0 top of top-a0-s10g (commit 0a081aa): setup -0.6 ps at one end (req_data[443] to req_ready) and hold -2.6 ps at six request inputs at the fast corner,signoff-only,-0.6,-0.6,-2.6,,,,
 top-b0-s10g-slack,sign-off slack only on the B0 top of top-b0-s10h: setup -32.7 ps at 15 ends and hold -33.3 ps at 99 request inputs at the fast corner,signoff-only,-32.7,-180.7,-33.3,,,,
 top-a0-so9,whole sign-off of the A0 top of top-a0-s10g at commit 0a081aa on the pipe of pipe-a0-s10a: SIGNOFF OPEN with 27 checks passed; slack open (setup -0.6 ps at one end and hold -2.6 ps at six request inputs) and clocks open (port register skew 35.7 ps at SS; 9 of 1052); mutants 28 of 30 and 19 of 20,signoff,-0.6,-0.6,-2.6,0,0,9030.1,46155
+top-a0-s11a,A0 top ECO of commit ea3647d's first form on the routed top of top-a0-s10g: retaps within 30 um; a late gate's whole branch to SLVT after routing; 3 ps routed hold margin; one gate kept; ECO session setup +10.3 ps hold +3.8 ps,eco,10.3,,3.8,,,,
+top-b0-s11a,B0 top the same on top-b0-s10h: 9 late branches kept and most undone for their inputs' setup; ECO session hold +4.7 ps,eco,,,4.7,,,,
+top-a0-s11b,A0 top ECO of commit ea3647d (SLVT on the subset of a late branch nearest the mean): gates 35.1/35.5/27.1 ps late to 7.9/-3.4/16.4 ps in the ECO session; setup +10.3 ps hold +3.7 ps,eco,10.3,,3.7,,,,
+top-a0-s11b-slack,sign-off slack only on the A0 top of top-a0-s11b: setup +13.1 ps and hold +0.3 ps; every item passes (the run fails only on the pending row that it no longer needs),signoff-only,13.1,,0.3,,,,
+top-b0-s11b,B0 top ECO of commit ea3647d: 19 late branches take SLVT,eco,,,4.8,,,,
+top-b0-s11b-slack,sign-off slack only on top-b0-s11b: hold +0.2 ps; setup -30.8 ps at req_ready and four preq_data paths into the pipes (7 ends),signoff-only,-30.8,-87.1,0.2,,,,
+top-b0-s11c,B0 top ECO with BUFx12f before partition inputs that miss setup (10 buffers) and a 20 ps hold floor for clock buffers at request registers: sign-off slack run top-b0-s11c-slack setup -2.7 ps at req_ready alone and hold +3.0 ps,eco,-2.7,-2.7,3.0,,,,
+top-b0-s11d,B0 top ECO with hold buffers out of late groups' inputs (57) and x1 gates on clock-buffered registers' late paths one size up: top-b0-s11d-slack setup -33.8 ps at req_ready and hold -8.6 ps at the slow corner; top-b0-s11d-clocks port register skew 34.6 ps at word_ready (1 of 1052); withdrawn,eco,-33.8,-91.0,-8.6,,,,
+top-b0-s11e,B0 top ECO without the sizing and with the trimmed nets routed before the last steps: top-b0-s11e-slack setup -2.5 ps at req_ready and hold +2.3 ps,eco,-2.5,-2.5,2.3,,,,
+top-b0-s11f,B0 top ECO of commit 8a4d3b1 (BUFx12f on slow edges of clock-buffered registers missing by over 30 ps): top-b0-s11f-slack setup +0.5 ps and hold +0.8 ps; top-b0-s11f-clocks port register skew 34.7 ps at word_ready against 34.48 ps (1 of 1052),eco,0.5,,0.8,,,,
+top-b0-s11g,B0 top ECO with an RVT BUFx3 as the port registers' clock buffer: top-b0-s11g-slack setup -8.3 ps at req_ready and hold -0.2 ps; withdrawn,eco,-8.3,-14.0,-0.2,,,,
+top-a0-so10,whole sign-off of the A0 top of top-a0-s11b at commit ea3647d on the pipe of pipe-a0-s10a: SIGNOFF PASS with 29 checks; setup +13.1 ps; hold +0.3 ps; port register skew 27.4 ps at SS; mutants 28 of 30 and 19 of 20,signoff,13.1,,0.3,0,0,9029.6,46148
+top-b0-so9,whole sign-off of the B0 top of top-b0-s11f at commit 8a4d3b1 on the pipe of pipe-b0-s10b: SIGNOFF FAIL with 28 checks passed (slack frozen drc lvs among them); ir fails (1.583% on VSS at clkbuf_leaf_27_clk_core); clocks open (port register skew 34.7 ps at word_ready; 1 of 1052); mutants 28 of 30 and 19 of 20,signoff,0.5,,0.8,0,0,9112.6,47033
+checks-a0-8,own checks on the A0 layouts of top-a0-s11b and pipe-a0-s10a (commit 8a4d3b1): scan-timing passes; flat timing passes setup (+4.6 ps) and misses hold at the inputs by 7.0 ps at the fast corner; top clock tree 85 pins over 60 ps at SS; stack IR 1.355% with the pipe's share 1.186% and the top's 1.577%; SLVT pipe 29.4% top 7.9% block 26.7%; scan shift and reset pass; proofs pass,check,4.6,,-7.0,,,,368666
+checks-b0-8,own checks on the B0 layouts of top-b0-s11f and pipe-b0-s10b: scan-timing passes; flat timing outputs -66.7 ps and inputs' hold -25.4 ps (SS) and -10.9 ps (FF); top to pipe +1.1 ps; top clock tree 53 pins over at SS; stack IR 4.802% with the top's share 1.721%; SLVT pipe 33.0% top 12.3% block 30.4%; channels 11.664 um; scan shift and reset pass; proofs pass,check,-66.7,,-25.4,,,,377561
+pins-b0-8,make compare-pins and compare-pins-bad on the tops of top-a0-s11b and top-b0-s11f: 1380 of 1380 pins match; the planted copy fails on both faults,check,,,,,,,

@@ -40,34 +40,34 @@ ktex_top-a0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-a0,bench_pixels_per_kcycle,12000
 ktex_top-a0,bench_workload_end_ns,4001
 ktex_top-a0,bench_workload_start_ns,1379
-ktex_top-a0,cell_area_um2,9030.08
+ktex_top-a0,cell_area_um2,9029.58
 ktex_top-a0,core_area_um2,172970
 ktex_top-a0,die_area_um2,176035
 ktex_top-a0,excepted_endpoints,33776
 ktex_top-a0,exceptions,12
-ktex_top-a0,hold_slack_ns,-0.0026
+ktex_top-a0,hold_slack_ns,0.000278
 ktex_top-a0,max_delays_ns,10.6896
 ktex_top-a0,period_ns,0.6896
-ktex_top-a0,power_mw,524.509
-ktex_top-a0,setup_slack_ns,-0.000645
+ktex_top-a0,power_mw,524.495
+ktex_top-a0,setup_slack_ns,0.013093
 ktex_top-a0,synth_cells,30837
 ktex_top-a0,timed_endpoints,87933
-ktex_top-a0,wire_length_um,874499
+ktex_top-a0,wire_length_um,874285
 ktex_top-b0,bench_hit_latency_cycles,17
 ktex_top-b0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-b0,bench_pixels_per_kcycle,12000
 ktex_top-b0,bench_workload_end_ns,4001
 ktex_top-b0,bench_workload_start_ns,1379
-ktex_top-b0,cell_area_um2,8951.6
+ktex_top-b0,cell_area_um2,9112.57
 ktex_top-b0,core_area_um2,151571
 ktex_top-b0,die_area_um2,165294
 ktex_top-b0,excepted_endpoints,33776
 ktex_top-b0,exceptions,12
-ktex_top-b0,hold_slack_ns,0.000492
+ktex_top-b0,hold_slack_ns,0.000767
 ktex_top-b0,max_delays_ns,10.6896
 ktex_top-b0,period_ns,0.6896
-ktex_top-b0,power_mw,526.332
-ktex_top-b0,setup_slack_ns,0.012059
+ktex_top-b0,power_mw,528.472
+ktex_top-b0,setup_slack_ns,0.000547
 ktex_top-b0,synth_cells,30837
 ktex_top-b0,timed_endpoints,87933
-ktex_top-b0,wire_length_um,880140
+ktex_top-b0,wire_length_um,918852
