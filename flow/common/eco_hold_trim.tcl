@@ -26,8 +26,11 @@
 # - A driver whose load pins break the slew limit is sized up in its family.
 # - A clock gate whose port registers sit far from the mean arrival takes
 #   its clock from a nearer tree net within 30 um.
-# A few ends that the routed result leaves short of hold take a buffer at
-# the pin, and only those nets are routed again.
+# On the routed result, a large clock buffer beside a partition's north or
+# south edge moves to its pins' centroid, and a port register that its own
+# clock buffer still holds too late takes a larger one. A few ends that
+# the routed result leaves short of hold take a buffer at the pin, and
+# only those nets are routed again.
 set margin     [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
 set slew_limit 320.0
 
@@ -1546,6 +1549,260 @@ if {[llength $late_trimmed]} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# ============================================================================
+# Large clock buffers at the partitions' edges
+# ============================================================================
+
+# The top's M5 straps run north and south and end at the partitions' north
+# and south edges, up to 7 um from the M8 strap that feeds them, so the
+# static drop is highest in the rows beside those edges. A clock buffer of
+# drive 16 or more with 20 or more pins that stands within 1 um of such an
+# edge moves to the centroid of its pins. In B0 clkbuf_leaf_27, a BUFx16f
+# with 28 loads on the spine's top row, drew about four leaf buffers'
+# current there, and sign-off read 1.583% on VSS at it against 1.5% (run
+# top-b0-so9).
+set edge_reach    [expr {round(1.0 * $units)}]
+set edge_drive    16
+set edge_fanout   20
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set edge_moves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  if {![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive] || $drive < $edge_drive} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set input  [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  if {[llength [[$output getNet] getITerms]] - 1 < $edge_fanout} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [inst_centre $inst] x y
+  set at_edge 0
+  foreach partition $partition_boxes {
+    lassign $partition px0 py0 px1 py1
+    if {$x < $px0 || $x > $px1} {
+      continue
+    }
+    if {abs([$box yMax] - $py0) <= $edge_reach || abs([$box yMin] - $py1) <= $edge_reach} {
+      set at_edge 1
+    }
+  }
+  if {!$at_edge} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set pins  0
+  foreach net [list [$input getNet] [$output getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {$found} {
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+        incr pins
+      }
+    }
+  }
+  set target_x [expr {$sum_x / $pins - ([$box xMax] - [$box xMin]) / 2}]
+  set target_y [expr {$sum_y / $pins - ([$box yMax] - [$box yMin]) / 2}]
+  dict set edge_moves [$inst getName] [list $target_x $target_y]
+  puts [format "eco_hold_trim: %s (%s, %d pins) moves from (%.2f, %.2f) to its pins' centroid (%.2f, %.2f)" \
+      [$inst getName] [[$inst getMaster] getName] $pins [expr {double($x) / $units}] [expr {double($y) / $units}] \
+      [expr {double($sum_x) / $pins / $units}] [expr {double($sum_y) / $pins / $units}]]
+}
+
+# A request register behind one of this stage's clock buffers that stands
+# more than 38 ps after the mean here takes a BUFx3 for its BUFx2 (3 to
+# 4 ps less at the slow corner, from the platform's Liberty), where its
+# outputs keep 10 ps of hold. This session reads these registers about 11%
+# further from the mean than sign-off: word_ready read 38.6 ps here and
+# 34.7 ps at sign-off, against 34.48 ps, and req_ready 37.5 and 33.7 ps
+# (runs top-b0-s11f and top-b0-so9). Its setup is not judged here, since
+# this session times the request inputs against a register picked before
+# the parasitics were read: it read word_ready's setup at -45.9 ps where
+# sign-off read +6.4 ps, which the gain leaves positive. In B0 the
+# session's fanout of the inputs also holds credit_return[3], whose data
+# comes from u_pipe3, and it takes one too (48.0 ps here; sign-off counts
+# it among no port's registers and read 169 ps of setup at it).
+set late_port_limit 38.0
+set late_port_hold  10.0
+set request_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  if {[catch {get_property $pin is_port} is_port] || $is_port} {
+    continue
+  }
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    dict set request_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set arrivals {}
+foreach pin [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+set final_mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+set late_port_sized {}
+dict for {name unused} $request_registers {
+  set inst [db_inst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match eco_skew_* [$driver getName]] \
+      || [[$driver getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+    continue
+  }
+  set deviation [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $final_mean}]
+  if {$deviation <= $late_port_limit} {
+    continue
+  }
+  set hold [pin_slack [get_pins -quiet [list $name/Q $name/QN]] min]
+  if {$hold < $late_port_hold} {
+    puts [format "eco_hold_trim: %s stands %.1f ps after the mean, kept: hold %.1f ps at its outputs" \
+        $name $deviation $hold]
+    continue
+  }
+  dict set late_port_sized [$driver getName] $name
+  puts [format "eco_hold_trim: %s stands %.1f ps after the mean, its clock buffer %s takes a BUFx3" \
+      $name $deviation [$driver getName]]
+}
+
+# The moved buffer's two nets, input first, each with the arrival at its
+# load pins before the move
+proc net_load_arrivals {net skip} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $skip} {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
+  }
+  return $arrivals
+}
+set edge_nets {}
+dict for {name target} $edge_moves {
+  set inst [db_inst $name]
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    lappend edge_nets [list [$net getName] [net_load_arrivals $net [expr {$pin eq "Y" ? $inst : ""}]]]
+  }
+}
+if {[dict size $edge_moves] || [dict size $late_port_sized]} {
+  global_route -start_incremental
+  remove_fillers
+  set touched {}
+  dict for {name target} $edge_moves {
+    set inst [db_inst $name]
+    touch $name/A
+    touch $name/Y
+    $inst setLocation {*}[lmap value $target {expr {round($value)}}]
+  }
+  dict for {name unused} $late_port_sized {
+    set inst [db_inst $name]
+    touch $name/A
+    touch $name/Y
+    $inst swapMaster [$db findMaster BUFx3_ASAP7_75t_R]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $edge_moves [$inst getName]] || [dict exists $late_port_sized [$inst getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name target} $edge_moves {
+    lassign [[db_inst $name] getLocation] x y
+    puts [format "eco_hold_trim: %s placed at (%.2f, %.2f)" $name [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  foreach name [dict keys $touched] {
+    set net [db_net $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -droute_end_iter 64
+  extract
+
+  # The router took the moved buffer's nets round the spine's traffic: in
+  # B0 its input and output wires grew by 14 and 8 um. Its own branch came
+  # 6.6 ps later at sign-off's slow corner, and a request register under it
+  # missed setup into u_pipe2 by 3.1 ps (run top-b0-s12b-slack). The other
+  # branches of the input net's driver came 6 to 10 ps later, and four
+  # result registers stood up to 34.6 ps after the mean (run
+  # top-b0-s12b-clocks). Where a net's loads now arrive on average over
+  # 1 ps later than before the move, its driver takes the LVT cell of the
+  # same size, with the same outline and pins: the input net's driver
+  # first, then the moved buffer, each judged after the swap before it.
+  foreach entry $edge_nets {
+    lassign $entry net_name before
+    set net    [db_net $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set shift 0.0
+    dict for {pin arrival} $before {
+      set shift [expr {$shift + [get_property [get_pins $pin] arrival_max_rise] - $arrival}]
+    }
+    set shift  [expr {$shift / [dict size $before]}]
+    set faster [$db findMaster [regsub {_ASAP7_75t_R$} [[$driver getMaster] getName] _ASAP7_75t_L]]
+    if {$shift <= 1.0 || $faster eq "NULL" || $faster eq [$driver getMaster]} {
+      continue
+    }
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster $faster
+    $driver setDoNotTouch $held
+    set now 0.0
+    dict for {pin arrival} $before {
+      set now [expr {$now + [get_property [get_pins $pin] arrival_max_rise] - $arrival}]
+    }
+    puts [format "eco_hold_trim: the loads of %s arrive %.1f ps later after the move, its driver %s takes %s: %+.1f ps" \
+        $net_name $shift [$driver getName] [$faster getName] [expr {$now / [dict size $before]}]]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+puts "eco_hold_trim: [dict size $edge_moves] clock buffers moved off the partitions' edges, [dict size $late_port_sized] request registers' clock buffers sized up"
 
 # ============================================================================
 # Threshold voltage on the last misses
