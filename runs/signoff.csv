@@ -58,16 +58,16 @@ ktex_top-b0,bench_one_to_one_pixels_per_kcycle,8747
 ktex_top-b0,bench_pixels_per_kcycle,12000
 ktex_top-b0,bench_workload_end_ns,4001
 ktex_top-b0,bench_workload_start_ns,1379
-ktex_top-b0,cell_area_um2,9112.57
+ktex_top-b0,cell_area_um2,9112.6
 ktex_top-b0,core_area_um2,151571
 ktex_top-b0,die_area_um2,165294
 ktex_top-b0,excepted_endpoints,33776
 ktex_top-b0,exceptions,12
-ktex_top-b0,hold_slack_ns,0.000767
+ktex_top-b0,hold_slack_ns,0.003
 ktex_top-b0,max_delays_ns,10.6896
 ktex_top-b0,period_ns,0.6896
-ktex_top-b0,power_mw,528.472
-ktex_top-b0,setup_slack_ns,0.000547
+ktex_top-b0,power_mw,528.496
+ktex_top-b0,setup_slack_ns,0.000484
 ktex_top-b0,synth_cells,30837
 ktex_top-b0,timed_endpoints,87933
-ktex_top-b0,wire_length_um,918852
+ktex_top-b0,wire_length_um,918921

@@ -20,20 +20,21 @@ the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
 clock nets (`ktex_top_a0_clock.png`), the placed cells of the spine's west
 end (`ktex_top_a0_spine.png`), one routed pipe and the same pictures of
-B0 (of run top-b0-s11f); `make pictures` draws them.
+B0 (of run top-b0-s12d); `make pictures` draws them.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
 it, and runs are recorded in `runs/`. All figures are of the layouts that
-commit 8a4d3b1 builds (runs/layouts-s11.rst): the pipes of runs
-pipe-a0-s10a and pipe-b0-s10b, unchanged since commit 0a081aa, and the
-tops of runs top-a0-s11b and top-b0-s11f. The A0 top was laid out at
-commit ea3647d, and its ECO run again at commit 8a4d3b1 gave the same
-DEF, GDS and netlist byte for byte. The figures come from the whole
-sign-off runs pipe-a0-so12, pipe-b0-so11, top-a0-so10 and top-b0-so9 and
-from the project's own checks of runs checks-a0-8 and checks-b0-8 on the
-same layouts. A dash marks a figure that was not measured.
+commit 2ef8e59 builds (runs/layouts-s11.rst, runs/layouts-s12.rst): the
+pipes of runs pipe-a0-s10a and pipe-b0-s10b, unchanged since commit
+0a081aa, and the tops of runs top-a0-s11b and top-b0-s12d. The A0 top was
+laid out at commit ea3647d, and its ECO run again at commits 8a4d3b1 and
+2ef8e59 gave the same DEF, GDS and netlist byte for byte. The figures come
+from the whole sign-off runs pipe-a0-so12, pipe-b0-so11, top-a0-so10 and
+top-b0-so10 and from the project's own checks of runs checks-a0-8,
+checks-b0-9 and pins-b0-9 on the same layouts. A dash marks a figure that
+was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
@@ -41,38 +42,43 @@ same layouts. A dash marks a figure that was not measured.
 | Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so12) | 17 (pipe-b0-so11) |
 | Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so12) | 8,747 (pipe-b0-so11) |
 | Pipe setup and hold, every mode and corner | not negative | +13.6 ps, +1.3 ps (pipe-a0-so12) | +0.2 ps, +4.2 ps (pipe-b0-so11) |
-| Top setup and hold, every mode and corner | not negative | +13.1 ps, +0.3 ps (top-a0-so10) | +0.5 ps, +0.8 ps (top-b0-so9) |
-| Scan enable timed in shift mode, setup and hold | every end | pipe 11,686 ends, top 16,858 ends (checks-a0-8) | the same counts (checks-b0-8) |
-| Flat timing across the hierarchy | not negative | hold -7.0 ps at the top's inputs at the fast corner; setup passes, +4.6 ps at the inputs; top to pipe +65.8 ps, pipe to top +19.5 ps, inside the pipes +14.3 ps at the slow corner (checks-a0-8) | outputs' setup -66.7 ps, inputs' hold -25.4 ps at the slow corner and -10.9 ps at the fast one; top to pipe +1.1 ps, pipe to top +26.4 ps, inside the pipes +8.8 ps (checks-b0-8) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so12, top-a0-so10) | both levels pass (pipe-b0-so11, top-b0-so9) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.0 ps, top 54.3 ps (pipe-a0-so12, top-a0-so10) | pipe 34.3 ps (pipe-b0-so11), top 50.2 ps (top-b0-so9) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 85 pins over, worst 92.2 ps at clkbuf_5_0_0_clk_core/A (checks-a0-8) | pipe passes; top 53 pins over, worst 75.0 ps at clkbuf_leaf_0_clk_core/A (checks-b0-8) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 20.3 ps (pipe-a0-so12); top 27.4 ps (top-a0-so10) | pipe 26.2 ps (pipe-b0-so11); top 34.7 ps at u_request.word_ready, 1 of 1,052 registers over (top-b0-so9) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.32% (pipe-a0-so12, top-a0-so10) | pipe 0.21% (pipe-b0-so11); top 1.583% on VSS at clkbuf_leaf_27_clk_core (top-b0-so9) |
-| Static IR drop, both levels stacked | at most 3% | 1.355% on VSS at u_pipe4; the pipe's share 1.186%, the top's 1.577% on VDD (checks-a0-8) | 4.802% on VDD at the north pipes' high view SRAM; the pipe's share 4.269% and the top's 1.721% on VSS (checks-b0-8) |
-| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so12, top-a0-so10) | pipe clean, LVS passes (pipe-b0-so11); top clean, LVS passes (top-b0-so9) |
-| SLVT share of cells | at most 35% | pipe 29.4%, top 7.9%, block 26.7% (checks-a0-8) | pipe 33.0%, top 12.3%, block 30.4% (checks-b0-8) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 64.0% of the core, cells 68.0% of the free area (checks-a0-8) | 69.4% of the core, cells 77.7% of the free area (checks-b0-8) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-8) | 11.664 um, spine 11.880 um (checks-b0-8) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 (top-a0-so10), 18,159 (pipe-a0-so12) | 165,294 (top-b0-so9), 16,905 (pipe-b0-so11) |
+| Top setup and hold, every mode and corner | not negative | +13.1 ps, +0.3 ps (top-a0-so10) | +0.5 ps, +3.0 ps (top-b0-so10) |
+| Scan enable timed in shift mode, setup and hold | every end | pipe 11,686 ends, top 16,858 ends (checks-a0-8) | the same counts (checks-b0-9) |
+| Flat timing across the hierarchy | not negative | hold -7.0 ps at the top's inputs at the fast corner; setup passes, +4.6 ps at the inputs; top to pipe +65.8 ps, pipe to top +19.5 ps, inside the pipes +14.3 ps at the slow corner (checks-a0-8) | outputs' setup -54.9 ps, inputs' hold -24.4 ps at the slow corner and -11.7 ps at the fast one, the clk_fabric group over the block -50.0 ps; top to pipe +1.8 ps, pipe to top +26.4 ps, inside the pipes +8.8 ps (checks-b0-9) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so12, top-a0-so10) | both levels pass (pipe-b0-so11, top-b0-so10) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.0 ps, top 54.3 ps (pipe-a0-so12, top-a0-so10) | pipe 34.3 ps (pipe-b0-so11), top 50.3 ps (top-b0-so10) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 85 pins over, worst 92.2 ps at clkbuf_5_0_0_clk_core/A (checks-a0-8) | pipe passes; top 54 pins over, worst 75.0 ps at clkbuf_leaf_0_clk_core/A (checks-b0-9) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 20.3 ps (pipe-a0-so12); top 27.4 ps (top-a0-so10) | pipe 26.2 ps (pipe-b0-so11); top 34.1 ps at u_request.req_ready (top-b0-so10) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.32% (pipe-a0-so12, top-a0-so10) | pipe 0.21% (pipe-b0-so11); top 1.41% on VSS (top-b0-so10) |
+| Static IR drop, both levels stacked | at most 3% | 1.355% on VSS at u_pipe4; the pipe's share 1.186%, the top's 1.577% on VDD (checks-a0-8) | 4.802% on VDD at the north pipes' high view SRAM; the pipe's share 4.269% and the top's 1.445% on VSS (checks-b0-9) |
+| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so12, top-a0-so10) | pipe clean, LVS passes (pipe-b0-so11); top clean, LVS passes (top-b0-so10) |
+| SLVT share of cells | at most 35% | pipe 29.4%, top 7.9%, block 26.7% (checks-a0-8) | pipe 33.0%, top 12.5%, block 30.4% (checks-b0-9) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 64.0% of the core, cells 68.0% of the free area (checks-a0-8) | 69.4% of the core, cells 77.7% of the free area (checks-b0-9) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-8) | 11.664 um, spine 11.880 um (checks-b0-9) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 (top-a0-so10), 18,159 (pipe-a0-so12) | 165,294 (top-b0-so10), 16,905 (pipe-b0-so11) |
 | Cells, synthesis | about 300,000 | 297,069 for the block: top 30,837 (top-a0-so10), pipe 44,372 (pipe-a0-so12) | same netlist |
-| Cells, routed | about 300,000 | 368,666 (checks-a0-8) | 377,561 (checks-b0-8) |
-| Power on the workload | none | pipe 82.9 mW at TT (pipe-a0-so12), block 524.5 mW (top-a0-so10) | pipe 83.3 mW (pipe-b0-so11), block 528.5 mW (top-b0-so9) |
-| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so11, top-b0-so9) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20 (pipe-a0-so12); top 28 of 30 and 19 of 20 (top-a0-so10) | pipe the same (pipe-b0-so11); top 28 of 30 and 19 of 20 (top-b0-so9) |
-| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so12); top 99.9%, 99.1% (top-a0-so10) | pipe the same (pipe-b0-so11); top 99.9%, 99.1% (top-b0-so9) |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-8) | pass (checks-b0-8) |
-| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-8) |
+| Cells, routed | about 300,000 | 368,666 (checks-a0-8) | 377,561 (checks-b0-9) |
+| Power on the workload | none | pipe 82.9 mW at TT (pipe-a0-so12), block 524.5 mW (top-a0-so10) | pipe 83.3 mW (pipe-b0-so11), block 528.5 mW (top-b0-so10) |
+| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so11, top-b0-so10) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20 (pipe-a0-so12); top 28 of 30 and 19 of 20 (top-a0-so10) | pipe the same (pipe-b0-so11); top 28 of 30 and 19 of 20 (top-b0-so10) |
+| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so12); top 99.9%, 99.1% (top-a0-so10) | pipe the same (pipe-b0-so11); top 99.9%, 99.1% (top-b0-so10) |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-8) | pass (checks-b0-9) |
+| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-9) |
 
 ## Status
 
-Three of the four levels are signed off. Both pipes end their whole
-sign-off runs with SIGNOFF PASS (pipe-a0-so12, 28 checks; pipe-b0-so11,
-29 checks; layouts of commit a2dce41, which commit 0a081aa and later build
+All four levels are signed off. Both pipes end their whole sign-off runs
+with SIGNOFF PASS (pipe-a0-so12, 28 checks; pipe-b0-so11, 29 checks;
+layouts of commit a2dce41, which commit 0a081aa and later build
 unchanged). The A0 top ends its whole run top-a0-so10 with SIGNOFF PASS,
-29 checks (layout of commit ea3647d, which commit 8a4d3b1 builds byte for
-byte). The B0 top is not signed off: its whole run top-b0-so9 (commit
-8a4d3b1) ends with SIGNOFF FAIL: 28 checks pass, among them slack (setup +0.5 ps, hold +0.8 ps), DRC, LVS and frozen; ir fails (the top's static drop 1.583% on VSS at `clkbuf_leaf_27_clk_core` in the spine, against 1.5%), and clocks is open (port register skew 34.7 ps at `u_request.word_ready` against 34.48 ps, 1 of 1,052 registers). No release run has been made.
+29 checks (layout of commit ea3647d, which commits 8a4d3b1 and 2ef8e59
+build byte for byte). The B0 top ends its whole run top-b0-so10 with
+SIGNOFF PASS, 30 checks (layout of commit 2ef8e59): setup +0.5 ps,
+hold +3.0 ps, port register skew 34.1 ps against 34.48 ps, static drop
+1.41% on VSS. No release run has been made, so the design is not yet
+signed off as the specification asks: by one run of `make signoff` from
+a clean checkout that passes at every level with the project's own
+checks.
 
 The three earlier repairs (commits 8e03fe3, b3c3125 and 8b35020: the
 second pass of the tag stage, the count-copy assertion and shift mode's
@@ -82,12 +88,12 @@ keeps the tag that the upper pixel's own slot held at the lookup and
 compares it there with the line that it forms from the upper lane. The
 same-slot case still misses. `make test` passes 29 of 29, and both levels'
 final netlists are proved equal to the RTL in both revisions (checks-a0-8,
-checks-b0-8). The pipe flow runs at a setup margin of 10 ps, and the B0
+checks-b0-9). The pipe flow runs at a setup margin of 10 ps, and the B0
 pipe's ECO takes SLVT cells with setup to spare to LVT until a third of
 its cells are SLVT (commit a2dce41).
 
-The tops' ECO was mended (commits ea3647d and 8a4d3b1,
-runs/layouts-s11.rst):
+The tops' ECO was mended (commits ea3647d, 8a4d3b1 and 2ef8e59,
+runs/layouts-s11.rst and runs/layouts-s12.rst):
 
 - A clock gate of port registers moves only to a tree net within 30 um.
   With 80 um, the B0 top's ECO had moved six request word gates onto a
@@ -97,50 +103,58 @@ runs/layouts-s11.rst):
   after the mean takes SLVT on the subset of its gate and buffers that
   brings them nearest the mean, within setup and hold floors, and the hold
   buffers nearest those registers' data pins go where the earlier clock
-  leaves their inputs short of setup; those nets are routed again. A0's
-  late gates drove up to 39 um of detoured wire to LVT buffers.
+  leaves their inputs short of setup; those nets are routed again.
 - Buffers with slow edges on the late paths into a partition's data inputs,
   and of clock-buffered registers that miss by more than 30 ps, become
   BUFx12f; a request register takes a clock buffer where its hold keeps
   20 ps; routed ends within 3 ps of hold take a buffer.
+- A clock buffer of drive 16 or more with 20 or more pins within 1 um of a
+  partition's north or south edge, where the top's M5 straps end 7 um
+  from their M8 strap, moves to its pins' centroid. In B0 this took
+  `clkbuf_leaf_27_clk_core` off the spine's top row, and the top's drop
+  went from 1.583% to 1.41%. The driver of a rerouted net whose loads
+  then arrive over 1 ps later takes LVT (`clkbuf_leaf_7_clk_core`).
+- A request register behind the ECO's own clock buffer that stands more
+  than 38 ps after the mean in the ECO session takes a BUFx3 for its
+  BUFx2. `word_ready`, 0.2 ps over the skew limit in run top-b0-so9, is
+  now within it.
 
-Tried and withdrawn on the way, each recorded in runs/layouts-s11.rst:
-sizing gates of drive strength 1 on `req_ready`'s paths one step up
-(setup -33.8 ps, run top-b0-s11d) and a BUFx3 as the clock buffer of B0's
-port registers (setup -8.3 ps at `req_ready`, run top-b0-s11g). Earlier
-withdrawn trials are in runs/layouts-s10.rst; the port gate step of
-commit 270d6d8 stays outside the flow in `flow/trials/port_gate_taps.tcl`.
+Tried and withdrawn on the way, each recorded in runs/layouts-s11.rst and
+runs/layouts-s12.rst: sizing gates of drive strength 1 on `req_ready`'s
+paths one step up (setup -33.8 ps, run top-b0-s11d), a BUFx3 as the clock
+buffer of B0's port registers (setup -8.3 ps at `req_ready`, run
+top-b0-s11g), a setup test in the ECO session for the BUFx3 (run
+top-b0-s12a), and the moved buffer alone taking LVT (port register skew
+35.1 ps, run top-b0-s12c). Earlier withdrawn trials are in
+runs/layouts-s10.rst; the port gate step of commit 270d6d8 stays outside
+the flow in `flow/trials/port_gate_taps.tcl`.
 
 Against the layouts at commit 8e4e788 (all four levels signed off then):
-the A0 top is signed off again, with setup +13.1 ps against +7.5 ps and
-port register skew 27.4 ps against 30.0 ps. Still worse than there: the
-B0 top's verdict and the figures of its open items; flat timing in both
-revisions (A0 fast-corner hold -7.0 ps against -6.3 ps; B0 misses where it
-passed, though its top-to-pipe setup is now +1.1 ps); the tops' clock
-trees (A0 85 pins over 60 ps, worst 92.2 ps, against 37 pins and 83.8 ps;
-B0 53 pins, worst 75.0 ps); the B0 stack at 4.802% against 4.789%, and the
-B0 top's share 1.721% on VSS against 1.297% on VDD. Better or met: the
-SLVT share at every level, the A0 stack (1.355%) with the pipe within its
-share (1.186%), and the B0 channels measured at 11.664 um.
+all four levels are signed off again, and the A0 top has setup +13.1 ps
+against +7.5 ps and port register skew 27.4 ps against 30.0 ps. Still
+worse than there: flat timing in both revisions (A0 fast-corner hold
+-7.0 ps against -6.3 ps; B0 misses where it passed); the tops' clock trees
+(A0 85 pins over 60 ps, worst 92.2 ps, against 37 pins and 83.8 ps; B0 54
+pins, worst 75.0 ps); the B0 stack at 4.802% against 4.789%; the B0 top's
+share of the stack, 1.445% on VSS against 1.297% on VDD, now within its
+1.5%; the B0 top's port register skew, 34.1 ps against 26.6 ps, within
+the limit. Better or met: the SLVT share at every level, the A0 stack
+(1.355%) with the pipe within its share (1.186%), and the B0 channels
+measured at 11.664 um. The own checks' part of the work therefore stays
+open.
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
-- `ktex_top_b0:clocks`: `word_ready` stands 34.7 ps after the mean
-  behind the clock buffer that its setup needs, 0.2 ps over the limit;
-  `req_ready` beside it stands at 33.7 ps with 3.7 ps of setup, and the
-  ECO's session reads both too coarsely to part them.
-- `ktex_top_b0:ir`: the B0 top's static drop, 1.583% on VSS in the spine
-  at sign-off and 1.721% in the project's own check; this work did not
-  change the B0 top's grid. It was listed only after run top-b0-so9, in
-  which the check therefore counts as failed.
 - `flat_timing`, `clock_tree` and `static_ir`: the figures in the table
   above; the A0 top's share of the stack reads 1.577% on VDD at its south
   edge row, over 1.5%, while sign-off's own IR check of the A0 top reads
-  1.32%.
+  1.32%. B0's flat run also reads -50.0 ps in the clk_fabric group over
+  the whole block on a path in none of its listed sets, which was not
+  traced.
 - `mutant_survivors`: the survivors named there; the pipe's whole runs
-  caught 30 of 30 and 18 of 20 and left pipe mutants 96 and 104 alive, and
-  the A0 top's caught 28 of 30 and 19 of 20 and left top mutants 21, 24
-  and 109 alive.
+  caught 30 of 30 and 18 of 20 and left pipe mutants 96 and 104 alive,
+  and both tops' runs caught 28 of 30 and 19 of 20 and left top mutants 21, 24 and 109
+  alive.
 
 Also open, outside the pending list: the Murphi model does not cover the
 reset handshake (run bench-3, section 5); `reset_both` fails with seed 23,
