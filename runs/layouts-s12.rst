@@ -123,11 +123,20 @@ Pins matching A0                 1,380 of 1,380      1,380 of 1,380
 ================================ =================== ===================
 
 Scan timing, the routed layout gate, the final netlist's proof, scan shift
-and the four-state reset pass. The flat run's clk_fabric group reads
--50.0 ps over the whole block on a path that lies in none of its listed
-sets; it was not traced in this work and stands in the pending list. The
-fast corner's input hold is 0.8 ps worse than in checks-b0-8, and one more
-clock pin is over 60 ps.
+and the four-state reset pass. The fast corner's input hold is 0.8 ps
+worse than in checks-b0-8, and one more clock pin is over 60 ps.
+
+The flat run's clk_fabric group read -50.0 ps over the whole block, on a
+path that lay in none of its listed sets. The flat check now also writes
+the worst setup path of each clock over the block, and that showed the
+scan chain's link from ``u_pipe3``'s last stage to ``u_pipe4``'s
+``scan_in[3]``, timed at the fabric period in functional mode. The top's
+functional constraints take setup off the paths to the pipes' scan_in
+pins, which end paths there but lie inside them in the flat netlist, so
+the flat check now sets that exception through those pins (commit of
+this record). Run flat-s12, both revisions again: B0's clk_fabric group
+reads +11.2 ps (the fill inputs), and every other figure of checks-a0-8
+and checks-b0-9 is unchanged.
 
 4. Whole run
 ============

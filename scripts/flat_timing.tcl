@@ -168,6 +168,15 @@ if {$level eq "ktex_top"} {
     set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
+
+  # The top's functional constraints take setup off the chains' links into
+  # the pipes' scan_in pins, for the reason given there. Those pins end
+  # paths in the top's own run and lie inside the paths here, so the same
+  # exception is set through them. Without it the link from u_pipe3 to
+  # u_pipe4 read -50.0 ps in the B0 flat run (run checks-b0-9).
+  if {$mode eq "func"} {
+    set_false_path -setup -through [get_pins -quiet {u_pipe*/scan_in[*]}]
+  }
 }
 
 # ============================================================================
@@ -385,6 +394,17 @@ close $stream
 
 set stream [open [file join $reports paths.txt] w]
 close $stream
+
+# The worst setup path of each clock over the whole block, which may lie in
+# none of the sets below
+foreach clock $clocks {
+  set options [list -path_delay max -group_path_count 1 -path_group [list $clock] -fields {slew capacitance fanout} -digits 1]
+  with_output_to_variable text { report_checks {*}$options }
+  set stream [open [file join $reports paths.txt] a]
+  puts $stream "==== all, $clock, setup\n$text"
+  close $stream
+}
+
 foreach {name from to} [concat $sets $ports] {
   foreach delay {max min} {
     set options [list -path_delay $delay -group_path_count 1 -fields {slew capacitance fanout} -digits 1]
