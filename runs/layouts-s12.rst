@@ -133,8 +133,8 @@ scan chain's link from ``u_pipe3``'s last stage to ``u_pipe4``'s
 ``scan_in[3]``, timed at the fabric period in functional mode. The top's
 functional constraints take setup off the paths to the pipes' scan_in
 pins, which end paths there but lie inside them in the flat netlist, so
-the flat check now sets that exception through those pins (commit of
-this record). Run flat-s12, both revisions again: B0's clk_fabric group
+the flat check now sets that exception through those pins. In run
+flat-s12, both revisions again, B0's clk_fabric group
 reads +11.2 ps (the fill inputs), and every other figure of checks-a0-8
 and checks-b0-9 is unchanged.
 
