@@ -67,18 +67,19 @@ was not measured.
 
 ## Status
 
-All four levels are signed off. Both pipes end their whole sign-off runs
-with SIGNOFF PASS (pipe-a0-so12, 28 checks; pipe-b0-so11, 29 checks;
+Every level ends its whole sign-off run with SIGNOFF PASS. Both pipes end
+theirs with SIGNOFF PASS (pipe-a0-so12, 28 checks; pipe-b0-so11, 29 checks;
 layouts of commit a2dce41, which commit 0a081aa and later build
 unchanged). The A0 top ends its whole run top-a0-so10 with SIGNOFF PASS,
 29 checks (layout of commit ea3647d, which commits 8a4d3b1 and 2ef8e59
 build byte for byte). The B0 top ends its whole run top-b0-so10 with
 SIGNOFF PASS, 30 checks (layout of commit 2ef8e59): setup +0.5 ps,
 hold +3.0 ps, port register skew 34.1 ps against 34.48 ps, static drop
-1.41% on VSS. No release run has been made, so the design is not yet
-signed off as the specification asks: by one run of `make signoff` from
-a clean checkout that passes at every level with the project's own
-checks.
+1.41% on VSS. No release run has been made, and the project's own
+checks of flat timing, the clock trees and the B0 stack still fail, so
+the design is not signed off as the specification asks: by one run of
+`make signoff` from a clean checkout that passes at every level, with the
+project's own checks passing.
 
 The three earlier repairs (commits 8e03fe3, b3c3125 and 8b35020: the
 second pass of the tag stage, the count-copy assertion and shift mode's
