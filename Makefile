@@ -734,6 +734,35 @@ compare-pins-bad:
 	@echo "compare-pins-bad: the comparison failed on both planted faults, as it must"
 
 # ----------------------------------------------------------------------------
+# Via enclosure
+# ----------------------------------------------------------------------------
+
+# The project's deck, which sign-off's drc check also runs, on one level's
+# whole GDS. It must flag exactly the three faulty cuts of a planted layout.
+VIA_DECK      := signoff/rules/via_enclosure.drc
+VIA_BAD       := $(BUILD)/via_enclosure_bad
+via_deck       = klayout -b -r $(VIA_DECK) -rd input=$(abspath $(1)) -rd top_cell=$(2) \
+                   -rd report=$(abspath $(3)) > $(3).log 2>&1
+
+.PHONY: via-enclosure-pipe via-enclosure-top via-enclosure-bad
+
+via-enclosure-pipe: finish-pipe
+	@mkdir -p $(PIPE_VARIANT)/via_enclosure
+	$(call via_deck,$(PIPE_VARIANT)/6_final.gds,ktex_pipe,$(PIPE_VARIANT)/via_enclosure/markers.lyrdb)
+	$(PYTHON) scripts/via_markers.py $(PIPE_VARIANT)/via_enclosure/markers.lyrdb
+
+via-enclosure-top: finish-top
+	@mkdir -p $(TOP_VARIANT)/via_enclosure
+	$(call via_deck,$(TOP_VARIANT)/6_final.gds,ktex_top,$(TOP_VARIANT)/via_enclosure/markers.lyrdb)
+	$(PYTHON) scripts/via_markers.py $(TOP_VARIANT)/via_enclosure/markers.lyrdb
+
+via-enclosure-bad:
+	@mkdir -p $(VIA_BAD)
+	$(PYTHON) scripts/via_enclosure_bad.py $(VIA_BAD)/planted.gds $(VIA_BAD)/planted.txt
+	$(call via_deck,$(VIA_BAD)/planted.gds,via_enclosure_bad,$(VIA_BAD)/markers.lyrdb)
+	$(PYTHON) scripts/via_markers.py $(VIA_BAD)/markers.lyrdb --expect $(VIA_BAD)/planted.txt
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -800,5 +829,6 @@ help:
 	@echo "make scan-timing | flat-timing | clock-trees | layout-figures | ir [VARIANT=a0|b0]"
 	@echo "make signoff-pipe | signoff-top                                 [VARIANT=a0|b0]"
 	@echo "make compare-pins | compare-pins-bad | pictures | views-top | handoff [VARIANT=a0|b0]"
+	@echo "make via-enclosure-pipe | via-enclosure-top | via-enclosure-bad [VARIANT=a0|b0]"
 	@echo "make signoff                                                    [SIGNOFF_VARIANTS=a0]"
 	@echo "make ci                                                         [BUILD=build/FOLDER]"

@@ -124,3 +124,14 @@ reason = "the reset synchronizers that scan_mode bypasses sit at the top level; 
 [[retimed]]
 registers = ["u_address_map.scale_siting", "u_address_map.map_siting"]
 reason    = "the two siting bits pass from the view memory's output through two register stages; the RTL check finds their next states unlike the RTL's, while the equivalence proof of the synthesized netlist against the RTL (make equiv-pipe) and the sign-off equivalence of the final netlist against the synthesized one both pass"
+
+# ----------------------------------------------------------------------------
+# Layout rules
+# ----------------------------------------------------------------------------
+
+# The kit's deck passes a via whose metal ends flush with it, or short of
+# the rule, at an edge as short as the cut, and it reads a large die in
+# windows. The project's deck measures those enclosure rules over the whole
+# die.
+[decks]
+own = ["signoff/rules/via_enclosure.drc"]

@@ -105,3 +105,14 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 what   = "unread_input"
 names  = ["req_data[289]", "req_data[290]", "req_data[291]", "req_data[292]", "req_data[293]", "req_data[294]", "req_data[295]", "req_data[442]"]
 reason = "request bits that neither a sample request (bits 141 to 147 of quad slot 1) nor a configuration packet (bit 442 of its header) defines; the interface specification has them ignored"
+
+# ----------------------------------------------------------------------------
+# Layout rules
+# ----------------------------------------------------------------------------
+
+# The kit's deck passes a via whose metal ends flush with it, or short of
+# the rule, at an edge as short as the cut, and it reads a large die in
+# windows. The project's deck measures those enclosure rules over the whole
+# die.
+[decks]
+own = ["signoff/rules/via_enclosure.drc"]
