@@ -39,7 +39,8 @@ TOP_VARIANT   := $(TOP)/$(VARIANT)
 # The routed layout gate reads a level's database without changing it, and
 # the top's ECO scripts are inputs of their own stage alone
 FLOW_COMMON   := $(filter-out flow/common/check_routed.tcl flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl \
-                   flow/common/open_extract.tcl flow/common/eco_sram_clock_size.tcl flow/common/eco_vt_swap.tcl,\
+                   flow/common/open_extract.tcl flow/common/eco_sram_clock_size.tcl flow/common/eco_vt_swap.tcl \
+                   flow/common/eco_landings.tcl,\
                    $(wildcard flow/common/*.tcl))
 # B0's layouts load the hook that keeps the frozen netlist's logic, so its
 # content is an input of each of their stages
@@ -302,11 +303,12 @@ route-top: cts-top
 
 # Hold buffers that the repair on the global routes placed for a tree that
 # moved later come out where their paths miss setup, judged from one
-# session for each corner. The stage starts from the routed database each
-# time, and the finish stage takes its result.
+# session for each corner. Then each stacked via whose cuts end flush with
+# its M7 landing loses its end rows (eco_landings.tcl). The stage starts
+# from the routed database each time, and the finish stage takes its result.
 eco-top: route-top
 	$(call stage,$(TOP_VARIANT)/eco,$(TOP_VARIANT)/5_route.odb flow/common/eco_hold_trim.tcl flow/common/corner_slack.tcl \
-	    flow/common/open_extract.tcl $(TOP_FLOW_SDC),\
+	    flow/common/open_extract.tcl flow/common/eco_landings.tcl $(TOP_FLOW_SDC),\
 	  cp $(TOP_VARIANT)/5_route.odb $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb && \
 	  cp $(TOP_VARIANT)/5_route.sdc $(call orfs_results,ktex_top,$(VARIANT))/5_route.sdc && \
 	  $(foreach corner,slow fast,\
@@ -318,8 +320,10 @@ eco-top: route-top
 	    ECO_SLACK_SLOW=$(abspath $(TOP_VARIANT))/eco/slack_slow.tsv \
 	    ECO_SLACK_FAST=$(abspath $(TOP_VARIANT))/eco/slack_fast.tsv \
 	    RUN_LOG_NAME_STEM=5_4_eco > $(TOP_VARIANT)/eco/flow.log 2>&1 && \
+	  $(call orfs,ktex_top,$(VARIANT),run) RUN_SCRIPT=$(abspath flow/common/eco_landings.tcl) \
+	    RUN_LOG_NAME_STEM=5_5_landings >> $(TOP_VARIANT)/eco/flow.log 2>&1 && \
 	  cp $(call orfs_results,ktex_top,$(VARIANT))/5_route.odb $(TOP_VARIANT)/5_eco.odb)
-	@grep -h "eco_hold_trim:\|worst slack" $(TOP_VARIANT)/eco/flow.log
+	@grep -h "eco_hold_trim:\|eco_landings:\|worst slack" $(TOP_VARIANT)/eco/flow.log
 
 # The finish starts from the ECO's database, put back in the flow's results:
 # where the ECO stage is skipped as unchanged while routing has run again,
