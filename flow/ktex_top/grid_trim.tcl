@@ -67,9 +67,12 @@ puts "grid_trim: $trimmed top supply wires cut back at the pipes"
 # The technology's rule for generated M7 to M8 vias gives the M7 landing no
 # enclosure, so a stack's column of cuts ends flush with its M7 at both
 # ends, where the deck asks 11 nm on two opposite sides of each cut
-# (V7.M7.EN.1, 563 faults in run top-a0-so2). Each landing gets an M7 piece
-# of its own as tall as the via's M8, which the M8 strap covers anyway and
-# which reaches 16 to 20 nm past the end cuts.
+# (V7.M7.EN.1). Where the via's M8 reaches past its M7 at both ends, the
+# landing gets an M7 piece of its own as tall as that M8, which the M8
+# strap covers anyway and which reaches 16 to 20 nm past the end cuts.
+# Where the generator trims a strap to the height of the cut column, its
+# M8 gives no such room, and the top's ECO stage drops those vias' end rows
+# on the routed layout (eco_landings.tcl).
 set landings 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
