@@ -20,66 +20,92 @@ the L2 slice's notch at the northeast corner. `doc/pictures/` also holds
 the top's M6 and M7 buses over the pipes (`ktex_top_a0_buses.png`), its
 clock nets (`ktex_top_a0_clock.png`), the placed cells of the spine's west
 end (`ktex_top_a0_spine.png`), one routed pipe and the same pictures of
-B0 (of run top-b0-s12d); `make pictures` draws them.
+B0 (of run top-b0-s12d); `make pictures` draws them. The tops of runs
+top-a0-s13d and top-b0-s13d differ from the pictured ones only in the cut
+rows of 94 and 71 stacked vias, too small to show, and the pictures were
+not drawn again.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
 it, and runs are recorded in `runs/`. All figures are of the layouts that
-commit 2ef8e59 builds (runs/layouts-s11.rst, runs/layouts-s12.rst): the
-pipes of runs pipe-a0-s10a and pipe-b0-s10b, unchanged since commit
-0a081aa, and the tops of runs top-a0-s11b and top-b0-s12d. The A0 top was
-laid out at commit ea3647d, and its ECO run again at commits 8a4d3b1 and
-2ef8e59 gave the same DEF, GDS and netlist byte for byte. The figures come
-from the whole sign-off runs pipe-a0-so12, pipe-b0-so11, top-a0-so10 and
-top-b0-so10 and from the project's own checks of runs checks-a0-8,
-checks-b0-9 and pins-b0-9 on the same layouts. A dash marks a figure that
+commit 727c3f3 builds (runs/layouts-s13.rst): the pipes of runs
+pipe-a0-s10a and pipe-b0-s10b, unchanged since commit 0a081aa, and the
+tops of runs top-a0-s13d and top-b0-s13d. Those tops are the tops of
+top-a0-s11b and top-b0-s12d in which each stacked via whose cuts ended
+flush with its M7 landing keeps seven of its nine cuts; their netlists,
+cells and signal routes are the same byte for byte. The figures come from
+the whole sign-off runs pipe-a0-so13, pipe-b0-so13 and top-a0-so11 on
+these layouts; for the B0 top, from the whole run top-b0-so10 on the layout
+before the via change and from the runs top-b0-s13d-slack and
+top-b0-s13d-layout (placement, grid, routing, static drop and LVS) after
+it; and from the project's own checks of runs checks-a0-8, checks-b0-9 and
+pins-b0-9 on the layouts before the via change. A dash marks a figure that
 was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so12) | 12,000 (pipe-b0-so11) |
-| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so12) | 17 (pipe-b0-so11) |
-| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so12) | 8,747 (pipe-b0-so11) |
-| Pipe setup and hold, every mode and corner | not negative | +13.6 ps, +1.3 ps (pipe-a0-so12) | +0.2 ps, +4.2 ps (pipe-b0-so11) |
-| Top setup and hold, every mode and corner | not negative | +13.1 ps, +0.3 ps (top-a0-so10) | +0.5 ps, +3.0 ps (top-b0-so10) |
+| Throughput, conflict-free workload | at least 12,000 pixels per 1,000 cycles | 12,000 (pipe-a0-so13) | 12,000 (pipe-b0-so13) |
+| Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so13) | 17 (pipe-b0-so13) |
+| Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so13) | 8,747 (pipe-b0-so13) |
+| Pipe setup and hold, every mode and corner | not negative | +13.6 ps, +1.3 ps (pipe-a0-so13) | +0.2 ps, +4.2 ps (pipe-b0-so13) |
+| Top setup and hold, every mode and corner | not negative | +13.1 ps, +0.3 ps (top-a0-so11) | +0.5 ps, +3.0 ps (top-b0-s13d-slack) |
 | Scan enable timed in shift mode, setup and hold | every end | pipe 11,686 ends, top 16,858 ends (checks-a0-8) | the same counts (checks-b0-9) |
 | Flat timing across the hierarchy | not negative | hold -7.0 ps at the top's inputs at the fast corner; setup passes, +4.6 ps at the inputs; top to pipe +65.8 ps, pipe to top +19.5 ps, inside the pipes +14.3 ps at the slow corner (checks-a0-8) | outputs' setup -54.9 ps, inputs' hold -24.4 ps at the slow corner and -11.7 ps at the fast one, top to pipe +1.8 ps, pipe to top +26.4 ps, inside the pipes +8.8 ps (checks-b0-9) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so12, top-a0-so10) | both levels pass (pipe-b0-so11, top-b0-so10) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.0 ps, top 54.3 ps (pipe-a0-so12, top-a0-so10) | pipe 34.3 ps (pipe-b0-so11), top 50.3 ps (top-b0-so10) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so13, top-a0-so11) | both levels pass (pipe-b0-so13, top-b0-so10) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.0 ps, top 54.3 ps (pipe-a0-so13, top-a0-so11) | pipe 34.3 ps (pipe-b0-so13), top 50.3 ps (top-b0-so10) |
 | Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 85 pins over, worst 92.2 ps at clkbuf_5_0_0_clk_core/A (checks-a0-8) | pipe passes; top 54 pins over, worst 75.0 ps at clkbuf_leaf_0_clk_core/A (checks-b0-9) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 20.3 ps (pipe-a0-so12); top 27.4 ps (top-a0-so10) | pipe 26.2 ps (pipe-b0-so11); top 34.1 ps at u_request.req_ready (top-b0-so10) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.32% (pipe-a0-so12, top-a0-so10) | pipe 0.21% (pipe-b0-so11); top 1.41% on VSS (top-b0-so10) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 20.3 ps (pipe-a0-so13); top 27.4 ps (top-a0-so11) | pipe 26.2 ps (pipe-b0-so13); top 34.1 ps at u_request.req_ready (top-b0-so10) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.34% (pipe-a0-so13, top-a0-so11) | pipe 0.21% (pipe-b0-so13); top 1.42% on VSS (top-b0-s13d-layout) |
 | Static IR drop, both levels stacked | at most 3% | 1.355% on VSS at u_pipe4; the pipe's share 1.186%, the top's 1.577% on VDD (checks-a0-8) | 4.802% on VDD at the north pipes' high view SRAM; the pipe's share 4.269% and the top's 1.445% on VSS (checks-b0-9) |
-| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so12, top-a0-so10) | pipe clean, LVS passes (pipe-b0-so11); top clean, LVS passes (top-b0-so10) |
+| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so13, top-a0-so11); no via enclosure fault over either die (via-s13d) | pipe clean, LVS passes (pipe-b0-so13); top clean before the via change (top-b0-so10), LVS passes after it (top-b0-s13d-layout); no via enclosure fault over either die (via-s13d) |
 | SLVT share of cells | at most 35% | pipe 29.4%, top 7.9%, block 26.7% (checks-a0-8) | pipe 33.0%, top 12.5%, block 30.4% (checks-b0-9) |
 | Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 64.0% of the core, cells 68.0% of the free area (checks-a0-8) | 69.4% of the core, cells 77.7% of the free area (checks-b0-9) |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-8) | 11.664 um, spine 11.880 um (checks-b0-9) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 (top-a0-so10), 18,159 (pipe-a0-so12) | 165,294 (top-b0-so10), 16,905 (pipe-b0-so11) |
-| Cells, synthesis | about 300,000 | 297,069 for the block: top 30,837 (top-a0-so10), pipe 44,372 (pipe-a0-so12) | same netlist |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 (top-a0-so11), 18,159 (pipe-a0-so13) | 165,294 (top-b0-so10), 16,905 (pipe-b0-so13) |
+| Cells, synthesis | about 300,000 | 297,069 for the block: top 30,837 (top-a0-so11), pipe 44,372 (pipe-a0-so13) | same netlist |
 | Cells, routed | about 300,000 | 368,666 (checks-a0-8) | 377,561 (checks-b0-9) |
-| Power on the workload | none | pipe 82.9 mW at TT (pipe-a0-so12), block 524.5 mW (top-a0-so10) | pipe 83.3 mW (pipe-b0-so11), block 528.5 mW (top-b0-so10) |
-| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so11, top-b0-so10) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20 (pipe-a0-so12); top 28 of 30 and 19 of 20 (top-a0-so10) | pipe the same (pipe-b0-so11); top 28 of 30 and 19 of 20 (top-b0-so10) |
-| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so12); top 99.9%, 99.1% (top-a0-so10) | pipe the same (pipe-b0-so11); top 99.9%, 99.1% (top-b0-so10) |
+| Power on the workload | none | pipe 82.9 mW at TT (pipe-a0-so13), block 524.5 mW (top-a0-so11) | pipe 83.3 mW (pipe-b0-so13), block 528.5 mW (top-b0-so10) |
+| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so13, top-b0-so10) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20 (pipe-a0-so13); top 28 of 30 and 19 of 20 (top-a0-so11) | pipe the same (pipe-b0-so13); top 28 of 30 and 19 of 20 (top-b0-so10) |
+| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so13); top 99.9%, 99.1% (top-a0-so11) | pipe the same (pipe-b0-so13); top 99.9%, 99.1% (top-b0-so10) |
 | Scan shift and four-state reset | every chain, every output | pass (checks-a0-8) | pass (checks-b0-9) |
 | B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-9) |
 
 ## Status
 
-Every level ends its whole sign-off run with SIGNOFF PASS. Both pipes end
-theirs with SIGNOFF PASS (pipe-a0-so12, 28 checks; pipe-b0-so11, 29 checks;
-layouts of commit a2dce41, which commit 0a081aa and later build
-unchanged). The A0 top ends its whole run top-a0-so10 with SIGNOFF PASS,
-29 checks (layout of commit ea3647d, which commits 8a4d3b1 and 2ef8e59
-build byte for byte). The B0 top ends its whole run top-b0-so10 with
-SIGNOFF PASS, 30 checks (layout of commit 2ef8e59): setup +0.5 ps,
-hold +3.0 ps, port register skew 34.1 ps against 34.48 ps, static drop
-1.41% on VSS. No release run has been made, and the project's own
-checks of flat timing, the clock trees and the B0 stack still fail, so
-the design is not signed off as the specification asks: by one run of
-`make signoff` from a clean checkout that passes at every level, with the
-project's own checks passing.
+Both pipes end their whole sign-off runs with SIGNOFF PASS (pipe-a0-so13,
+28 checks; pipe-b0-so13, 29 checks; layouts of commit a2dce41, which
+commit 0a081aa and later build unchanged). The A0 top ends its whole run
+top-a0-so11 with SIGNOFF PASS, 29 checks, on the layout of commit 727c3f3.
+The B0 top ended its whole run top-b0-so10 with SIGNOFF PASS, 30 checks,
+on the layout before the via change (setup +0.5 ps, hold +3.0 ps, port
+register skew 34.1 ps against 34.48 ps, static drop 1.41% on VSS). Its
+layout of commit 727c3f3 passes slack, placement, grid, routing, static
+drop and LVS in the partial runs top-b0-s13d-slack and top-b0-s13d-layout;
+the latter's DRC check was stopped unfinished, to leave the machine to
+the A0 top's whole run, and the B0 top's whole run on this layout has not
+been made. No release run
+has been made, and the project's own checks of flat timing, the clock trees
+and the B0 stack still fail, so the design is not signed off as the
+specification asks: by one run of `make signoff` from a clean checkout that
+passes at every level, with the project's own checks passing.
+
+Both tops broke the kit's rule V7.M7.EN.1 at the stacked vias from M5 to
+M8 under the top's M8 straps that the grid generator trims to 0.8 um:
+each such via's nine cuts filled its M7 landing, the end cuts flush with
+its ends (188 cuts in A0, 142 in B0). The sign-off command's deck finds no
+such fault, and it reads a large die in windows. The project's deck
+(`signoff/rules/via_enclosure.drc`) measures the enclosure rules of V2 to
+V7 and V9 cut by cut over the whole die, in each level's drc check and in
+`make via-enclosure-pipe` and `via-enclosure-top`, and marks exactly the
+three faulty cuts of a planted layout (`make via-enclosure-bad`). The top's
+ECO stage now gives each such via a copy without its end rows, seven cuts
+96 nm inside the landing, with no change of metal or routes. The deck marks
+nothing on either top or either pipe (run via-s13d), and the signed-off
+timing of both tops is read again unchanged (runs top-a0-s13d-slack and
+top-b0-s13d-slack). runs/layouts-s13.rst records the two fixes tried
+first and withdrawn.
 
 The three earlier repairs (commits 8e03fe3, b3c3125 and 8b35020: the
 second pass of the tag stage, the count-copy assertion and shift mode's
@@ -146,23 +172,33 @@ open.
 
 Open, each listed in `signoff/pending` with its figure and reason:
 
+- `via_enclosure`: a fault of the sign-off command, whose deck passes a via
+  cut with no enclosure at an edge as short as the cut and reads a large
+  die in windows; the project's deck stands in for the via enclosure
+  rules, and the kit's other rules are still read in the command's windows
+  alone.
+
 - `flat_timing`, `clock_tree` and `static_ir`: the figures in the table
   above; the A0 top's share of the stack reads 1.577% on VDD at its south
   edge row, over 1.5%, while sign-off's own IR check of the A0 top reads
   1.32%.
 - `mutant_survivors`: the survivors named there; the pipe's whole runs
   caught 30 of 30 and 18 of 20 and left pipe mutants 96 and 104 alive,
-  and both tops' runs caught 28 of 30 and 19 of 20 and left top mutants 21, 24 and 109
-  alive.
+  and both tops' runs (top-a0-so11, top-b0-so10) caught 28 of 30 and 19 of
+  20 and left top mutants 21, 24 and 109 alive.
 
 Also open, outside the pending list: the Murphi model does not cover the
 reset handshake (run bench-3, section 5); `reset_both` fails with seed 23,
 and with seeds 2 to 4 at several core periods, on a stimulus fault of the
 bench ("sample request names a view not written since the core reset"),
-not of the RTL; the DRC deck of each whole run covers a fifth of the
-windows, as the sign-off command draws them; the release run of `make
-signoff` from a clean checkout and `signoff run --release` have not been
-made; the hand-off views of these layouts were not built.
+not of the RTL; the kit's deck in each whole run covers a fifth of the
+windows, as the sign-off command draws them, and no run with another
+window draw (`--seed`) was made on these layouts; the project's own checks
+(flat timing, clock trees, stacked static drop, scan, proofs of the final
+netlists) were not run again on the tops with the changed vias, whose
+netlists and signal routes are those that they judged; the release run of
+`make signoff` from a clean checkout and `signoff run --release` have not
+been made; the hand-off views of these layouts were not built.
 
 ## Cells
 
@@ -197,7 +233,8 @@ layout-figures, run checks-a0-8); taps, fill and decap cells are left out.
 
 The build needs the four tools that `tools/README.rst` names, with the
 versions given there, OpenROAD-flow-scripts with its ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, Yosys, Verilator, Python 3 and GNU make. The
+`$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout, Python 3 with its klayout
+module and GNU make. The
 sign-off is the installed command `signoff`: a level is signed off only
 when its whole run ends with SIGNOFF PASS. `make model` also needs rumur
 (Debian package `rumur`) and runs outside CI.
