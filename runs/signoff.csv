@@ -66,7 +66,7 @@ ktex_top-b0,exceptions,12
 ktex_top-b0,hold_slack_ns,0.003
 ktex_top-b0,max_delays_ns,10.6896
 ktex_top-b0,period_ns,0.6896
-ktex_top-b0,power_mw,528.496
+ktex_top-b0,power_mw,28.405
 ktex_top-b0,setup_slack_ns,0.000484
 ktex_top-b0,synth_cells,30837
 ktex_top-b0,timed_endpoints,87933

@@ -29,19 +29,15 @@ not drawn again.
 
 The targets are the specification's. Each figure names the run that made
 it, and runs are recorded in `runs/`. All figures are of the layouts that
-commit 727c3f3 builds (runs/layouts-s13.rst): the pipes of runs
-pipe-a0-s10a and pipe-b0-s10b, unchanged since commit 0a081aa, and the
-tops of runs top-a0-s13d and top-b0-s13d. Those tops are the tops of
-top-a0-s11b and top-b0-s12d in which each stacked via whose cuts ended
-flush with its M7 landing keeps seven of its nine cuts; their netlists,
-cells and signal routes are the same byte for byte. The figures come from
-the whole sign-off runs pipe-a0-so13, pipe-b0-so13 and top-a0-so11 on
-these layouts; for the B0 top, from the whole run top-b0-so10 on the layout
-before the via change and from the runs top-b0-s13d-slack and
-top-b0-s13d-layout (placement, grid, routing, static drop and LVS) after
-it; and from the project's own checks of runs checks-a0-8, checks-b0-9 and
-pins-b0-9 on the layouts before the via change. A dash marks a figure that
-was not measured.
+commit 727c3f3 builds (runs/layouts-s13.rst), which this commit builds
+unchanged (runs/layouts-s14.rst): the pipes of runs pipe-a0-s10a and
+pipe-b0-s10b, unchanged since commit 0a081aa, and the tops of runs
+top-a0-s13d and top-b0-s13d, the tops of top-a0-s11b and top-b0-s12d in
+which each stacked via whose cuts ended flush with its M7 landing keeps
+seven of its nine cuts. The figures come from the whole sign-off runs
+pipe-a0-so13, pipe-b0-so13, top-a0-so11 and top-b0-so11 on these layouts,
+and from the project's own checks of runs checks-a0-9, checks-b0-10 and
+pins-b0-10. A dash marks a figure that was not measured.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
@@ -49,28 +45,28 @@ was not measured.
 | Hit latency without conflicts | at most 18 core cycles | 17 (pipe-a0-so13) | 17 (pipe-b0-so13) |
 | Throughput on 1:1 sampling, reported beside it | none | 8,747 (pipe-a0-so13) | 8,747 (pipe-b0-so13) |
 | Pipe setup and hold, every mode and corner | not negative | +13.6 ps, +1.3 ps (pipe-a0-so13) | +0.2 ps, +4.2 ps (pipe-b0-so13) |
-| Top setup and hold, every mode and corner | not negative | +13.1 ps, +0.3 ps (top-a0-so11) | +0.5 ps, +3.0 ps (top-b0-s13d-slack) |
-| Scan enable timed in shift mode, setup and hold | every end | pipe 11,686 ends, top 16,858 ends (checks-a0-8) | the same counts (checks-b0-9) |
-| Flat timing across the hierarchy | not negative | hold -7.0 ps at the top's inputs at the fast corner; setup passes, +4.6 ps at the inputs; top to pipe +65.8 ps, pipe to top +19.5 ps, inside the pipes +14.3 ps at the slow corner (checks-a0-8) | outputs' setup -54.9 ps, inputs' hold -24.4 ps at the slow corner and -11.7 ps at the fast one, top to pipe +1.8 ps, pipe to top +26.4 ps, inside the pipes +8.8 ps (checks-b0-9) |
-| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so13, top-a0-so11) | both levels pass (pipe-b0-so13, top-b0-so10) |
-| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.0 ps, top 54.3 ps (pipe-a0-so13, top-a0-so11) | pipe 34.3 ps (pipe-b0-so13), top 50.3 ps (top-b0-so10) |
-| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 85 pins over, worst 92.2 ps at clkbuf_5_0_0_clk_core/A (checks-a0-8) | pipe passes; top 54 pins over, worst 75.0 ps at clkbuf_leaf_0_clk_core/A (checks-b0-9) |
-| Port registers from the mean clock arrival | at most 34.5 ps | pipe 20.3 ps (pipe-a0-so13); top 27.4 ps (top-a0-so11) | pipe 26.2 ps (pipe-b0-so13); top 34.1 ps at u_request.req_ready (top-b0-so10) |
-| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.34% (pipe-a0-so13, top-a0-so11) | pipe 0.21% (pipe-b0-so13); top 1.42% on VSS (top-b0-s13d-layout) |
-| Static IR drop, both levels stacked | at most 3% | 1.355% on VSS at u_pipe4; the pipe's share 1.186%, the top's 1.577% on VDD (checks-a0-8) | 4.802% on VDD at the north pipes' high view SRAM; the pipe's share 4.269% and the top's 1.445% on VSS (checks-b0-9) |
-| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so13, top-a0-so11); no via enclosure fault over either die (via-s13d) | pipe clean, LVS passes (pipe-b0-so13); top clean before the via change (top-b0-so10), LVS passes after it (top-b0-s13d-layout); no via enclosure fault over either die (via-s13d) |
-| SLVT share of cells | at most 35% | pipe 29.4%, top 7.9%, block 26.7% (checks-a0-8) | pipe 33.0%, top 12.5%, block 30.4% (checks-b0-9) |
-| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 64.0% of the core, cells 68.0% of the free area (checks-a0-8) | 69.4% of the core, cells 77.7% of the free area (checks-b0-9) |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-8) | 11.664 um, spine 11.880 um (checks-b0-9) |
-| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 (top-a0-so11), 18,159 (pipe-a0-so13) | 165,294 (top-b0-so10), 16,905 (pipe-b0-so13) |
+| Top setup and hold, every mode and corner | not negative | +13.1 ps, +0.3 ps (top-a0-so11) | +0.5 ps, +3.0 ps (top-b0-so11) |
+| Scan enable timed in shift mode, setup and hold | every end | pipe 11,686 ends, top 16,858 ends (checks-a0-9) | the same counts (checks-b0-10) |
+| Flat timing across the hierarchy | not negative | hold -7.0 ps at the top's inputs at the fast corner; setup passes, +4.6 ps at the inputs; top to pipe +65.8 ps, pipe to top +19.5 ps, inside the pipes +14.3 ps at the slow corner (checks-a0-9) | outputs' setup -54.9 ps, inputs' hold -24.4 ps at the slow corner and -11.7 ps at the fast one, top to pipe +1.8 ps, pipe to top +26.4 ps, inside the pipes +8.8 ps (checks-b0-10) |
+| Slew, capacitance and fanout | Liberty's and the SDC's | both levels pass (pipe-a0-so13, top-a0-so11) | both levels pass (pipe-b0-so13, top-b0-so11) |
+| Clock slew at register clock pins, typical corner | at most 60 ps | pipe 34.0 ps, top 54.3 ps (pipe-a0-so13, top-a0-so11) | pipe 34.3 ps (pipe-b0-so13), top 50.3 ps (top-b0-so11) |
+| Clock slew at every tree pin, slow corner | at most 60 ps | pipe passes; top 85 pins over, worst 92.2 ps at clkbuf_5_0_0_clk_core/A (checks-a0-9) | pipe passes; top 54 pins over, worst 75.0 ps at clkbuf_leaf_0_clk_core/A (checks-b0-10) |
+| Port registers from the mean clock arrival | at most 34.5 ps | pipe 20.3 ps (pipe-a0-so13); top 27.4 ps (top-a0-so11) | pipe 26.2 ps (pipe-b0-so13); top 34.1 ps at u_request.req_ready (top-b0-so11) |
+| Static IR drop per level | at most 1.5% | pipe 0.25%, top 1.34% (pipe-a0-so13, top-a0-so11) | pipe 0.21% (pipe-b0-so13); top 1.42% on VSS (top-b0-so11) |
+| Static IR drop, both levels stacked | at most 3% | 1.355% on VSS at u_pipe4; the pipe's share 1.186%, the top's 1.577% on VDD (checks-a0-9) | 4.802% on VDD at the north pipes' high view SRAM; the pipe's share 4.269% and the top's 1.453% on VSS (checks-b0-10) |
+| DRC and LVS | no rule beyond a stock block's | pipe and top clean, LVS passes (pipe-a0-so13, top-a0-so11); no via enclosure fault over either die (via-s13d, checks-a0-9) | pipe and top clean, LVS passes (pipe-b0-so13, top-b0-so11); no via enclosure fault over either die (via-s13d, checks-b0-10) |
+| SLVT share of cells | at most 35% | pipe 29.4%, top 7.9%, block 26.7% (checks-a0-9) | pipe 33.0%, top 12.5%, block 30.4% (checks-b0-10) |
+| Pipe utilization | 61% at RTL freeze (A0), about 65% (B0) | 64.0% of the core, cells 68.0% of the free area (checks-a0-9) | 69.4% of the core, cells 77.7% of the free area (checks-b0-10) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (checks-a0-9) | 11.664 um, spine 11.880 um (checks-b0-10) |
+| Outline, die_area_um2 | A0 176,036 and 18,159; B0 165,295 and 16,906 | 176,035 (top-a0-so11), 18,159 (pipe-a0-so13) | 165,294 (top-b0-so11), 16,905 (pipe-b0-so13) |
 | Cells, synthesis | about 300,000 | 297,069 for the block: top 30,837 (top-a0-so11), pipe 44,372 (pipe-a0-so13) | same netlist |
-| Cells, routed | about 300,000 | 368,666 (checks-a0-8) | 377,561 (checks-b0-9) |
-| Power on the workload | none | pipe 82.9 mW at TT (pipe-a0-so13), block 524.5 mW (top-a0-so11) | pipe 83.3 mW (pipe-b0-so13), block 528.5 mW (top-b0-so10) |
-| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so13, top-b0-so10) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20 (pipe-a0-so13); top 28 of 30 and 19 of 20 (top-a0-so11) | pipe the same (pipe-b0-so13); top 28 of 30 and 19 of 20 (top-b0-so10) |
-| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so13); top 99.9%, 99.1% (top-a0-so11) | pipe the same (pipe-b0-so13); top 99.9%, 99.1% (top-b0-so10) |
-| Scan shift and four-state reset | every chain, every output | pass (checks-a0-8) | pass (checks-b0-9) |
-| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-9) |
+| Cells, routed | about 300,000 | 368,666 (checks-a0-9) | 377,561 (checks-b0-10) |
+| Power on the workload | none | pipe 82.9 mW at TT (pipe-a0-so13), block 524.5 mW (top-a0-so11) | pipe 83.3 mW (pipe-b0-so13), top 28.4 mW (top-b0-so11); block 528.5 mW on the layout before the via change (top-b0-so10) |
+| Frozen netlist kept | B0 only | - | pipe and top pass (pipe-b0-so13, top-b0-so11) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pipe 30 of 30 and 18 of 20 (pipe-a0-so13); top 28 of 30 and 19 of 20 (top-a0-so11) | pipe the same (pipe-b0-so13); top 28 of 30 and 19 of 20 (top-b0-so11) |
+| Coverage | 90% of lines and branches | pipe 99.8%, 98.6% (pipe-a0-so13); top 99.9%, 99.1% (top-a0-so11) | pipe the same (pipe-b0-so13); top 99.9%, 99.1% (top-b0-so11) |
+| Scan shift and four-state reset | every chain, every output | pass (checks-a0-9) | pass (checks-b0-10) |
+| B0 pins against A0 | same place or order | - | 1,380 of 1,380 (pins-b0-10) |
 
 ## Status
 
@@ -78,18 +74,38 @@ Both pipes end their whole sign-off runs with SIGNOFF PASS (pipe-a0-so13,
 28 checks; pipe-b0-so13, 29 checks; layouts of commit a2dce41, which
 commit 0a081aa and later build unchanged). The A0 top ends its whole run
 top-a0-so11 with SIGNOFF PASS, 29 checks, on the layout of commit 727c3f3.
-The B0 top ended its whole run top-b0-so10 with SIGNOFF PASS, 30 checks,
-on the layout before the via change (setup +0.5 ps, hold +3.0 ps, port
-register skew 34.1 ps against 34.48 ps, static drop 1.41% on VSS). Its
-layout of commit 727c3f3 passes slack, placement, grid, routing, static
-drop and LVS in the partial runs top-b0-s13d-slack and top-b0-s13d-layout;
-the latter's DRC check was stopped unfinished, to leave the machine to
-the A0 top's whole run, and the B0 top's whole run on this layout has not
-been made. No release run
-has been made, and the project's own checks of flat timing, the clock trees
-and the B0 stack still fail, so the design is not signed off as the
-specification asks: by one run of `make signoff` from a clean checkout that
-passes at every level, with the project's own checks passing.
+The B0 top's whole run on that layout, top-b0-so11, passed 29 checks and
+ended with SIGNOFF FAIL on one, `levels`: that check reads the pipe's run
+in the build folder, and the one there (pipe-b0-so14, DRC and LVS of the
+rebuilt pipe only) says PARTIAL, where the check wants a whole run that
+says PASS. The pipe's whole run pipe-b0-so13 passed on the pipe that the
+same flow built in the previous rebuild, but its folder was lost with the
+build cache. In top-b0-so11 setup is +0.5 ps, hold +3.0 ps, port register
+skew 34.1 ps against 34.48 ps and static drop 1.42% on VSS, DRC is clean
+over the 336 windows drawn and LVS passes. With `levels` failed, the run
+summed no pipe power, so its power figure (28.4 mW) is the top's alone.
+No release run has been made, and the project's own checks
+of flat timing, the clock trees and the stacks still fail (runs
+checks-a0-9 and checks-b0-10, on the layouts that this commit builds), so
+the design is not signed off as the specification asks: by one run of
+`make signoff` from a clean checkout that passes at every level, with the
+project's own checks passing.
+
+The own checks' losses against commit 8e4e788 were traced
+(runs/layouts-s14.rst). Most A0 tree pins over 60 ps at the slow corner
+hang on leaf buffers of BUFx2 and clock gates of drive 1; the rest hang
+on trunk nets whose wires alone give 62 to 92 ps. In B0 the tree leaves
+four pipes' clock pins about 37 ps before their aim, so that their
+registers average 27 ps before the top's, and the flat run's port budgets,
+counted from the mean over all registers, lose that much. Three mends were
+tried and withdrawn: moving early pipe pins to later tree nets with ECO
+steps for the tree's slew and slow output port edges (runs top-a0-s14a
+and top-b0-s14a, `flow/trials/clock_alignment.patch`), and two forms of
+the slew step alone on the A0 ECO (runs top-a0-s14b and top-a0-s14c,
+`flow/trials/clock_slew_hold.patch`). Each brought the A0 tree's pins over
+60 ps down to 14 or 19, but lost hold at up to 220 routed ends, most of
+them request inputs, whose budgets follow the mean register arrival. Both
+patches apply to commit f5c3d50 and stay outside the flow.
 
 Both tops broke the kit's rule V7.M7.EN.1 at the stacked vias from M5 to
 M8 under the top's M8 straps that the grid generator trims to 0.8 um:
@@ -157,13 +173,14 @@ runs/layouts-s10.rst; the port gate step of commit 270d6d8 stays outside
 the flow in `flow/trials/port_gate_taps.tcl`.
 
 Against the layouts at commit 8e4e788 (all four levels signed off then):
-all four levels are signed off again, and the A0 top has setup +13.1 ps
+the pipes and the A0 top are signed off again (the B0 top's run
+top-b0-so11 failed only on `levels`, as above), and the A0 top has setup +13.1 ps
 against +7.5 ps and port register skew 27.4 ps against 30.0 ps. Still
 worse than there: flat timing in both revisions (A0 fast-corner hold
 -7.0 ps against -6.3 ps; B0 misses where it passed); the tops' clock trees
 (A0 85 pins over 60 ps, worst 92.2 ps, against 37 pins and 83.8 ps; B0 54
 pins, worst 75.0 ps); the B0 stack at 4.802% against 4.789%; the B0 top's
-share of the stack, 1.445% on VSS against 1.297% on VDD, now within its
+share of the stack, 1.453% on VSS against 1.297% on VDD, now within its
 1.5%; the B0 top's port register skew, 34.1 ps against 26.6 ps, within
 the limit. Better or met: the SLVT share at every level, the A0 stack
 (1.355%) with the pipe within its share (1.186%), and the B0 channels
@@ -184,7 +201,7 @@ Open, each listed in `signoff/pending` with its figure and reason:
   1.32%.
 - `mutant_survivors`: the survivors named there; the pipe's whole runs
   caught 30 of 30 and 18 of 20 and left pipe mutants 96 and 104 alive,
-  and both tops' runs (top-a0-so11, top-b0-so10) caught 28 of 30 and 19 of
+  and both tops' runs (top-a0-so11, top-b0-so11) caught 28 of 30 and 19 of
   20 and left top mutants 21, 24 and 109 alive.
 
 Also open, outside the pending list: the Murphi model does not cover the
@@ -193,10 +210,7 @@ and with seeds 2 to 4 at several core periods, on a stimulus fault of the
 bench ("sample request names a view not written since the core reset"),
 not of the RTL; the kit's deck in each whole run covers a fifth of the
 windows, as the sign-off command draws them, and no run with another
-window draw (`--seed`) was made on these layouts; the project's own checks
-(flat timing, clock trees, stacked static drop, scan, proofs of the final
-netlists) were not run again on the tops with the changed vias, whose
-netlists and signal routes are those that they judged; the release run of
+window draw (`--seed`) was made on these layouts; the release run of
 `make signoff` from a clean checkout and `signoff run --release` have not
 been made; the hand-off views of these layouts were not built.
 
@@ -204,7 +218,7 @@ been made; the hand-off views of these layouts were not built.
 
 The routed cell count holds more than synthesis gives. The cells of each
 A0 level by the step that put them in are listed below (make
-layout-figures, run checks-a0-8); taps, fill and decap cells are left out.
+layout-figures, run checks-a0-9); taps, fill and decap cells are left out.
 
 | Level | Synthesis | Port buffers | Clock tree | Hold buffers | Repair | Ties | All |
 |---|---|---|---|---|---|---|---|
